@@ -1,0 +1,425 @@
+Chengdu-FHGW interface description
+==================================
+
+This is what is seen at the ports and registers of ``fhgw_top`` and of the lane partition ``fhgw_lane``. The arithmetic
+behind the samples and REs is in the design plan. Every bus is little-endian in its bit numbering, and every byte
+stream puts its first byte on bits 7 to 0 of a beat.
+
+Top ports
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Function
+   * - ``clk``, ``rst_n``
+     - in
+     - 1
+     - --
+     - core clock, core reset (active low, asynchronous assertion)
+   * - ``pclk``, ``presetn``
+     - in
+     - 1
+     - --
+     - APB clock, APB reset (active low, asynchronous assertion)
+   * - ``cpri0_data``, ``cpri1_data``
+     - in
+     - 64
+     - ``clk``
+     - PCS word of link 0 or 1
+   * - ``cpri0_valid``, ``cpri1_valid``
+     - in
+     - 1
+     - ``clk``
+     - the word is valid, one cycle in three
+   * - ``cpri0_hfs``, ``cpri1_hfs``
+     - in
+     - 1
+     - ``clk``
+     - with a valid word: the first word of a hyperframe
+   * - ``cpri0_lock``, ``cpri1_lock``
+     - out
+     - 1
+     - ``clk``
+     - the link is in hyperframe lock
+   * - ``cpri0_alarm``, ``cpri1_alarm``
+     - out
+     - 1
+     - ``clk``
+     - a missing or misplaced ``hfs`` was seen and lock has not yet been regained
+   * - ``axis_tdata``, ``axis_tkeep``
+     - out
+     - 64, 8
+     - ``clk``
+     - packet bytes, byte lanes in use
+   * - ``axis_tvalid``, ``axis_tlast``
+     - out
+     - 1
+     - ``clk``
+     - beat valid, last beat of a packet
+   * - ``axis_tready``
+     - in
+     - 1
+     - ``clk``
+     - the packet engine takes the beat
+   * - ``apb_paddr``, ``apb_pwdata``
+     - in
+     - 12, 32
+     - ``pclk``
+     - byte address, write data
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - 1
+     - ``pclk``
+     - APB control
+   * - ``apb_prdata``, ``apb_pready``, ``apb_pslverr``
+     - out
+     - 32, 1, 1
+     - ``pclk``
+     - APB response
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - in, in, out
+     - 1, 18, 18
+     - --
+     - scan shift; ``scan_en`` is 0 in operation
+
+CPRI links
+----------
+
+A link carries CPRI option 10 after its PCS. The PCS hands over one 64-bit word on every third cycle with
+``cpriN_valid``. A basic frame is 96 words: six control words, 60 words of IQ and 30 unused words. A hyperframe is 256
+basic frames, and ``cpriN_hfs`` marks its first word.
+
+* Control: in the first basic frame of a hyperframe, bits 7 to 0 of control word 0 hold the HFN (0 to 149) and bits 19
+  to 8 the BFN. All other control bits are ignored.
+* IQ: antenna-carrier ``a`` (0 to 3) owns words ``6 + 15a`` to ``20 + 15a``. Those 15 words, the first in the low bits,
+  form a 960-bit field, and sample ``j`` (0 to 31) of the basic frame is bits ``30j + 29`` to ``30j``, with I in the
+  low 15 bits and Q in the high 15 bits, both two's complement.
+* Lock: an ``hfs`` on a valid word locks an unlocked link. A locked link expects the next ``hfs`` exactly 24,576 valid
+  words later. An ``hfs`` anywhere else, or no ``hfs`` on the expected word, drops lock and raises ``cpriN_alarm``. The
+  next ``hfs`` after that locks the link again and lowers the alarm. The word that drops lock is not taken as a new
+  hyperframe start.
+* Sample time: the sample index in the radio frame is ``8192 HFN + 32 X + j``, with ``X`` the basic frame in the
+  hyperframe. A slot is 61,440 samples and a frame 20 slots. Symbol 0 of a slot starts at sample 0 of the slot with a
+  352-sample CP, and symbol ``l`` (1 to 13) at ``4448 + 4384 (l - 1)`` with a 288-sample CP. The frame number is the low
+  eight bits of the BFN.
+
+While a link is unlocked its lanes receive no samples. After lock they receive samples at once, but a lane starts
+work only at the next symbol boundary.
+
+APB registers
+-------------
+
+APB3 with wait states. Addresses are bytes, and every register is 32 bits wide at a multiple of 4. An address not
+listed answers at once with ``apb_pslverr`` and does nothing. Shadow registers answer at once. Core registers cross to
+the core and answer when the core has acted, within 16 ``pclk`` cycles while the core runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Domain
+     - Fields (reset 0 unless stated)
+   * - 0x000
+     - ``ID``
+     - RO
+     - APB
+     - 0x4648_4757
+   * - 0x004
+     - ``STATUS``
+     - RO
+     - core
+     - [1:0] link lock, [3:2] link alarm, [11:4] lane ready, [12] a commit is pending
+   * - 0x008
+     - ``COMMIT``
+     - RW
+     - core
+     - write: [4:0] target slot. Read: [4:0] the last accepted target slot, [8] a commit is pending
+   * - 0x00C
+     - ``REFUSED``
+     - RO
+     - core
+     - [15:0] refused commits, saturating at 65,535
+   * - 0x010 + 4n
+     - ``OVERRUN0`` to ``OVERRUN7``
+     - RO
+     - core
+     - [15:0] symbols dropped by lane n, saturating
+   * - 0x100
+     - ``SLOT``
+     - RW
+     - APB
+     - [15:0] N_ID, [16] n_SCID, [17] comb, [31:18] DMRS symbol mask (bit 18 + l for symbol l)
+   * - 0x104, 0x108
+     - ``USER0``, ``USER1``
+     - RW
+     - APB
+     - [8:0] start PRB, [17:9] number of PRBs, [18] valid, [19] continuing from the previous slot,
+       [25:20] window taps before the peak, [31:26] window taps after it
+   * - 0x10C
+     - ``SCALE_FFT``
+     - RW
+     - APB
+     - [11:0] shift bits of the 4,096-point transform's stages
+   * - 0x110
+     - ``SCALE_CIR``
+     - RW
+     - APB
+     - [10:0] shift bits of the inverse profile transform, [21:11] of the back transform
+   * - 0x120 + 4n
+     - ``LANE0`` to ``LANE7``
+     - RW
+     - APB
+     - [0] lane enabled, [1] rotation enabled, [31:2] stored and read back, [31:24] reserved for the noise threshold
+
+``SLOT``, ``USER0``, ``USER1``, ``SCALE_FFT``, ``SCALE_CIR`` and the eight ``LANE`` words are shadow registers. Writing
+them changes nothing in the core until a commit. The scale words apply to every lane alike.
+
+Commits
+~~~~~~~
+
+A write to ``COMMIT`` asks the core to take the shadow table for the target slot. The write waits (``apb_pready`` low)
+until the core has decided, and ends with ``apb_pslverr`` low when the commit was accepted and high when it was refused.
+A refusal adds one to ``REFUSED`` and changes nothing else. The core refuses a commit when any of these holds:
+
+* the target slot is 20 or more;
+* an earlier commit is still pending for a locked link (see below);
+* for some locked link, the distance ``(target - current slot) mod 20`` is 0 or more than 10;
+* for some locked link the distance is 1 and fewer than 512 samples of its current slot remain.
+
+An accepted commit copies all shadow registers into the core in one step, and then writes them into every lane. The
+lanes of a locked link get the target slot and promote the table when a symbol of that slot starts. The lanes of an
+unlocked link promote it at once. The commit is pending for each link that was locked at the commit, until that link
+starts a symbol of the target slot or loses lock. When a link gains lock, its lanes are written again with the latest
+accepted table and promote it at once. With no commit since reset, every lane holds an all-zero table, so no user is
+valid and nothing is sent.
+
+Requests that meet
+~~~~~~~~~~~~~~~~~~
+
+* Shadow writes against a commit: APB runs one access at a time, and a commit holds the bus until the core has copied the
+  shadow registers, so a shadow write lands wholly before or wholly after the copy.
+* A commit against promotion in a lane: the refusal rule keeps every copy at least 512 samples (4,608 cycles) ahead of
+  the target slot's first symbol, and the copy into the lanes takes under 20 cycles, so a lane never promotes a table that
+  is partly written.
+* Table writes over ``cfg_*`` against a symbol entering processing: a lane uses only its active table at a symbol start,
+  and ``cfg_*`` writes go to its next copy. Promotion happens at the symbol start, before the half copies the table.
+* Readout against the next symbol's arrival: see the overrun rule in the lane section.
+* Core registers read while a counter moves: the read returns the value at the cycle the core answers.
+
+Resets
+~~~~~~
+
+* Core reset alone (``rst_n`` low, ``presetn`` high): the core clears every table, counter, lock and lane. CPRI words are
+  ignored, and ``axis_tvalid``, ``cpriN_lock`` and ``cpriN_alarm`` are low from the first ``clk`` edge of the reset.
+  The APB side keeps its shadow registers and answers core addresses at once with ``apb_pslverr``, and an access to a
+  core address that was waiting ends at once with ``apb_pslverr``. A commit answered this way has no effect.
+* APB reset alone (``presetn`` low, ``rst_n`` high): the shadow registers return to 0, and ``apb_pready`` and
+  ``apb_pslverr`` are low. The core keeps its tables, its counters and its traffic. A request that the core has taken is
+  finished in the core but not answered on APB.
+* The core acts only on a request that it has seen low since its own reset ended, so neither reset creates or repeats an
+  access.
+* No port accepts a transfer while the logic behind it is in reset. A reset must be held for at least three cycles of
+  the slower clock. The first APB access or CPRI word in the first cycle after a reset ends is taken normally.
+* ``rst_n`` in the middle of a packet ends the stream without ``axis_tlast``. The packet engine's stream input must be
+  reset with ``rst_n`` too (integration notes).
+
+Packets
+-------
+
+Each section leaves as one eCPRI packet on the AXI4-Stream. A packet has 16 header bytes and 28 bytes for each PRB, so a
+packet of ``N`` PRBs has ``16 + 28N`` bytes. Every beat but the last has all eight bytes valid. The last has ``axis_tlast``
+and ``axis_tkeep`` of 0xFF when ``N`` is even and 0x0F when it is odd. Multi-byte fields are big-endian.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bytes
+     - Field
+     - Value
+   * - 0
+     - eCPRI revision and flags
+     - 0x10
+   * - 1
+     - eCPRI message type
+     - 0x00, IQ data
+   * - 2 to 3
+     - eCPRI payload size
+     - ``12 + 28N``
+   * - 4 to 5
+     - ``ecpriRtcid`` (eAxC ID)
+     - the lane number, 0 to 7
+   * - 6
+     - ``ecpriSeqid`` sequence
+     - a count per lane, from 0 after reset, one for each packet
+   * - 7
+     - E bit and subsequence
+     - 0x80
+   * - 8
+     - data direction, payload version, filter index
+     - 0x10
+   * - 9
+     - ``frameId``
+     - the symbol's frame number
+   * - 10 to 11
+     - ``subframeId``, ``slotId``, ``startSymbolid``
+     - 4, 6 and 6 bits: slot div 2, slot mod 2, symbol
+   * - 12 to 13
+     - ``sectionId``, ``rb``, ``symInc``, ``startPrbu`` high bits
+     - 12, 1, 1 and 2 bits: 2 x response + user, 0, 0, start PRB bits 9 to 8
+   * - 14
+     - ``startPrbu`` low bits
+     - start PRB bits 7 to 0
+   * - 15
+     - ``numPrbu``
+     - the number of PRBs, or 0 when it is over 255
+   * - 16 + 28 x PRB
+     - ``udCompParam``
+     - the PRB's exponent in bits 3 to 0
+   * - 17 + 28 x PRB, 27 bytes
+     - mantissas
+     - 24 values of 9 bits, I0, Q0, I1, Q1 to Q11, first bit most significant
+
+Block floating point: a PRB's exponent is the least ``e`` in 0 to 7 for which every one of its 24 values ``v`` gives
+``v >>> e`` within -256 and 255. Each mantissa is ``v >>> e`` in two's complement.
+
+The order of packets of one lane is the order of its sections. Packets of different lanes are interleaved by a
+round-robin merge, whole packets at a time, and their order is free.
+
+Lane ports
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Function
+   * - ``clk``, ``rst_n``
+     - in
+     - 1
+     - core clock, synchronous reset from a top flop
+   * - ``in_valid``, ``in_iq``
+     - in
+     - 1, 30
+     - one sample, I in bits 14 to 0 and Q in bits 29 to 15
+   * - ``in_sym_start``
+     - in
+     - 1
+     - with ``in_valid``: the first sample of a symbol, CP included
+   * - ``in_symbol``, ``in_slot``, ``in_frame``, ``in_long_cp``
+     - in
+     - 4, 5, 8, 1
+     - with ``in_sym_start``: symbol 0 to 13, slot 0 to 19, frame, the CP is 352 samples
+   * - ``in_lock``
+     - in
+     - 1
+     - the link is locked; low clears held delays and abandons a symbol being received
+   * - ``cfg_valid``, ``cfg_addr``, ``cfg_data``
+     - in
+     - 1, 3, 32
+     - one table word written into the next copy
+   * - ``out_valid``, ``out_ready``
+     - out, in
+     - 1, 1
+     - beat handshake; a beat moves when both are high
+   * - ``out_data``
+     - out
+     - 64
+     - two REs, subcarrier ``n`` in bits 31 to 0 and ``n + 1`` in bits 63 to 32, each ``{Q[15:0], I[15:0]}``
+   * - ``out_first``, ``out_last``
+     - out
+     - 1
+     - first and last beat of a section
+   * - ``out_desc``
+     - out
+     - 38
+     - with ``out_first``: the section descriptor
+   * - ``status_ready``
+     - out
+     - 1
+     - the twiddle table is written
+   * - ``status_overrun``
+     - out
+     - 1
+     - one-cycle pulse for each dropped symbol
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - in, in, out
+     - 1, 8, 8
+     - scan shift
+
+Every lane output leaves a flop and every lane input enters one. ``out_valid`` never falls without a beat moving, and
+the other outputs hold while ``out_valid`` is high and ``out_ready`` low.
+
+Lane table words
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``cfg_addr``
+     - Word
+     - Content
+   * - 0
+     - slot
+     - as the ``SLOT`` register
+   * - 1, 2
+     - user 0, user 1
+     - as ``USER0`` and ``USER1``
+   * - 3
+     - FFT scale
+     - as ``SCALE_FFT``
+   * - 4
+     - profile scale
+     - as ``SCALE_CIR``
+   * - 5
+     - lane word
+     - as ``LANEn``; the lane reads bits 1 and 0
+   * - 6
+     - commit
+     - [4:0] target slot, [5] promote at once. Written last
+
+A commit word with bit 5 set promotes the next copy at once. Otherwise the lane promotes it at the first symbol start
+whose ``in_slot`` equals the target, and a later commit word replaces an unpromoted target.
+
+Section descriptor
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits of ``out_desc``
+     - Field
+   * - 7:0
+     - frame
+   * - 12:8
+     - slot
+   * - 16:13
+     - symbol
+   * - 17
+     - user
+   * - 18
+     - 1 for a DMRS response, 0 for data
+   * - 19
+     - the data was rotated
+   * - 28:20
+     - start PRB
+   * - 37:29
+     - number of PRBs, 1 to 273
+
+A section of ``N`` PRBs is ``6N`` beats. Its first beat carries the descriptor and the first two REs.
+
+Overrun
+~~~~~~~
+
+When the first kept sample of a symbol arrives while the half that would receive it is not free (still filling, waiting
+for the engine, in the engine, or waiting for or in readout), the lane drops that whole symbol and pulses
+``status_overrun``. Long back-pressure on ``axis_tready`` leads there. Sections already started are always finished, so
+a dropped symbol never corrupts another.

@@ -1,0 +1,304 @@
+Chengdu-FHGW design plan
+========================
+
+Chengdu-FHGW converts the uplink of one 8T8R 100 MHz NR radio (30 kHz subcarriers, 273 PRBs) from two CPRI links into
+O-RAN 7.2x U-plane sections on a 64-bit AXI4-Stream. Each of the eight antenna-carriers gets its own lane. A lane
+removes the cyclic prefix, transforms the symbol, estimates the channel impulse response of each user from the DMRS
+comb, windows it, and hands the DU a denoised response for DMRS symbols and phase-corrected data bins for the other
+symbols. The kit is ASAP7 and the core clock is 1.10592 GHz (904 ps), nine times the 122.88 Msps sample rate.
+
+The ports, registers, lane configuration words and the packet format are specified in the interface description
+(``doc/interface.rst``). This document holds the data path, its arithmetic, the schedule, clocks and resets, and the
+physical plan. The reference model in ``model/`` follows both documents bit for bit.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Estimate
+     - Memories
+   * - top
+     - ``fhgw_top``
+     - one
+     - 16,000 cells of its own
+     - none
+   * - lane partition
+     - ``fhgw_lane``
+     - ``u_lane0`` to ``u_lane7``, one master
+     - 26,000 cells each
+     - ten ``fakeram_256x128`` and two ``fakeram_256x64`` each
+
+Link 0 feeds lanes 0 to 3 (its antenna-carriers 0 to 3) and link 1 feeds lanes 4 to 7.
+
+Numbers and notation
+--------------------
+
+* ``N = 4096`` points per symbol, 3,276 subcarriers (273 PRBs of 12), subcarrier ``n`` in 0 to 3,275.
+* Subcarrier ``n`` sits at FFT bin ``k = (n - 1638) mod 4096``. Its signed frequency index is ``n - 1638``.
+* A sample has 15-bit I and Q. Inside a lane every point is a complex number of two 16-bit two's-complement parts,
+  stored as ``{Q[15:0], I[15:0]}`` (I in the low half).
+* ``rnd(v, s)`` is ``v`` for ``s = 0`` and ``(v + 2^(s-1)) >> s`` (arithmetic shift) for ``s >= 1``.
+* ``sat16(v)`` clamps ``v`` to -32,768 and 32,767.
+* ``bitrev_b(x)`` reverses the ``b`` low bits of ``x``.
+
+Twiddle table
+-------------
+
+Every transform and the phase rotator take their twiddles from one quarter-wave table ``T[r] = (C[r], S[r])`` for
+``r`` in 0 to 1,023, close to ``32767 cos(2 pi r / 4096)`` and ``32767 sin(2 pi r / 4096)``. ``twiddle_init``
+computes the table after reset with an integer CORDIC in rotation mode, and the model repeats it exactly:
+
+* angle unit: 2^-24 of a turn, so ``z0 = r * 4096``;
+* arctangent constants for ``i`` = 0 to 15: 2097152, 1238021, 654136, 332050, 166669, 83416, 41718, 20860, 10430, 5215,
+  2608, 1304, 652, 326, 163, 81;
+* start ``x0 = 159183``, ``y0 = 0``; ``x`` and ``y`` are 20-bit signed, ``z`` 25-bit signed;
+* iteration ``i``: if ``z >= 0`` then ``x' = x - (y >>> i)``, ``y' = y + (x >>> i)``, ``z' = z - A_i``; otherwise
+  ``x' = x + (y >>> i)``, ``y' = y - (x >>> i)``, ``z' = z + A_i``;
+* after 16 iterations ``C = (x + 4) >>> 3`` and ``S = (y + 4) >>> 3``.
+
+The result stays within 0 to 32,767 and within 1.71 of the ideal value. The full circle is folded from the quarter.
+For ``e`` in 0 to 4,095, with ``q = e >> 10``, ``r = e & 1023`` and ``(c, s) = T[r]``, the pair ``(cos_e, sin_e)`` is
+``(c, s)``, ``(-s, c)``, ``(-c, -s)`` or ``(s, -c)`` for ``q`` = 0, 1, 2 or 3.
+
+The lane raises ``status_ready`` when the table is written, within 20,000 cycles of the end of its reset. Symbols
+that start before that are ignored.
+
+Transforms
+----------
+
+The 4,096-point transform and the 2,048-point inverse transform of the profile are radix-2 decimation in frequency,
+in place, natural order in and bit-reversed order out. The 2,048-point back transform of the windowed profile is
+decimation in time, in place, bit-reversed order in and natural order out, so it takes the profile where the inverse
+transform left it. A transform of ``M`` points has ``L = log2(M)`` stages, and an exponent ``e`` on the ``M``-point
+circle is ``e * 4096 / M`` on the table's circle. With ``(c, s)`` the folded twiddle, the complex product ``p = v W`` of
+a value ``v`` is ``pr = vr c + vi s`` and ``pi = vi c - vr s`` for a forward transform, and ``pr = vr c - vi s`` and
+``pi = vi c + vr s`` for the inverse one. ``sh`` is the stage's shift bit (0 or 1).
+
+* Decimation in frequency, stage ``t`` (0 to ``L - 1``): the half span is ``h = M >> (t + 1)``, and every pair
+  ``(i, i + h)`` with ``(i mod 2h) < h`` forms one butterfly with exponent ``e = (i mod h) << t``. With ``a = x[i]`` and
+  ``b = x[i + h]``: ``x[i] = sat16(rnd(a + b, sh))`` and ``x[i + h] = sat16(rnd((a - b) W, 15 + sh))``, per part.
+* Decimation in time, stage ``t``: the half span is ``h = 1 << t``, and every pair ``(i, i + h)`` with
+  ``(i mod 2h) < h`` forms one butterfly with exponent ``e = (i mod h) << (L - 1 - t)``. With ``p = rnd(b W, 15)`` per
+  part: ``x[i] = sat16(rnd(a + p, sh))`` and ``x[i + h] = sat16(rnd(a - p, sh))``.
+
+Sums and differences are formed at full width before rounding, so nothing wraps.
+
+Each stage's shift bit comes from the shared scale words (``SCALE_FFT`` and ``SCALE_CIR`` in the interface
+description), bit ``t`` for stage ``t``. The shift is fixed per stage, so every symbol and every lane leaves a transform
+at the same scale. The order in which butterflies of one stage run does not change any result.
+
+Symbol processing
+-----------------
+
+Ingest
+~~~~~~
+
+A symbol begins at a sample with ``in_sym_start``. ``lane_ingest`` drops the first 352 samples when ``in_long_cp`` is
+set and 288 otherwise, and writes the next 4,096 samples in natural order, four to a 128-bit word, point ``p`` of the
+word in bits ``32p + 31`` to ``32p``. I and Q are sign-extended from 15 to 16 bits.
+
+A symbol is taken only when the lane is ready, ``in_lock`` is high, the lane is enabled (``LANE[0]``) and at least one
+user of the active table is valid. It is a DMRS symbol when bit ``in_symbol`` of the DMRS mask of the active table is
+set. The lane copies the active table, the symbol, slot and frame into the half that receives it, so a later table
+change never reaches a symbol in flight.
+
+Data store halves
+~~~~~~~~~~~~~~~~~
+
+The data store has two halves of four macros. Consecutive taken symbols go to alternate halves. A half is free, filling,
+waiting for the engine, in the engine, or waiting for or in readout. When the first kept sample of a symbol arrives and
+its half is not free, the lane drops the whole symbol, pulses ``status_overrun`` once, and the next taken symbol goes to
+the same half again. A symbol whose ``in_lock`` falls before its last kept sample is abandoned and its half is freed.
+
+The engine takes full halves in the order they were filled.
+
+Data symbol
+~~~~~~~~~~~
+
+1. The engine copies the held delays and their valid bits into the half (see below).
+2. 4,096-point forward transform with ``SCALE_FFT``, 12,288 cycles at two butterflies a cycle.
+3. Readout through the rotator. The half is freed when its last beat has left the lane.
+
+DMRS symbol
+~~~~~~~~~~~
+
+1. 4,096-point forward transform.
+2. Correlation into the pilot store. It waits until the pilot store's previous response has been read out. For ``m``
+   in 0 to 2,047, ``Y[m]`` is zero when ``m >= 1638`` or when PRB ``m div 6`` is outside the allocation of both valid
+   users. Otherwise ``X`` is the transform output at bin ``(2m + comb - 1638) mod 4096`` and
+   ``P = (1 - 2 g(2m)) + j (1 - 2 g(2m + 1))``, where ``g`` is the Gold sequence of TS 38.211 section 5.2.1 with
+   ``c_init = (2^17 (14 slot + symbol + 1)(2 N_ID + 1) + 2 N_ID + n_SCID) mod 2^31`` formed for this symbol.
+   ``Y = sat16(rnd(X conj(P), 1))``, that is ``Yr = rnd(xr pr + xi pi, 1)`` and ``Yi = rnd(xi pr - xr pi, 1)``.
+   ``Y`` is written in natural order. The data half is then freed.
+3. 2,048-point inverse transform of ``Y`` with ``SCALE_CIR[10:0]``. The profile point ``n`` lands at position
+   ``bitrev_11(n)``. The peak search reads the last stage's write-back.
+4. Peak search. The power of profile point ``n`` is ``pr^2 + pi^2``. User 0 searches points 1,536 to 2,047 and 0 to
+   511, user 1 points 512 to 1,535. The highest power wins, and on equal power the lower point index. The user's delay
+   is the signed offset of its peak: for user 0 the peak less 2,048 when the peak is 1,024 or more, and for user 1 the
+   peak less 1,024, so both lie in -512 to 511. For each valid user the delay and a set valid bit become that user's
+   held delay.
+5. Window. Point ``n`` is kept when, for a valid user ``u`` with peak ``q``,
+   ``(n - q + pre_u) mod 2048 <= pre_u + post_u``. Every other point is zeroed. The window is applied as the back
+   transform reads its first stage.
+6. 2,048-point forward transform (decimation in time) of the windowed profile with ``SCALE_CIR[21:11]``, on the pilot
+   store. Its output ``R[m]``, in natural order, is the denoised comb response.
+7. Readout of the response from the pilot store.
+
+Held delays
+~~~~~~~~~~~
+
+Each user position has a held delay and a valid bit. Reset and a low ``in_lock`` clear the valid bits. When the engine
+starts the first symbol taken after a table promotion, it clears the valid bit of each user that the new table does not
+mark as continuing. A DMRS symbol sets them at its peak search. Because all of this happens in the engine's order, a
+data symbol always sees the delays of the most recent DMRS symbol that came before it on air.
+
+Readout
+~~~~~~~
+
+``lane_out`` sends the symbols' sections in the order the symbols arrived. For each valid user ``u`` in the order 0, 1
+there is one section over the PRBs from ``start_u`` to ``start_u + num_u - 1``, cut at PRB 272. A user whose
+allocation is empty after the cut sends nothing. Two users may share PRBs, and each then gets its own copy of those PRBs.
+A section's REs go out two a cycle, subcarriers ``n`` and ``n + 1`` with ``n`` even.
+
+* Data symbol: RE ``n`` is the transform output ``X`` at bin ``(n - 1638) mod 4096``, rotated when ``LANE[1]`` is set
+  and the user's delay copied into the half is valid. With ``d`` that delay and ``e = ((n - 1638) d) mod 4096``, the
+  rotation factor is ``Q(n) = (cos_e, sin_e)`` for even ``n``, and ``Q(n + 1) = sat16(rnd(Q(n) Q_d, 15))`` per part, with
+  ``Q_d`` the folded twiddle of ``d mod 4096``. The rotated RE is ``sat16(rnd(X Q, 15))``, that is
+  ``xr qr - xi qi`` and ``xi qr + xr qi`` before rounding.
+* DMRS symbol: RE ``n`` is ``R[n >> 1]`` when ``n mod 2`` equals the comb, and zero otherwise.
+
+A data readout and a transform never run together, because both read the twiddle store. A transform pass that has
+started runs to its end, a data readout that has started sends all of its symbol's sections first, and when both wait
+the readout goes first.
+
+Cycle budget
+------------
+
+.. list-table:: DMRS symbol at two butterflies a cycle
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - 4,096-point transform, 12 stages of 1,024
+     - 12,288
+   * - Correlation, two data-store words a cycle, one pilot word every two cycles
+     - about 830
+   * - 2,048-point inverse transform, 11 stages of 512
+     - 5,632
+   * - Window and 2,048-point forward transform
+     - 5,632
+   * - Stage turnarounds, 34 at up to 10 cycles
+     - up to 340
+   * - First response beat
+     - about 20
+   * - Total, last sample to first response beat (``dmrs_cycles``)
+     - about 24,750
+
+The specification's bound on ``dmrs_cycles`` is 25,830. A data symbol takes the 12,288-cycle transform and its
+readout. At the top the compressor takes two REs a cycle, so 273 PRBs in all eight lanes take 13,104 cycles, and
+26,208 when two users share every PRB. A data symbol's longest path is then 12,288 + 26,208 = 38,496 cycles, inside
+the 39,456-cycle symbol period. A DMRS response readout uses only the pilot store, so it can overlap the next symbol's
+transform.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - ``func``
+     - ``shift``
+     - Domain
+   * - core
+     - ``clk``
+     - 904 ps
+     - 10 ns
+     - deframers, timers, lanes, slot table, merge, compressor, section builder
+   * - APB
+     - ``pclk``
+     - 10 ns
+     - 10 ns
+     - APB slave and its shadow registers
+
+The clocks are asynchronous. The crossings are the APB bridge, a four-phase request and acknowledge whose held address
+and data are captured under the synchronized request, and the reset flags.
+
+* ``rst_n`` resets the core domain and ``presetn`` the APB domain. Each drives two-stage synchronizers of
+  ``DFFASRHQNx1_ASAP7_75t_R``, one in its own domain and one in the other domain. These are left out of the scan chains.
+* A synchronizer that sits in the other domain clears asynchronously, so its output passes two further ordinary flops of
+  the receiving domain before any logic reads it. The flag falls and rises on that domain's clock, and a reset held for
+  at least three cycles of the slower clock is always seen.
+* Every other flop resets synchronously from its domain's synchronized reset. The ``clock_gate`` wrapper ORs that reset
+  into the enable, so gated flops take the reset too.
+* The top drives each lane's ``rst_n`` from a flop, so a lane has no asynchronous input.
+* Modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` is 1 and both clocks run at 100 MHz. There is no separate
+  capture mode.
+
+What a reset of one domain alone does at the ports is stated in the interface description.
+
+Floorplan
+---------
+
+The lane is a square set by 54% utilization over its cells and macros. The macro area is
+10 x 16.72 x 84 + 2 x 16.72 x 42 = 15,450 um2. With about 4,000 um2 of cells the outline is about 190 um. Its pins are
+on the south edge between x = 50 and x = 140 um.
+
+* The eight data-store macros stand upright along the north edge in four facing pairs. A pair is one macro flipped with
+  its pins east, a 12 um strip and one macro with its pins west, 45.4 um in all, and four pairs take 181.8 um. The strip
+  holds its pair's bank select and read and write registers.
+* The pilot store is a facing pair at the south-west, with the window unit and a reserved area for the late change on
+  its east side.
+* The twiddle store is a facing pair of the 42 um macros at the south-east.
+* The engine, address generator, correlator, peak search, rotator, ingest and output sit in the middle of the south
+  half, between the stores and the pins.
+
+The top places lanes 0 to 3 in an upper row and lanes 4 to 7 in a lower row mirrored about the x axis, so all lane pins
+face a horizontal spine of about 40 um. Channels between lanes in a row are 10 um, within the specification's 12 um.
+The die is then about 4 x 190 + 3 x 10 = 790 um wide and 2 x 190 + 40 = 420 um high before margins.
+
+* CPRI enters the west edge within the spine's height, link 0 above link 1. The deframers and their input flops sit at
+  the west end, because only 316 ps of the period are left after the 588 ps input delay.
+* The APB slave, the bridge and the slot table sit at the middle of the spine. APB and scan pins are on the north edge
+  above the channel between lanes 1 and 2.
+* The lane merge runs east along the spine with a register stage at each lane column. The compressor, section builder
+  and skid buffer sit at the east end beside the AXI4-Stream pins.
+* ``clk`` enters on the west edge. The top's tree runs along the spine and reaches each lane's clock pin earlier by the
+  lane's own insertion delay.
+
+Lanes route on M1 to M5 and the top on M1 to M7, using M6 and M7 over the lanes. M8 and M9 carry power only.
+
+Power grid and IR drop
+----------------------
+
+The drop budget of 2.5% is split 0.5% in the lane and 2.0% in the top, because the top carries the bumps, the thin M8
+and M9 and the via stacks down to M5. The lane grid is M1 and M2 rails with M5 straps, and its supply pins are M5 shapes
+where the top's M8 straps cross, so the lane's own IR run is fed where the top feeds it. The lane counts 3 mW for each
+256x128 and 1.5 mW for each 256x64, which is 1.5 W/mm2 over the data-store band before any logic. The top is fed at
+16 um bump pads on a 50 um pitch for each rail, given to sign-off as points along the M9 straps under each pad. The top's
+M8 grid is symmetric about the spine's centre line, so the mirrored row sees the same crossings.
+
+Scan, clock gating and threshold voltages
+-----------------------------------------
+
+* The lane has eight chains on ``scan_in[7:0]`` and ``scan_out[7:0]``. The top has 18: chains 0 to 7 thread the same
+  chain of lanes 0 to 3, chains 8 to 15 the same of lanes 4 to 7, chain 16 holds the top's core flops and chain 17 its
+  APB flops. A chain never mixes clocks and never ends on a synchronizer's first stage.
+* Clock gates are ``ICGx1_ASAP7_75t_R`` behind ``clock_gate``, with ``scan_en`` on SE. They gate the engine pipeline
+  while idle, the table copies and the APB shadow registers.
+* Synthesis uses RVT and LVT, and SLVT only on paths that need it, at most 35% of cells.
+
+The late change
+---------------
+
+The window unit will zero taps whose power is below a programmable multiple, in bits 31 to 24 of the lane word, of the
+noise floor measured over the profile outside both windows. It adds a total-power sum to the peak search, a short pass
+over the window taps after the search (at most 64 a user, about 130 cycles), and a keep mask applied where the window
+already zeroes points. Its scope is ``addr_gen``, ``peak_search``, ``cir_window`` and ``lane_cfg``, which holds no flops
+for bits 31 to 24 in the frozen design.

@@ -1,0 +1,29 @@
+kind = "block"
+kit = "asap7"
+cells = 52000
+
+[limits]
+ir_drop_pct = 0.5
+
+[[timing.clock]]
+name = ["clk"]
+modes = ["func"]
+period_ns = 0.904
+uncertainty_ns = [0.008, 0.027]
+
+[[timing.clock]]
+name = ["*"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.027]
+
+[power]
+macro_mw = { fakeram_256x128 = 3.0, fakeram_256x64 = 1.5 }
+
+[routing]
+top_layer = "M5"
+top_supply_layer = "M5"
+
+[[goal]]
+figure = "bench_dmrs_cycles"
+max = 25830
