@@ -404,7 +404,7 @@ Section descriptor
    * - 16:13
      - symbol
    * - 17
-     - user
+     - user, 0 for a DMRS response
    * - 18
      - 1 for a DMRS response, 0 for data
    * - 19

@@ -160,10 +160,15 @@ data symbol always sees the delays of the most recent DMRS symbol that came befo
 Readout
 ~~~~~~~
 
-``lane_out`` sends the symbols' sections in the order the symbols arrived. For each valid user ``u`` in the order 0, 1
-there is one section over the PRBs from ``start_u`` to ``start_u + num_u - 1``, cut at PRB 272. A user whose
-allocation is empty after the cut sends nothing. Two users may share PRBs, and each then gets its own copy of those PRBs.
-A section's REs go out two a cycle, subcarriers ``n`` and ``n + 1`` with ``n`` even.
+``lane_out`` sends the symbols' sections in the order the symbols arrived. A PRB range is cut at PRB 272, and a user
+whose allocation is empty after the cut counts as having no PRBs. REs go out two a cycle, subcarriers ``n`` and
+``n + 1`` with ``n`` even.
+
+A data symbol has one section for each valid user with PRBs, in the order 0, 1, over that user's PRBs. Two users may
+share PRBs, and each then gets its own copy of them with its own rotation. A DMRS symbol has one response section over
+the PRBs from the lowest first PRB to the highest last PRB of its valid users. Its descriptor has the user bit clear.
+One back transform serves both windows, so the response is the comb's, and a second copy per user would only double
+the readout.
 
 * Data symbol: RE ``n`` is the transform output ``X`` at bin ``(n - 1638) mod 4096``, rotated when ``LANE[1]`` is set
   and the user's delay copied into the half is valid. With ``d`` that delay and ``e = ((n - 1638) d) mod 4096``, the
@@ -201,8 +206,8 @@ Cycle budget
 
 The specification's bound on ``dmrs_cycles`` is 25,830. A data symbol takes the 12,288-cycle transform and its
 readout. At the top the compressor takes two REs a cycle, so 273 PRBs in all eight lanes take 13,104 cycles, and
-26,208 when two users share every PRB. A data symbol's longest path is then 12,288 + 26,208 = 38,496 cycles, inside
-the 39,456-cycle symbol period. A DMRS response readout uses only the pilot store, so it can overlap the next symbol's
+26,208 when two users share every PRB of a data symbol. A data symbol's longest path is then 12,288 + 26,208 = 38,496
+cycles and a DMRS symbol's about 24,750 + 13,104 = 37,854, both inside the 39,456-cycle symbol period. A DMRS response readout uses only the pilot store, so it can overlap the next symbol's
 transform.
 
 Clocks, resets and modes

@@ -1,0 +1,278 @@
+import os
+import sys
+
+import numpy as np
+import pytest
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import fhgw_model as fm
+from fhgw_model import (Lane, Top, Table, user_word, slot_word, lane_word, dif, dit, BITREV_11,
+                        BITREV_12, COS_QUARTER, SIN_QUARTER, COS, SIN)
+from signals import UserSignal, Channel, dmrs_grid, data_grid, time_symbol
+
+SCALE_FFT = 0xAAA
+SCALE_CIR = 0x7FC | 0x400 << 11
+
+
+def shifts(scale, stages):
+    return bin(scale & ((1 << stages) - 1)).count("1")
+
+
+def random_points(seed, count, amplitude):
+    rng = np.random.default_rng(seed)
+    re = np.round(rng.standard_normal(count) * amplitude).astype(np.int64)
+    im = np.round(rng.standard_normal(count) * amplitude).astype(np.int64)
+    return re, im
+
+
+# TWIDDLES
+
+def test_cordic_within_bound():
+    r = np.arange(1024)
+    ideal_c = 32767 * np.cos(2 * np.pi * r / 4096)
+    ideal_s = 32767 * np.sin(2 * np.pi * r / 4096)
+    assert np.abs(COS_QUARTER - ideal_c).max() <= 1.71
+    assert np.abs(SIN_QUARTER - ideal_s).max() <= 1.71
+    assert COS_QUARTER.min() >= 0 and COS_QUARTER.max() <= 32767
+    assert SIN_QUARTER.min() >= 0 and SIN_QUARTER.max() <= 32767
+
+
+def test_folded_circle():
+    e = np.arange(4096)
+    assert np.abs(COS - 32767 * np.cos(2 * np.pi * e / 4096)).max() <= 1.71
+    assert np.abs(SIN - 32767 * np.sin(2 * np.pi * e / 4096)).max() <= 1.71
+
+
+# TRANSFORMS
+
+def test_forward_4096_matches_numpy():
+    re, im = random_points(1, 4096, 1200)
+    xr, xi = dif(re, im, False, SCALE_FFT)
+    out = (xr + 1j * xi)[BITREV_12]
+    ref = np.fft.fft(re + 1j * im) / 2 ** shifts(SCALE_FFT, 12)
+    error = np.abs(out - ref)
+    # Round-half-up bias of the shifted stages gathers in the lowest bins.
+    assert error[16:].max() < 8
+    assert error.max() < 40
+    assert np.sqrt(np.mean(error ** 2)) < 1.5
+
+
+def test_inverse_2048_matches_numpy():
+    re, im = random_points(2, 2048, 1500)
+    yr, yi = dif(re, im, True, SCALE_CIR & 0x7FF)
+    out = (yr + 1j * yi)[BITREV_11]
+    ref = np.fft.ifft(re + 1j * im) * 2048 / 2 ** shifts(SCALE_CIR, 11)
+    error = np.abs(out - ref)
+    assert error[16:].max() < 8
+    assert np.sqrt(np.mean(error ** 2)) < 1.5
+
+
+def test_back_2048_matches_numpy():
+    rng = np.random.default_rng(3)
+    taps = rng.choice(2048, 40, replace=False)
+    re = np.zeros(2048, dtype=np.int64)
+    im = np.zeros(2048, dtype=np.int64)
+    re[taps] = np.round(rng.standard_normal(40) * 1500)
+    im[taps] = np.round(rng.standard_normal(40) * 1500)
+    scale = SCALE_CIR >> 11
+    zr, zi = dit(re[BITREV_11], im[BITREV_11], scale)
+    ref = np.fft.fft(re + 1j * im) / 2 ** shifts(scale, 11)
+    error = np.abs(zr + 1j * zi - ref)
+    assert error.max() < 8
+    assert np.sqrt(np.mean(error ** 2)) < 3
+
+
+def test_saturation_instead_of_wrap():
+    re = np.full(4096, 16383, dtype=np.int64)
+    im = np.zeros(4096, dtype=np.int64)
+    xr, xi = dif(re, im, False, 0)
+    assert xr.max() == 32767
+
+
+# GOLD SEQUENCE
+
+def test_c_init_per_symbol():
+    assert fm.dmrs_c_init(0, 0, 0, 2) == 393216
+    assert fm.dmrs_c_init(0, 0, 0, 7) == 1048576
+    assert fm.dmrs_c_init(0, 0, 0, 11) == 1572864
+
+
+def test_gold_zero_seed_is_x1():
+    c = fm.gold(0, 40)
+    x1 = [1] + [0] * 30
+    for k in range(1600 + 40):
+        x1.append(x1[k + 3] ^ x1[k])
+    assert list(c) == x1[1600:1640]
+
+
+# ROTATION BY THE SIGNED DELAY
+
+def single_path_lane(delays, gains, rotation=True):
+    rng = np.random.default_rng(7)
+    users = [UserSignal(0, 10, 100, Channel([(delays[0], gains[0])]), "qpsk"),
+             UserSignal(1, 150, 100, Channel([(delays[1], gains[1])]), "qam16")]
+    words = [slot_word(77, 0, 1, [2]),
+             user_word(10, 100, pre=3, post=8),
+             user_word(150, 100, pre=3, post=8),
+             SCALE_FFT, SCALE_CIR, lane_word(rotation=rotation)]
+    lane = Lane()
+    lane.set_lock(1)
+    lane.set_ready()
+    for addr, word in enumerate(words):
+        lane.cfg(addr, word)
+    lane.cfg(6, 0x20)
+    table = Table(words)
+    feed(lane, time_symbol(dmrs_grid(users, table.n_id, 0, table.comb, 4, 2), rng, snr_db=40),
+         (2, 4, 0, False))
+    grid, sent = data_grid(users, rng)
+    feed(lane, time_symbol(grid, rng, snr_db=40), (3, 4, 0, False))
+    return lane, sent
+
+
+def feed(lane, samples, start):
+    for k, iq in enumerate(samples):
+        lane.sample(int(iq), start if k == 0 else None)
+
+
+def phase_spread(section, sent, gain):
+    n, values = sent
+    received = section.re + 1j * section.im
+    residual = received / values / gain
+    return np.std(np.angle(residual))
+
+
+@pytest.mark.parametrize("rotation", [True, False])
+def test_signed_delay_recovers_phase(rotation):
+    gains = [0.8 * np.exp(0.4j), 0.7 * np.exp(-1.1j)]
+    lane, sent = single_path_lane([-2, 5], gains, rotation)
+    assert lane.held_valid == [True, True]
+    assert lane.held_delay == [-2, 5]
+    data = [s for s in lane.sections if not s.dmrs]
+    assert [s.user for s in data] == [0, 1]
+    for section in data:
+        spread = phase_spread(section, sent[section.user], gains[section.user])
+        if rotation:
+            assert (section.desc >> 19) & 1 == 1
+            assert spread < 0.05
+        else:
+            assert (section.desc >> 19) & 1 == 0
+            assert spread > 0.5
+
+
+def test_peak_offset_rotation_would_fail():
+    gains = [0.8, 0.7]
+    lane, sent = single_path_lane([-2, 5], gains)
+    section = [s for s in lane.sections if not s.dmrs and s.user == 1][0]
+    first = 12 * section.start
+    x_re, x_im = lane.symbols[-1]["fft"]
+    wrong_re, wrong_im = fm.data_res(x_re, x_im, first, 12 * section.count, 1029)
+    wrong = fm.Section(section.desc, wrong_re, wrong_im)
+    assert phase_spread(section, sent[1], gains[1]) < 0.05
+    assert phase_spread(wrong, sent[1], gains[1]) > 0.5
+
+
+def test_rotation_factor_recursion():
+    f_re, f_im = fm.rotation_factors(0, 3276, 37)
+    n = np.arange(3276)
+    ideal = 32767 * np.exp(2j * np.pi * (n - 1638) * 37 / 4096)
+    assert np.abs(f_re + 1j * f_im - ideal).max() < 4
+
+
+# SECTIONS AND PACKETS
+
+def test_prb_cut_and_empty_user():
+    assert fm.User(user_word(200, 100)).prbs() == (200, 73)
+    assert fm.User(user_word(273, 5)).prbs() is None
+    assert fm.User(user_word(10, 0)).prbs() is None
+
+
+def test_packet_layout():
+    re = np.arange(36, dtype=np.int64) * 100 - 1800
+    im = -re
+    desc = fm.descriptor(0xA5, 7, 3, 1, True, False, 200, 3)
+    data = fm.packet_bytes(fm.Section(desc, re, im), 5, 9)
+    assert len(data) == 16 + 28 * 3
+    assert data[:12] == bytes([0x10, 0, 0, 12 + 84, 0, 5, 9, 0x80, 0x10, 0xA5, 0x30, 0x43])
+    assert data[12:16] == bytes([0x00, 0x30, 200, 3])
+    beats = fm.packet_beats(data)
+    assert beats[-1][0] == 0x0F
+    assert all(keep == 0xFF for keep, _ in beats[:-1])
+
+
+def test_block_exponent():
+    values = np.array([255, -256] + [0] * 22)
+    assert fm.prb_exponent(values) == 0
+    values[0] = 256
+    assert fm.prb_exponent(values) == 1
+    values[0] = 32767
+    assert fm.prb_exponent(values) == 7
+
+
+# TOP
+
+def hyperframe_words(hfn, bfn=0):
+    words = []
+    for k in range(fm.HYPERFRAME_WORDS):
+        data = (hfn | bfn << 8) if k == 0 else 0
+        words.append((int(k == 0), data))
+    return words
+
+
+def test_lock_and_alarm():
+    top = Top()
+    for hfs, data in hyperframe_words(3)[:100]:
+        top.word(0, hfs, data)
+    assert top.links[0].locked and not top.links[0].alarm
+    top.word(0, 1, 4)
+    assert not top.links[0].locked and top.links[0].alarm
+    top.word(0, 1, 4)
+    assert top.links[0].locked and not top.links[0].alarm
+
+
+def test_commit_rules():
+    top = Top()
+    assert top.commit_refused(20) == "target"
+    assert top.commit_refused(0) is None
+    words = hyperframe_words(7)
+    for hfs, data in words[:3 * 3000]:
+        top.word(0, hfs, data)
+    assert top.links[0].current_slot() == 0
+    assert top.commit_refused(0) == "distance"
+    assert top.commit_refused(11) == "distance"
+    assert top.commit_refused(1) is None
+    for hfs, data in words[3 * 3000:3 * 3700]:
+        top.word(0, hfs, data)
+    assert top.commit_refused(1) == "margin"
+    assert top.commit_refused(2) is None
+    assert top.commit(2)
+    assert top.pending()
+    assert top.commit_refused(3) == "pending"
+
+
+def test_deframer_delivers_samples():
+    from gen_cases import LinkStream
+    rng = np.random.default_rng(9)
+    carriers = [rng.integers(0, 1 << 30, 3 * 32) for _ in range(4)]
+    stream = LinkStream(rng)
+    stream.junk(5)
+    stream.hyperframes(0, 0x1A5, carriers, 3)
+    top = Top()
+    received = [[] for _ in range(8)]
+    for n, lane in enumerate(top.lanes):
+        lane.sample = lambda iq, start=None, n=n: received[n].append((iq, start))
+    for entry in stream.slots:
+        top.word(0, *entry)
+    for a in range(4):
+        assert [iq for iq, _ in received[a]] == list(carriers[a])
+        assert received[a][0][1] == (0, 0, 0xA5, True)
+        assert all(start is None for _, start in received[a][1:])
+    assert all(not received[n] for n in range(4, 8))
+
+
+def test_symbol_timing():
+    assert fm.symbol_at(0) == 0
+    assert fm.symbol_at(4448) == 1
+    assert fm.symbol_at(4448 + 4384 * 12) == 13
+    assert fm.symbol_at(4449) is None
+    assert fm.symbol_offset(13) + 4384 == 61440
