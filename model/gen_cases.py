@@ -571,9 +571,133 @@ def top_commit_margin():
     return case.write()
 
 
+def lane_channels(rng, lane, delays):
+    return [random_channel(rng, delay + (lane % 3) - 1, 0.8) for delay in delays]
+
+
+def table_users(words, channels, modulation="qpsk"):
+    return [UserSignal(u, user.start, user.count, channels[u], modulation)
+            for u, user in enumerate(Table(words).users)]
+
+
+def top_dead_link():
+    rng = np.random.default_rng(204)
+    case = TopCase("top_dead_link", "link 1 silent while link 0 runs, commits tracked per link, "
+                   "link 1 given the latest accepted table when it locks")
+    first = table_words(110, 0, [0], [
+        user_word(10, 40, pre=PRE_TAPS, post=POST_TAPS),
+        user_word(30, 40, pre=PRE_TAPS, post=POST_TAPS)])
+    second = table_words(210, 1, [1], [
+        user_word(150, 60, pre=PRE_TAPS, post=POST_TAPS),
+        user_word(190, 83, pre=PRE_TAPS, post=POST_TAPS)])
+    third = table_words(310, 0, [1], [
+        user_word(0, 20, pre=PRE_TAPS, post=POST_TAPS),
+        user_word(100, 20, pre=PRE_TAPS, post=POST_TAPS)])
+    lanes = [lane_word() for _ in range(8)]
+    bfn = 0x0C3
+    end = SLOT_SAMPLES + symbol_offset(2)
+
+    # link 0 locks 4,096 samples before slot 1
+    hfn = 7
+    base = hfn * HYPERFRAME_SAMPLES
+    basic_frames = (end - base) // SAMPLES_PER_BASIC_FRAME + 1
+    stream = LinkStream(rng)
+    carriers = []
+    for a in range(4):
+        users = table_users(first, lane_channels(rng, a, [4, -5]))
+        level = LANE_LEVELS[a]
+        placed = []
+        for symbol, kind in ((0, "dmrs"), (1, "data")):
+            placed.append((SLOT_SAMPLES + symbol_offset(symbol),
+                           symbol_samples(rng, kind, users, first, 1, symbol, level)))
+        carriers.append(carrier_samples(rng, base, basic_frames * SAMPLES_PER_BASIC_FRAME, placed))
+    stream.hyperframes(hfn, bfn, carriers, basic_frames)
+    case.streams = [stream]
+
+    # link 1 stays silent until the next hyperframe of link 0
+    start = (hfn + 1) * HYPERFRAME_SAMPLES
+    basic_frames = (end - start) // SAMPLES_PER_BASIC_FRAME + 1
+    stream = LinkStream(rng)
+    stream.idle(3 * (start - base))
+    carriers = []
+    for a in range(4):
+        users = table_users(second, lane_channels(rng, 4 + a, [4, -5]))
+        level = LANE_LEVELS[4 + a]
+        placed = [(SLOT_SAMPLES + symbol_offset(1),
+                   symbol_samples(rng, "dmrs", users, second, 1, 1, level))]
+        carriers.append(carrier_samples(rng, start, basic_frames * SAMPLES_PER_BASIC_FRAME,
+                                        placed))
+    stream.hyperframes(hfn + 1, bfn, carriers, basic_frames)
+    case.streams.append(stream)
+
+    case.apb = table_writes(first, lanes) + [
+        ("r", 0x004), ("@", 0),
+        ("@", 1500), ("w", 0x008, 1), ("w", 0x008, 2), ("r", 0x008), ("r", 0x004)]
+    case.apb += table_writes(second, lanes) + [
+        ("@", 12600), ("r", 0x004), ("w", 0x008, 3), ("r", 0x008)]
+    case.apb += table_writes(third, lanes) + [("w", 0x008, 4)]
+    last = max(len(s.slots) for s in case.streams) - 1
+    case.apb += [("@", last), ("r", 0x004), ("r", 0x008), ("r", 0x00C), ("r", 0x100)]
+    return case.write()
+
+
+def top_relock():
+    rng = np.random.default_rng(205)
+    case = TopCase("top_relock", "link 0 drops lock at a misplaced hfs and relocks at the next "
+                   "hyperframe, taking the latest table at once with its held delays cleared")
+    first = table_words(400, 0, [0], [
+        user_word(20, 48, pre=PRE_TAPS, post=POST_TAPS),
+        user_word(50, 48, pre=PRE_TAPS, post=POST_TAPS)])
+    second = table_words(400, 0, [0], [
+        user_word(20, 72, continuing=True, pre=PRE_TAPS, post=POST_TAPS),
+        user_word(50, 72, continuing=True, pre=PRE_TAPS, post=POST_TAPS)])
+    lanes = [lane_word() for _ in range(8)]
+    bfn = 0x2E7
+    lag = 1800
+    basic_frames = symbol_offset(3) // SAMPLES_PER_BASIC_FRAME + 1
+    case.streams = []
+    for k in range(2):
+        stream = LinkStream(rng)
+        if k:
+            stream.idle(lag - 10)
+            stream.junk(10)
+        carriers = []
+        for a in range(4):
+            lane = 4 * k + a
+            channels = lane_channels(rng, lane, [-3, 7])
+            level = LANE_LEVELS[lane]
+            if k == 0:
+                plan = [(0, "dmrs", first), (1, "data", first), (2, "data", second)]
+            else:
+                plan = [(0, "dmrs", second), (1, "data", second), (2, "data", second)]
+            placed = []
+            for symbol, kind, words in plan:
+                users = table_users(words, channels)
+                placed.append((symbol_offset(symbol),
+                               symbol_samples(rng, kind, users, words, 0, symbol, level)))
+            carriers.append(carrier_samples(rng, 0, basic_frames * SAMPLES_PER_BASIC_FRAME,
+                                            placed))
+        stream.hyperframes(0, bfn, carriers, basic_frames)
+        case.streams.append(stream)
+
+    # A stray hfs on the control word of basic frame 240 (sample 7,680) cuts symbol 1 on link 0.
+    # The real hfs of HFN 1 follows 1,536 words later.
+    misplaced = 240 * BASIC_FRAME_WORDS
+    case.streams[0].slots[misplaced] = (1, case.streams[0].slots[misplaced][1])
+
+    case.apb = table_writes(first, lanes) + [("w", 0x008, 0)] + table_writes(second, lanes) + [
+        ("@", 0),
+        ("@", 600), ("w", 0x008, 1), ("r", 0x004),
+        ("@", 23400), ("r", 0x004), ("r", 0x008),
+        ("@", 25000), ("r", 0x004)]
+    last = max(len(s.slots) for s in case.streams) - 1
+    case.apb += [("@", last), ("r", 0x004), ("r", 0x00C)]
+    return case.write()
+
+
 LANE_CASES = [lane_dmrs_basic, lane_dmrs_2_7_11, lane_full_273, lane_power_mix, lane_user_change,
               lane_after_reset, lane_lock_loss]
-TOP_CASES = [top_workload, top_commit, top_commit_margin]
+TOP_CASES = [top_workload, top_commit, top_commit_margin, top_dead_link, top_relock]
 
 
 def summary(lanes):

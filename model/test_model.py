@@ -276,3 +276,95 @@ def test_symbol_timing():
     assert fm.symbol_at(4448 + 4384 * 12) == 13
     assert fm.symbol_at(4449) is None
     assert fm.symbol_offset(13) + 4384 == 61440
+
+
+def load_shadow(top, words):
+    for addr, word in zip((0x100, 0x104, 0x108, 0x10C, 0x110), words):
+        assert not top.apb_write(addr, word)
+    for n in range(8):
+        assert not top.apb_write(0x120 + 4 * n, words[5])
+
+
+def play(top, words, links=(0, 1)):
+    for hfs, data in words:
+        for k in links:
+            top.word(k, hfs, data)
+
+
+def small_table(n_id, start, dmrs_symbols, continuing=False):
+    return [slot_word(n_id, 0, 0, dmrs_symbols), user_word(start, 10, continuing=continuing),
+            user_word(start + 20, 10, continuing=continuing), SCALE_FFT, SCALE_CIR, lane_word()]
+
+
+def test_dead_link_never_blocks_commits():
+    top = Top()
+    first = small_table(10, 0, [0])
+    second = small_table(20, 40, [1])
+    third = small_table(30, 80, [1])
+    words = hyperframe_words(7)
+
+    # link 0 alone locked
+    play(top, words[:1500], links=(0,))
+    load_shadow(top, first)
+    assert not top.apb_write(0x008, 1)
+    assert top.lanes[0].target == 1 and top.lanes[0].active.words == [0] * 6
+    assert top.lanes[4].target is None and top.lanes[4].active.words == first
+    assert top.apb_write(0x008, 2)
+    assert top.status() == 0x1FF1
+
+    # promotion on link 0 clears the pending commit
+    play(top, words[1500:12600], links=(0,))
+    assert top.lanes[0].active.words == first
+    assert not top.pending()
+    load_shadow(top, second)
+    assert not top.apb_write(0x008, 3)
+    assert top.links[0].pending == 3 and top.links[1].pending is None
+    load_shadow(top, third)
+    assert top.apb_write(0x008, 4)
+
+    # link 1 takes the accepted table, never the shadow
+    play(top, hyperframe_words(8)[:100], links=(1,))
+    assert top.links[1].locked and top.links[1].pending is None
+    for n in range(4, 8):
+        assert top.lanes[n].active.words == second and top.lanes[n].target is None
+    assert top.lanes[0].target == 3 and top.lanes[0].active.words == first
+    assert top.apb_read(0x008) == (0x103, False)
+    assert top.apb_read(0x00C) == (2, False)
+
+
+def test_relock_reloads_latest_table_and_clears_delays():
+    top = Top()
+    first = small_table(10, 0, [0])
+    second = small_table(10, 0, [0], continuing=True)
+    load_shadow(top, first)
+    assert not top.apb_write(0x008, 0)
+    words = hyperframe_words(0)
+    play(top, words[:3000])
+    load_shadow(top, second)
+    assert not top.apb_write(0x008, 1)
+    play(top, words[3000:23040])
+    assert all(lane.held_valid == [True, True] for lane in top.lanes)
+
+    # stray hfs on link 0
+    top.word(0, 1, 0)
+    top.word(1, *words[23040])
+    assert top.status() == 0x1FF6
+    assert top.links[0].pending is None and top.links[1].pending == 1
+    assert all(top.lanes[n].held_valid == [False, False] for n in range(4))
+    assert all(top.lanes[n].held_valid == [True, True] for n in range(4, 8))
+    assert top.lanes[0].active.words == first
+
+    # relock at the next hyperframe
+    play(top, words[23041:])
+    play(top, hyperframe_words(1)[:1000])
+    assert top.status() == 0x1FF3
+    for n in range(4):
+        assert top.lanes[n].active.words == second and top.lanes[n].target is None
+        assert top.lanes[n].held_valid == [False, False]
+        assert top.lanes[n].receiving is None
+    for n in range(4, 8):
+        assert top.lanes[n].active.words == first and top.lanes[n].target == 1
+
+    # symbol 2 starts 640 samples after the relock
+    play(top, hyperframe_words(1)[1000:2000])
+    assert top.lanes[0].receiving is not None and top.lanes[0].receiving.symbol == 2

@@ -1,0 +1,62 @@
+Integration notes
+=================
+
+Chengdu-FHGW is delivered as the top ``fhgw_top`` with eight placements of the hardened lane ``fhgw_lane``. This page
+lists what chip integration needs beyond the interface description.
+
+Views
+-----
+
+``make views`` writes the hand-off views into ``build/views/``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Lane
+     - Top
+   * - GDS
+     - ``fhgw_lane.gds``
+     - ``fhgw_top.gds``, with the lane merged
+   * - LEF abstract
+     - ``fhgw_lane.lef``
+     - ``fhgw_top.lef``
+   * - Liberty, one file per corner
+     - ``fhgw_lane_{ss,tt,ff}.lib``
+     - ``fhgw_top_{ss,tt,ff}.lib``
+   * - Netlist
+     - ``fhgw_lane.v``
+     - ``fhgw_top.v``
+   * - Parasitics
+     - ``fhgw_lane_{ss,ff}.spef``
+     - ``fhgw_top_{ss,ff}.spef``
+   * - Constraints
+     - ``fhgw_lane.{func,shift}.sdc``
+     - ``fhgw_top.{func,shift}.sdc``
+
+Each Liberty view is written in a session with only its own corner loaded, from an SDC without ``set_driving_cell``,
+so the fast view carries fast clock-to-output delays and the clock port's driver is not counted into every arc.
+
+Clocks and resets
+-----------------
+
+* ``clk`` and ``pclk`` are asynchronous. Both must run in ``shift`` mode at 100 MHz.
+* ``rst_n`` and ``presetn`` may be asserted asynchronously and must be held for at least three cycles of the slower
+  clock. Each domain can be reset alone.
+* ``rst_n`` in the middle of a packet ends the AXI4-Stream without ``axis_tlast``. The packet engine's stream input must
+  be reset by the same ``rst_n``, so a partial packet is never joined to the next one.
+* ``axis_tready`` drives only flops. A long low ``axis_tready`` makes lanes drop whole symbols, counted in ``OVERRUN0``
+  to ``OVERRUN7``.
+
+Power
+-----
+
+The top's supply straps are on M8 and M9, and it is fed at 16 um bump pads on a 50 um pitch for each rail. Of the 2.5%
+static drop allowed, 2.0% is the top's and 0.5% the lane's.
+
+Scan
+----
+
+The top has 18 chains on ``scan_in[17:0]`` and ``scan_out[17:0]``, shifted with ``scan_en`` high and both clocks at
+100 MHz. Chains 0 to 7 run through lanes 0 to 3 in order, chains 8 to 15 through lanes 4 to 7, chain 16 holds the top's
+core flops and chain 17 its APB flops. The reset synchronizers are not on any chain.
