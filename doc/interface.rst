@@ -226,7 +226,12 @@ Resets
 * The core acts only on a request that it has seen low since its own reset ended, so neither reset creates or repeats an
   access.
 * No port accepts a transfer while the logic behind it is in reset. A reset must be held for at least three cycles of
-  the slower clock. The first APB access or CPRI word in the first cycle after a reset ends is taken normally.
+  the slower clock.
+* A reset pin passes a two-stage synchronizer, so a domain leaves reset at the third edge of its own clock after the pin
+  rises. The CPRI word at the third ``clk`` edge after ``rst_n`` rises is the first one taken. An APB access after
+  ``presetn`` rises is taken, with wait states up to the third ``pclk`` edge and none from then on. The APB side sees the
+  end of a core reset at the fifth ``pclk`` edge after ``rst_n`` rises, and answers core addresses with
+  ``apb_pslverr`` until then. An access or word in the first cycle after these edges is taken normally.
 * ``rst_n`` in the middle of a packet ends the stream without ``axis_tlast``. The packet engine's stream input must be
   reset with ``rst_n`` too (integration notes).
 

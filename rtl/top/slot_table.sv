@@ -1,0 +1,330 @@
+// Core copy of the committed slot table, the commit rules and the core registers.
+module slot_table (
+    input  logic             clk,
+    input  logic             rst_n,
+    input  logic             scan_en,
+
+    // CORE REGISTER ACCESS
+    input  logic             access_valid,
+    input  logic             access_write,
+    input  logic [3:0]       access_index,
+    input  logic [4:0]       access_target,
+    output logic             access_done,
+    output logic [31:0]      access_rdata,
+    output logic             access_error,
+
+    // SHADOW REGISTERS
+    input  logic [31:0]      shadow_slot,
+    input  logic [31:0]      shadow_user0,
+    input  logic [31:0]      shadow_user1,
+    input  logic [11:0]      shadow_scale_fft,
+    input  logic [21:0]      shadow_scale_cir,
+    input  logic [7:0][31:0] shadow_lane,
+
+    // LINKS
+    input  logic [1:0]       link_lock,
+    input  logic [1:0]       link_alarm,
+    input  logic [1:0][4:0]  link_slot,
+    input  logic [1:0]       link_ending,
+    input  logic [1:0]       link_symbol_event,
+    input  logic [1:0][4:0]  link_symbol_slot,
+
+    // LANES
+    input  logic [7:0]       lane_ready,
+    input  logic [7:0]       lane_overrun,
+    output logic [7:0]       cfg_valid,
+    output logic [1:0][2:0]  cfg_addr,
+    output logic [1:0][31:0] cfg_data
+);
+
+    localparam logic [3:0] INDEX_STATUS = 4'd1;
+    localparam logic [3:0] INDEX_COMMIT = 4'd2;
+    localparam logic [3:0] INDEX_REFUSED = 4'd3;
+
+    // INPUT REGISTERS
+    logic [1:0]      lock;
+    logic [1:0]      lock_before;
+    logic [1:0]      alarm;
+    logic [1:0][4:0] slot;
+    logic [1:0]      ending;
+    logic [1:0]      symbol_event;
+    logic [1:0][4:0] symbol_slot;
+    logic [7:0]      ready;
+    logic [7:0]      overrun;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            lock         <= 2'd0;
+            lock_before  <= 2'd0;
+            alarm        <= 2'd0;
+            slot         <= '0;
+            ending       <= 2'd0;
+            symbol_event <= 2'd0;
+            symbol_slot  <= '0;
+            ready        <= 8'd0;
+            overrun      <= 8'd0;
+        end else begin
+            lock         <= link_lock;
+            lock_before  <= lock;
+            alarm        <= link_alarm;
+            slot         <= link_slot;
+            ending       <= link_ending;
+            symbol_event <= link_symbol_event;
+            symbol_slot  <= link_symbol_slot;
+            ready        <= lane_ready;
+            overrun      <= lane_overrun;
+        end
+    end
+
+    // COMMIT DECISION
+    // A commit waits until neither link is writing its lanes.
+    logic [4:0]  target;
+    logic        commit_waiting;
+    logic        deciding;
+    logic        refuse;
+    logic        accept;
+    logic [1:0]  pending;
+    logic [4:0]  last_target;
+    logic        table_loaded;
+    logic [15:0] refused_count;
+    logic [1:0]  writer_idle;
+    logic        judge;
+    logic [1:0]  link_bad;
+    logic        refuse_now;
+
+    assign judge = commit_waiting & (&writer_idle);
+
+    for (genvar link = 0; link < 2; link++) begin : g_rule
+        logic [4:0] distance;
+
+        assign distance = (target >= slot[link]) ? target - slot[link] : target + 5'd20 - slot[link];
+        assign link_bad[link] = lock[link] & (pending[link] | (distance == 5'd0) | (distance > 5'd10)
+                                              | ((distance == 5'd1) & ending[link]));
+    end
+
+    assign refuse_now = (target >= 5'd20) | (|link_bad);
+    assign accept     = deciding & ~refuse;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            target         <= 5'd0;
+            commit_waiting <= 1'b0;
+            deciding       <= 1'b0;
+            refuse         <= 1'b0;
+            last_target    <= 5'd0;
+            table_loaded   <= 1'b0;
+            refused_count  <= 16'd0;
+        end else begin
+            if (access_valid & access_write) begin
+                target         <= access_target;
+                commit_waiting <= 1'b1;
+            end else if (judge) begin
+                commit_waiting <= 1'b0;
+            end
+            deciding <= judge;
+            if (judge) begin
+                refuse <= refuse_now;
+            end
+            if (accept) begin
+                last_target  <= target;
+                table_loaded <= 1'b1;
+            end
+            if (deciding & refuse & (refused_count != 16'hFFFF)) begin
+                refused_count <= refused_count + 16'd1;
+            end
+        end
+    end
+
+    // PENDING PER LINK
+    for (genvar link = 0; link < 2; link++) begin : g_pending
+        always_ff @(posedge clk) begin
+            if (!rst_n) begin
+                pending[link] <= 1'b0;
+            end else if (accept) begin
+                pending[link] <= lock[link];
+            end else if (~lock[link] | (symbol_event[link] & (symbol_slot[link] == last_target))) begin
+                pending[link] <= 1'b0;
+            end
+        end
+    end
+
+    // CORE COPY
+    logic            copy_clk;
+    logic [31:0]     copy_slot;
+    logic [31:0]     copy_user0;
+    logic [31:0]     copy_user1;
+    logic [11:0]     copy_scale_fft;
+    logic [21:0]     copy_scale_cir;
+    logic [7:0][31:0] copy_lane;
+
+    clock_gate u_copy_gate (
+        .clk     (clk),
+        .enable  (accept),
+        .rst_n   (rst_n),
+        .scan_en (scan_en),
+        .gclk    (copy_clk)
+    );
+
+    // The shadow registers sit in the APB domain and hold still while the commit write waits.
+    always_ff @(posedge copy_clk) begin
+        if (!rst_n) begin
+            copy_slot      <= 32'd0;
+            copy_user0     <= 32'd0;
+            copy_user1     <= 32'd0;
+            copy_scale_fft <= 12'd0;
+            copy_scale_cir <= 22'd0;
+            copy_lane      <= '0;
+        end else begin
+            copy_slot      <= shadow_slot;
+            copy_user0     <= shadow_user0;
+            copy_user1     <= shadow_user1;
+            copy_scale_fft <= shadow_scale_fft;
+            copy_scale_cir <= shadow_scale_cir;
+            copy_lane      <= shadow_lane;
+        end
+    end
+
+    // LANE WRITERS
+    // A relock is written before a commit that waits behind it.
+    for (genvar link = 0; link < 2; link++) begin : g_writer
+        logic       commit_request;
+        logic       commit_at_once;
+        logic       relock_request;
+        logic       running;
+        logic       at_once;
+        logic [3:0] step;
+
+        assign writer_idle[link] = ~running & ~commit_request & ~relock_request;
+
+        always_ff @(posedge clk) begin
+            if (!rst_n) begin
+                commit_request <= 1'b0;
+                commit_at_once <= 1'b0;
+                relock_request <= 1'b0;
+                running        <= 1'b0;
+                at_once        <= 1'b0;
+                step           <= 4'd0;
+            end else begin
+                if (accept) begin
+                    commit_request <= 1'b1;
+                    commit_at_once <= ~lock[link];
+                end
+                if (lock[link] & ~lock_before[link] & (table_loaded | accept)) begin
+                    relock_request <= 1'b1;
+                end
+                if (running) begin
+                    step <= step + 4'd1;
+                    if (step == 4'd9) begin
+                        running <= 1'b0;
+                    end
+                end else if (relock_request) begin
+                    running        <= 1'b1;
+                    at_once        <= 1'b1;
+                    step           <= 4'd0;
+                    relock_request <= 1'b0;
+                end else if (commit_request) begin
+                    running        <= 1'b1;
+                    at_once        <= commit_at_once;
+                    step           <= 4'd0;
+                    commit_request <= 1'b0;
+                end
+            end
+        end
+
+        always_ff @(posedge clk) begin
+            if (!rst_n) begin
+                cfg_valid[4*link+:4] <= 4'd0;
+                cfg_addr[link]       <= 3'd0;
+                cfg_data[link]       <= 32'd0;
+            end else begin
+                cfg_valid[4*link+:4] <= 4'd0;
+                if (running) begin
+                    unique case (step)
+                        4'd0: begin
+                            cfg_valid[4*link+:4] <= 4'b1111;
+                            cfg_addr[link]       <= 3'd0;
+                            cfg_data[link]       <= copy_slot;
+                        end
+                        4'd1: begin
+                            cfg_valid[4*link+:4] <= 4'b1111;
+                            cfg_addr[link]       <= 3'd1;
+                            cfg_data[link]       <= copy_user0;
+                        end
+                        4'd2: begin
+                            cfg_valid[4*link+:4] <= 4'b1111;
+                            cfg_addr[link]       <= 3'd2;
+                            cfg_data[link]       <= copy_user1;
+                        end
+                        4'd3: begin
+                            cfg_valid[4*link+:4] <= 4'b1111;
+                            cfg_addr[link]       <= 3'd3;
+                            cfg_data[link]       <= {20'd0, copy_scale_fft};
+                        end
+                        4'd4: begin
+                            cfg_valid[4*link+:4] <= 4'b1111;
+                            cfg_addr[link]       <= 3'd4;
+                            cfg_data[link]       <= {10'd0, copy_scale_cir};
+                        end
+                        4'd5, 4'd6, 4'd7, 4'd8: begin
+                            cfg_valid[4*link+:4] <= 4'd1 << (step - 4'd5);
+                            cfg_addr[link]       <= 3'd5;
+                            cfg_data[link]       <= copy_lane[4 * link + 32'(step - 4'd5)];
+                        end
+                        default: begin
+                            cfg_valid[4*link+:4] <= 4'b1111;
+                            cfg_addr[link]       <= 3'd6;
+                            cfg_data[link]       <= {26'd0, at_once, last_target};
+                        end
+                    endcase
+                end
+            end
+        end
+    end
+
+    // COUNTERS
+    logic [7:0][15:0] overrun_count;
+
+    for (genvar lane = 0; lane < 8; lane++) begin : g_overrun
+        always_ff @(posedge clk) begin
+            if (!rst_n) begin
+                overrun_count[lane] <= 16'd0;
+            end else if (overrun[lane] & (overrun_count[lane] != 16'hFFFF)) begin
+                overrun_count[lane] <= overrun_count[lane] + 16'd1;
+            end
+        end
+    end
+
+    // REGISTER READ
+    logic        pending_any;
+    logic [31:0] read_value;
+
+    assign pending_any = |pending;
+
+    always_comb begin
+        unique case (access_index)
+            INDEX_STATUS: read_value = {19'd0, pending_any, ready, alarm, lock};
+            INDEX_COMMIT: read_value = {23'd0, pending_any, 3'd0, last_target};
+            INDEX_REFUSED: read_value = {16'd0, refused_count};
+            4'd4, 4'd5, 4'd6, 4'd7, 4'd8, 4'd9, 4'd10, 4'd11: read_value = {16'd0, overrun_count[3'(access_index - 4'd4)]};
+            default: read_value = 32'd0;
+        endcase
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            access_done  <= 1'b0;
+            access_rdata <= 32'd0;
+            access_error <= 1'b0;
+        end else begin
+            access_done <= (access_valid & ~access_write) | deciding;
+            if (access_valid & ~access_write) begin
+                access_rdata <= read_value;
+                access_error <= 1'b0;
+            end else if (deciding) begin
+                access_rdata <= 32'd0;
+                access_error <= refuse;
+            end
+        end
+    end
+
+endmodule
