@@ -1,0 +1,19 @@
+// Behavioural model of the kit's integrated clock gate.
+module ICGx1_ASAP7_75t_R (
+    output wire GCLK,
+    input  wire ENA,
+    input  wire SE,
+    input  wire CLK
+);
+
+    reg open;
+
+    always @(CLK or ENA or SE) begin
+        if (!CLK) begin
+            open = ENA | SE;
+        end
+    end
+
+    assign GCLK = CLK & open;
+
+endmodule
