@@ -1,0 +1,76 @@
+{
+  "top": "fhgw_lane",
+  "files": [
+    "rtl/common/clock_gate.sv",
+    "rtl/common/reset_sync.sv",
+    "rtl/common/sram_sp.sv",
+    "rtl/common/sync_bit.sv",
+    "rtl/lane/lane_types.sv",
+    "rtl/lane/addr_gen.sv",
+    "rtl/lane/butterfly.sv",
+    "rtl/lane/cir_window.sv",
+    "rtl/lane/complex_product.sv",
+    "rtl/lane/data_store.sv",
+    "rtl/lane/dmrs_corr.sv",
+    "rtl/lane/fft_engine.sv",
+    "rtl/lane/fhgw_lane.sv",
+    "rtl/lane/lane_cfg.sv",
+    "rtl/lane/lane_ingest.sv",
+    "rtl/lane/lane_out.sv",
+    "rtl/lane/peak_search.sv",
+    "rtl/lane/phase_rotate.sv",
+    "rtl/lane/store_pair.sv",
+    "rtl/lane/sync_fifo.sv",
+    "rtl/lane/twiddle_init.sv",
+    "rtl/lane/two_bank_store.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.904,
+      "target_ns": 0.904
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "fhgw_lane_tb",
+    "files": [
+      "tb/common/stream_checker.sv",
+      "tb/lane/fhgw_lane_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+case=lane_dmrs_basic"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/fhgw_model.py",
+  "macros": [
+    "fakeram_256x128",
+    "fakeram_256x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/fhgw_lane.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_dmrs_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
