@@ -80,7 +80,8 @@
   "model": "model/fhgw_model.py",
   "macros": [
     "fakeram_256x128",
-    "fakeram_256x64"
+    "fakeram_256x64",
+    "fhgw_lane"
   ],
   "platform": "asap7",
   "flow": {
