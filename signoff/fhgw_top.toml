@@ -25,6 +25,13 @@ lef = "build/lane/fhgw_lane.lef"
 gds = "build/lane/fhgw_lane.gds"
 lib = { slow = "build/lane/fhgw_lane_SS.lib", typical = "build/lane/fhgw_lane_TT.lib", fast = "build/lane/fhgw_lane_FF.lib" }
 
+# Scan ports carry nothing in func mode, so they get a token 90 ps of outside delay.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.09]
+output_ns = [0.0, 0.09]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -1,0 +1,183 @@
+THREADS ?= 4
+BUILD ?= build
+LANE := $(BUILD)/lane
+TOP := $(BUILD)/top
+
+include tools/tools.mk
+
+export FLOW_HOME ?= /opt/orfs/flow
+
+# SOURCES
+# The design descriptions list the RTL; before they exist every file under rtl/common and the level's folder is read.
+rtl_files = $(shell if [ -f designs/$(1).json ]; then \
+	python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json; \
+	else ls rtl/common/*.sv $(2) 2>/dev/null; fi)
+LANE_FILES := $(call rtl_files,fhgw_lane,rtl/lane/*.sv)
+TOP_FILES := $(call rtl_files,fhgw_top,rtl/lane/*.sv rtl/top/*.sv)
+
+READ_TCL := flow/read_libraries.tcl flow/read_lefs.tcl
+PLACE_TCL := flow/layers.tcl flow/cells.tcl
+
+.PHONY: all lane-synth lane-floorplan lane-ir lane-scan lane-clock-gates lane-place-global lane-stitch lane-constraints lane-place \
+	lane-views top-synth top-floorplan top-ir top-scan top-clock-gates top-place-global top-stitch top-constraints top-place \
+	pictures check-floorplan clean FORCE
+
+all: top-place pictures check-floorplan
+
+# STAGE REDO BY CONTENT
+# A stage's stamp holds the hash of its inputs and is rewritten only when that hash changes, so a stage is
+# redone when what it reads has changed, not when a file was merely touched.
+# $(call stamp,STAMP,FILES,WORDS)
+define stamp
+$(1): $(2) FORCE
+	@mkdir -p $$(dir $$@)
+	@{ cat $(2) /dev/null | sha256sum; echo '$(3)'; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv $$@.new $$@; fi
+endef
+
+# LANE
+$(eval $(call stamp,$(LANE)/synth.stamp,$(LANE_FILES) tools/synth.tcl tools/tools.mk flow/cells.tcl \
+	constraints/fhgw_lane.func.sdc,$(LANE_FILES)))
+$(LANE)/synth.v: $(LANE)/synth.stamp
+	$(call synthesize,fhgw_lane,$(LANE_FILES),constraints/fhgw_lane.func.sdc,$(LANE),,)
+	cp $(LANE)/cells.txt $(LANE)/synth_cells.txt
+
+$(eval $(call stamp,$(LANE)/floorplan.stamp,$(LANE)/synth.v flow/lane_floorplan.tcl flow/power.tcl $(READ_TCL) \
+	constraints/fhgw_lane.func.sdc))
+$(LANE)/1_floorplan.odb: $(LANE)/floorplan.stamp
+	$(call layout,fhgw_lane,$(LANE),flow/lane_floorplan.tcl,1_floorplan)
+
+$(eval $(call stamp,$(LANE)/ir.stamp,$(LANE)/1_floorplan.odb flow/lane_ir.tcl flow/power.tcl))
+$(LANE)/1_floorplan_ir.rpt: $(LANE)/ir.stamp
+	$(call layout,fhgw_lane,$(LANE),flow/lane_ir.tcl,1_floorplan_ir)
+
+$(eval $(call stamp,$(LANE)/scan.stamp,$(LANE)/1_floorplan.odb $(LANE)/1_floorplan_ir.rpt flow/scan_swap.tcl))
+$(LANE)/2_1_scan_swap.odb: $(LANE)/scan.stamp
+	$(call layout,fhgw_lane,$(LANE),flow/scan_swap.tcl,2_1_scan_swap)
+
+$(eval $(call stamp,$(LANE)/gates.stamp,$(LANE)/2_1_scan_swap.odb flow/clock_gates.tcl))
+$(LANE)/2_2_clock_gates.odb: $(LANE)/gates.stamp
+	$(call layout,fhgw_lane,$(LANE),flow/clock_gates.tcl,2_2_clock_gates)
+
+$(eval $(call stamp,$(LANE)/global.stamp,$(LANE)/2_2_clock_gates.odb flow/place_global.tcl flow/checks.tcl $(PLACE_TCL) \
+	constraints/fhgw_lane.func.sdc))
+$(LANE)/3_1_place_global.odb: $(LANE)/global.stamp
+	$(call layout,fhgw_lane,$(LANE),flow/place_global.tcl,3_1_place_global)
+
+$(eval $(call stamp,$(LANE)/stitch.stamp,$(LANE)/3_1_place_global.odb flow/scan_stitch.tcl))
+$(LANE)/3_2_scan_stitch.odb: $(LANE)/stitch.stamp
+	$(call layout,fhgw_lane,$(LANE),flow/scan_stitch.tcl,3_2_scan_stitch)
+
+# Both modes' constraints are held to the stitched design before placement ends.
+$(eval $(call stamp,$(LANE)/constraints.stamp,$(LANE)/3_2_scan_stitch.odb flow/check_constraints.tcl \
+	tools/hooks/check_constraints.tcl constraints/fhgw_lane.func.sdc constraints/fhgw_lane.shift.sdc))
+$(LANE)/constraints_func.rpt $(LANE)/constraints_shift.rpt &: $(LANE)/constraints.stamp
+	$(call check_constraints,fhgw_lane,$(LANE),func)
+	$(call check_constraints,fhgw_lane,$(LANE),shift)
+
+$(eval $(call stamp,$(LANE)/place.stamp,$(LANE)/3_2_scan_stitch.odb $(LANE)/constraints_func.rpt \
+	flow/place_detail.tcl flow/checks.tcl $(PLACE_TCL) constraints/fhgw_lane.func.sdc))
+$(LANE)/3_3_place.odb: $(LANE)/place.stamp
+	$(call layout,fhgw_lane,$(LANE),flow/place_detail.tcl,3_3_place)
+
+lane-synth: $(LANE)/synth.v
+lane-floorplan: $(LANE)/1_floorplan.odb
+lane-ir: $(LANE)/1_floorplan_ir.rpt
+lane-scan: $(LANE)/2_1_scan_swap.odb
+lane-clock-gates: $(LANE)/2_2_clock_gates.odb
+lane-place-global: $(LANE)/3_1_place_global.odb
+lane-stitch: $(LANE)/3_2_scan_stitch.odb
+lane-constraints: $(LANE)/constraints_func.rpt
+lane-place: $(LANE)/3_3_place.odb
+lane-views: $(LANE)/fhgw_lane.lef
+
+# Hardened views of the placed lane for the top, one session for each corner
+$(eval $(call stamp,$(LANE)/views.stamp,$(LANE)/3_3_place.odb flow/lane_views.tcl constraints/fhgw_lane.func.sdc))
+$(LANE)/fhgw_lane.lef $(LANE)/fhgw_lane_SS.lib $(LANE)/fhgw_lane_power.txt &: $(LANE)/views.stamp
+	$(foreach corner,SS FF TT,CORNER=$(corner) $(call layout,fhgw_lane,$(LANE),flow/lane_views.tcl,views_$(corner)) &&) true
+
+
+# TOP
+# The lanes enter as hardened blocks, by their abstract and their timing views.
+TOP_LANE_VIEWS := $(LANE)/fhgw_lane.lef $(LANE)/fhgw_lane_SS.lib
+export LANE_LEF := $(LANE)/fhgw_lane.lef
+export LANE_POWER := $(LANE)/fhgw_lane_power.txt
+top_layout = LANE_LIBERTY=$(LANE)/fhgw_lane_SS.lib $(call layout,fhgw_top,$(TOP),$(1),$(2))
+
+$(eval $(call stamp,$(TOP)/synth.stamp,$(TOP_FILES) $(LANE)/fhgw_lane_SS.lib tools/synth.tcl tools/tools.mk \
+	flow/cells.tcl constraints/fhgw_top.func.sdc,$(TOP_FILES)))
+$(TOP)/synth.v: $(TOP)/synth.stamp
+	$(call synthesize,fhgw_top,$(TOP_FILES),constraints/fhgw_top.func.sdc,$(TOP),fhgw_lane,$(LANE)/fhgw_lane_SS.lib)
+	cp $(TOP)/cells.txt $(TOP)/synth_cells.txt
+
+$(eval $(call stamp,$(TOP)/floorplan.stamp,$(TOP)/synth.v $(TOP_LANE_VIEWS) flow/top_floorplan.tcl flow/power.tcl \
+	$(READ_TCL) constraints/fhgw_top.func.sdc))
+$(TOP)/1_floorplan.odb: $(TOP)/floorplan.stamp
+	$(call top_layout,flow/top_floorplan.tcl,1_floorplan)
+
+$(eval $(call stamp,$(TOP)/ir.stamp,$(TOP)/1_floorplan.odb $(LANE)/fhgw_lane_power.txt flow/top_ir.tcl flow/power.tcl))
+$(TOP)/1_floorplan_ir.rpt: $(TOP)/ir.stamp
+	$(call top_layout,flow/top_ir.tcl,1_floorplan_ir)
+
+$(eval $(call stamp,$(TOP)/scan.stamp,$(TOP)/1_floorplan.odb $(TOP)/1_floorplan_ir.rpt flow/scan_swap.tcl))
+$(TOP)/2_1_scan_swap.odb: $(TOP)/scan.stamp
+	$(call top_layout,flow/scan_swap.tcl,2_1_scan_swap)
+
+$(eval $(call stamp,$(TOP)/gates.stamp,$(TOP)/2_1_scan_swap.odb flow/clock_gates.tcl))
+$(TOP)/2_2_clock_gates.odb: $(TOP)/gates.stamp
+	$(call top_layout,flow/clock_gates.tcl,2_2_clock_gates)
+
+$(eval $(call stamp,$(TOP)/global.stamp,$(TOP)/2_2_clock_gates.odb flow/place_global.tcl flow/checks.tcl $(PLACE_TCL) \
+	constraints/fhgw_top.func.sdc))
+$(TOP)/3_1_place_global.odb: $(TOP)/global.stamp
+	$(call top_layout,flow/place_global.tcl,3_1_place_global)
+
+$(eval $(call stamp,$(TOP)/stitch.stamp,$(TOP)/3_1_place_global.odb flow/top_scan_stitch.tcl))
+$(TOP)/3_2_scan_stitch.odb: $(TOP)/stitch.stamp
+	$(call top_layout,flow/top_scan_stitch.tcl,3_2_scan_stitch)
+
+$(eval $(call stamp,$(TOP)/constraints.stamp,$(TOP)/3_2_scan_stitch.odb flow/check_constraints.tcl \
+	tools/hooks/check_constraints.tcl constraints/fhgw_top.func.sdc constraints/fhgw_top.shift.sdc))
+$(TOP)/constraints_func.rpt $(TOP)/constraints_shift.rpt &: $(TOP)/constraints.stamp
+	LANE_LIBERTY=$(LANE)/fhgw_lane_SS.lib $(call check_constraints,fhgw_top,$(TOP),func)
+	LANE_LIBERTY=$(LANE)/fhgw_lane_SS.lib $(call check_constraints,fhgw_top,$(TOP),shift)
+
+$(eval $(call stamp,$(TOP)/place.stamp,$(TOP)/3_2_scan_stitch.odb $(TOP)/constraints_func.rpt \
+	flow/place_detail.tcl flow/checks.tcl $(PLACE_TCL) constraints/fhgw_top.func.sdc))
+$(TOP)/3_3_place.odb: $(TOP)/place.stamp
+	$(call top_layout,flow/place_detail.tcl,3_3_place)
+
+top-synth: $(TOP)/synth.v
+top-floorplan: $(TOP)/1_floorplan.odb
+top-ir: $(TOP)/1_floorplan_ir.rpt
+top-scan: $(TOP)/2_1_scan_swap.odb
+top-clock-gates: $(TOP)/2_2_clock_gates.odb
+top-place-global: $(TOP)/3_1_place_global.odb
+top-stitch: $(TOP)/3_2_scan_stitch.odb
+top-constraints: $(TOP)/constraints_func.rpt
+top-place: $(TOP)/3_3_place.odb
+
+# PICTURES
+# Drawn by the open layout viewer from each level's placed DEF.
+doc/fhgw_lane_placed.png: $(LANE)/3_3_place.odb
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(LANE)/3_3_place.def PICTURE_PNG=$@ PICTURE_WIDTH=320 \
+	openroad -threads $(THREADS) -no_init -no_splash -exit flow/picture.tcl > $(LANE)/picture.log 2>&1 || (tail -20 $(LANE)/picture.log; exit 1)
+
+doc/fhgw_top_placed.png: $(TOP)/3_3_place.odb
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS=$(LANE_LEF) PICTURE_DEF=$(TOP)/3_3_place.def PICTURE_PNG=$@ PICTURE_WIDTH=800 \
+	openroad -threads $(THREADS) -no_init -no_splash -exit flow/picture.tcl > $(TOP)/picture.log 2>&1 || (tail -20 $(TOP)/picture.log; exit 1)
+
+pictures: doc/fhgw_lane_placed.png doc/fhgw_top_placed.png
+
+# CHECKS
+check-floorplan: $(LANE)/3_3_place.odb $(TOP)/3_3_place.odb
+	DESIGN=fhgw_lane BUILD=$(LANE) openroad -threads $(THREADS) -no_init -no_splash -exit scripts/check_floorplan.tcl > $(LANE)/check_floorplan.log 2>&1 \
+	|| (grep -E '^(ok|FAIL)' $(LANE)/check_floorplan.log; exit 1)
+	DESIGN=fhgw_top BUILD=$(TOP) openroad -threads $(THREADS) -no_init -no_splash -exit scripts/check_floorplan.tcl > $(TOP)/check_floorplan.log 2>&1 \
+	|| (grep -E '^(ok|FAIL)' $(TOP)/check_floorplan.log; exit 1)
+	grep -hE '^(ok|FAIL)' $(LANE)/check_floorplan.log $(TOP)/check_floorplan.log
+
+clean:
+	rm -rf $(LANE) $(TOP)
+
+FORCE:

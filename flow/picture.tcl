@@ -1,0 +1,19 @@
+source flow/read_lefs.tcl
+if {[info exists ::env(PICTURE_LEFS)]} {
+    foreach lef [split [string trim $::env(PICTURE_LEFS)]] { read_lef $lef }
+}
+read_def $::env(PICTURE_DEF)
+
+# Cells, macros and pins only, since the grid and the wires would hide them.
+set view {
+    gui::fit
+    gui::set_display_controls "*" visible false
+    gui::set_display_controls "Layers/*" visible true
+    gui::set_display_controls "Instances/*" visible true
+    gui::set_display_controls "Shape Types/Pins" visible true
+    gui::set_display_controls "Misc/Instances/Pins" visible false
+    gui::set_display_controls "Misc/Scale bar" visible true
+    gui::set_display_controls "Misc/Detailed view" visible true
+    save_image -width $::env(PICTURE_WIDTH) $::env(PICTURE_PNG)
+}
+gui::show $view false
