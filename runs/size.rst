@@ -16,7 +16,7 @@ synthesis of each level with scan-ready flops and clock gates, in the flow's syn
      - Cell area (um2)
    * - lane
      - 2
-     - 59123ba (first netlist, before the RTL was complete)
+     - none, a first netlist of the RTL while it was being written
      - 51,014
      - 8,412
      - --
