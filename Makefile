@@ -4,6 +4,7 @@ LANE := $(BUILD)/lane
 TOP := $(BUILD)/top
 
 include tools/tools.mk
+include scripts/ci.mk
 
 export FLOW_HOME ?= /opt/orfs/flow
 
