@@ -4,7 +4,6 @@ LANE := $(BUILD)/lane
 TOP := $(BUILD)/top
 
 include tools/tools.mk
-include scripts/ci.mk
 
 export FLOW_HOME ?= /opt/orfs/flow
 
@@ -182,3 +181,5 @@ clean:
 	rm -rf $(LANE) $(TOP)
 
 FORCE:
+
+include scripts/ci.mk
