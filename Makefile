@@ -182,4 +182,5 @@ clean:
 
 FORCE:
 
+include scripts/checks.mk
 include scripts/ci.mk
