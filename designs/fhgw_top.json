@@ -73,7 +73,10 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+case=top_workload"
+      "+case=top_workload",
+      "+case=top_commit +apb_reset_commit=5 +tready_percent=70 +seed=4",
+      "+case=top_relock",
+      "+case=top_dead_link"
     ]
   },
   "spec": "doc/plan.rst",

@@ -78,7 +78,7 @@ module data_store (
         end
     end
 
-    assert property (@(posedge clk) disable iff (!rst_n) !conflict);
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !conflict);
 
     // PAIRS
     // Pair n holds bank n of both halves, half 0 in u_sram0 and half 1 in u_sram1.
