@@ -2,9 +2,11 @@ Design review
 =============
 
 The plan was reviewed before any design work by reviewers who had no part in it, working concrete cases through it and
-recomputing its budgets. A second reading of the plan against the requirements added the cases R2-1 to R2-6. Every row
-below held for the plan as it then stood. The fix is what the specification now says, and the last column names the
-bench run or sign-off item that shows it.
+recomputing its budgets. A second reading of the plan against the requirements added the cases R2-1 to R2-6. M-1 was
+found while the reference model was written. The revised specification then had its own review, which worked cases
+through the changed parts and gave R3-1 to R3-12. Every row held for the specification as it then stood. The fix is
+what the specification now says, and the last column names the bench run or sign-off item that shows it. Two rows are
+still open and are listed in ``signoff/pending``.
 
 .. list-table::
    :header-rows: 1
@@ -123,3 +125,78 @@ bench run or sign-off item that shows it.
      - Delays are copied into each data half, correlation waits until the pilot store is read out, and every half that
        is not free counts as busy in the overrun rule.
      - top bench run holding ``axis_tready`` low
+   * - M-1
+     - A DMRS symbol with two users sharing all 273 PRBs sent a response per user, which took about 24,750 + 26,208 =
+       50,950 cycles, past the 39,456-cycle symbol period.
+     - serious
+     - One response section per DMRS symbol over its users' PRB span, since one back transform serves both windows.
+     - top bench workload with both users on all PRBs (``bench_symbol_cycles`` 38,440)
+   * - R3-1
+     - A DMRS symbol's table lived only in its data half, which is freed after correlation, so under back-pressure its
+       response could leave with the next symbol's slot, span and comb.
+     - serious
+     - The table moves into a pilot-store copy at correlation and lasts until the response is read out.
+     - lane bench runs with random ``out_ready``
+   * - R3-2
+     - Lanes of an unlocked link promoted a commit at once, and a relocked link was reloaded at once, so with a target 10
+       slots ahead four antennas ran the next table for up to 5 ms while the other four ran the current one.
+     - serious
+     - Still open. The core must keep the active and the pending table and rewrite both at relock, the pending one with
+       its target.
+     - none yet (listed in ``signoff/pending``)
+   * - R3-3
+     - Data is rotated by each user's delay but the response is not, and no packet field carries the delay or whether
+       the data was rotated, so a DU cannot equalize rotated data with the response.
+     - serious
+     - Still open. A per-user rotated response does not fit the symbol period (M-1), so the delay and the rotated flag
+       should go into the section header.
+     - none yet (listed in ``signoff/pending``)
+   * - R3-4
+     - If a half copied the table at the symbol start, a symbol later dropped by overrun would overwrite the table of the
+       symbol still being read out of that half.
+     - serious
+     - The table stays in a staging copy until the first kept sample and enters the half only when the half is free.
+     - lane bench overrun run
+   * - R3-5
+     - A lock loss cleared the held delays at once, out of the engine's order, so a DMRS symbol in flight could set
+       them again after the loss.
+     - minor
+     - Specified as built: a symbol already received when lock falls keeps its effect.
+     - lane bench, case ``lane_lock_loss``
+   * - R3-6
+     - When the first symbol after a promotion was dropped, the clearing of non-continuing users' delays was lost.
+     - minor
+     - A dropped symbol passes the promotion mark to the next stored symbol.
+     - no directed run yet
+   * - R3-7
+     - If the APB domain's copy of the core reset flag reset to "core in reset", an APB reset alone would make core
+       addresses answer with ``apb_pslverr``.
+     - minor
+     - The flag resets to "running" in its own domain, as built, and the interface says so.
+     - top bench run with ``presetn`` during a table copy
+   * - R3-8
+     - A reset pin changing inside a synchronizer's recovery window releases the domain one edge later than stated.
+     - minor
+     - The interface states the edges for a pin changing clear of a clock edge, and one edge later otherwise.
+     - top bench reset runs
+   * - R3-9
+     - The order of a relock rewrite against the link's first symbol and against a commit copy was not stated.
+     - minor
+     - The core serializes them, rewrite first, and the rewrite ends before the link's first sample.
+     - top bench, case ``top_relock``
+   * - R3-10
+     - A valid user without PRBs would stretch the DMRS span down to PRB 0, and a symbol with no user PRBs had no
+       section size.
+     - minor
+     - The span counts only valid users with PRBs, and no section is sent when there is none.
+     - lane bench, case ``lane_dmrs_2_7_11``
+   * - R3-11
+     - The correlation budget left out the 102 zero words of the pilot store.
+     - minor
+     - The budget now gives the measured 822 cycles, zero words included.
+     - lane bench ``bench_dmrs_cycles`` 24,439
+   * - R3-12
+     - The late change sized its pass for 64 taps a user, but a window can hold 127.
+     - minor
+     - The plan sizes the pass for 127 taps a user.
+     - ECO bench runs (not built yet)

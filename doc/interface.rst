@@ -208,6 +208,8 @@ Requests that meet
 * A commit against promotion in a lane: the refusal rule keeps every copy at least 512 samples (4,608 cycles) ahead of
   the target slot's first symbol, and the copy into the lanes takes under 20 cycles, so a lane never promotes a table that
   is partly written.
+* A relock rewrite against a commit: the core serializes them on the ``cfg_*`` path, the rewrite first, and a commit
+  waits for a rewrite in progress. The rewrite ends before the relocked link delivers its first sample.
 * Table writes over ``cfg_*`` against a symbol entering processing: a lane uses only its active table at a symbol start,
   and ``cfg_*`` writes go to its next copy. Promotion happens at the symbol start, before the half copies the table.
 * Readout against the next symbol's arrival: see the overrun rule in the lane section.
@@ -231,7 +233,11 @@ Resets
   rises. The CPRI word at the third ``clk`` edge after ``rst_n`` rises is the first one taken. An APB access after
   ``presetn`` rises is taken, with wait states up to the third ``pclk`` edge and none from then on. The APB side sees the
   end of a core reset at the fifth ``pclk`` edge after ``rst_n`` rises, and answers core addresses with
-  ``apb_pslverr`` until then. An access or word in the first cycle after these edges is taken normally.
+  ``apb_pslverr`` until then. An access or word in the first cycle after these edges is taken normally. The edges are
+  counted from a pin change clear of a clock edge, and may come one edge later when the pin changes within a
+  synchronizer's recovery window.
+* Each domain's copy of the other domain's reset flag is reset by its own domain to "the other side is running", so an
+  APB reset alone never makes core addresses answer with ``apb_pslverr``.
 * ``rst_n`` in the middle of a packet ends the stream without ``axis_tlast``. The packet engine's stream input must be
   reset with ``rst_n`` too (integration notes).
 

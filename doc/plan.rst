@@ -104,8 +104,9 @@ word in bits ``32p + 31`` to ``32p``. I and Q are sign-extended from 15 to 16 bi
 
 A symbol is taken only when the lane is ready, ``in_lock`` is high, the lane is enabled (``LANE[0]``) and at least one
 user of the active table is valid. It is a DMRS symbol when bit ``in_symbol`` of the DMRS mask of the active table is
-set. The lane copies the active table, the symbol, slot and frame into the half that receives it, so a later table
-change never reaches a symbol in flight.
+set. The lane holds the active table and the symbol, slot and frame in a staging copy from the symbol start, and
+copies them into the half at the first kept sample, when the half is known to be free. A later table change never
+reaches a symbol in flight, and a dropped symbol never touches another symbol's copy.
 
 Data store halves
 ~~~~~~~~~~~~~~~~~
@@ -134,7 +135,8 @@ DMRS symbol
    ``P = (1 - 2 g(2m)) + j (1 - 2 g(2m + 1))``, where ``g`` is the Gold sequence of TS 38.211 section 5.2.1 with
    ``c_init = (2^17 (14 slot + symbol + 1)(2 N_ID + 1) + 2 N_ID + n_SCID) mod 2^31`` formed for this symbol.
    ``Y = sat16(rnd(X conj(P), 1))``, that is ``Yr = rnd(xr pr + xi pi, 1)`` and ``Yi = rnd(xi pr - xr pi, 1)``.
-   ``Y`` is written in natural order. The data half is then freed.
+   ``Y`` is written in natural order. The symbol's table, symbol, slot and frame move with it into a pilot-store copy,
+   which lasts until its response has been read out, and the data half is then freed.
 3. 2,048-point inverse transform of ``Y`` with ``SCALE_CIR[10:0]``. The profile point ``n`` lands at position
    ``bitrev_11(n)``. The peak search reads the last stage's write-back.
 4. Peak search. The power of profile point ``n`` is ``pr^2 + pi^2``. User 0 searches points 1,536 to 2,047 and 0 to
@@ -152,10 +154,13 @@ DMRS symbol
 Held delays
 ~~~~~~~~~~~
 
-Each user position has a held delay and a valid bit. Reset and a low ``in_lock`` clear the valid bits. When the engine
-starts the first symbol taken after a table promotion, it clears the valid bit of each user that the new table does not
-mark as continuing. A DMRS symbol sets them at its peak search. Because all of this happens in the engine's order, a
-data symbol always sees the delays of the most recent DMRS symbol that came before it on air.
+Each user position has a held delay and a valid bit. Reset clears the valid bits, and so does ``in_lock`` low, at
+once. A promotion marks the next symbol that is stored in a half, and a dropped symbol passes the mark on to the next
+one. When the engine starts the marked symbol, it clears the valid bit of each user that the new table does not mark as
+continuing. A DMRS symbol sets the delays of its valid users at its peak search, including a user whose PRBs are all
+cut. Because these happen in the engine's order, a data symbol sees the delays of the most recent DMRS symbol that came
+before it on air. The exception is a lock loss: a DMRS symbol already received when ``in_lock`` falls still sets its
+delays afterwards, and a data symbol already received but not yet started is sent unrotated.
 
 Readout
 ~~~~~~~
@@ -166,7 +171,8 @@ whose allocation is empty after the cut counts as having no PRBs. REs go out two
 
 A data symbol has one section for each valid user with PRBs, in the order 0, 1, over that user's PRBs. Two users may
 share PRBs, and each then gets its own copy of them with its own rotation. A DMRS symbol has one response section over
-the PRBs from the lowest first PRB to the highest last PRB of its valid users. Its descriptor has the user bit clear.
+the PRBs from the lowest first PRB to the highest last PRB of its valid users with PRBs, and none when no valid user has
+PRBs. Its descriptor has the user bit clear.
 One back transform serves both windows, so the response is the comb's, and a second copy per user would only double
 the readout.
 
@@ -191,8 +197,8 @@ Cycle budget
      - Cycles
    * - 4,096-point transform, 12 stages of 1,024
      - 12,288
-   * - Correlation, two data-store words a cycle, one pilot word every two cycles
-     - about 830
+   * - Correlation, two data-store words a cycle, one pilot word every two cycles, zero words included
+     - 822 (measured)
    * - 2,048-point inverse transform, 11 stages of 512
      - 5,632
    * - Window and 2,048-point forward transform
@@ -304,6 +310,6 @@ The late change
 
 The window unit will zero taps whose power is below a programmable multiple, in bits 31 to 24 of the lane word, of the
 noise floor measured over the profile outside both windows. It adds a total-power sum to the peak search, a short pass
-over the window taps after the search (at most 64 a user, about 130 cycles), and a keep mask applied where the window
+over the window taps after the search (up to 127 a user, about 130 cycles at two taps a cycle), and a keep mask applied where the window
 already zeroes points. Its scope is ``addr_gen``, ``peak_search``, ``cir_window`` and ``lane_cfg``, which holds no flops
 for bits 31 to 24 in the frozen design.
