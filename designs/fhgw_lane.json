@@ -53,7 +53,7 @@
       "+case=lane_dmrs_2_7_11",
       "+case=lane_full_273",
       "+case=lane_power_mix",
-      "+case=lane_user_change",
+      "+case=lane_wide_windows",
       "+case=lane_after_reset",
       "+case=lane_lock_loss",
       "+case=lane_dmrs_2_7_11 +ready_percent=35 +seed=5",

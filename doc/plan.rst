@@ -114,7 +114,8 @@ Data store halves
 The data store has two halves of four macros. Consecutive taken symbols go to alternate halves. A half is free, filling,
 waiting for the engine, in the engine, or waiting for or in readout. When the first kept sample of a symbol arrives and
 its half is not free, the lane drops the whole symbol, pulses ``status_overrun`` once, and the next taken symbol goes to
-the same half again. A symbol whose ``in_lock`` falls before its last kept sample is abandoned and its half is freed.
+the same half again. A symbol whose ``in_lock`` falls before its last kept sample is abandoned and its half is freed. So is a symbol cut
+short by the next symbol start, without an overrun pulse.
 
 The engine takes full halves in the order they were filled.
 

@@ -448,7 +448,11 @@ class Lane:
         if start is not None:
             symbol, slot, frame, long_cp = start
             if self.receiving is not None:
-                raise ValueError("symbol start before the previous symbol was complete")
+                # A start cuts the symbol still arriving: it is dropped without an overrun pulse,
+                # and a promotion mark that it carried passes on to the next stored symbol.
+                if self.receiving.first_after_promotion:
+                    self.promoted = True
+                self.receiving = None
             if self.target is not None and slot == self.target:
                 self.promote()
             table = self.active

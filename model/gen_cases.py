@@ -292,6 +292,61 @@ def lane_lock_loss():
     return case.write()
 
 
+def lane_wide_windows():
+    rng = np.random.default_rng(108)
+    case = LaneCase("lane_wide_windows",
+                    "narrow and wide windows around delays far out in the search ranges, and a "
+                    "symbol cut short by the next symbol start")
+    delays = {1: (-300, 250), 2: (-300, 250), 3: (-300, 250), 4: (-300, 250),
+              6: (470, -490), 7: (470, -490)}
+    words = table_words(2024, 0, [1, 6], [
+        user_word(12, 110, pre=1, post=3),
+        user_word(60, 150, pre=30, post=50)])
+    slot, frame = 4, 0x9C
+    channels = {}
+    case.lock(1)
+    case.wait_ready()
+    case.table(words)
+    for symbol in (1, 2, 3, 4, 6, 7):
+        d0, d1 = delays[symbol]
+        if (d0, d1) not in channels:
+            channels[(d0, d1)] = [random_channel(rng, d0, 0.9), random_channel(rng, d1, 0.8)]
+        ch = channels[(d0, d1)]
+        users = [UserSignal(0, 12, 110, ch[0], "qam16"), UserSignal(1, 60, 150, ch[1], "qpsk")]
+        kind = "dmrs" if symbol in (1, 6) else "data"
+        samples = symbol_samples(rng, kind, users, words, slot, symbol)
+        if symbol == 3:
+            case.comment("symbol 3 data, cut after 3,000 samples by the start of symbol 4")
+            case.symbol(samples, symbol, slot, frame, count=3000)
+            continue
+        case.comment("symbol %d %s, user 0 delay %d, user 1 delay %d" % (symbol, kind, d0, d1))
+        case.symbol(samples, symbol, slot, frame)
+
+    # One user at a time: a response section then runs over that user's PRBs alone.
+    only_user1 = table_words(2025, 1, [0], [
+        user_word(12, 110, valid=False, pre=PRE_TAPS, post=POST_TAPS),
+        user_word(200, 100, pre=PRE_TAPS, post=POST_TAPS)])
+    only_user0 = table_words(2026, 0, [2], [
+        user_word(30, 40, pre=PRE_TAPS, post=POST_TAPS),
+        user_word(60, 150, valid=False, pre=PRE_TAPS, post=POST_TAPS)])
+    case.comment("second table for slot 5, user 0 not valid")
+    case.table(only_user1, target=5)
+    slot = 5
+    users = [UserSignal(1, 200, 100, random_channel(rng, 33, 0.8), "qam16")]
+    case.comment("slot 5 symbol 0 DMRS, user 1 delay 33 and cut at PRB 272")
+    case.symbol(symbol_samples(rng, "dmrs", users, only_user1, slot, 0), 0, slot, frame)
+    case.comment("slot 5 symbol 1 data")
+    case.symbol(symbol_samples(rng, "data", users, only_user1, slot, 1), 1, slot, frame)
+    case.comment("third table at once, user 1 not valid")
+    case.table(only_user0)
+    users = [UserSignal(0, 30, 40, random_channel(rng, -21, 0.9), "qpsk")]
+    case.comment("slot 5 symbol 2 DMRS, user 0 delay -21")
+    case.symbol(symbol_samples(rng, "dmrs", users, only_user0, slot, 2), 2, slot, frame)
+    case.comment("slot 5 symbol 3 data")
+    case.symbol(symbol_samples(rng, "data", users, only_user0, slot, 3), 3, slot, frame)
+    return case.write()
+
+
 # TOP CASES
 
 def pack_basic_frame(rng, control, carriers):
@@ -695,9 +750,91 @@ def top_relock():
     return case.write()
 
 
+def four_symbol_case(case, seed_rng, words, plan, dmrs_symbols, lanes, levels=None):
+    # levels scales single symbols of single lanes, as {(lane, symbol): factor}
+    levels = levels or {}
+    bfn = 0x1A5
+    case.apb = table_writes(words, lanes) + [("w", 0x008, 0), ("r", 0x004), ("@", 0)]
+    lead = 20
+    end = symbol_offset(4)
+    basic_frames = (end + SAMPLES_PER_BASIC_FRAME - 1) // SAMPLES_PER_BASIC_FRAME + 1
+    case.streams = []
+    for k in range(2):
+        stream = LinkStream(seed_rng)
+        stream.junk(lead)
+        carriers = []
+        for a in range(4):
+            lane = 4 * k + a
+            users, level = lane_signals(seed_rng, lane, plan)
+            placed = []
+            for symbol in range(4):
+                kind = "dmrs" if symbol in dmrs_symbols else "data"
+                scaled = level * levels.get((lane, symbol), 1.0)
+                placed.append((symbol_offset(symbol),
+                               symbol_samples(seed_rng, kind, users, words, 0, symbol, scaled)))
+            carriers.append(carrier_samples(seed_rng, 0, basic_frames * SAMPLES_PER_BASIC_FRAME,
+                                            placed))
+        stream.hyperframes(0, bfn, carriers, basic_frames)
+        case.streams.append(stream)
+    return lead + basic_frames * BASIC_FRAME_WORDS - 1
+
+
+def top_overrun():
+    # The bench holds axis_tready low from word slot 17,600, just after symbol 0's readout
+    # starts, so symbol 2 finds its half still in readout. The OVERRUN registers are read by
+    # the bench, which counts the symbols left out.
+    rng = np.random.default_rng(206)
+    case = TopCase("top_overrun", "four data symbols, both users on all 273 PRBs, for a run "
+                   "that holds axis_tready low and drops symbol 2 in every lane, with link 1 "
+                   "losing lock during symbol 1")
+    plan = [(0, 273, 3, "qam16"), (0, 273, -7, "qpsk")]
+
+    # The DMRS mask names only symbols that the stream does not carry, so every bit of the
+    # slot word can be read back without a DMRS symbol.
+    words = table_words(0xA5C3, 1, [9, 10, 11, 12, 13], [
+        user_word(0, 273, pre=PRE_TAPS, post=POST_TAPS),
+        user_word(0, 273, continuing=True, pre=63, post=63)], n_scid=1)
+    lanes = [lane_word(upper=upper) for upper in (0x2AAAAAAA, 0x15555555, 0x3FFFFFFF, 0x00000001,
+                                                   0x20000000, 0x048D159E, 0x3C3C3C3C, 0x03C3C3C3)]
+
+    # Symbol 3 of lane 6 is loud enough for exponent 7, and that of lane 1 quiet enough for
+    # exponents 0 and 1.
+    last = four_symbol_case(case, rng, words, plan, [], lanes,
+                            levels={(6, 3): 9.0, (1, 3): 1 / 12})
+
+    # A stray hfs on link 1 in basic frame 240 cuts symbol 1 of lanes 4 to 7, and the link
+    # locks again at HFN 1, before symbol 2.
+    misplaced = 20 + 240 * BASIC_FRAME_WORDS
+    case.streams[1].slots[misplaced] = (1, case.streams[1].slots[misplaced][1])
+
+    shadow_reads = [("r", 0x100 + 4 * n) for n in range(5)]
+    shadow_reads += [("r", 0x120 + 4 * n) for n in range(8)]
+    case.apb[-1:-1] = shadow_reads
+    case.apb += [("@", 23400), ("r", 0x004), ("@", 25000), ("r", 0x004),
+                 ("@", last), ("r", 0x004), ("r", 0x008), ("r", 0x00C)]
+    return case.write()
+
+
+def top_core_reset():
+    # The bench resets the core from word slot 22,500, while the symbol 0 responses leave. The
+    # lanes are not ready again before symbol 2 starts, so each one resumes at symbol 3. User 0
+    # is 505 to 507 samples late, so its window runs past point 511 into user 1's half.
+    rng = np.random.default_rng(207)
+    case = TopCase("top_core_reset", "DMRS symbols 0 and 3 around data symbols 1 and 2, for a "
+                   "run with a core reset in mid-packet and the links locking again")
+    plan = [(0, 273, 506, "qpsk"), (100, 173, -11, "qam16")]
+    words = table_words(1234, 1, [0, 3], [
+        user_word(0, 273, pre=PRE_TAPS, post=POST_TAPS),
+        user_word(100, 173, pre=PRE_TAPS, post=POST_TAPS)])
+    last = four_symbol_case(case, rng, words, plan, [0, 3], [lane_word() for _ in range(8)])
+    case.apb += [("@", last), ("r", 0x004), ("r", 0x008), ("r", 0x00C)]
+    return case.write()
+
+
 LANE_CASES = [lane_dmrs_basic, lane_dmrs_2_7_11, lane_full_273, lane_power_mix, lane_user_change,
-              lane_after_reset, lane_lock_loss]
-TOP_CASES = [top_workload, top_commit, top_commit_margin, top_dead_link, top_relock]
+              lane_after_reset, lane_lock_loss, lane_wide_windows]
+TOP_CASES = [top_workload, top_commit, top_commit_margin, top_dead_link, top_relock, top_overrun,
+             top_core_reset]
 
 
 def summary(lanes):

@@ -179,6 +179,51 @@ def test_rotation_factor_recursion():
     assert np.abs(f_re + 1j * f_im - ideal).max() < 4
 
 
+# WINDOWS
+
+def test_window_mask_per_user_widths():
+    words = [slot_word(1, 0, 0, [1]), user_word(0, 10, pre=1, post=3),
+             user_word(20, 10, pre=30, post=50), SCALE_FFT, SCALE_CIR, lane_word()]
+    keep = fm.window_mask(Table(words), [2046, 600])
+    assert sorted(np.flatnonzero(keep[:100])) == [0, 1]
+    assert keep[2045:].all() and not keep[2044]
+    assert keep[570:651].all() and not keep[569] and not keep[651]
+    assert np.count_nonzero(keep) == 5 + 81
+
+
+def test_window_mask_skips_invalid_user():
+    words = [slot_word(1, 0, 0, [1]), user_word(0, 10, valid=False, pre=4, post=12),
+             user_word(20, 10, pre=2, post=2), SCALE_FFT, SCALE_CIR, lane_word()]
+    keep = fm.window_mask(Table(words), [0, 1000])
+    assert list(np.flatnonzero(keep)) == [998, 999, 1000, 1001, 1002]
+
+
+# CUT SYMBOL
+
+def cut_case():
+    from gen_cases import LaneCase, table_words, symbol_samples
+    rng = np.random.default_rng(11)
+    users = [UserSignal(0, 10, 30, Channel([(3, 0.8)]), "qpsk"),
+             UserSignal(1, 50, 30, Channel([(-4, 0.7)]), "qpsk")]
+    words = table_words(5, 0, [2], [user_word(10, 30, pre=3, post=8),
+                                     user_word(50, 30, pre=3, post=8)])
+    case = LaneCase("unwritten", "")
+    case.lock(1)
+    case.wait_ready()
+    case.table(words)
+    case.symbol(symbol_samples(rng, "dmrs", users, words, 1, 2), 2, 1, 0)
+    case.symbol(symbol_samples(rng, "data", users, words, 1, 3), 3, 1, 0, count=1500)
+    case.symbol(symbol_samples(rng, "data", users, words, 1, 4), 4, 1, 0)
+    return case.lane
+
+
+def test_cut_symbol_sends_nothing():
+    lane = cut_case()
+    assert [(s.symbol, s.dmrs, s.user) for s in lane.sections] == [(2, 1, 0), (4, 0, 0), (4, 0, 1)]
+    assert lane.held_delay == [3, -4]
+    assert all((s.desc >> 19) & 1 for s in lane.sections if not s.dmrs)
+
+
 # SECTIONS AND PACKETS
 
 def test_prb_cut_and_empty_user():

@@ -130,6 +130,7 @@ module fhgw_top_tb;
   int     stall_slot;
   int     stall_cycles;
   int     drops_allowed;
+  int     lane_drops;
   int     core_reset_slot;
   int     core_reset_packet;
   int     core_reset_apb;
@@ -155,6 +156,8 @@ module fhgw_top_tb;
       stall_cycles = 20000;
     if (!$value$plusargs("drops=%d", drops_allowed))
       drops_allowed = 0;
+    if (!$value$plusargs("lane_drops=%d", lane_drops))
+      lane_drops = -1;
     if (!$value$plusargs("core_reset_slot=%d", core_reset_slot))
       core_reset_slot = -1;
     if (!$value$plusargs("core_reset_packet=%d", core_reset_packet))
@@ -374,8 +377,9 @@ module fhgw_top_tb;
       @(negedge pclk);
   endtask
 
-  // A core address read at the first pclk edge after rst_n rises ends at once with pslverr,
-  // and one in the first cycle after the fifth edge is taken normally.
+  // A core address read at the first pclk edge after rst_n rises ends at once with pslverr, and
+  // so does one whose setup phase meets the fourth edge. One in the first cycle after the fifth
+  // edge is taken normally.
   task automatic core_address_after_reset(input logic [11:0] address, input logic [31:0] expected_value,
                                           input string name);
     logic [31:0] rdata;
@@ -385,6 +389,14 @@ module fhgw_top_tb;
     apb_transfer(0, address, '0, 1, rdata, error, waits, aborted);
     if (error !== 1'b1 || waits != 0)
       fail($sformatf("%s read at the first pclk edge after the core reset: pslverr %b after %0d wait states",
+                     name, error, waits));
+    wait_core_reset_edges(3);
+    apb_transfer(0, address, '0, 1, rdata, error, waits, aborted);
+    if (setup_after_core_reset != 4)
+      fail($sformatf("%s read meant for the fourth pclk edge after the core reset met edge %0d", name,
+                     setup_after_core_reset));
+    if (error !== 1'b1 || waits != 0)
+      fail($sformatf("%s read at the fourth pclk edge after the core reset: pslverr %b after %0d wait states",
                      name, error, waits));
     wait_core_reset_edges(5);
     apb_check(0, address, '0, 0, 1, expected_value, 1,
@@ -1304,6 +1316,9 @@ module fhgw_top_tb;
     if (drops_allowed != 0) begin
       if (total_dropped() == 0)
         fail("the run meant to drop a symbol, and none was dropped");
+      for (int lane = 0; lane < 8; lane++)
+        if (lane_drops >= 0 && dropped[lane] != lane_drops)
+          fail($sformatf("lane %0d dropped %0d symbols, expected %0d", lane, dropped[lane], lane_drops));
       if (stall_slot >= 0 && packets_after_stall == 0)
         fail("no packet came out after the stall");
       if (packets_after_drop == 0)
