@@ -58,7 +58,8 @@ still open and are listed in ``signoff/pending``.
      - serious
      - Reset synchronizers in both domains. APB answers core addresses with ``apb_pslverr`` during a core reset, and the
        core acts only on a request it has seen low since its reset ended.
-     - top bench runs with ``rst_n`` during an APB write and ``presetn`` during a table copy
+     - top bench runs ``top_core_reset`` (``rst_n`` during an APB write) and ``top_commit`` with ``presetn`` during a
+       table copy
    * - DR-8
      - Commits were not bound to a slot, so with link 1 lagging by 10 us the two links used different tables in one slot.
      - serious
@@ -70,7 +71,7 @@ still open and are listed in ``signoff/pending``.
        after next overwrote the half being read.
      - serious
      - Each half carries its symbol's table. A lane drops a symbol whose half is not free and counts it.
-     - top bench run holding ``axis_tready`` low for 20,000 cycles
+     - top bench run ``top_overrun``, ``axis_tready`` low for 20,000 cycles
    * - DR-10
      - A data symbol ahead of the slot's first DMRS used the delay of the comb position, not of the user, and delays
        stayed valid across reset and lock loss.
@@ -81,7 +82,7 @@ still open and are listed in ``signoff/pending``.
      - A core reset in mid-packet dropped ``axis_tvalid`` without ``axis_tlast``.
      - minor
      - The integration notes require ``rst_n`` to reset the packet engine's stream input as well.
-     - top bench run with ``rst_n`` in mid-packet
+     - top bench run ``top_core_reset``, ``rst_n`` in mid-packet
    * - DR-12
      - The IR split was backwards: the data-store band alone runs at 1.5 W/mm2, which puts the top near 2.5% with point
        sources.
@@ -106,7 +107,7 @@ still open and are listed in ``signoff/pending``.
        link lost its next table.
      - serious
      - Commits are tracked per link, an unlocked link does not count, and a link's lanes are reloaded when it relocks.
-     - top bench, case ``top_commit``
+     - top bench, case ``top_relock``. Case ``top_dead_link`` exists but is in no run, since the run list is full
    * - R2-4
      - Two users sharing every PRB each need their own ramp, but the plan sent each bin once.
      - serious
@@ -117,14 +118,15 @@ still open and are listed in ``signoff/pending``.
        the old table and symbols 1 to 13 the new one.
      - serious
      - A commit is refused when fewer than 512 samples of the slot before the target remain.
-     - top bench, case ``top_commit``
+     - top bench, case ``top_commit`` (accepted with 726 samples left). The refusal below 512 is in case
+       ``top_commit_margin``, which no run plays yet
    * - R2-6
      - Under back-pressure a later DMRS symbol changed the held delay while a data symbol was still being read out, and
        overwrote the pilot store before its response was sent.
      - serious
      - Delays are copied into each data half, correlation waits until the pilot store is read out, and every half that
        is not free counts as busy in the overrun rule.
-     - top bench run holding ``axis_tready`` low
+     - top bench run ``top_overrun``; lane bench overrun run
    * - M-1
      - A DMRS symbol with two users sharing all 273 PRBs sent a response per user, which took about 24,750 + 26,208 =
        50,950 cycles, past the 39,456-cycle symbol period.
