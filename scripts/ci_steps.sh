@@ -42,18 +42,27 @@ step() {
 wait
 
 # SUMMARY
+# A failed step whose name stands as ci_NAME in signoff/pending is a listed miss: it is printed as failed with
+# its reason and does not fail the run, in the way the sign-off command treats its own pending rows.
 passed=0
 failed=0
+listed=0
 for name in model lock lane-function top-function lane-place lane-equiv lane-early top-synth top-early floorplan-check; do
     if [ -f "$LOGS/$name.pass" ]; then
         passed=$((passed + 1))
         echo "passed  $name  $(cat "$LOGS/$name.pass") s"
+        continue
+    fi
+    seconds=$(cat "$LOGS/$name.fail" 2>/dev/null || echo "not run")
+    reason=$(awk -v key="ci_$name" '$1 == key { $1 = ""; sub(/^ +/, ""); print }' signoff/pending)
+    if [ -n "$reason" ]; then
+        listed=$((listed + 1))
+        echo "FAILED  $name  $seconds s, listed in signoff/pending: $reason"
     else
         failed=$((failed + 1))
-        seconds=$(cat "$LOGS/$name.fail" 2>/dev/null || echo "not run")
-        echo "FAILED  $name  $seconds s; last lines of $LOGS/$name.log:"
-        tail -n 25 "$LOGS/$name.log" 2>/dev/null | sed 's/^/   | /'
+        echo "FAILED  $name  $seconds s"
     fi
+    tail -n 25 "$LOGS/$name.log" 2>/dev/null | sed 's/^/   | /'
 done
-echo "$passed passed, $failed failed"
+echo "CI steps: $passed passed, $failed failed, $listed failed as listed misses"
 [ "$failed" -eq 0 ]
