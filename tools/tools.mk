@@ -13,9 +13,10 @@ define synthesize
 endef
 
 # layout DESIGN, BUILD, SCRIPT, LOG
+# A script whose name stands in hooks/ gets that file as its stage hook.
 define layout
-	DESIGN=$(1) BUILD=$(2) $(LAYOUT_TOOL) -threads $(THREADS) -no_splash -exit $(3) > $(2)/$(4).log 2>&1 \
-	|| (tail -30 $(2)/$(4).log; exit 1)
+	DESIGN=$(1) BUILD=$(2) $(if $(wildcard tools/hooks/$(notdir $(3))),STAGE_HOOK=tools/hooks/$(notdir $(3))) \
+	$(LAYOUT_TOOL) -threads $(THREADS) -no_splash -exit $(3) > $(2)/$(4).log 2>&1 || (tail -30 $(2)/$(4).log; exit 1)
 endef
 
 # check_constraints DESIGN, BUILD, MODE
@@ -24,4 +25,42 @@ define check_constraints
 	STAGE_HOOK=tools/hooks/check_constraints.tcl MODE=$(3) DESIGN=$(1) BUILD=$(2) \
 	$(LAYOUT_TOOL) --no-guess -threads $(THREADS) -no_splash -exit flow/check_constraints.tcl \
 	> $(2)/constraints_$(3).log 2>&1 || (tail -30 $(2)/constraints_$(3).log; exit 1)
+endef
+
+# equivalence DESIGN, BUILD, FILES, STAGE
+# The proof runs in the build's real folder with its inputs one folder below, as the checker asks. The scan outputs
+# are taken off both sides (the RTL ties them low), scan_en is held at 0 and rst_n resets both designs. Registers
+# are matched by the checker rather than paired one to one: every ASAP7 flop stores the complement of its data
+# (IQN in Liberty), and a paired job then finds no partner by name.
+EQUIVALENCE_WALL ?= 1800
+define equivalence
+	rm -rf $(2)/equiv
+	mkdir -p $(2)/equiv/in
+	cp -r $(2)/stages $(2)/equiv/in/stages
+	DESIGN=$(1) BUILD=$(2) STAGE=$(4) NETLIST=$(2)/equiv/in/net.v $(LAYOUT_TOOL) -threads $(THREADS) -no_splash -exit \
+	flow/equivalence_netlist.tcl > $(2)/equiv/netlist.log 2>&1 || (tail -20 $(2)/equiv/netlist.log; exit 1)
+	$(SYNTHESIS_TOOL) ref --top $(1) $(foreach lib,$(SLOW_LIBERTY),--lib $(lib)) --remove-port scan_out \
+	--findings $(2)/equiv/in/ref.findings -o $(2)/equiv/in/ref.v $(3) > $(2)/equiv/ref.log 2>&1 \
+	|| (tail -20 $(2)/equiv/ref.log; exit 1)
+	{ echo "input_paths:"; \
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: '$(1)'"; \
+	  echo "verilog_design2_top: '$(1)'"; \
+	  echo "liberty_files: [$(subst $(space),$(comma),$(foreach lib,$(SLOW_LIBERTY),'$(lib)'))]"; \
+	  echo "mode: replace"; \
+	  echo "reset: {rst_n: 0}"; \
+	  echo "reset_cycles: 2"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: ['clk']"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "hints: ['in/stages']"; \
+	  echo "report_json: 'report.json'"; \
+	  echo "log_file: 'equivalence.log'"; \
+	  echo "threads: $(THREADS)"; \
+	  echo "budget_wall_s: $(EQUIVALENCE_WALL)"; } > $(2)/equiv/job.yaml
+	cd $$(realpath $(2)/equiv) && $(EQUIVALENCE_TOOL) --config job.yaml > run.log 2>&1 \
+	|| (grep -E 'Verdict|diagnosis' run.log | cut -c1-400; exit 1)
+	grep -h Verdict $(2)/equiv/run.log
 endef
