@@ -6,6 +6,16 @@ TOP := $(BUILD)/top
 include tools/tools.mk
 
 export FLOW_HOME ?= /opt/orfs/flow
+PLATFORM := $(FLOW_HOME)/platforms/asap7
+LIBRARY_DIR := $(PLATFORM)/lib/NLDM
+SLOW_LIBERTY := $(foreach flavour,RVT LVT,$(LIBRARY_DIR)/asap7sc7p5t_AO_$(flavour)_SS_nldm_211120.lib.gz \
+	$(LIBRARY_DIR)/asap7sc7p5t_INVBUF_$(flavour)_SS_nldm_220122.lib.gz $(LIBRARY_DIR)/asap7sc7p5t_OA_$(flavour)_SS_nldm_211120.lib.gz \
+	$(LIBRARY_DIR)/asap7sc7p5t_SIMPLE_$(flavour)_SS_nldm_211120.lib.gz $(LIBRARY_DIR)/asap7sc7p5t_SEQ_$(flavour)_SS_nldm_220123.lib) \
+	$(LIBRARY_DIR)/fakeram_256x128.lib $(LIBRARY_DIR)/fakeram_256x64.lib
+empty :=
+space := $(empty) $(empty)
+comma := ,
+lower = $(subst S,s,$(subst F,f,$(subst T,t,$(1))))
 
 # SOURCES
 # The design descriptions list the RTL; before they exist every file under rtl/common and the level's folder is read.
@@ -19,6 +29,8 @@ READ_TCL := flow/read_libraries.tcl flow/read_lefs.tcl
 PLACE_TCL := flow/layers.tcl flow/cells.tcl
 
 .PHONY: all lane-synth lane-floorplan lane-ir lane-scan lane-clock-gates lane-place-global lane-stitch lane-constraints lane-place \
+	lane-cts lane-grt lane-route lane-final lane-equiv lane-early lane-handoff top-early top-cts top-grt top-route top-final \
+	views signoff \
 	lane-views top-synth top-floorplan top-ir top-scan top-clock-gates top-place-global top-stitch top-constraints top-place \
 	pictures check-floorplan clean FORCE
 
@@ -80,6 +92,24 @@ $(eval $(call stamp,$(LANE)/place.stamp,$(LANE)/3_2_scan_stitch.odb $(LANE)/cons
 $(LANE)/3_3_place.odb: $(LANE)/place.stamp
 	$(call layout,fhgw_lane,$(LANE),flow/place_detail.tcl,3_3_place)
 
+$(eval $(call stamp,$(LANE)/cts.stamp,$(LANE)/3_3_place.odb flow/lane_clock_tree.tcl flow/read_corners.tcl \
+	flow/checks.tcl $(PLACE_TCL) constraints/fhgw_lane.func.sdc))
+$(LANE)/4_cts.odb: $(LANE)/cts.stamp
+	$(call layout,fhgw_lane,$(LANE),flow/lane_clock_tree.tcl,4_cts)
+
+$(eval $(call stamp,$(LANE)/grt.stamp,$(LANE)/4_cts.odb flow/global_route.tcl flow/read_corners.tcl $(PLACE_TCL) \
+	constraints/fhgw_lane.func.sdc))
+$(LANE)/5_1_grt.odb: $(LANE)/grt.stamp
+	$(call layout,fhgw_lane,$(LANE),flow/global_route.tcl,5_1_grt)
+
+$(eval $(call stamp,$(LANE)/route.stamp,$(LANE)/5_1_grt.odb flow/detail_route.tcl flow/layers.tcl))
+$(LANE)/6_final.odb $(LANE)/6_final.def $(LANE)/6_final.v &: $(LANE)/route.stamp
+	$(call layout,fhgw_lane,$(LANE),flow/detail_route.tcl,5_2_route)
+
+$(eval $(call stamp,$(LANE)/final.stamp,$(LANE)/6_final.odb flow/final_report.tcl constraints/fhgw_lane.func.sdc))
+$(LANE)/6_final.spef $(LANE)/6_final_summary.rpt &: $(LANE)/final.stamp
+	$(call layout,fhgw_lane,$(LANE),flow/final_report.tcl,6_final)
+
 lane-synth: $(LANE)/synth.v
 lane-floorplan: $(LANE)/1_floorplan.odb
 lane-ir: $(LANE)/1_floorplan_ir.rpt
@@ -89,25 +119,62 @@ lane-place-global: $(LANE)/3_1_place_global.odb
 lane-stitch: $(LANE)/3_2_scan_stitch.odb
 lane-constraints: $(LANE)/constraints_func.rpt
 lane-place: $(LANE)/3_3_place.odb
+lane-cts: $(LANE)/4_cts.odb
+lane-grt: $(LANE)/5_1_grt.odb
+lane-route: $(LANE)/6_final.odb
+lane-final: $(LANE)/6_final_summary.rpt
+lane-equiv: $(LANE)/3_2_scan_stitch.odb
+	$(call equivalence,fhgw_lane,$(LANE),$(LANE_FILES),3_2_scan_stitch)
+lane-early: $(LANE)/3_3_place.odb
+	signoff run signoff/fhgw_lane.toml --early $(LANE)/3_3_place.def --out $(BUILD)/signoff/fhgw_lane.early
 lane-views: $(LANE)/fhgw_lane.lef
 
 # Hardened views of the placed lane for the top, one session for each corner
 $(eval $(call stamp,$(LANE)/views.stamp,$(LANE)/3_3_place.odb flow/lane_views.tcl constraints/fhgw_lane.func.sdc))
-$(LANE)/fhgw_lane.lef $(LANE)/fhgw_lane_SS.lib $(LANE)/fhgw_lane_power.txt &: $(LANE)/views.stamp
-	$(foreach corner,SS FF TT,CORNER=$(corner) $(call layout,fhgw_lane,$(LANE),flow/lane_views.tcl,views_$(corner)) &&) true
+$(LANE)/fhgw_lane.lef $(LANE)/fhgw_lane_ss.lib $(LANE)/fhgw_lane_power.txt &: $(LANE)/views.stamp
+	$(foreach corner,SS FF TT,CORNER=$(corner) STAGE=3_3_place VIEWS=$(LANE) \
+	$(call layout,fhgw_lane,$(LANE),flow/lane_views.tcl,views_$(corner)) &&) true
+
+# HAND-OFF VIEWS OF THE LANE
+# Written from the routed lane, one session for each corner. The top's clock tree and later stages read these.
+VIEWS := $(BUILD)/views
+PYTHON_EXE ?= python3
+$(eval $(call stamp,$(LANE)/final_views.stamp,$(LANE)/6_final.odb $(LANE)/6_final.spef \
+	flow/lane_views.tcl constraints/fhgw_lane.func.sdc))
+$(VIEWS)/fhgw_lane_ss.lib $(VIEWS)/fhgw_lane_ff.lib $(VIEWS)/fhgw_lane_tt.lib $(VIEWS)/fhgw_lane.lef &: $(LANE)/final_views.stamp
+	mkdir -p $(VIEWS)
+	$(foreach corner,SS FF TT,CORNER=$(corner) STAGE=6_final VIEWS=$(VIEWS) \
+	$(call layout,fhgw_lane,$(LANE),flow/lane_views.tcl,final_views_$(corner)) &&) true
+
+$(VIEWS)/fhgw_lane.gds: $(LANE)/6_final.def flow/stream_gds.py
+	mkdir -p $(VIEWS)
+	DESIGN=fhgw_lane DEF=$(LANE)/6_final.def GDS=$@ $(PYTHON_EXE) flow/stream_gds.py > $(LANE)/gds.log 2>&1 \
+	|| (tail -20 $(LANE)/gds.log; exit 1)
+
+$(VIEWS)/fhgw_lane.v: $(LANE)/6_final.v
+	cp $< $@
+# The kit has one set of extraction rules, so the two corners' parasitics are the same file.
+$(VIEWS)/fhgw_lane_ss.spef $(VIEWS)/fhgw_lane_ff.spef: $(LANE)/6_final.spef
+	cp $< $@
+$(VIEWS)/fhgw_lane.%.sdc: constraints/fhgw_lane.%.sdc
+	mkdir -p $(VIEWS)
+	cp $< $@
+
+LANE_HANDOFF := $(addprefix $(VIEWS)/fhgw_lane,.gds .lef _ss.lib _tt.lib _ff.lib .v _ss.spef _ff.spef .func.sdc .shift.sdc)
+lane-handoff: $(LANE_HANDOFF)
 
 
 # TOP
 # The lanes enter as hardened blocks, by their abstract and their timing views.
-TOP_LANE_VIEWS := $(LANE)/fhgw_lane.lef $(LANE)/fhgw_lane_SS.lib
+TOP_LANE_VIEWS := $(LANE)/fhgw_lane.lef $(LANE)/fhgw_lane_ss.lib
 export LANE_LEF := $(LANE)/fhgw_lane.lef
 export LANE_POWER := $(LANE)/fhgw_lane_power.txt
-top_layout = LANE_LIBERTY=$(LANE)/fhgw_lane_SS.lib $(call layout,fhgw_top,$(TOP),$(1),$(2))
+top_layout = LANE_LIBERTY=$(LANE)/fhgw_lane_ss.lib $(call layout,fhgw_top,$(TOP),$(1),$(2))
 
-$(eval $(call stamp,$(TOP)/synth.stamp,$(TOP_FILES) $(LANE)/fhgw_lane_SS.lib tools/synth.tcl tools/tools.mk \
+$(eval $(call stamp,$(TOP)/synth.stamp,$(TOP_FILES) $(LANE)/fhgw_lane_ss.lib tools/synth.tcl tools/tools.mk \
 	flow/cells.tcl constraints/fhgw_top.func.sdc,$(TOP_FILES)))
 $(TOP)/synth.v: $(TOP)/synth.stamp
-	$(call synthesize,fhgw_top,$(TOP_FILES),constraints/fhgw_top.func.sdc,$(TOP),fhgw_lane,$(LANE)/fhgw_lane_SS.lib)
+	$(call synthesize,fhgw_top,$(TOP_FILES),constraints/fhgw_top.func.sdc,$(TOP),fhgw_lane,$(LANE)/fhgw_lane_ss.lib)
 	cp $(TOP)/cells.txt $(TOP)/synth_cells.txt
 
 $(eval $(call stamp,$(TOP)/floorplan.stamp,$(TOP)/synth.v $(TOP_LANE_VIEWS) flow/top_floorplan.tcl flow/power.tcl \
@@ -139,13 +206,58 @@ $(TOP)/3_2_scan_stitch.odb: $(TOP)/stitch.stamp
 $(eval $(call stamp,$(TOP)/constraints.stamp,$(TOP)/3_2_scan_stitch.odb flow/check_constraints.tcl \
 	tools/hooks/check_constraints.tcl constraints/fhgw_top.func.sdc constraints/fhgw_top.shift.sdc))
 $(TOP)/constraints_func.rpt $(TOP)/constraints_shift.rpt &: $(TOP)/constraints.stamp
-	LANE_LIBERTY=$(LANE)/fhgw_lane_SS.lib $(call check_constraints,fhgw_top,$(TOP),func)
-	LANE_LIBERTY=$(LANE)/fhgw_lane_SS.lib $(call check_constraints,fhgw_top,$(TOP),shift)
+	LANE_LIBERTY=$(LANE)/fhgw_lane_ss.lib $(call check_constraints,fhgw_top,$(TOP),func)
+	LANE_LIBERTY=$(LANE)/fhgw_lane_ss.lib $(call check_constraints,fhgw_top,$(TOP),shift)
 
 $(eval $(call stamp,$(TOP)/place.stamp,$(TOP)/3_2_scan_stitch.odb $(TOP)/constraints_func.rpt \
 	flow/place_detail.tcl flow/checks.tcl $(PLACE_TCL) constraints/fhgw_top.func.sdc))
 $(TOP)/3_3_place.odb: $(TOP)/place.stamp
 	$(call top_layout,flow/place_detail.tcl,3_3_place)
+
+# From the clock tree on, the top reads the views of the routed lane.
+top_final_layout = LANE_VIEWS=$(VIEWS) $(call layout,fhgw_top,$(TOP),$(1),$(2))
+LANE_FINAL_VIEWS := $(VIEWS)/fhgw_lane_ss.lib $(VIEWS)/fhgw_lane_ff.lib $(VIEWS)/fhgw_lane_tt.lib
+
+$(eval $(call stamp,$(TOP)/cts.stamp,$(TOP)/3_3_place.odb $(LANE_FINAL_VIEWS) flow/top_clock_tree.tcl flow/read_corners.tcl \
+	flow/checks.tcl $(PLACE_TCL) constraints/fhgw_top.func.sdc))
+$(TOP)/4_cts.odb: $(TOP)/cts.stamp
+	$(call top_final_layout,flow/top_clock_tree.tcl,4_cts)
+
+$(eval $(call stamp,$(TOP)/grt.stamp,$(TOP)/4_cts.odb flow/global_route.tcl flow/read_corners.tcl $(PLACE_TCL) \
+	constraints/fhgw_top.func.sdc))
+$(TOP)/5_1_grt.odb: $(TOP)/grt.stamp
+	$(call top_final_layout,flow/global_route.tcl,5_1_grt)
+
+$(eval $(call stamp,$(TOP)/route.stamp,$(TOP)/5_1_grt.odb flow/detail_route.tcl flow/layers.tcl))
+$(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v &: $(TOP)/route.stamp
+	$(call top_final_layout,flow/detail_route.tcl,5_2_route)
+
+$(eval $(call stamp,$(TOP)/final.stamp,$(TOP)/6_final.odb flow/final_report.tcl constraints/fhgw_top.func.sdc))
+$(TOP)/6_final.spef $(TOP)/6_final_summary.rpt &: $(TOP)/final.stamp
+	$(call top_final_layout,flow/final_report.tcl,6_final)
+
+# HAND-OFF VIEWS OF THE TOP
+# The lane's GDS is merged into the top's, and each Liberty view is written in a session of its own.
+$(eval $(call stamp,$(TOP)/final_views.stamp,$(TOP)/6_final.odb $(TOP)/6_final.spef \
+	$(LANE_FINAL_VIEWS) flow/top_views.tcl constraints/fhgw_top.func.sdc))
+$(VIEWS)/fhgw_top_ss.lib $(VIEWS)/fhgw_top_ff.lib $(VIEWS)/fhgw_top_tt.lib $(VIEWS)/fhgw_top.lef &: $(TOP)/final_views.stamp
+	$(foreach corner,SS FF TT,CORNER=$(corner) LANE_LIBERTY=$(VIEWS)/fhgw_lane_$(call lower,$(corner)).lib VIEWS=$(VIEWS) \
+	$(call layout,fhgw_top,$(TOP),flow/top_views.tcl,final_views_$(corner)) &&) true
+
+$(VIEWS)/fhgw_top.gds: $(TOP)/6_final.def $(VIEWS)/fhgw_lane.gds $(LANE_LEF) flow/stream_gds.py
+	DESIGN=fhgw_top DEF=$(TOP)/6_final.def GDS=$@ EXTRA_LEFS=$(LANE_LEF) EXTRA_GDS=$(VIEWS)/fhgw_lane.gds \
+	$(PYTHON_EXE) flow/stream_gds.py > $(TOP)/gds.log 2>&1 || (tail -20 $(TOP)/gds.log; exit 1)
+
+$(VIEWS)/fhgw_top.v: $(TOP)/6_final.v
+	cp $< $@
+$(VIEWS)/fhgw_top_ss.spef $(VIEWS)/fhgw_top_ff.spef: $(TOP)/6_final.spef
+	cp $< $@
+$(VIEWS)/fhgw_top.%.sdc: constraints/fhgw_top.%.sdc
+	mkdir -p $(VIEWS)
+	cp $< $@
+
+TOP_HANDOFF := $(addprefix $(VIEWS)/fhgw_top,.gds .lef _ss.lib _tt.lib _ff.lib .v _ss.spef _ff.spef .func.sdc .shift.sdc)
+views: $(LANE_HANDOFF) $(TOP_HANDOFF)
 
 top-synth: $(TOP)/synth.v
 top-floorplan: $(TOP)/1_floorplan.odb
@@ -156,6 +268,21 @@ top-place-global: $(TOP)/3_1_place_global.odb
 top-stitch: $(TOP)/3_2_scan_stitch.odb
 top-constraints: $(TOP)/constraints_func.rpt
 top-place: $(TOP)/3_3_place.odb
+top-cts: $(TOP)/4_cts.odb
+top-grt: $(TOP)/5_1_grt.odb
+top-route: $(TOP)/6_final.odb
+top-final: $(TOP)/6_final_summary.rpt
+top-early: $(TOP)/synth.v
+	signoff run signoff/fhgw_top.toml --early $(TOP)/synth.v -D lane_views=$(LANE) --out $(BUILD)/signoff/fhgw_top.early
+
+# SIGN-OFF
+# Each level is built to its GDS and hand-off views, then each configuration runs whole, the lane first, and the
+# target fails if either does. The configurations name files under build/, so this runs with BUILD=build.
+SIGNOFF_JOBS ?= 4
+signoff: views
+	signoff run signoff/fhgw_lane.toml -j $(SIGNOFF_JOBS); lane=$$?; \
+	signoff run signoff/fhgw_top.toml -j $(SIGNOFF_JOBS); top=$$?; \
+	test $$lane -eq 0 && test $$top -eq 0
 
 # PICTURES
 # Drawn by the open layout viewer from each level's placed DEF.
@@ -178,7 +305,7 @@ check-floorplan: $(LANE)/3_3_place.odb $(TOP)/3_3_place.odb
 	grep -hE '^(ok|FAIL)' $(LANE)/check_floorplan.log $(TOP)/check_floorplan.log
 
 clean:
-	rm -rf $(LANE) $(TOP)
+	rm -rf $(LANE) $(TOP) $(VIEWS)
 
 FORCE:
 

@@ -13,7 +13,10 @@ set_timing_derate -late 1.05
 set_case_analysis 0 [get_ports scan_en]
 
 # PORT DRIVERS AND LOADS
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The top's views are written without the driver, which the chip supplies from its own cells.
+if {![info exists ::top_abstract] || !$::top_abstract} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 10 [all_outputs]
 
 source /opt/signoff/sdc.tcl

@@ -56,11 +56,10 @@ initialize_floorplan -site asap7sc7p5t -die_area [list 0 0 $die_side $die_side] 
 source $platform/openRoad/make_tracks.tcl
 
 # MACROS
-# The memories are found by their wrapper: every pair module holds u_sram0 and u_sram1, which face each other
-# across its strip, u_sram0 on the west with its pins east (MY) and u_sram1 on the east with its pins west (R0).
-# The store with four pairs of 256x128 is the data store, which fills the north band in bank order. The pair
-# of 256x64 is the twiddle store at the south-east, and the remaining 256x128 pair is the pilot store at the
-# south-west.
+# The memories are found by their wrapper: every pair module holds u_sram0 and u_sram1, u_sram0 on the west with
+# its pins east (MY) and u_sram1 east of a 12 um strip. The store with four pairs of 256x128 is the data store,
+# which fills the north band in bank order, each pair facing its strip. The pair of 256x64 is the twiddle store
+# at the south-east, also facing its strip, and the remaining 256x128 pair is the pilot store at the south-west.
 set pairs {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
@@ -121,28 +120,144 @@ set pair_step [expr {$pair_width + ($core_side - 4 * $pair_width - 0.2) / 3.0}]
 foreach pair $data column {0 1 2 3} {
     place_pair $pair [snap [expr {$core_low + $column * $pair_step}] $site_width] $data_top
 }
+
+# The gaps of about 7 um between data-store pairs are kept free of cells by soft blockages, which leave the taps
+# in place. Logic placed there could leave only through the gaps' south ends, beside the strips' mouths, and
+# overflowed them.
+foreach west [lrange $data 0 end-1] east [lrange $data 1 end] {
+    set gap_low [expr {[lindex [dict get $strips $west] 2] + $memory_width}]
+    set gap_high [expr {[lindex [dict get $strips $east] 0] - $memory_width}]
+    set gap [odb::dbBlockage_create $block [expr {round($gap_low * $dbu)}] [expr {round($data_top * $dbu)}] \
+        [expr {round($gap_high * $dbu)}] [expr {round(($data_top + $memory_height) * $dbu)}]]
+    $gap setSoft
+}
+
+# The pilot store stands at the south-west with both macros' pins facing east: the west macro faces a 12 um strip
+# and the east macro faces the logic, with a strip of the same width against its pins. As a facing pair its east
+# macro would wall in both stores' buses, and with data-store pair 0 above it some 1,200 wires would have to leave
+# the west column through the 38 um between the rows, which hold about 1,000 tracks of M2 and M4.
 set south [expr {ceil($core_low / $pin_grid) * $pin_grid}]
-set pilot_east_x [place_pair $pilot $core_low $south]
+set pilot_west [dict get $pairs $pilot 0]
+set pilot_east [dict get $pairs $pilot 1]
+set pilot_east_x [snap [expr {$core_low + $memory_width + $pair_gap}] $site_width]
+place_macro -macro_name [$pilot_west getName] -location [list $core_low $south] -orientation MY -exact
+place_macro -macro_name [$pilot_east getName] -location [list $pilot_east_x $south] -orientation MY -exact
+set pilot_top [expr {$south + $memory_height}]
+dict set strips $pilot [list [expr {$core_low + $memory_width}] $south $pilot_east_x $pilot_top]
+set pilot_strip_east [expr {$pilot_east_x + $memory_width}]
+dict set strips ${pilot}_east [list $pilot_strip_east $south [expr {$pilot_strip_east + $pair_gap}] $pilot_top]
 set twiddle_west_x [snap [expr {$core_high - 2 * $memory_width - $pair_gap - 0.1}] $site_width]
 place_pair $twiddle $twiddle_west_x $south
 
-# Each pair's select and read and write registers are fenced into its strip, which holds nothing else.
+# Each pair's select and read and write registers are fenced into its strip, which holds nothing else. The
+# pilot store's registers go to the strip of the macro whose pins they reach, directly or through one gate.
 set halo 1.08
+set memory_strip {}
 dict for {pair box} $strips {
     lassign $box x0 y0 x1 y1
     set region [odb::dbRegion_create $block "strip_$pair"]
     $region setRegionType EXCLUSIVE
     odb::dbBox_create $region [expr {round(($x0 + $halo) * $dbu)}] [expr {round($y0 * $dbu)}] \
         [expr {round(($x1 - $halo) * $dbu)}] [expr {round($y1 * $dbu)}]
-    set members 0
-    foreach inst [$block getInsts] {
-        if {[string first "$pair." [$inst getName]] == 0 && ![[$inst getMaster] isBlock]} {
-            $region addInst $inst
-            incr members
+    if {[dict exists $pairs $pair]} {
+        foreach side {0 1} { dict set memory_strip [[dict get $pairs $pair $side] getName] "strip_$pair" }
+    }
+}
+dict set memory_strip [$pilot_east getName] "strip_${pilot}_east"
+
+# Clock, reset and enables reach both macros, so nets of more than eight pins are passed by.
+proc serves {inst memory} {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [llength [$net getITerms]] > 8} continue
+        foreach other [$net getITerms] {
+            set next [$other getInst]
+            if {$next eq $memory} { return 1 }
+            if {$next eq $inst || [[$next getMaster] isSequential] || [[$next getMaster] isBlock]} continue
+            foreach far [$next getITerms] {
+                set far_net [$far getNet]
+                if {$far_net eq "NULL" || $far_net eq $net || [llength [$far_net getITerms]] > 8} continue
+                foreach last [$far_net getITerms] { if {[$last getInst] eq $memory} { return 1 } }
+            }
         }
     }
-    puts "Strip of $pair: $members cells"
+    return 0
 }
+
+foreach pair [dict keys $pairs] {
+    set members {}
+    foreach inst [$block getInsts] {
+        if {[string first "$pair." [$inst getName]] == 0 && ![[$inst getMaster] isBlock]} {
+            set strip "strip_$pair"
+            if {$pair eq $pilot && [serves $inst $pilot_east]} { set strip "strip_${pilot}_east" }
+            [$block findRegion $strip] addInst $inst
+            dict incr members $strip
+        }
+    }
+    dict for {strip count} $members { puts "Strip $strip: $count cells" }
+}
+
+# Synthesis leaves the gates of a strip's registers without its module's name: the hold muxes of the write
+# registers and the first level of the bank select. Left outside, each such gate takes two more wires through the
+# strip's mouth, which then overflows. A gate joins a strip where that takes more wires out of the mouth than it
+# adds, a few rounds over so that short chains of gates follow. Selects and enables reach many gates and cross
+# the mouth once whatever is moved, so nets of more than eight pins are not counted.
+proc strip_of {inst} {
+    global memory_strip
+    if {[[$inst getMaster] isBlock]} { return [dict get $memory_strip [$inst getName]] }
+    set region [$inst getRegion]
+    if {$region eq "NULL" || ![string match strip_* [$region getName]]} { return "" }
+    return [$region getName]
+}
+
+proc crossings_saved {inst strip} {
+    set saved 0
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+        if {[llength [$net getITerms]] > 8} continue
+        set inside 0
+        set outside [llength [$net getBTerms]]
+        foreach other [$net getITerms] {
+            if {[$other getInst] eq $inst} continue
+            if {[strip_of [$other getInst]] eq $strip} { incr inside } else { incr outside }
+        }
+        set before [expr {$inside > 0}]
+        set after [expr {$outside > 0}]
+        incr saved [expr {$before - $after}]
+    }
+    return $saved
+}
+
+set joined 0
+for {set round 0} {$round < 3} {incr round} {
+    set moves {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$inst getRegion] ne "NULL" || [$master isSequential]} continue
+        if {[regexp {^(TAPCELL|TIE)} [$master getName]]} continue
+        set near {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL"} continue
+            foreach other [$net getITerms] {
+                set strip [strip_of [$other getInst]]
+                if {$strip ne ""} { dict set near $strip 1 }
+            }
+        }
+        set best ""
+        set best_saved 0
+        foreach strip [dict keys $near] {
+            set saved [crossings_saved $inst $strip]
+            if {$saved > $best_saved} { set best $strip; set best_saved $saved }
+        }
+        if {$best ne ""} { lappend moves $inst $best }
+    }
+    if {![llength $moves]} break
+    foreach {inst strip} $moves { [$block findRegion $strip] addInst $inst }
+    incr joined [expr {[llength $moves] / 2}]
+}
+puts "Strips: $joined unnamed gates joined their pairs"
 
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} { $inst setPlacementStatus FIRM }
@@ -154,9 +269,9 @@ foreach inst [$block getInsts] {
 
 # The window unit and the peak search sit east of the pilot store, whose profile they read, and the room for
 # the late change lies east of them, kept free of cells until the change takes it. Both stand above the pin band.
-set unit_x [expr {$pilot_east_x + $memory_width + $halo + 1.0}]
+set unit_x [expr {$pilot_strip_east + $pair_gap + 1.0}]
 set unit_low [expr {$south + 30.0}]
-set unit_high [expr {$south + $memory_height}]
+set unit_high $pilot_top
 set unit_width 25.0
 set window [odb::dbRegion_create $block window_unit]
 $window setRegionType EXCLUSIVE
@@ -179,6 +294,21 @@ odb::dbBlockage_create $block [expr {round($reserve_x * $dbu)}] [expr {round($un
 # WELL TAPS
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
     -halo_width_x $halo -halo_width_y $halo
+
+# The reserved area holds no cell, taps included, until the late change takes it.
+set reserve_box [odb::Rect [expr {round($reserve_x * $dbu)}] [expr {round($unit_low * $dbu)}] \
+    [expr {round(($reserve_x + 20.0) * $dbu)}] [expr {round($unit_high * $dbu)}]]
+set removed 0
+foreach inst [$block getInsts] {
+    if {![string match TAPCELL* [[$inst getMaster] getName]]} continue
+    set box [$inst getBBox]
+    if {[$box xMax] > [$reserve_box xMin] && [$box xMin] < [$reserve_box xMax] && [$box yMax] > [$reserve_box yMin] \
+        && [$box yMin] < [$reserve_box yMax]} {
+        odb::dbInst_destroy $inst
+        incr removed
+    }
+}
+puts "Reserved area: $removed taps removed"
 
 # POWER GRID
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
@@ -231,9 +361,10 @@ foreach net_name {VDD VSS} start {0.0 0.5} {
 }
 
 # PINS
-# All signal pins are on the south edge between x = 50 and 140 um, facing the spine.
+# All signal pins are on the south edge between x = 50 and 140 um, facing the spine. They stand at least six M5
+# tracks apart, because the top's vias from M6 onto pins two tracks apart broke the spacing rules.
 set_io_pin_constraint -region bottom:50-140 -pin_names [get_ports *]
-place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
+place_pins -hor_layers M4 -ver_layers M5 -min_distance 6 -min_distance_in_tracks
 
 write_db $build/1_floorplan.odb
 write_def $build/1_floorplan.def

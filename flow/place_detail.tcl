@@ -17,6 +17,10 @@ foreach region [[ord::get_db_block] getRegions] { odb::dbRegion_destroy $region 
 # The functional mode holds scan_en at 0, so its net is buffered for fan-out here rather than for timing.
 set_max_fanout 24 [current_design]
 
+# PORT BUFFERS
+# Every input that switches enters through a buffer of its own, as sign-off asks at each port.
+buffer_ports -inputs
+
 # REPAIR AND LEGALIZE
 estimate_parasitics -placement
 repair_design

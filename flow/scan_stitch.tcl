@@ -60,9 +60,23 @@ foreach entry $order {
     set start [expr {$start + $count}]
     incr slice
 
-    set half [expr {[llength $members] / 2}]
-    set up [lsort -integer -index 2 [lrange $members 0 [expr {$half - 1}]]]
-    set down [lsort -integer -decreasing -index 2 [lrange $members $half end]]
+    # The flops of a memory strip follow one another, so that a chain passes the strip's mouth only twice.
+    set fenced {}
+    set free {}
+    foreach member $members {
+        set region [[lindex $member 0] getRegion]
+        if {$region ne "NULL" && [string match strip_* [$region getName]]} {
+            dict lappend fenced [$region getName] $member
+        } else {
+            lappend free $member
+        }
+    }
+    set half [expr {[llength $free] / 2}]
+    set up [lsort -integer -index 2 [lrange $free 0 [expr {$half - 1}]]]
+    foreach region [lsort [dict keys $fenced]] {
+        lappend up {*}[lsort -integer -index 2 [dict get $fenced $region]]
+    }
+    set down [lsort -integer -decreasing -index 2 [lrange $free $half end]]
 
     set in_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
     if {$in_net eq "NULL"} {
@@ -84,7 +98,8 @@ foreach entry $order {
     }
     set out_bterm [disconnect_port $block "scan_out\[$chain\]"]
     $out_bterm connect $previous
-    puts $report "chain $chain [llength $members] flops, first [[lindex $up 0 0] getName], last [[lindex $down end 0] getName]"
+    set order [concat $up $down]
+    puts $report "chain $chain [llength $members] flops, first [[lindex $order 0 0] getName], last [[lindex $order end 0] getName]"
 }
 close $report
 puts [read [open $build/scan_chains.rpt]]

@@ -134,13 +134,15 @@ if {$design eq "fhgw_lane"} {
         fail "macros: [llength $macros] in all, [llength $data] on the north edge, [llength $pilot] pilot, [llength $twiddle] twiddle"
     }
 
-    # Each pair from the west: pins east (MY), a strip of about 12 um, pins west (R0)
+    # Each pair from the west: pins east (MY), a strip of about 12 um, pins west (R0). The pilot store's east
+    # macro faces the logic instead, so both of its macros have their pins east.
     foreach group [list $data $pilot $twiddle] label {data pilot twiddle} {
         set sorted [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $group]
+        set east_orient [expr {$label eq "pilot" ? "MY" : "R0"}]
         foreach {west east} $sorted {
             if {$east eq ""} { fail "$label macro [$west getName] has no partner"; continue }
             set strip [um [expr {[[$east getBBox] xMin] - [[$west getBBox] xMax]}]]
-            if {[$west getOrient] eq "MY" && [$east getOrient] eq "R0" && abs($strip - 12.0) <= 0.1} {
+            if {[$west getOrient] eq "MY" && [$east getOrient] eq $east_orient && abs($strip - 12.0) <= 0.1} {
                 pass [format "%s pair %s, %s faces a %.2f um strip" $label [$west getName] [$east getName] $strip]
             } else {
                 fail [format "%s pair %s (%s), %s (%s) with a %.2f um strip" $label [$west getName] [$west getOrient] \

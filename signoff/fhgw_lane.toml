@@ -3,7 +3,8 @@ design = "designs/fhgw_lane.json"
 
 [files]
 synth = "build/lane/synth.v"
-def = "build/lane/3_3_place.def"
+def = "build/lane/6_final.def"
+gds = "build/views/fhgw_lane.gds"
 
 [[mode]]
 name = "func"

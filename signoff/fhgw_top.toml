@@ -1,9 +1,14 @@
 include = "signoff/fhgw_top.limits.toml"
 design = "designs/fhgw_top.json"
 
+# The routed lane's views; an early run takes those of the placed lane (-D lane_views=build/lane).
+[vars]
+lane_views = "build/views"
+
 [files]
 synth = "build/top/synth.v"
-def = "build/top/3_3_place.def"
+def = "build/top/6_final.def"
+gds = "build/views/fhgw_top.gds"
 
 [[mode]]
 name = "func"
@@ -21,9 +26,9 @@ name = "fakeram_256x64"
 
 [[macro]]
 name = "fhgw_lane"
-lef = "build/lane/fhgw_lane.lef"
-gds = "build/lane/fhgw_lane.gds"
-lib = { slow = "build/lane/fhgw_lane_SS.lib", typical = "build/lane/fhgw_lane_TT.lib", fast = "build/lane/fhgw_lane_FF.lib" }
+lef = "$lane_views/fhgw_lane.lef"
+gds = "build/views/fhgw_lane.gds"
+lib = { slow = "$lane_views/fhgw_lane_ss.lib", typical = "$lane_views/fhgw_lane_tt.lib", fast = "$lane_views/fhgw_lane_ff.lib" }
 
 # Scan ports carry nothing in func mode, so they get a token 90 ps of outside delay.
 [[timing.port]]

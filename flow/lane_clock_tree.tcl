@@ -1,0 +1,90 @@
+set build $::env(BUILD)
+source flow/read_corners.tcl
+read_db $build/3_3_place.odb
+read_sdc constraints/fhgw_lane.func.sdc
+source $platform/setRC.tcl
+source flow/layers.tcl
+source flow/cells.tcl
+source flow/checks.tcl
+
+set block [ord::get_db_block]
+
+# MEMORY CLOCK PINS
+# The tree builder would give the memories a tree of their own, clocked well before the flops that read and
+# write them. Their clock pins are taken off the clock here and joined to the register tree once it stands.
+set memories {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set pin [$inst findITerm clk]
+    lappend memories $pin
+    $pin disconnect
+}
+puts "Memory clock pins taken off the clock: [llength $memories]"
+
+# TREE
+# Clock wires are estimated on M5, where the tree is routed, rather than by the platform's average.
+set_wire_rc -clock -layer M5
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set tree_options [list -buf_list $clock_buffers -root_buf BUFx12_ASAP7_75t_L]
+if {[info exists ::env(STAGE_HOOK)]} { source $::env(STAGE_HOOK) }
+clock_tree_synthesis {*}$tree_options
+report_clock_skew
+
+# Each memory joins the leaf net whose driver stands nearest its clock pin.
+set leaves {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver ""
+    set sinks 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver $iterm; continue }
+        if {[[$iterm getMTerm] getName] eq "CLK" && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} { incr sinks }
+    }
+    if {$driver eq "" || $sinks == 0} continue
+    if {![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+    lappend leaves [list $net {*}[[$driver getInst] getLocation]]
+}
+if {![llength $leaves]} { error "the tree has no leaf buffers" }
+foreach pin $memories {
+    lassign [$pin getAvgXY] found x y
+    set best ""
+    set distance 1e18
+    foreach leaf $leaves {
+        lassign $leaf net leaf_x leaf_y
+        set length [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$length < $distance} { set distance $length; set best $net }
+    }
+    $pin connect $best
+    puts [format "%s/clk on %s, %.1f um from its driver" [[$pin getInst] getName] [$best getName] \
+        [expr {$distance / double([$block getDefUnits])}]]
+}
+
+# REPAIR AFTER THE TREE
+# The constraints are read again so that the port budgets count from the registers' mean clock arrival.
+set ::clock_tree_built 1
+read_sdc constraints/fhgw_lane.func.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin 10
+repair_timing -hold -hold_margin 15
+detailed_placement
+check_placement -verbose
+global_connect
+check_supplies
+
+# REPORTS
+estimate_parasitics -placement
+report_clock_skew > $build/4_cts_skew.rpt
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded > $build/4_cts_setup.rpt
+report_checks -path_delay min -group_path_count 10 -format full_clock_expanded > $build/4_cts_hold.rpt
+set summary [open $build/4_cts_summary.rpt w]
+foreach corner {slow fast} {
+    puts $summary "$corner wns [sta::worst_slack -max -corner $corner] tns [sta::total_negative_slack -max -corner $corner]\
+        hold [sta::worst_slack -min -corner $corner]"
+}
+close $summary
+report_design_area
+
+write_db $build/4_cts.odb
+write_def $build/4_cts.def
