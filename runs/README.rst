@@ -48,9 +48,62 @@ rows time ideal clocks. A dash means the stage did not produce that figure.
      - --
      - --
      - 4,809 (eight lanes, 341,303)
+   * - R1
+     - 6213036
+     - lane
+     - global route, failed (GRT-0116)
+     - +25.7 (clock tree)
+     - 0
+     - +36.0 slow, +14.9 fast
+     - 45,169
+     - --
+     - 7,657 (15,450)
+   * - R7
+     - a6b13aa
+     - lane
+     - routed, extracted, repaired
+     - +5.9
+     - 0
+     - +27.9 slow, +10.5 fast
+     - 0 (2,013 over adjusted capacity, all with free tracks)
+     - 0
+     - 8,070 (15,450)
+   * - S1
+     - a6b13aa
+     - lane
+     - whole sign-off on R7, FAIL (electrical, rtl, record, a stale pending row)
+     - +10.3
+     - 0
+     - +10.2
+     - --
+     - 0 beyond stock rules
+     - 7,855 (15,450)
+   * - R9
+     - a6b13aa
+     - lane
+     - routed, extracted, repaired
+     - +6.8
+     - 0
+     - +41.6 slow, +14.1 fast
+     - 0
+     - 0
+     - --
+   * - R9
+     - a6b13aa
+     - top
+     - routed, extracted, repaired
+     - +8.8
+     - 0
+     - +24.1 slow, +3.3 fast
+     - 0
+     - 0
+     - --
 
 Records
 -------
 
 * ``size.rst``: cell counts at the first synthesis and the choice of ``BUTTERFLIES``.
 * ``place-1.rst``: the first placement of both levels at 904 ps.
+* ``route-1.rst``: the lane's routability, runs R1 to R7.
+* ``signoff-lane-1.rst``: the first whole sign-off of the lane, run S1.
+* ``route-2.rst``: both levels routed, runs R8 and R9.
