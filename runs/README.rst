@@ -49,7 +49,7 @@ rows time ideal clocks. A dash means the stage did not produce that figure.
      - --
      - 4,809 (eight lanes, 341,303)
    * - R1
-     - 6213036
+     - flow scripts before a6b13aa, not committed
      - lane
      - global route, failed (GRT-0116)
      - +25.7 (clock tree)
@@ -59,7 +59,7 @@ rows time ideal clocks. A dash means the stage did not produce that figure.
      - --
      - 7,657 (15,450)
    * - R7
-     - a6b13aa
+     - flow scripts before a6b13aa, not committed
      - lane
      - routed, extracted, repaired
      - +5.9
@@ -69,7 +69,7 @@ rows time ideal clocks. A dash means the stage did not produce that figure.
      - 0
      - 8,070 (15,450)
    * - S1
-     - a6b13aa
+     - flow scripts before a6b13aa, not committed
      - lane
      - whole sign-off on R7, FAIL (electrical, rtl, record, a stale pending row)
      - +10.3
