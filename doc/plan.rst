@@ -259,8 +259,8 @@ Floorplan
 ---------
 
 The lane is a square set by 54% utilization over its cells and macros. The macro area is
-10 x 16.72 x 84 + 2 x 16.72 x 42 = 15,450 um2. With about 4,000 um2 of cells the outline is about 190 um. Its pins are
-on the south edge between x = 50 and x = 140 um.
+10 x 16.72 x 84 + 2 x 16.72 x 42 = 15,450 um2. The plan's 4,000 um2 of cells gave about 190 um, and the synthesized
+lane's 7,000 um2 with scan flops give 206.55 um. Its pins are on the south edge between x = 50 and x = 140 um.
 
 * The eight data-store macros stand upright along the north edge in four facing pairs. A pair is one macro flipped with
   its pins east, a 12 um strip and one macro with its pins west, 45.4 um in all, and four pairs take 181.8 um. The strip
@@ -273,7 +273,7 @@ on the south edge between x = 50 and x = 140 um.
 
 The top places lanes 0 to 3 in an upper row and lanes 4 to 7 in a lower row mirrored about the x axis, so all lane pins
 face a horizontal spine of about 40 um. Channels between lanes in a row are 10 um, within the specification's 12 um.
-The die is then about 4 x 190 + 3 x 10 = 790 um wide and 2 x 190 + 40 = 420 um high before margins.
+With 206.55 um lanes the die is 869.2 x 466.0 um.
 
 * CPRI enters the west edge within the spine's height, link 0 above link 1. The deframers and their input flops sit at
   the west end, because only 316 ps of the period are left after the 588 ps input delay.
