@@ -260,7 +260,7 @@ Floorplan
 
 The lane is a square set by 54% utilization over its cells and macros. The macro area is
 10 x 16.72 x 84 + 2 x 16.72 x 42 = 15,450 um2. The plan's 4,000 um2 of cells gave about 190 um, and the synthesized
-lane's 7,000 um2 with scan flops give 206.55 um. Its pins are on the south edge between x = 50 and x = 140 um.
+lane's 6,600 um2 with scan flops give 206.55 um. Its pins are on the south edge between x = 50 and x = 140 um.
 
 * The eight data-store macros stand upright along the north edge in four facing pairs. A pair is one macro flipped with
   its pins east, a 12 um strip and one macro with its pins west, 45.4 um in all, and four pairs take 181.8 um. The strip
