@@ -98,6 +98,16 @@ rows time ideal clocks. A dash means the stage did not produce that figure.
      - 0
      - 0
      - --
+   * - S2
+     - a6b13aa
+     - lane
+     - whole sign-off on R9, stopped early; FAIL (clocks, electrical)
+     - passed
+     - 0
+     - passed
+     - --
+     - not reached
+     - --
 
 Records
 -------
@@ -107,3 +117,4 @@ Records
 * ``route-1.rst``: the lane's routability, runs R1 to R7.
 * ``signoff-lane-1.rst``: the first whole sign-off of the lane, run S1.
 * ``route-2.rst``: both levels routed, runs R8 and R9.
+* ``signoff-lane-2.rst``: the second whole sign-off of the lane, run S2.
