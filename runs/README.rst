@@ -118,3 +118,4 @@ Records
 * ``signoff-lane-1.rst``: the first whole sign-off of the lane, run S1.
 * ``route-2.rst``: both levels routed, runs R8 and R9.
 * ``signoff-lane-2.rst``: the second whole sign-off of the lane, run S2.
+* ``equiv-1.rst``: the attempts to prove the lane netlist equal to its RTL.
