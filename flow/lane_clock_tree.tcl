@@ -30,7 +30,9 @@ if {[info exists ::env(STAGE_HOOK)]} { source $::env(STAGE_HOOK) }
 clock_tree_synthesis {*}$tree_options
 report_clock_skew
 
-# Each memory joins the leaf net whose driver stands nearest its clock pin.
+# Each memory joins the nearest leaf net that carries no other memory. A memory's clock pin loads its leaf with
+# about as much as 40 flops, so that leaf's buffer is made two sizes stronger.
+set db [ord::get_db]
 set leaves {}
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
@@ -42,21 +44,29 @@ foreach net [$block getNets] {
     }
     if {$driver eq "" || $sinks == 0} continue
     if {![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
-    lappend leaves [list $net {*}[[$driver getInst] getLocation]]
+    lappend leaves [list $net [$driver getInst] {*}[[$driver getInst] getLocation]]
 }
-if {![llength $leaves]} { error "the tree has no leaf buffers" }
+if {[llength $leaves] < [llength $memories]} { error "the tree has fewer leaf buffers than memories" }
+set stronger {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx16f_ASAP7_75t_L \
+    BUFx12_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set taken {}
 foreach pin $memories {
     lassign [$pin getAvgXY] found x y
     set best ""
     set distance 1e18
     foreach leaf $leaves {
-        lassign $leaf net leaf_x leaf_y
+        lassign $leaf net buffer leaf_x leaf_y
+        if {[dict exists $taken [$net getName]]} continue
         set length [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-        if {$length < $distance} { set distance $length; set best $net }
+        if {$length < $distance} { set distance $length; set best $leaf }
     }
-    $pin connect $best
-    puts [format "%s/clk on %s, %.1f um from its driver" [[$pin getInst] getName] [$best getName] \
-        [expr {$distance / double([$block getDefUnits])}]]
+    lassign $best net buffer
+    dict set taken [$net getName] 1
+    $pin connect $net
+    set size [$buffer getMaster]
+    if {[dict exists $stronger [$size getName]]} { $buffer swapMaster [$db findMaster [dict get $stronger [$size getName]]] }
+    puts [format "%s/clk on %s, %.1f um from its driver, now %s" [[$pin getInst] getName] [$net getName] \
+        [expr {$distance / double([$block getDefUnits])}] [[$buffer getMaster] getName]]
 }
 
 # REPAIR AFTER THE TREE

@@ -18,8 +18,9 @@ foreach region [[ord::get_db_block] getRegions] { odb::dbRegion_destroy $region 
 set_max_fanout 24 [current_design]
 
 # PORT BUFFERS
-# Every input that switches enters through a buffer of its own, as sign-off asks at each port.
-buffer_ports -inputs
+# Every port that switches meets a buffer of its own, as sign-off asks. A chain's last flop also feeds logic, so
+# a scan output needs one too.
+buffer_ports -inputs -outputs
 
 # REPAIR AND LEGALIZE
 estimate_parasitics -placement
