@@ -15,7 +15,7 @@ set_layer_rc -layer M9 -resistance 8.9e-3
 # The kit has one set of extraction rules, so both corners take the same parasitics.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/6_final.spef
-read_spef $build/6_final.spef
+foreach corner {slow fast} { read_spef -corner $corner $build/6_final.spef }
 
 # REPORTS
 report_clock_skew > $build/6_final_skew.rpt

@@ -21,6 +21,18 @@ set_max_fanout 24 [current_design]
 # Every port that switches meets a buffer of its own, as sign-off asks. A chain's last flop also feeds logic, so
 # a scan output needs one too.
 buffer_ports -inputs -outputs
+set port_buffers {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[string match BUF* [[$inst getMaster] getName]]} { lappend port_buffers [$inst getName] }
+    }
+}
+# Setup repair would otherwise take some of them out again.
+set_dont_touch [get_cells $port_buffers]
+puts "Port buffers: [llength $port_buffers] kept"
 
 # REPAIR AND LEGALIZE
 estimate_parasitics -placement

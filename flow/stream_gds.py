@@ -7,12 +7,17 @@ platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
 design = os.environ["DESIGN"]
 def_file = os.environ["DEF"]
 gds_file = os.environ["GDS"]
-extra_lefs = os.environ.get("EXTRA_LEFS", "").split()
-extra_gds = os.environ.get("EXTRA_GDS", "").split()
+extra_lefs = [os.path.abspath(name) for name in os.environ.get("EXTRA_LEFS", "").split()]
+extra_gds = [os.path.abspath(name) for name in os.environ.get("EXTRA_GDS", "").split()]
+
+for name in extra_lefs + extra_gds:
+    if not os.path.isfile(name):
+        sys.exit(f"cannot read {name}")
 
 # READER SETTINGS
 # The layer map is the platform's own. LEF paths are given in full, because relative ones would be read from the
-# DEF's folder and the vias would be lost.
+# DEF's folder: the vias would be lost, and a block would become an empty dummy that mirrored placements put in
+# the wrong place.
 technology = db.Technology()
 technology.load(os.path.join(platform, "KLayout", "asap7.lyt"))
 options = technology.load_layout_options
