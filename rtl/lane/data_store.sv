@@ -78,7 +78,8 @@ module data_store (
         end
     end
 
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !conflict);
+    // Random power-up can show a clock edge at time zero, before the reset has acted.
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $time == 0) !conflict);
 
     // PAIRS
     // Pair n holds bank n of both halves, half 0 in u_sram0 and half 1 in u_sram1.

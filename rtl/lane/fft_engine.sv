@@ -203,7 +203,8 @@ module fft_engine #(
         end
     end
 
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(pair_valid && hazard));
+    // Random power-up can show a clock edge at time zero, before the reset has acted.
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $time == 0) !(pair_valid && hazard));
 
     // READ REQUESTS
     assign read_enable     = pair_valid;
@@ -220,7 +221,7 @@ module fft_engine #(
     assign twiddle_address[1] = exponent1[9:1];
 
     // Two exponents of one cycle never need different words of one macro.
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $time == 0)
         !(twiddle_valid && exponent0[9:1] != exponent1[9:1] && (^exponent0[9:1]) == (^exponent1[9:1])));
 
     always_ff @(posedge clk) begin
