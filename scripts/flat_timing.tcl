@@ -28,6 +28,9 @@ start "flat timing" {
     read_verilog $::env(BLOCK_NETLIST)
     read_verilog $::env(TOP_NETLIST)
     link_design $::env(TOP)
+
+    # Port budgets count from the registers' mean clock arrival, which the SDC takes only once the tree is built.
+    set ::clock_tree_built 1
     read_sdc $::env(SDC)
     set_propagated_clock [all_clocks]
 
