@@ -102,11 +102,11 @@ $(eval $(call stamp,$(LANE)/grt.stamp,$(LANE)/4_cts.odb flow/global_route.tcl fl
 $(LANE)/5_1_grt.odb: $(LANE)/grt.stamp
 	$(call layout,fhgw_lane,$(LANE),flow/global_route.tcl,5_1_grt)
 
-$(eval $(call stamp,$(LANE)/route.stamp,$(LANE)/5_1_grt.odb flow/detail_route.tcl flow/layers.tcl))
+$(eval $(call stamp,$(LANE)/route.stamp,$(LANE)/5_1_grt.odb flow/detail_route.tcl flow/layers.tcl flow/extraction.tcl))
 $(LANE)/6_final.odb $(LANE)/6_final.def $(LANE)/6_final.v &: $(LANE)/route.stamp
 	$(call layout,fhgw_lane,$(LANE),flow/detail_route.tcl,5_2_route)
 
-$(eval $(call stamp,$(LANE)/final.stamp,$(LANE)/6_final.odb flow/final_report.tcl constraints/fhgw_lane.func.sdc))
+$(eval $(call stamp,$(LANE)/final.stamp,$(LANE)/6_final.odb flow/final_report.tcl flow/extraction.tcl constraints/fhgw_lane.func.sdc))
 $(LANE)/6_final.spef $(LANE)/6_final_summary.rpt &: $(LANE)/final.stamp
 	$(call layout,fhgw_lane,$(LANE),flow/final_report.tcl,6_final)
 
@@ -228,11 +228,11 @@ $(eval $(call stamp,$(TOP)/grt.stamp,$(TOP)/4_cts.odb flow/global_route.tcl flow
 $(TOP)/5_1_grt.odb: $(TOP)/grt.stamp
 	$(call top_final_layout,flow/global_route.tcl,5_1_grt)
 
-$(eval $(call stamp,$(TOP)/route.stamp,$(TOP)/5_1_grt.odb flow/detail_route.tcl flow/layers.tcl))
+$(eval $(call stamp,$(TOP)/route.stamp,$(TOP)/5_1_grt.odb flow/detail_route.tcl flow/layers.tcl flow/extraction.tcl))
 $(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v &: $(TOP)/route.stamp
 	$(call top_final_layout,flow/detail_route.tcl,5_2_route)
 
-$(eval $(call stamp,$(TOP)/final.stamp,$(TOP)/6_final.odb flow/final_report.tcl constraints/fhgw_top.func.sdc))
+$(eval $(call stamp,$(TOP)/final.stamp,$(TOP)/6_final.odb flow/final_report.tcl flow/extraction.tcl constraints/fhgw_top.func.sdc))
 $(TOP)/6_final.spef $(TOP)/6_final_summary.rpt &: $(TOP)/final.stamp
 	$(call top_final_layout,flow/final_report.tcl,6_final)
 

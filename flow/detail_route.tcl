@@ -7,6 +7,7 @@ read_sdc constraints/$design.func.sdc
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 source flow/layers.tcl
+source flow/extraction.tcl
 
 # DETAILED ROUTE
 detailed_route -output_drc $build/5_2_route_drc.rpt -verbose 1

@@ -6,6 +6,7 @@ set ::clock_tree_built 1
 read_sdc constraints/$design.func.sdc
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
+source flow/extraction.tcl
 
 # The platform gives M8 and M9 no resistance; these are the extraction rules' values.
 set_layer_rc -layer M8 -resistance 8.4e-3
