@@ -59,4 +59,5 @@ Scan
 
 The top has 18 chains on ``scan_in[17:0]`` and ``scan_out[17:0]``, shifted with ``scan_en`` high and both clocks at
 100 MHz. Chains 0 to 7 run through lanes 0 to 3 in order, chains 8 to 15 through lanes 4 to 7, chain 16 holds the top's
-core flops and chain 17 its APB flops. The reset synchronizers are not on any chain.
+core flops and chain 17 its APB flops. The reset synchronizers are not on any chain. Chains 0 to 16 enter on the
+west edge and leave on the east edge beside the spine, and chain 17 and ``scan_en`` use the north edge with APB.

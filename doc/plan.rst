@@ -277,8 +277,11 @@ With 206.55 um lanes the die is 869.2 x 466.0 um.
 
 * CPRI enters the west edge within the spine's height, link 0 above link 1. The deframers and their input flops sit at
   the west end, because only 316 ps of the period are left after the 588 ps input delay.
-* The APB slave, the bridge and the slot table sit at the middle of the spine. APB and scan pins are on the north edge
-  above the channel between lanes 1 and 2.
+* The APB slave, the bridge and the slot table sit at the middle of the spine. APB, the resets, ``scan_en`` and the APB
+  chain's scan pins are on the north edge above the channel between lanes 1 and 2.
+* Chains 0 to 15 run west to east through a row of lanes and chain 16 along the spine, so their ``scan_in`` pins are on
+  the west edge and their ``scan_out`` pins on the east edge, in 40 um bands beside the spine (chains 0 to 7 and 16
+  above it, 8 to 15 below). A chain that ended in the north channel would need a 900 um return wire from lane 3 or 7.
 * The lane merge runs east along the spine with a register stage at each lane column. The compressor, section builder
   and skid buffer sit at the east end beside the AXI4-Stream pins.
 * ``clk`` enters on the west edge. The top's tree runs along the spine and reaches each lane's clock pin earlier by the

@@ -169,7 +169,7 @@ if {abs($m8_error) > 0.001 || abs($m9_error) > 0.001} {
 
 # PINS
 # CPRI and the clock enter the west edge within the spine, link 0 above link 1. The stream leaves the east edge
-# within the spine. APB, scan and the resets come down the channel between lanes 1 and 2.
+# within the spine. APB, the resets, scan_en and the APB chain come down the channel between lanes 1 and 2.
 set spine_top [expr {$spine_low + $spine_height}]
 set channel_west [expr {$margin + 2 * $lane_side + $channel}]
 set channel_east [expr {$channel_west + $channel}]
@@ -181,7 +181,25 @@ set_io_pin_constraint -region [format "left:%.2f-%.2f" [expr {$spine_centre - 2.
     -pin_names [get_ports {clk}]
 set_io_pin_constraint -region [format "right:%.2f-%.2f" $spine_low $spine_top] -pin_names [get_ports {axis_*}]
 set_io_pin_constraint -region [format "top:%.2f-%.2f" $channel_west $channel_east] \
-    -pin_names [get_ports {apb_* pclk presetn rst_n scan_*}]
+    -pin_names [get_ports {apb_* pclk presetn rst_n scan_en scan_in[17] scan_out[17]}]
+
+# The lane chains and the core chain run west to east, so each enters the west edge and leaves the east edge
+# beside the spine, next to its first and last lane. Ending in the north channel cost a 900 um return wire.
+set upper_chains {}
+set lower_chains {}
+for {set chain 0} {$chain < 8} {incr chain} {
+    lappend upper_chains $chain
+    lappend lower_chains [expr {$chain + 8}]
+}
+lappend upper_chains 16
+set pin_band 40.0
+foreach {chains low high} [list $upper_chains $spine_top [expr {$spine_top + $pin_band}] \
+        $lower_chains [expr {$spine_low - $pin_band}] $spine_low] {
+    set_io_pin_constraint -region [format "left:%.2f-%.2f" $low $high] \
+        -pin_names [get_ports [lmap chain $chains { format "scan_in\[%d\]" $chain }]]
+    set_io_pin_constraint -region [format "right:%.2f-%.2f" $low $high] \
+        -pin_names [get_ports [lmap chain $chains { format "scan_out\[%d\]" $chain }]]
+}
 place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 2 -min_distance_in_tracks
 
 write_db $build/1_floorplan.odb

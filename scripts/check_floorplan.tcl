@@ -294,7 +294,16 @@ if {$design eq "fhgw_top"} {
             cpri1_* { set good [expr {$west && $in_spine && $y <= $spine_centre}] }
             clk { set good [expr {$west && $in_spine}] }
             axis_* { set good [expr {$east && $in_spine}] }
-            apb_* - pclk - presetn - rst_n - scan_* { set good [expr {$north && $x >= $channel_west && $x <= $channel_east}] }
+            apb_* - pclk - presetn - rst_n - scan_en { set good [expr {$north && $x >= $channel_west && $x <= $channel_east}] }
+            scan_in* - scan_out* {
+                if {$name in {scan_in[17] scan_out[17]}} {
+                    set good [expr {$north && $x >= $channel_west && $x <= $channel_east}]
+                } elseif {[string match scan_in* $name]} {
+                    set good [expr {$west && !$in_spine}]
+                } else {
+                    set good [expr {$east && !$in_spine}]
+                }
+            }
         }
         incr checked
         if {!$good} {
