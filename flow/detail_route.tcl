@@ -12,6 +12,11 @@ source flow/extraction.tcl
 # DETAILED ROUTE
 detailed_route -output_drc $build/5_2_route_drc.rpt -verbose 1
 
+# The port budgets' mean clock arrival is taken again on the extracted wires before repair.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+read_sdc constraints/$design.func.sdc
+set_propagated_clock [all_clocks]
+
 # REPAIR ON EXTRACTED WIRES
 # The router's own repair on extracted wires runs from the stage hook. The lane keeps 10 ps of hold in hand for
 # the top's flat timing, and the top keeps 3 for its CPRI inputs.

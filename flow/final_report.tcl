@@ -18,6 +18,12 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/6_final.spef
 foreach corner {slow fast} { read_spef -corner $corner $build/6_final.spef }
 
+# The SDC is read again on the extracted wires, so that the port budgets count from the mean clock arrival that
+# sign-off sees, and the parasitics after it, because the SDC sets the port loads.
+read_sdc constraints/$design.func.sdc
+set_propagated_clock [all_clocks]
+foreach corner {slow fast} { read_spef -corner $corner $build/6_final.spef }
+
 # REPORTS
 report_clock_skew > $build/6_final_skew.rpt
 report_checks -path_delay max -group_path_count 20 -format full_clock_expanded > $build/6_final_setup.rpt

@@ -40,6 +40,12 @@ start "flat timing" {
         read_spef -path $placement $::env(BLOCK_SPEF)
     }
     read_spef $::env(TOP_SPEF)
+
+    # The SDC is read again on the extracted wires, so that port budgets count from the mean clock arrival that
+    # sign-off sees, and the top's parasitics after it, because the SDC sets the port loads.
+    read_sdc $::env(SDC)
+    set_propagated_clock [all_clocks]
+    read_spef $::env(TOP_SPEF)
     close [open $::env(REPORT) w]
 }
 
