@@ -5,8 +5,8 @@ The plan was reviewed before any design work by reviewers who had no part in it,
 recomputing its budgets. A second reading of the plan against the requirements added the cases R2-1 to R2-6. M-1 was
 found while the reference model was written. The revised specification then had its own review, which worked cases
 through the changed parts and gave R3-1 to R3-12. Every row held for the specification as it then stood. The fix is
-what the specification now says, and the last column names the bench run or sign-off item that shows it. Two rows are
-still open and are listed in ``signoff/pending``.
+what the specification now says, and the last column names the bench run or sign-off item that shows it. One row is
+still open and is listed in ``signoff/pending``.
 
 .. list-table::
    :header-rows: 1
@@ -143,9 +143,11 @@ still open and are listed in ``signoff/pending``.
      - Lanes of an unlocked link promoted a commit at once, and a relocked link was reloaded at once, so with a target 10
        slots ahead four antennas ran the next table for up to 5 ms while the other four ran the current one.
      - serious
-     - Still open. The core must keep the active and the pending table and rewrite both at relock, the pending one with
-       its target.
-     - none yet (listed in ``signoff/pending``)
+     - The core keeps the active and the pending table. A commit writes only the lanes of locked links, and a relock
+       writes the active table at once and then the pending one with its target, or the pending one at once when its
+       slot has begun or passed on that link.
+     - top bench run ``top_relock``: link 0 relocks two slots before a pending target and its lanes switch at slot 3
+       symbol 1 with those of link 1. The previous RTL fails it with 41 errors.
    * - R3-3
      - Data is rotated by each user's delay but the response is not, and no packet field carries the delay or whether
        the data was rotated, so a DU cannot equalize rotated data with the response.
@@ -184,7 +186,8 @@ still open and are listed in ``signoff/pending``.
    * - R3-9
      - The order of a relock rewrite against the link's first symbol and against a commit copy was not stated.
      - minor
-     - The core serializes them, rewrite first, and the rewrite ends before the link's first sample.
+     - The core serializes them, rewrite first, and the rewrite's first table is in the lanes before the link's first
+       sample.
      - top bench, case ``top_relock``
    * - R3-10
      - A valid user without PRBs would stretch the DMRS span down to PRB 0, and a symbol with no user PRBs had no

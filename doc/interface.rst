@@ -193,12 +193,46 @@ A refusal adds one to ``REFUSED`` and changes nothing else. The core refuses a c
 * for some locked link, the distance ``(target - current slot) mod 20`` is 0 or more than 10;
 * for some locked link the distance is 1 and fewer than 512 samples of its current slot remain.
 
-An accepted commit copies all shadow registers into the core in one step, and then writes them into every lane. The
-lanes of a locked link get the target slot and promote the table when a symbol of that slot starts. The lanes of an
-unlocked link promote it at once. The commit is pending for each link that was locked at the commit, until that link
-starts a symbol of the target slot or loses lock. When a link gains lock, its lanes are written again with the latest
-accepted table and promote it at once. With no commit since reset, every lane holds an all-zero table, so no user is
-valid and nothing is sent.
+The core holds two tables. The active table is the one that the lanes of a locked link run, and the pending table is
+the last accepted commit, held until its target slot. An accepted commit copies all shadow registers into the pending
+table in one step and writes it, with its target slot, into the lanes of every locked link. Those lanes promote it when
+a symbol of the target slot starts. The lanes of an unlocked link are not written, so a commit never reaches a lane
+ahead of its slot. The commit is pending for each link that was locked at the commit, until that link starts a symbol
+of the target slot or loses lock. The first symbol start of the target slot on a link that waits for it makes the
+pending table the active one. With no commit since reset, every lane holds an all-zero table, so no user is valid and
+nothing is sent.
+
+Relock
+~~~~~~
+
+When a link gains lock and a commit has been accepted since reset, its lanes are written again. The link's slot at lock
+is ``floor(8192 HFN / 61440)`` for the HFN of the ``hfs`` that locks it, and the distance is ``(target - slot) mod 20``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Core state at the rewrite
+     - Lanes of the relocked link
+     - Link pending afterwards
+   * - no pending table
+     - the active table, promoted at once
+     - no
+   * - pending table, distance 1 to 10
+     - the active table promoted at once, then the pending table with its target slot (commit word bit 5 clear)
+     - yes
+   * - pending table, distance 0 or more than 10
+     - the pending table, which becomes the active one, promoted at once
+     - no
+
+In the second row the relocked lanes promote the pending table at the first symbol start of the target slot, which is
+the symbol at which the other link's lanes promote it. The third row is a target slot that has begun, or that passed
+while the link was unlocked. A pending table that no locked link waits for, because its links lost lock or because it
+was accepted while no link was locked, stays pending until a link reaches its target slot, a relock meets the third
+row, or a later commit replaces it.
+
+Each table takes 10 cycles on ``cfg_*``. The commit word of the first is on the lane pins 17 cycles after the ``hfs``
+word is on the link's pins, 7 cycles before the link's first sample reaches the lanes. The second, when there is one,
+follows 10 cycles later and goes only to the lanes' next copy, whose target slot is at least one slot away.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
@@ -208,8 +242,21 @@ Requests that meet
 * A commit against promotion in a lane: the refusal rule keeps every copy at least 512 samples (4,608 cycles) ahead of
   the target slot's first symbol, and the copy into the lanes takes under 20 cycles, so a lane never promotes a table that
   is partly written.
-* A relock rewrite against a commit: the core serializes them on the ``cfg_*`` path, the rewrite first, and a commit
-  waits for a rewrite in progress. The rewrite ends before the relocked link delivers its first sample.
+* A relock rewrite against a commit: the core serializes them on the ``cfg_*`` path. A commit waits for a rewrite
+  in progress and is then judged with the relocked link counted as locked, so it is refused when the rewrite left that
+  link pending. A rewrite that would start while a commit is being decided waits one cycle and writes the tables as
+  that commit left them. A commit accepted in the few cycles between a link's lock and its rewrite may write that
+  link's lanes first, and the rewrite that follows writes both tables again.
+* A relock against the pending target being reached on the other link: whichever the core sees first decides. When
+  the other link's first symbol start of the target slot comes before the rewrite starts, the relocked lanes get the
+  new table at once. Otherwise they get the active table at once and the pending one with its target, and promote it
+  at their own first symbol start of that slot. Either way both links run the new table from the target slot on.
+* A second commit against a pending one: a commit is refused while a locked link waits for the pending one. When no
+  locked link waits, the second commit replaces the pending table and target, and the first never runs. Only lanes of
+  unlocked links can still hold the first in their next copy, and their relock rewrite replaces it.
+* Both links relocking: each link has its own rewrite on its own ``cfg_*`` path and decides from its own slot, and the
+  two may overlap. A rewrite that makes the pending table active (third row above) before the other one starts turns
+  the other one into the first row. Rewrites that start in the same cycle both see the same two tables.
 * Table writes over ``cfg_*`` against a symbol entering processing: a lane uses only its active table at a symbol start,
   and ``cfg_*`` writes go to its next copy. Promotion happens at the symbol start, before the half copies the table.
 * Readout against the next symbol's arrival: see the overrun rule in the lane section.

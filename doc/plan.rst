@@ -217,6 +217,30 @@ readout. At the top the compressor takes two REs a cycle, so 273 PRBs in all eig
 cycles and a DMRS symbol's about 24,750 + 13,104 = 37,854, both inside the 39,456-cycle symbol period. A DMRS response readout uses only the pilot store, so it can overlap the next symbol's
 transform.
 
+Slot table
+----------
+
+The slot table at the top keeps two banks of the core table (slot, users, scales and the eight lane words, 386 bits
+each) and a pointer to the active bank. An accepted commit fills the other bank from the shadow registers and marks it
+held. A promotion flips the pointer and clears the mark, so a lane write in progress, which latches its bank when it
+starts, never reads a table that changes under it. Each link has its own writer on its own ``cfg_*`` path, and a table
+takes 10 cycles: five shared words, the four lane words one lane at a time, and the commit word to all four lanes.
+
+* A commit is judged only when both writers are idle, and the writers of locked links then write the held bank with its
+  target slot.
+* The first symbol start of the target slot on a link that waits for it flips the pointer. A later start on the other
+  link only clears its pending bit.
+* A relock writes the active bank at once, and then the held bank with its target when that slot is 1 to 10 slots
+  ahead of the link's own slot. Otherwise it flips the pointer first and writes the held bank at once, in one pass.
+* The relock decision needs the link's slot, which the symbol timer loads from the HFN three cycles after the lock and
+  the slot table registers once more. The writer therefore starts from a lock edge delayed by two further flops, five
+  cycles after the deframer takes the ``hfs`` word. The commit word of its first table reaches the lane pins 7 cycles
+  before the link's first sample. A trace of the ``top_relock`` run shows them 14 and 21 cycles after the slot table
+  registers the lock.
+
+A relock and a commit never start in the same cycle, because a relock waits while a commit is being decided. So the
+pointer flip and the filling of a bank never meet, and the interface description lists the orders that can.
+
 Clocks, resets and modes
 ------------------------
 

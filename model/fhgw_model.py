@@ -618,7 +618,8 @@ class Top:
         self.shadow = {0x100: 0, 0x104: 0, 0x108: 0, 0x10C: 0, 0x110: 0}
         for n in range(8):
             self.shadow[0x120 + 4 * n] = 0
-        self.table = None
+        self.active_table = None
+        self.pending_table = None
         self.last_target = 0
         self.refused = 0
         self.sequence = [0] * 8
@@ -684,23 +685,43 @@ class Top:
         if self.commit_refused(target) is not None:
             self.refused = min(self.refused + 1, 65535)
             return False
-        self.table = dict(self.shadow)
+        # A pending table that no locked link waits for is replaced and never runs.
+        self.pending_table = dict(self.shadow)
         self.last_target = target
         for link in self.links:
             link.pending = target if link.locked else None
-            self.write_lanes(link, target, at_once=not link.locked)
+            if link.locked:
+                self.write_lanes(link, self.pending_table, target, at_once=False)
         return True
 
-    def lane_words(self, n):
-        t = self.table
-        return [t[0x100], t[0x104], t[0x108], t[0x10C], t[0x110], t[0x120 + 4 * n]]
+    def promote_pending(self):
+        if self.pending_table is not None:
+            self.active_table = self.pending_table
+            self.pending_table = None
 
-    def write_lanes(self, link, target, at_once):
+    def lane_words(self, table, n):
+        if table is None:
+            return [0] * 6
+        return [table[0x100], table[0x104], table[0x108], table[0x10C], table[0x110],
+                table[0x120 + 4 * n]]
+
+    def write_lanes(self, link, table, target, at_once):
         for a in range(4):
             n = 4 * link.number + a
-            for addr, word in enumerate(self.lane_words(n)):
+            for addr, word in enumerate(self.lane_words(table, n)):
                 self.lanes[n].cfg(addr, word)
             self.lanes[n].cfg(6, target | int(at_once) << 5)
+
+    def relock(self, link):
+        # A pending table whose target is 1 to 10 slots ahead of the link waits for it in the
+        # lanes too. Otherwise its slot has begun or passed on this link, so it runs at once.
+        ahead = 1 <= (self.last_target - link.current_slot()) % SLOTS_PER_FRAME <= 10
+        if self.pending_table is not None and not ahead:
+            self.promote_pending()
+        self.write_lanes(link, self.active_table, self.last_target, at_once=True)
+        if self.pending_table is not None:
+            link.pending = self.last_target
+            self.write_lanes(link, self.pending_table, self.last_target, at_once=False)
 
     # CPRI
 
@@ -731,8 +752,8 @@ class Top:
             link.bfn = (data >> 8) & 0xFFF
             for a in range(4):
                 self.lanes[4 * k + a].set_lock(1)
-            if self.table is not None:
-                self.write_lanes(link, self.last_target, at_once=True)
+            if self.active_table is not None or self.pending_table is not None:
+                self.relock(link)
         else:
             return
         self.deliver(link, data)
@@ -759,6 +780,7 @@ class Top:
                 start = (symbol, slot, link.bfn & 0xFF, symbol == 0)
                 if carrier == 0 and link.pending == slot:
                     link.pending = None
+                    self.promote_pending()
             lane = self.lanes[4 * link.number + carrier]
             before = len(lane.sections)
             lane.sample(iq, start)

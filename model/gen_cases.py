@@ -638,7 +638,7 @@ def table_users(words, channels, modulation="qpsk"):
 def top_dead_link():
     rng = np.random.default_rng(204)
     case = TopCase("top_dead_link", "link 1 silent while link 0 runs, commits tracked per link, "
-                   "link 1 given the latest accepted table when it locks")
+                   "link 1 given the active table and the pending one for slot 3 when it locks")
     first = table_words(110, 0, [0], [
         user_word(10, 40, pre=PRE_TAPS, post=POST_TAPS),
         user_word(30, 40, pre=PRE_TAPS, post=POST_TAPS)])
@@ -676,10 +676,10 @@ def top_dead_link():
     stream.idle(3 * (start - base))
     carriers = []
     for a in range(4):
-        users = table_users(second, lane_channels(rng, 4 + a, [4, -5]))
+        users = table_users(first, lane_channels(rng, 4 + a, [4, -5]))
         level = LANE_LEVELS[4 + a]
         placed = [(SLOT_SAMPLES + symbol_offset(1),
-                   symbol_samples(rng, "dmrs", users, second, 1, 1, level))]
+                   symbol_samples(rng, "data", users, first, 1, 1, level))]
         carriers.append(carrier_samples(rng, start, basic_frames * SAMPLES_PER_BASIC_FRAME,
                                         placed))
     stream.hyperframes(hfn + 1, bfn, carriers, basic_frames)
@@ -698,55 +698,69 @@ def top_dead_link():
 
 def top_relock():
     rng = np.random.default_rng(205)
-    case = TopCase("top_relock", "link 0 drops lock at a misplaced hfs and relocks at the next "
-                   "hyperframe, taking the latest table at once with its held delays cleared")
-    first = table_words(400, 0, [0], [
+    case = TopCase("top_relock", "link 0 drops lock while a commit for slot 3 is pending, relocks in "
+                   "slot 1 and switches to the second table at slot 3 symbol 1 with link 1")
+    first = table_words(400, 0, [1], [
         user_word(20, 48, pre=PRE_TAPS, post=POST_TAPS),
         user_word(50, 48, pre=PRE_TAPS, post=POST_TAPS)])
-    second = table_words(400, 0, [0], [
+    second = table_words(401, 1, [1], [
         user_word(20, 72, continuing=True, pre=PRE_TAPS, post=POST_TAPS),
         user_word(50, 72, continuing=True, pre=PRE_TAPS, post=POST_TAPS)])
     lanes = [lane_word() for _ in range(8)]
     bfn = 0x2E7
-    lag = 1800
-    basic_frames = symbol_offset(3) // SAMPLES_PER_BASIC_FRAME + 1
+    lag = 300
+
+    # Each hfs sets the position from its HFN, so a stream can jump ahead between hyperframes.
+    # HFN 0 is slot 0 from its start, HFN 8 is slot 1 from 4,096 samples in, and HFN 23 is
+    # slot 3 from 4,096 samples in, so symbol 1 starts 352 samples after those two hfs.
+    # (HFN, basic frames, symbols as (slot, symbol, kind, table))
+    plans = [
+        [(0, 28, [(0, 0, "data", first)]),
+         (8, 256, [(1, 1, "dmrs", first), (1, 2, "data", first)]),
+         (23, 149, [(3, 1, "dmrs", second)])],
+        [(0, 256, [(0, 0, "data", first)]),
+         (23, 149, [(3, 1, "dmrs", second)])]]
     case.streams = []
     for k in range(2):
         stream = LinkStream(rng)
         if k:
             stream.idle(lag - 10)
             stream.junk(10)
-        carriers = []
-        for a in range(4):
-            lane = 4 * k + a
-            channels = lane_channels(rng, lane, [-3, 7])
-            level = LANE_LEVELS[lane]
-            if k == 0:
-                plan = [(0, "dmrs", first), (1, "data", first), (2, "data", second)]
-            else:
-                plan = [(0, "dmrs", second), (1, "data", second), (2, "data", second)]
-            placed = []
-            for symbol, kind, words in plan:
-                users = table_users(words, channels)
-                placed.append((symbol_offset(symbol),
-                               symbol_samples(rng, kind, users, words, 0, symbol, level)))
-            carriers.append(carrier_samples(rng, 0, basic_frames * SAMPLES_PER_BASIC_FRAME,
-                                            placed))
-        stream.hyperframes(0, bfn, carriers, basic_frames)
+        for hfn, basic_frames, symbols in plans[k]:
+            if k == 0 and hfn == 8:
+                stream.junk(20)
+            first_sample = hfn * HYPERFRAME_SAMPLES
+            carriers = []
+            for a in range(4):
+                lane = 4 * k + a
+                channels = lane_channels(rng, lane, [-3, 7])
+                placed = []
+                for slot, symbol, kind, words in symbols:
+                    users = table_users(words, channels)
+                    samples = symbol_samples(rng, kind, users, words, slot, symbol,
+                                             LANE_LEVELS[lane])
+                    position = slot * SLOT_SAMPLES + symbol_offset(symbol)
+                    room = first_sample + basic_frames * SAMPLES_PER_BASIC_FRAME - position
+                    placed.append((position, samples[:room]))
+                carriers.append(carrier_samples(rng, first_sample,
+                                                basic_frames * SAMPLES_PER_BASIC_FRAME, placed))
+            stream.hyperframes(hfn, bfn, carriers, basic_frames)
         case.streams.append(stream)
 
-    # A stray hfs on the control word of basic frame 240 (sample 7,680) cuts symbol 1 on link 0.
-    # The real hfs of HFN 1 follows 1,536 words later.
-    misplaced = 240 * BASIC_FRAME_WORDS
+    # A stray hfs on the control word of basic frame 24 drops the lock of link 0 during symbol 0.
+    # The link locks again at HFN 8, 20 word slots after its first hyperframe is cut off.
+    misplaced = 24 * BASIC_FRAME_WORDS
     case.streams[0].slots[misplaced] = (1, case.streams[0].slots[misplaced][1])
 
     case.apb = table_writes(first, lanes) + [("w", 0x008, 0)] + table_writes(second, lanes) + [
         ("@", 0),
-        ("@", 600), ("w", 0x008, 1), ("r", 0x004),
-        ("@", 23400), ("r", 0x004), ("r", 0x008),
-        ("@", 25000), ("r", 0x004)]
+        ("@", 600), ("w", 0x008, 3), ("r", 0x004), ("r", 0x008),
+        ("@", 2500), ("r", 0x004), ("w", 0x008, 4),
+        ("@", 4000), ("r", 0x004), ("r", 0x008),
+        ("@", 26500), ("r", 0x004),
+        ("@", 30000), ("r", 0x004)]
     last = max(len(s.slots) for s in case.streams) - 1
-    case.apb += [("@", last), ("r", 0x004), ("r", 0x00C)]
+    case.apb += [("@", last), ("r", 0x004), ("r", 0x008), ("r", 0x00C)]
     return case.write()
 
 

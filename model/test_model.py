@@ -353,7 +353,8 @@ def test_dead_link_never_blocks_commits():
     load_shadow(top, first)
     assert not top.apb_write(0x008, 1)
     assert top.lanes[0].target == 1 and top.lanes[0].active.words == [0] * 6
-    assert top.lanes[4].target is None and top.lanes[4].active.words == first
+    assert top.lanes[4].target is None and top.lanes[4].active.words == [0] * 6
+    assert top.lanes[4].next_words == [0] * 6
     assert top.apb_write(0x008, 2)
     assert top.status() == 0x1FF1
 
@@ -367,11 +368,12 @@ def test_dead_link_never_blocks_commits():
     load_shadow(top, third)
     assert top.apb_write(0x008, 4)
 
-    # link 1 takes the accepted table, never the shadow
+    # link 1 locks in slot 1 and takes the active table at once and the pending one for slot 3
     play(top, hyperframe_words(8)[:100], links=(1,))
-    assert top.links[1].locked and top.links[1].pending is None
+    assert top.links[1].locked and top.links[1].pending == 3
     for n in range(4, 8):
-        assert top.lanes[n].active.words == second and top.lanes[n].target is None
+        assert top.lanes[n].active.words == first and top.lanes[n].target == 3
+        assert top.lanes[n].next_words == second
     assert top.lanes[0].target == 3 and top.lanes[0].active.words == first
     assert top.apb_read(0x008) == (0x103, False)
     assert top.apb_read(0x00C) == (2, False)
@@ -399,17 +401,71 @@ def test_relock_reloads_latest_table_and_clears_delays():
     assert all(top.lanes[n].held_valid == [True, True] for n in range(4, 8))
     assert top.lanes[0].active.words == first
 
-    # relock at the next hyperframe
+    # relock at the next hyperframe, still in slot 0, with the commit for slot 1 pending again
     play(top, words[23041:])
     play(top, hyperframe_words(1)[:1000])
     assert top.status() == 0x1FF3
+    assert top.links[0].pending == 1
+    for n in range(8):
+        assert top.lanes[n].active.words == first and top.lanes[n].target == 1
+        assert top.lanes[n].next_words == second
     for n in range(4):
-        assert top.lanes[n].active.words == second and top.lanes[n].target is None
         assert top.lanes[n].held_valid == [False, False]
         assert top.lanes[n].receiving is None
-    for n in range(4, 8):
-        assert top.lanes[n].active.words == first and top.lanes[n].target == 1
 
     # symbol 2 starts 640 samples after the relock
     play(top, hyperframe_words(1)[1000:2000])
     assert top.lanes[0].receiving is not None and top.lanes[0].receiving.symbol == 2
+
+
+def test_relock_after_the_target_was_reached():
+    top = Top()
+    first = small_table(10, 0, [0])
+    second = small_table(20, 40, [1])
+    load_shadow(top, first)
+    assert not top.apb_write(0x008, 0)
+    play(top, hyperframe_words(14)[:3001])
+    load_shadow(top, second)
+    assert not top.apb_write(0x008, 2)
+    assert top.pending_table is not None
+
+    # link 1 drops lock, link 0 promotes at slot 2, and link 1 comes back in slot 2
+    top.word(1, 1, 0)
+    play(top, hyperframe_words(14)[3001:], links=(0,))
+    play(top, hyperframe_words(15)[:2000], links=(0,))
+    assert top.lanes[0].active.words == second
+    assert top.pending_table is None and top.active_table is not None
+    play(top, hyperframe_words(16)[:2000], links=(1,))
+    for n in range(4, 8):
+        assert top.lanes[n].active.words == second and top.lanes[n].target is None
+    assert not top.pending()
+
+
+def test_commit_while_no_link_is_locked():
+    top = Top()
+    first = small_table(10, 0, [0])
+    second = small_table(20, 40, [1])
+    third = small_table(30, 80, [1])
+    load_shadow(top, first)
+    assert not top.apb_write(0x008, 5)
+    assert all(lane.next_words == [0] * 6 and lane.target is None for lane in top.lanes)
+
+    # a second commit replaces the first, which never runs
+    load_shadow(top, second)
+    assert not top.apb_write(0x008, 4)
+    assert not top.pending()
+
+    # link 0 locks in slot 1, three slots ahead of the target
+    play(top, hyperframe_words(8)[:100], links=(0,))
+    assert top.links[0].pending == 4
+    for n in range(4):
+        assert top.lanes[n].active.words == [0] * 6 and top.lanes[n].target == 4
+        assert top.lanes[n].next_words == second
+
+    # link 1 locks in slot 5, past the target, and runs the pending table at once
+    play(top, hyperframe_words(38)[:100], links=(1,))
+    assert top.active_table is not None and top.pending_table is None
+    for n in range(4, 8):
+        assert top.lanes[n].active.words == second and top.lanes[n].target is None
+    load_shadow(top, third)
+    assert top.apb_write(0x008, 6)

@@ -1,4 +1,4 @@
-// Core copy of the committed slot table, the commit rules and the core registers.
+// Core copies of the active and pending slot tables, the commit rules and the core registers.
 module slot_table (
     input  logic             clk,
     input  logic             rst_n,
@@ -44,6 +44,7 @@ module slot_table (
     // INPUT REGISTERS
     logic [1:0]      lock;
     logic [1:0]      lock_before;
+    logic [1:0]      lock_older;
     logic [1:0]      alarm;
     logic [1:0][4:0] slot;
     logic [1:0]      ending;
@@ -56,6 +57,7 @@ module slot_table (
         if (!rst_n) begin
             lock         <= 2'd0;
             lock_before  <= 2'd0;
+            lock_older   <= 2'd0;
             alarm        <= 2'd0;
             slot         <= '0;
             ending       <= 2'd0;
@@ -66,6 +68,7 @@ module slot_table (
         end else begin
             lock         <= link_lock;
             lock_before  <= lock;
+            lock_older   <= lock_before;
             alarm        <= link_alarm;
             slot         <= link_slot;
             ending       <= link_ending;
@@ -136,26 +139,57 @@ module slot_table (
     end
 
     // PENDING PER LINK
+    logic [1:0] reach;
+    logic [1:0] relock_start;
+    logic [1:0] relock_waits;   // the relocked lanes wait for the target slot
+
     for (genvar link = 0; link < 2; link++) begin : g_pending
+        assign reach[link] = pending[link] & symbol_event[link] & (symbol_slot[link] == last_target);
+
         always_ff @(posedge clk) begin
             if (!rst_n) begin
                 pending[link] <= 1'b0;
             end else if (accept) begin
                 pending[link] <= lock[link];
-            end else if (~lock[link] | (symbol_event[link] & (symbol_slot[link] == last_target))) begin
+            end else if (relock_start[link]) begin
+                pending[link] <= relock_waits[link];
+            end else if (~lock[link] | reach[link]) begin
                 pending[link] <= 1'b0;
             end
         end
     end
 
-    // CORE COPY
-    logic            copy_clk;
-    logic [31:0]     copy_slot;
-    logic [31:0]     copy_user0;
-    logic [31:0]     copy_user1;
-    logic [11:0]     copy_scale_fft;
-    logic [21:0]     copy_scale_cir;
-    logic [7:0][31:0] copy_lane;
+    // ACTIVE AND PENDING BANKS
+    // A promotion only flips the bank pointer, so a lane write in progress keeps reading the bank it
+    // started on. A commit never meets a promotion, because it is judged only when no locked link
+    // waits for a target and no relock starts in its accept cycle.
+    logic       active_bank;
+    logic       table_held;     // the other bank holds a pending table
+    logic [1:0] relock_promote;
+    logic       promote_held;
+
+    assign promote_held = table_held & ((|reach) | (|relock_promote));
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            active_bank <= 1'b0;
+            table_held  <= 1'b0;
+        end else if (accept) begin
+            table_held <= 1'b1;
+        end else if (promote_held) begin
+            active_bank <= ~active_bank;
+            table_held  <= 1'b0;
+        end
+    end
+
+    // CORE COPIES
+    logic                  copy_clk;
+    logic [1:0][31:0]      copy_slot;
+    logic [1:0][31:0]      copy_user0;
+    logic [1:0][31:0]      copy_user1;
+    logic [1:0][11:0]      copy_scale_fft;
+    logic [1:0][21:0]      copy_scale_cir;
+    logic [1:0][7:0][31:0] copy_lane;
 
     clock_gate u_copy_gate (
         .clk     (clk),
@@ -166,65 +200,89 @@ module slot_table (
     );
 
     // The shadow registers sit in the APB domain and hold still while the commit write waits.
+    // An accepted commit fills the bank that is not active.
     always_ff @(posedge copy_clk) begin
         if (!rst_n) begin
-            copy_slot      <= 32'd0;
-            copy_user0     <= 32'd0;
-            copy_user1     <= 32'd0;
-            copy_scale_fft <= 12'd0;
-            copy_scale_cir <= 22'd0;
+            copy_slot      <= '0;
+            copy_user0     <= '0;
+            copy_user1     <= '0;
+            copy_scale_fft <= '0;
+            copy_scale_cir <= '0;
             copy_lane      <= '0;
         end else begin
-            copy_slot      <= shadow_slot;
-            copy_user0     <= shadow_user0;
-            copy_user1     <= shadow_user1;
-            copy_scale_fft <= shadow_scale_fft;
-            copy_scale_cir <= shadow_scale_cir;
-            copy_lane      <= shadow_lane;
+            copy_slot[~active_bank]      <= shadow_slot;
+            copy_user0[~active_bank]     <= shadow_user0;
+            copy_user1[~active_bank]     <= shadow_user1;
+            copy_scale_fft[~active_bank] <= shadow_scale_fft;
+            copy_scale_cir[~active_bank] <= shadow_scale_cir;
+            copy_lane[~active_bank]      <= shadow_lane;
         end
     end
 
     // LANE WRITERS
-    // A relock is written before a commit that waits behind it.
+    // A relock writes the active table at once and then a held table, with its target while that
+    // slot is 1 to 10 slots ahead of the link and at once otherwise. The relock waits two cycles
+    // more than the lock, until the link's slot has been loaded from its hyperframe number.
     for (genvar link = 0; link < 2; link++) begin : g_writer
         logic       commit_request;
-        logic       commit_at_once;
+        logic       relock_edge;
         logic       relock_request;
         logic       running;
         logic       at_once;
+        logic       bank;           // bank being written
+        logic       then_held;      // the held table follows in a second pass
         logic [3:0] step;
+        logic [4:0] distance;
+        logic       ahead;
 
-        assign writer_idle[link] = ~running & ~commit_request & ~relock_request;
+        assign distance = (last_target >= slot[link]) ? last_target - slot[link] : last_target + 5'd20 - slot[link];
+        assign ahead    = (distance != 5'd0) & (distance <= 5'd10);
+
+        assign relock_start[link]   = ~running & relock_request & ~deciding;
+        assign relock_waits[link]   = table_held & ahead;
+        assign relock_promote[link] = relock_start[link] & ~ahead;
+        assign writer_idle[link]    = ~running & ~commit_request & ~relock_request & ~relock_edge;
 
         always_ff @(posedge clk) begin
             if (!rst_n) begin
                 commit_request <= 1'b0;
-                commit_at_once <= 1'b0;
+                relock_edge    <= 1'b0;
                 relock_request <= 1'b0;
                 running        <= 1'b0;
                 at_once        <= 1'b0;
+                bank           <= 1'b0;
+                then_held      <= 1'b0;
                 step           <= 4'd0;
             end else begin
+                relock_edge <= lock_before[link] & ~lock_older[link] & (table_loaded | accept);
                 if (accept) begin
-                    commit_request <= 1'b1;
-                    commit_at_once <= ~lock[link];
+                    commit_request <= lock[link];
                 end
-                if (lock[link] & ~lock_before[link] & (table_loaded | accept)) begin
+                if (relock_edge) begin
                     relock_request <= 1'b1;
                 end
                 if (running) begin
                     step <= step + 4'd1;
                     if (step == 4'd9) begin
-                        running <= 1'b0;
+                        running   <= then_held;
+                        at_once   <= 1'b0;
+                        bank      <= ~bank;
+                        then_held <= 1'b0;
+                        step      <= 4'd0;
                     end
-                end else if (relock_request) begin
+                end else if (relock_start[link]) begin
                     running        <= 1'b1;
                     at_once        <= 1'b1;
+                    bank           <= active_bank ^ (table_held & ~ahead);
+                    then_held      <= relock_waits[link];
                     step           <= 4'd0;
                     relock_request <= 1'b0;
+                    commit_request <= 1'b0;
                 end else if (commit_request) begin
                     running        <= 1'b1;
-                    at_once        <= commit_at_once;
+                    at_once        <= 1'b0;
+                    bank           <= ~active_bank;
+                    then_held      <= 1'b0;
                     step           <= 4'd0;
                     commit_request <= 1'b0;
                 end
@@ -243,32 +301,32 @@ module slot_table (
                         4'd0: begin
                             cfg_valid[4*link+:4] <= 4'b1111;
                             cfg_addr[link]       <= 3'd0;
-                            cfg_data[link]       <= copy_slot;
+                            cfg_data[link]       <= copy_slot[bank];
                         end
                         4'd1: begin
                             cfg_valid[4*link+:4] <= 4'b1111;
                             cfg_addr[link]       <= 3'd1;
-                            cfg_data[link]       <= copy_user0;
+                            cfg_data[link]       <= copy_user0[bank];
                         end
                         4'd2: begin
                             cfg_valid[4*link+:4] <= 4'b1111;
                             cfg_addr[link]       <= 3'd2;
-                            cfg_data[link]       <= copy_user1;
+                            cfg_data[link]       <= copy_user1[bank];
                         end
                         4'd3: begin
                             cfg_valid[4*link+:4] <= 4'b1111;
                             cfg_addr[link]       <= 3'd3;
-                            cfg_data[link]       <= {20'd0, copy_scale_fft};
+                            cfg_data[link]       <= {20'd0, copy_scale_fft[bank]};
                         end
                         4'd4: begin
                             cfg_valid[4*link+:4] <= 4'b1111;
                             cfg_addr[link]       <= 3'd4;
-                            cfg_data[link]       <= {10'd0, copy_scale_cir};
+                            cfg_data[link]       <= {10'd0, copy_scale_cir[bank]};
                         end
                         4'd5, 4'd6, 4'd7, 4'd8: begin
                             cfg_valid[4*link+:4] <= 4'd1 << (step - 4'd5);
                             cfg_addr[link]       <= 3'd5;
-                            cfg_data[link]       <= copy_lane[4 * link + 32'(step - 4'd5)];
+                            cfg_data[link]       <= copy_lane[bank][4 * link + 32'(step - 4'd5)];
                         end
                         default: begin
                             cfg_valid[4*link+:4] <= 4'b1111;
