@@ -5,8 +5,8 @@ The plan was reviewed before any design work by reviewers who had no part in it,
 recomputing its budgets. A second reading of the plan against the requirements added the cases R2-1 to R2-6. M-1 was
 found while the reference model was written. The revised specification then had its own review, which worked cases
 through the changed parts and gave R3-1 to R3-12. Every row held for the specification as it then stood. The fix is
-what the specification now says, and the last column names the bench run or sign-off item that shows it. Two rows are
-still open and are listed in ``signoff/pending``.
+what the specification now says, and the last column names the bench run or sign-off item that shows it. One row is
+still open and is listed in ``signoff/pending``.
 
 .. list-table::
    :header-rows: 1
@@ -150,9 +150,12 @@ still open and are listed in ``signoff/pending``.
      - Data is rotated by each user's delay but the response is not, and no packet field carries the delay or whether
        the data was rotated, so a DU cannot equalize rotated data with the response.
      - serious
-     - Still open. A per-user rotated response does not fit the symbol period (M-1), so the delay and the rotated flag
-       should go into the section header.
-     - none yet (listed in ``signoff/pending``)
+     - A per-user rotated response does not fit the symbol period (M-1), so the delay goes into the section header. A
+       data section's descriptor carries the delay that was applied to it, or 0 when it was sent unrotated, in bits 47
+       to 38 of a 48-bit ``out_desc``, and ``sectionId`` is ``{delay, response, user}``. A response carries 0.
+     - lane bench, every descriptor against the model: ``lane_dmrs_basic`` (-2 and 5) and ``lane_wide_windows`` (-490
+       to 470, then rotation off with -21 held). Top bench, every ``sectionId`` against the model: ``top_workload``
+       (-10 to 7, and ``LANE5`` with rotation off)
    * - R3-4
      - If a half copied the table at the symbol start, a symbol later dropped by overrun would overwrite the table of the
        symbol still being read out of that half.

@@ -283,7 +283,7 @@ and ``axis_tkeep`` of 0xFF when ``N`` is even and 0x0F when it is odd. Multi-byt
      - 4, 6 and 6 bits: slot div 2, slot mod 2, symbol
    * - 12 to 13
      - ``sectionId``, ``rb``, ``symInc``, ``startPrbu`` high bits
-     - 12, 1, 1 and 2 bits: 2 x response + user, 0, 0, start PRB bits 9 to 8
+     - 12, 1, 1 and 2 bits: ``{delay[9:0], response, user}``, 0, 0, start PRB bits 9 to 8
    * - 14
      - ``startPrbu`` low bits
      - start PRB bits 7 to 0
@@ -296,6 +296,11 @@ and ``axis_tkeep`` of 0xFF when ``N`` is even and 0x0F when it is odd. Multi-byt
    * - 17 + 28 x PRB, 27 bytes
      - mantissas
      - 24 values of 9 bits, I0, Q0, I1, Q1 to Q11, first bit most significant
+
+The delay in ``sectionId`` is the one that the lane applied to the section's data, in two's complement (-512 to 511),
+and it is 0 for a response and for data that was not rotated. Because the lane multiplied data subcarrier ``n`` by
+``exp(j 2 pi (n - 1638) d / 4096)`` with ``d`` that delay, the DU multiplies the response on the same subcarriers by the
+same factor before it equalizes.
 
 Block floating point: a PRB's exponent is the least ``e`` in 0 to 7 for which every one of its 24 values ``v`` gives
 ``v >>> e`` within -256 and 255. Each mantissa is ``v >>> e`` in two's complement.
@@ -351,7 +356,7 @@ Lane ports
      - first and last beat of a section
    * - ``out_desc``
      - out
-     - 38
+     - 48
      - with ``out_first``: the section descriptor
    * - ``status_ready``
      - out
@@ -424,6 +429,8 @@ Section descriptor
      - start PRB
    * - 37:29
      - number of PRBs, 1 to 273
+   * - 47:38
+     - the delay applied to the data, two's complement, 0 when bit 19 is clear
 
 A section of ``N`` PRBs is ``6N`` beats. Its first beat carries the descriptor and the first two REs.
 

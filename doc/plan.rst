@@ -184,6 +184,11 @@ the readout.
   ``xr qr - xi qi`` and ``xi qr + xr qi`` before rounding.
 * DMRS symbol: RE ``n`` is ``R[n >> 1]`` when ``n mod 2`` equals the comb, and zero otherwise.
 
+The response is never rotated, because a rotated copy for each user would not fit the symbol period. Instead the
+descriptor of a rotated data section carries ``d``, and that of any other section carries 0. The section builder puts
+it into ``sectionId``, where the DU finds the delay by which to rotate the response before it equalizes the section
+(interface description, "Packets").
+
 A data readout and a transform never run together, because both read the twiddle store. A transform pass that has
 started runs to its end, a data readout that has started sends all of its symbol's sections first, and when both wait
 the readout goes first.
@@ -260,7 +265,8 @@ Floorplan
 
 The lane is a square set by 54% utilization over its cells and macros. The macro area is
 10 x 16.72 x 84 + 2 x 16.72 x 42 = 15,450 um2. The plan's 4,000 um2 of cells gave about 190 um, and the synthesized
-lane's 6,600 um2 with scan flops give 206.55 um. Its pins are on the south edge between x = 50 and x = 140 um.
+lane's 6,650 um2 with scan flops give 206.82 um. Its pins are on the south edge between x = 50 and x = 140 um. The 224
+signal pins, six M5 tracks (0.288 um) apart, need 64.5 um of those 90 um.
 
 * The eight data-store macros stand upright along the north edge in four facing pairs. A pair is one macro flipped with
   its pins east, a 12 um strip and one macro with its pins west, 45.4 um in all, and four pairs take 181.8 um. The strip
@@ -273,7 +279,7 @@ lane's 6,600 um2 with scan flops give 206.55 um. Its pins are on the south edge 
 
 The top places lanes 0 to 3 in an upper row and lanes 4 to 7 in a lower row mirrored about the x axis, so all lane pins
 face a horizontal spine of about 40 um. Channels between lanes in a row are 10 um, within the specification's 12 um.
-With 206.55 um lanes the die is 869.2 x 466.0 um.
+With 206.82 um lanes the die is 870.0 x 466.6 um.
 
 * CPRI enters the west edge within the spine's height, link 0 above link 1. The deframers and their input flops sit at
   the west end, because only 316 ps of the period are left after the 588 ps input delay.

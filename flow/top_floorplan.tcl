@@ -170,9 +170,10 @@ if {abs($m8_error) > 0.001 || abs($m9_error) > 0.001} {
 # PINS
 # CPRI and the clock enter the west edge within the spine, link 0 above link 1. The stream leaves the east edge
 # within the spine. APB, scan and the resets come down the channel between lanes 1 and 2.
+# The channel's edges come from the placed lanes 1 and 2, because their columns were snapped to the grid.
 set spine_top [expr {$spine_low + $spine_height}]
-set channel_west [expr {$margin + 2 * $lane_side + $channel}]
-set channel_east [expr {$channel_west + $channel}]
+set channel_west [expr {[[[$block findInst [lindex $lanes 1]] getBBox] xMax] / double($dbu)}]
+set channel_east [expr {[[[$block findInst [lindex $lanes 2]] getBBox] xMin] / double($dbu)}]
 set_io_pin_constraint -region [format "left:%.2f-%.2f" $spine_centre $spine_top] \
     -pin_names [get_ports {cpri0_*}]
 set_io_pin_constraint -region [format "left:%.2f-%.2f" $spine_low $spine_centre] \

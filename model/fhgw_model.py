@@ -340,9 +340,9 @@ def response_res(resp_re, resp_im, comb, first, count):
     return np.where(on, resp_re[n >> 1], 0), np.where(on, resp_im[n >> 1], 0)
 
 
-def descriptor(frame, slot, symbol, user, dmrs, rotated, start, count):
+def descriptor(frame, slot, symbol, user, dmrs, rotated, start, count, delay=0):
     return (frame | slot << 8 | symbol << 13 | user << 17 | int(dmrs) << 18
-            | int(rotated) << 19 | start << 20 | count << 29)
+            | int(rotated) << 19 | start << 20 | count << 29 | (delay & 0x3FF) << 38)
 
 
 def pack_beats(re, im):
@@ -377,12 +377,21 @@ class Section:
         return (self.desc >> 18) & 1
 
     @property
+    def rotated(self):
+        return (self.desc >> 19) & 1
+
+    @property
     def start(self):
         return (self.desc >> 20) & 0x1FF
 
     @property
     def count(self):
         return (self.desc >> 29) & 0x1FF
+
+    @property
+    def delay(self):
+        field = (self.desc >> 38) & 0x3FF
+        return field - 1024 if field >= 512 else field
 
     def beats(self):
         return pack_beats(self.re, self.im)
@@ -506,7 +515,7 @@ class Lane:
                 delay = delays[u] if table.rotation else None
                 res_re, res_im = data_res(xr, xi, first, count, delay)
                 desc = descriptor(sym.frame, sym.slot, sym.symbol, u, False, delay is not None,
-                                  span[0], span[1])
+                                  span[0], span[1], 0 if delay is None else delay)
                 self.sections.append(Section(desc, res_re, res_im))
         self.symbols.append(record)
 
@@ -545,7 +554,7 @@ def packet_bytes(section, lane, sequence):
     head[9] = section.frame
     timing = (section.slot >> 1) << 12 | (section.slot & 1) << 6 | section.symbol
     head[10:12] = timing.to_bytes(2, "big")
-    section_id = 2 * section.dmrs + section.user
+    section_id = (section.delay & 0x3FF) << 2 | 2 * section.dmrs + section.user
     start = section.start
     head[12] = (section_id >> 4) & 0xFF
     head[13] = (section_id & 0xF) << 4 | ((start >> 8) & 3)

@@ -103,9 +103,9 @@ class LaneCase:
                 f.write("# lane section frame %02x slot %d symbol %d user %d %s%s prb %d+%d\n" % (
                     section.frame, section.slot, section.symbol, section.user,
                     "response" if section.dmrs else "data",
-                    " rotated" if (section.desc >> 19) & 1 else "",
+                    " rotated by %d" % section.delay if section.rotated else "",
                     section.start, section.count))
-                f.write("d %010x\n" % section.desc)
+                f.write("d %012x\n" % section.desc)
                 for beat in section.beats():
                     f.write("b %016x\n" % beat)
             f.write("e\n")
@@ -328,7 +328,8 @@ def lane_wide_windows():
         user_word(200, 100, pre=PRE_TAPS, post=POST_TAPS)])
     only_user0 = table_words(2026, 0, [2], [
         user_word(30, 40, pre=PRE_TAPS, post=POST_TAPS),
-        user_word(60, 150, valid=False, pre=PRE_TAPS, post=POST_TAPS)])
+        user_word(60, 150, valid=False, pre=PRE_TAPS, post=POST_TAPS)],
+        lane=lane_word(rotation=False))
     case.comment("second table for slot 5, user 0 not valid")
     case.table(only_user1, target=5)
     slot = 5
@@ -337,12 +338,12 @@ def lane_wide_windows():
     case.symbol(symbol_samples(rng, "dmrs", users, only_user1, slot, 0), 0, slot, frame)
     case.comment("slot 5 symbol 1 data")
     case.symbol(symbol_samples(rng, "data", users, only_user1, slot, 1), 1, slot, frame)
-    case.comment("third table at once, user 1 not valid")
+    case.comment("third table at once, user 1 not valid and rotation off")
     case.table(only_user0)
     users = [UserSignal(0, 30, 40, random_channel(rng, -21, 0.9), "qpsk")]
     case.comment("slot 5 symbol 2 DMRS, user 0 delay -21")
     case.symbol(symbol_samples(rng, "dmrs", users, only_user0, slot, 2), 2, slot, frame)
-    case.comment("slot 5 symbol 3 data")
+    case.comment("slot 5 symbol 3 data, sent unrotated with delay -21 held")
     case.symbol(symbol_samples(rng, "data", users, only_user0, slot, 3), 3, slot, frame)
     return case.write()
 
@@ -517,6 +518,7 @@ def top_workload():
         user_word(0, 273, pre=PRE_TAPS, post=POST_TAPS)])
     lanes = [lane_word() for _ in range(8)]
     lanes[3] = lane_word(upper=0x2AC00000)
+    lanes[5] = lane_word(rotation=False)
     bfn = 0x1A5
     case.apb = [("r", 0x000)] + table_writes(words, lanes) + [
         ("r", 0x12C), ("r", 0x100), ("w", 0x008, 0), ("r", 0x008), ("r", 0x004), ("@", 0)]

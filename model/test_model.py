@@ -154,10 +154,14 @@ def test_signed_delay_recovers_phase(rotation):
         spread = phase_spread(section, sent[section.user], gains[section.user])
         if rotation:
             assert (section.desc >> 19) & 1 == 1
+            assert section.delay == [-2, 5][section.user]
             assert spread < 0.05
         else:
             assert (section.desc >> 19) & 1 == 0
+            assert section.delay == 0
             assert spread > 0.5
+    response = [s for s in lane.sections if s.dmrs][0]
+    assert response.delay == 0
 
 
 def test_peak_offset_rotation_would_fail():
@@ -243,6 +247,19 @@ def test_packet_layout():
     beats = fm.packet_beats(data)
     assert beats[-1][0] == 0x0F
     assert all(keep == 0xFF for keep, _ in beats[:-1])
+
+
+@pytest.mark.parametrize("delay, high, low", [(-2, 0xFF, 0x9), (5, 0x01, 0x5), (-512, 0x80, 0x1),
+                                              (511, 0x7F, 0xD), (0, 0x00, 0x1)])
+def test_section_id_carries_delay(delay, high, low):
+    re = np.zeros(12, dtype=np.int64)
+    desc = fm.descriptor(0, 0, 3, 1, False, delay != 0, 256, 1, delay)
+    section = fm.Section(desc, re, re)
+    assert section.delay == delay
+    assert desc >> 48 == 0
+    data = fm.packet_bytes(section, 0, 0)
+    assert data[12] == high
+    assert data[13] == low << 4 | 1
 
 
 def test_block_exponent():

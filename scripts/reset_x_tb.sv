@@ -95,7 +95,7 @@ module reset_x_tb;
     // The lane's reset is synchronous and comes from a top flop, so it is held for the same time on clk alone.
     wire        out_valid, out_first, out_last;
     wire [63:0] out_data;
-    wire [37:0] out_desc;
+    wire [47:0] out_desc;
     wire        status_ready, status_overrun;
     wire [7:0]  scan_out;
 

@@ -28,7 +28,7 @@ module fhgw_lane
     output logic [63:0] out_data,
     output logic        out_first,
     output logic        out_last,
-    output logic [37:0] out_desc,
+    output logic [47:0] out_desc,
 
     // Status
     output logic        status_ready,

@@ -54,7 +54,7 @@ module lane_out
     output logic [63:0]     out_data,
     output logic            out_first,
     output logic            out_last,
-    output logic [37:0]     out_desc
+    output logic [47:0]     out_desc
 );
 
     localparam int BEATS = 12;
@@ -101,6 +101,7 @@ module lane_out
     logic            user_index;
     logic            delay_valid_now;
     logic            rotate_user;
+    logic [9:0]      applied_delay;
     logic [8:0]      section_count;
     logic [11:0]     beat_total;
     logic [11:0]     beat_index;
@@ -116,6 +117,7 @@ module lane_out
     assign user_now        = user_index ? context_now.user1 : context_now.user0;
     assign delay_valid_now = half_delay_valid[half_now][user_index];
     assign rotate_user     = !pilot_now && context_now.rotate && delay_valid_now;
+    assign applied_delay   = rotate_user ? half_delay[half_now][user_index] : 10'd0;
 
     // A data section runs over its user's PRBs and a response section from the lowest first PRB
     // to the highest last PRB of both users, each range cut at PRB 272.
@@ -338,15 +340,15 @@ module lane_out
 
 
     // DESCRIPTORS
-    logic [37:0] desc_head;
+    logic [47:0] desc_head;
     logic        desc_empty;
     logic        desc_pop;
-    logic [37:0] descriptor;
+    logic [47:0] descriptor;
 
-    assign descriptor = {section_count, section_start, rotate_user, pilot_now, user_index && !pilot_now, context_now.symbol, context_now.slot, context_now.frame};
+    assign descriptor = {applied_delay, section_count, section_start, rotate_user, pilot_now, user_index && !pilot_now, context_now.symbol, context_now.slot, context_now.frame};
     assign desc_push  = state == SECTION_START && !section_empty && !desc_full;
 
-    sync_fifo #(.WIDTH(38), .DEPTH(4)) u_descriptors (
+    sync_fifo #(.WIDTH(48), .DEPTH(4)) u_descriptors (
         .clk       (clk),
         .rst_n     (rst_n),
         .push      (desc_push),
@@ -376,7 +378,7 @@ module lane_out
     logic        skid_valid;
     logic [63:0] skid_data;
     logic [2:0]  skid_tag;
-    logic [37:0] skid_desc;
+    logic [47:0] skid_desc;
     logic        head_valid;
     logic        head_first;
     logic        move;

@@ -9,7 +9,7 @@ module bfp_compressor (
     input  logic [63:0]  in_data,
     input  logic         in_first,
     input  logic         in_last,
-    input  logic [37:0]  in_desc,
+    input  logic [47:0]  in_desc,
     input  logic [2:0]   in_lane,
 
     // PRB RECORDS
@@ -24,6 +24,7 @@ module bfp_compressor (
     output logic [3:0]   record_symbol,
     output logic         record_response,
     output logic         record_user,
+    output logic [9:0]   record_delay,
     output logic [8:0]   record_start,
     output logic [8:0]   record_count,
     output logic [12:0]  record_payload
@@ -36,9 +37,9 @@ module bfp_compressor (
 
     // SECTION DESCRIPTOR
     logic [2:0]  section_lane;
-    logic [37:0] section_desc;
+    logic [47:0] section_desc;
     logic [2:0]  lane_now;
-    logic [37:0] desc_now;
+    logic [47:0] desc_now;
 
     assign lane_now = in_first ? in_lane : section_lane;
     assign desc_now = in_first ? in_desc : section_desc;
@@ -59,7 +60,7 @@ module bfp_compressor (
     logic             full_first;
     logic             full_last;
     logic [2:0]       full_lane;
-    logic [37:0]      full_desc;
+    logic [47:0]      full_desc;
     logic             full_move;
 
     assign beat_range = range_bits(in_data[15:8]) | range_bits(in_data[31:24]) | range_bits(in_data[47:40])
@@ -173,6 +174,7 @@ module bfp_compressor (
             record_symbol   <= 4'd0;
             record_response <= 1'b0;
             record_user     <= 1'b0;
+            record_delay    <= 10'd0;
             record_start    <= 9'd0;
             record_count    <= 9'd0;
             record_payload  <= 13'd0;
@@ -188,6 +190,7 @@ module bfp_compressor (
             record_slot       <= full_desc[12:8];
             record_symbol     <= full_desc[16:13];
             record_user       <= full_desc[17];
+            record_delay      <= full_desc[47:38];
             record_response   <= full_desc[18];
             record_start      <= full_desc[28:20];
             record_count      <= full_desc[37:29];

@@ -349,7 +349,7 @@ module fhgw_top (
     logic [7:0][63:0] out_data;
     logic [7:0]       out_first;
     logic [7:0]       out_last;
-    logic [7:0][37:0] out_desc;
+    logic [7:0][47:0] out_desc;
     logic [4:0][7:0]  upper_scan;   // chains 0 to 7 through lanes 0 to 3
     logic [4:0][7:0]  lower_scan;   // chains 8 to 15 through lanes 4 to 7
 
@@ -583,7 +583,7 @@ module fhgw_top (
     logic [63:0]  merge_data;
     logic         merge_first;
     logic         merge_last;
-    logic [37:0]  merge_desc;
+    logic [47:0]  merge_desc;
     logic [2:0]   merge_lane;
 
     lane_merge u_lane_merge (
@@ -615,6 +615,7 @@ module fhgw_top (
     logic [3:0]   record_symbol;
     logic         record_response;
     logic         record_user;
+    logic [9:0]   record_delay;
     logic [8:0]   record_start;
     logic [8:0]   record_count;
     logic [12:0]  record_payload;
@@ -640,6 +641,7 @@ module fhgw_top (
         .record_symbol   (record_symbol),
         .record_response (record_response),
         .record_user     (record_user),
+        .record_delay    (record_delay),
         .record_start    (record_start),
         .record_count    (record_count),
         .record_payload  (record_payload)
@@ -665,6 +667,7 @@ module fhgw_top (
         .record_symbol   (record_symbol),
         .record_response (record_response),
         .record_user     (record_user),
+        .record_delay    (record_delay),
         .record_start    (record_start),
         .record_count    (record_count),
         .record_payload  (record_payload),

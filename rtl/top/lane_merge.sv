@@ -9,7 +9,7 @@ module lane_merge (
     input  logic [7:0][63:0] lane_data,
     input  logic [7:0]       lane_first,
     input  logic [7:0]       lane_last,
-    input  logic [7:0][37:0] lane_desc,
+    input  logic [7:0][47:0] lane_desc,
 
     // MERGED STREAM
     output logic             merge_valid,
@@ -17,12 +17,12 @@ module lane_merge (
     output logic [63:0]      merge_data,
     output logic             merge_first,
     output logic             merge_last,
-    output logic [37:0]      merge_desc,
+    output logic [47:0]      merge_desc,
     output logic [2:0]       merge_lane
 );
 
-    localparam int LANE_BITS = 104;   // desc, last, first, data
-    localparam int SPINE_BITS = 107;  // lane number added
+    localparam int LANE_BITS = 114;   // desc, last, first, data
+    localparam int SPINE_BITS = 117;  // lane number added
 
     // ONE NODE PER LANE COLUMN
     logic [3:0]                 node_valid;
@@ -172,8 +172,8 @@ module lane_merge (
     // EAST END
     assign node_ready[3] = merge_ready;
     assign merge_valid   = node_valid[3];
-    assign merge_lane    = node_beat[3][106:104];
-    assign merge_desc    = node_beat[3][103:66];
+    assign merge_lane    = node_beat[3][116:114];
+    assign merge_desc    = node_beat[3][113:66];
     assign merge_last    = node_beat[3][65];
     assign merge_first   = node_beat[3][64];
     assign merge_data    = node_beat[3][63:0];

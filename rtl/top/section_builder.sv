@@ -15,6 +15,7 @@ module section_builder (
     input  logic [3:0]   record_symbol,
     input  logic         record_response,
     input  logic         record_user,
+    input  logic [9:0]   record_delay,
     input  logic [8:0]   record_start,
     input  logic [8:0]   record_count,
     input  logic [12:0]  record_payload,
@@ -55,7 +56,7 @@ module section_builder (
     logic [7:0]  prb_count;
 
     assign timing     = {record_slot[4:1], 5'd0, record_slot[0], 2'd0, record_symbol};
-    assign section_id = {10'd0, record_response, record_user};
+    assign section_id = {record_delay, record_response, record_user};
     assign prb_count  = record_count[8] ? 8'd0 : record_count[7:0];
 
     assign header_first  = {8'h80, packet_count[record_lane], 5'd0, record_lane, 8'h00,

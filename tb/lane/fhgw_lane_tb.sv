@@ -21,7 +21,7 @@ module fhgw_lane_tb;
   logic [63:0] out_data;
   logic        out_first;
   logic        out_last;
-  logic [37:0] out_desc;
+  logic [47:0] out_desc;
   logic        status_ready;
   logic        status_overrun;
   logic        scan_en = 1'b0;
@@ -55,7 +55,7 @@ module fhgw_lane_tb;
     .scan_out       (scan_out)
   );
 
-  stream_checker #(.WIDTH(104)) u_out_rules (
+  stream_checker #(.WIDTH(114)) u_out_rules (
     .clk     (clk),
     .rst_n   (rst_n),
     .valid   (out_valid),
@@ -131,6 +131,9 @@ module fhgw_lane_tb;
   int          skipped_symbols = 0;
   int          overrun_pulses = 0;
   int          sections_cut = 0;
+  int          delays_positive = 0;   // data sections compared, by applied delay
+  int          delays_negative = 0;
+  int          delays_zero = 0;
   bit          replay_cut = 0;
   longint      last_beat_cycle = 0;
   int          dmrs_cycles_max = -1;
@@ -147,6 +150,8 @@ module fhgw_lane_tb;
   task automatic finish_run();
     $display("lane bench: case %s, %0d sections compared, %0d beats, %0d symbols left out, %0d overrun pulses, %0d cycles",
              case_name, sections_compared, beats_compared, skipped_symbols, overrun_pulses, cycle);
+    $display("lane bench: data sections with applied delay above 0 %0d, below 0 %0d, 0 %0d", delays_positive,
+             delays_negative, delays_zero);
     if (errors == 0 && sections_compared == 0)
       fail("no section was compared");
     if (errors == 0)
@@ -162,7 +167,7 @@ module fhgw_lane_tb;
 
   // EXPECTED SECTIONS
   typedef struct {
-    logic [37:0] desc;
+    logic [47:0] desc;
     int          first_beat;
     int          beats;
   } section_t;
@@ -171,7 +176,7 @@ module fhgw_lane_tb;
   logic [63:0] expected_beats[$];
   int          expected_overruns = -1;
 
-  function automatic logic [16:0] symbol_key(logic [37:0] desc);
+  function automatic logic [16:0] symbol_key(logic [47:0] desc);
     return desc[16:0];
   endfunction
 
@@ -181,7 +186,7 @@ module fhgw_lane_tb;
     int          line_number = 0;
     int          count;
     bit          ended = 0;
-    logic [37:0] desc;
+    logic [47:0] desc;
     logic [63:0] beat;
     section_t    section;
 
@@ -229,6 +234,12 @@ module fhgw_lane_tb;
       if (expected[i].beats != 6 * int'(expected[i].desc[37:29]) || expected[i].desc[37:29] == 0)
         fail($sformatf("lane_out.txt section %0d: %0d beats for %0d PRBs", i, expected[i].beats,
                        expected[i].desc[37:29]));
+
+    // only rotated data carries a delay
+    foreach (expected[i])
+      if ((expected[i].desc[18] || !expected[i].desc[19]) && expected[i].desc[47:38] != 0)
+        fail($sformatf("lane_out.txt section %0d: delay %0d without rotation", i,
+                       $signed(expected[i].desc[47:38])));
     $display("lane bench: %0d expected sections, %0d beats", expected.size(), expected_beats.size());
   endtask
 
@@ -426,7 +437,7 @@ module fhgw_lane_tb;
   endfunction
 
   // A dropped symbol is left out whole, so skipping may only start at a symbol's first section.
-  function automatic void skip_dropped_symbols(logic [37:0] desc);
+  function automatic void skip_dropped_symbols(logic [47:0] desc);
     int          index = next_section;
     int          symbols = 0;
     logic [16:0] key;
@@ -445,6 +456,15 @@ module fhgw_lane_tb;
         $display("NOTE cycle %0d: %0d symbols left out before frame %0d slot %0d symbol %0d", cycle,
                  symbols, desc[7:0], desc[12:8], desc[16:13]);
     end
+  endfunction
+
+  function automatic void count_delay(logic signed [9:0] delay);
+    if (delay > 0)
+      delays_positive++;
+    else if (delay < 0)
+      delays_negative++;
+    else
+      delays_zero++;
   endfunction
 
   function automatic void take_beat();
@@ -466,6 +486,8 @@ module fhgw_lane_tb;
       section = expected[next_section];
       if (out_desc !== section.desc)
         fail($sformatf("section %0d: out_desc %h, expected %h", next_section, out_desc, section.desc));
+      else if (!out_desc[18])
+        count_delay(out_desc[47:38]);
       beat_in_section = 0;
     end
     else if (beat_in_section < 0) begin

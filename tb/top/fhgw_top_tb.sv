@@ -202,6 +202,9 @@ module fhgw_top_tb;
   int          packets_after_stall = 0;
   int          packets_after_drop = 0;
   int          packets_cut = 0;
+  int          delays_positive = 0;   // data packets, by the delay in sectionId
+  int          delays_negative = 0;
+  int          delays_zero = 0;
   int          symbol_cycles_max = -1;
   int          symbol_cycles_measured = 0;
   int          symbol_cycles_unknown = 0;
@@ -226,6 +229,8 @@ module fhgw_top_tb;
   task automatic finish_run();
     $display("top bench: case %s, %0d packets compared, %0d beats, %0d symbols dropped, %0d packets cut, %0d cycles",
              case_name, packets_compared, beats_compared, total_dropped(), packets_cut, cycle);
+    $display("top bench: data packets with a delay above 0 %0d, below 0 %0d, 0 %0d", delays_positive, delays_negative,
+             delays_zero);
     if (errors == 0 && packets_compared == 0)
       fail("no packet was compared");
     if (errors == 0)
@@ -897,6 +902,7 @@ module fhgw_top_tb;
     logic [7:0]  bytes [16];
     int          payload;
     int          start;
+    logic signed [9:0] delay;
     for (int b = 0; b < 8; b++) begin
       bytes[b] = packet_data[0][8 * b +: 8];
       bytes[b + 8] = packet_data[1][8 * b +: 8];
@@ -910,8 +916,19 @@ module fhgw_top_tb;
       fail($sformatf("lane %0d: payload size %0d with start PRB %0d", packet_lane, payload, start));
     if (bytes[15] != (packet_prbs > 255 ? 0 : packet_prbs))
       fail($sformatf("lane %0d: numPrbu %0d for %0d PRBs", packet_lane, bytes[15], packet_prbs));
-    if (bytes[12][7:2] != 0 || bytes[13][7:6] != 0 || bytes[13][3:2] != 0)
-      fail($sformatf("lane %0d: section id, rb or symInc %h %h", packet_lane, bytes[12], bytes[13]));
+    if (bytes[13][3:2] != 0)
+      fail($sformatf("lane %0d: rb or symInc %h", packet_lane, bytes[13]));
+
+    // sectionId is {delay, response, user}, and a response carries no delay
+    delay = {bytes[12], bytes[13][7:6]};
+    if (bytes[13][5] && (delay != 0 || bytes[13][4]))
+      fail($sformatf("lane %0d: response section id %h %h", packet_lane, bytes[12], bytes[13]));
+    else if (!bytes[13][5] && delay > 0)
+      delays_positive++;
+    else if (!bytes[13][5] && delay < 0)
+      delays_negative++;
+    else if (!bytes[13][5])
+      delays_zero++;
     if (bytes[6] != 8'(sequence_count[packet_lane]))
       fail($sformatf("lane %0d: ecpriSeqid %0d, expected %0d", packet_lane, bytes[6], 8'(sequence_count[packet_lane])));
     packet_length = (16 + 28 * packet_prbs + 7) / 8;
