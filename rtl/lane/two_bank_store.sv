@@ -21,7 +21,9 @@ module two_bank_store #(
     logic [7:0]       bank_address [2];
     logic [WIDTH-1:0] bank_write_data [2];
     logic [WIDTH-1:0] bank_read_data [2];
-    logic             read_bank [2][3];
+    // The stages are a packed vector, because tools number the bits of an unpacked array of single bits in
+    // opposite orders, and the sign-off pairs registers by name.
+    logic [2:0]       read_bank [2];
 
     // BANK ROUTING
     always_comb begin
