@@ -93,16 +93,17 @@ $(LANE)/3_3_place.odb: $(LANE)/place.stamp
 	$(call layout,fhgw_lane,$(LANE),flow/place_detail.tcl,3_3_place)
 
 $(eval $(call stamp,$(LANE)/cts.stamp,$(LANE)/3_3_place.odb flow/lane_clock_tree.tcl flow/read_corners.tcl \
-	flow/checks.tcl $(PLACE_TCL) constraints/fhgw_lane.func.sdc))
+	tools/hooks/lane_clock_tree.tcl flow/checks.tcl $(PLACE_TCL) constraints/fhgw_lane.func.sdc))
 $(LANE)/4_cts.odb: $(LANE)/cts.stamp
 	$(call layout,fhgw_lane,$(LANE),flow/lane_clock_tree.tcl,4_cts)
 
 $(eval $(call stamp,$(LANE)/grt.stamp,$(LANE)/4_cts.odb flow/global_route.tcl flow/read_corners.tcl $(PLACE_TCL) \
-	constraints/fhgw_lane.func.sdc))
+	tools/hooks/global_route.tcl constraints/fhgw_lane.func.sdc))
 $(LANE)/5_1_grt.odb: $(LANE)/grt.stamp
 	$(call layout,fhgw_lane,$(LANE),flow/global_route.tcl,5_1_grt)
 
-$(eval $(call stamp,$(LANE)/route.stamp,$(LANE)/5_1_grt.odb flow/detail_route.tcl flow/layers.tcl flow/extraction.tcl))
+$(eval $(call stamp,$(LANE)/route.stamp,$(LANE)/5_1_grt.odb flow/detail_route.tcl flow/layers.tcl flow/extraction.tcl \
+	tools/hooks/detail_route.tcl))
 $(LANE)/6_final.odb $(LANE)/6_final.def $(LANE)/6_final.v &: $(LANE)/route.stamp
 	$(call layout,fhgw_lane,$(LANE),flow/detail_route.tcl,5_2_route)
 
@@ -219,16 +220,17 @@ top_final_layout = LANE_VIEWS=$(VIEWS) $(call layout,fhgw_top,$(TOP),$(1),$(2))
 LANE_FINAL_VIEWS := $(VIEWS)/fhgw_lane_ss.lib $(VIEWS)/fhgw_lane_ff.lib $(VIEWS)/fhgw_lane_tt.lib
 
 $(eval $(call stamp,$(TOP)/cts.stamp,$(TOP)/3_3_place.odb $(LANE_FINAL_VIEWS) flow/top_clock_tree.tcl flow/read_corners.tcl \
-	flow/checks.tcl $(PLACE_TCL) constraints/fhgw_top.func.sdc))
+	tools/hooks/top_clock_tree.tcl flow/checks.tcl $(PLACE_TCL) constraints/fhgw_top.func.sdc))
 $(TOP)/4_cts.odb: $(TOP)/cts.stamp
 	$(call top_final_layout,flow/top_clock_tree.tcl,4_cts)
 
 $(eval $(call stamp,$(TOP)/grt.stamp,$(TOP)/4_cts.odb flow/global_route.tcl flow/read_corners.tcl $(PLACE_TCL) \
-	constraints/fhgw_top.func.sdc))
+	tools/hooks/global_route.tcl constraints/fhgw_top.func.sdc))
 $(TOP)/5_1_grt.odb: $(TOP)/grt.stamp
 	$(call top_final_layout,flow/global_route.tcl,5_1_grt)
 
-$(eval $(call stamp,$(TOP)/route.stamp,$(TOP)/5_1_grt.odb flow/detail_route.tcl flow/layers.tcl flow/extraction.tcl))
+$(eval $(call stamp,$(TOP)/route.stamp,$(TOP)/5_1_grt.odb flow/detail_route.tcl flow/layers.tcl flow/extraction.tcl \
+	tools/hooks/detail_route.tcl))
 $(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v &: $(TOP)/route.stamp
 	$(call top_final_layout,flow/detail_route.tcl,5_2_route)
 

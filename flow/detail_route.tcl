@@ -12,7 +12,8 @@ source flow/extraction.tcl
 # DETAILED ROUTE
 detailed_route -output_drc $build/5_2_route_drc.rpt -verbose 1
 
-# The port budgets' mean clock arrival is taken again on the extracted wires before repair.
+# The SDC is read again once the wires are extracted, because the port budgets' reference register is chosen by
+# the mean clock arrival when it is read.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 read_sdc constraints/$design.func.sdc
 set_propagated_clock [all_clocks]
@@ -27,6 +28,17 @@ if {[info procs repair_on_extraction] ne ""} {
     repair_on_extraction $setup_margin $hold_margin $platform/rcx_patterns.rules
 } else {
     puts "Warning: no repair on extracted wires"
+}
+
+# SECOND PASS AT THE TOP
+# Repair moves clock arrivals, and with them the mean that chose the port budgets' reference register. At the top,
+# whose CPRI ports leave a few picoseconds between setup at SS and hold at FF, the SDC is read again on the
+# repaired wires and a second pass repairs what the new reference shows.
+if {$design eq "fhgw_top" && [info procs repair_on_extraction] ne ""} {
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    read_sdc constraints/$design.func.sdc
+    set_propagated_clock [all_clocks]
+    repair_on_extraction $setup_margin $hold_margin $platform/rcx_patterns.rules
 }
 
 # FILL

@@ -2,9 +2,6 @@ set build $::env(BUILD)
 set design $::env(DESIGN)
 source flow/read_corners.tcl
 read_db $build/6_final.odb
-set ::clock_tree_built 1
-read_sdc constraints/$design.func.sdc
-set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 source flow/extraction.tcl
 
@@ -18,8 +15,10 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/6_final.spef
 foreach corner {slow fast} { read_spef -corner $corner $build/6_final.spef }
 
-# The SDC is read again on the extracted wires, so that the port budgets count from the mean clock arrival that
-# sign-off sees, and the parasitics after it, because the SDC sets the port loads.
+# TIMING
+# The SDC is read on the extracted wires, so that the port budgets count from the mean clock arrival that sign-off
+# sees, and the parasitics once more after it, because the SDC sets the port loads.
+set ::clock_tree_built 1
 read_sdc constraints/$design.func.sdc
 set_propagated_clock [all_clocks]
 foreach corner {slow fast} { read_spef -corner $corner $build/6_final.spef }

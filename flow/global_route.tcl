@@ -16,8 +16,9 @@ source flow/checks.tcl
 global_route -allow_congestion -congestion_report_file $build/5_1_congestion_first.rpt
 estimate_parasitics -global_routing
 
-# Port budgets count from the mean clock arrival, which the SDC takes when it is read, so it is read again on the
-# routes' parasitics. The parasitics are estimated again after it, because the SDC sets the port loads.
+# The SDC is read again on the routes' parasitics, because the port budgets' reference register is chosen by the
+# mean clock arrival when it is read. The parasitics are estimated again after it, because the SDC sets the port
+# loads.
 read_sdc constraints/$design.func.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing

@@ -29,11 +29,6 @@ start "flat timing" {
     read_verilog $::env(TOP_NETLIST)
     link_design $::env(TOP)
 
-    # Port budgets count from the registers' mean clock arrival, which the SDC takes only once the tree is built.
-    set ::clock_tree_built 1
-    read_sdc $::env(SDC)
-    set_propagated_clock [all_clocks]
-
     set placements [lsort -dictionary [lmap cell [get_cells -filter "ref_name == $block_name"] {get_full_name $cell}]]
     if {[llength $placements] != 8} { error "[llength $placements] placements of $block_name, expected 8" }
     foreach placement $placements {
@@ -41,8 +36,10 @@ start "flat timing" {
     }
     read_spef $::env(TOP_SPEF)
 
-    # The SDC is read again on the extracted wires, so that port budgets count from the mean clock arrival that
-    # sign-off sees, and the top's parasitics after it, because the SDC sets the port loads.
+    # The SDC is read on the extracted wires, so that port budgets count from the registers' mean clock arrival as
+    # sign-off's do, which the SDC takes only once the tree is built, and the top's parasitics once more after it,
+    # because the SDC sets the port loads.
+    set ::clock_tree_built 1
     read_sdc $::env(SDC)
     set_propagated_clock [all_clocks]
     read_spef $::env(TOP_SPEF)
