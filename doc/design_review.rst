@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before any design work by reviewers who had no part in it, working concrete cases through it and
 recomputing its budgets. A second reading of the plan against the requirements added the cases R2-1 to R2-6. M-1 was
 found while the reference model was written. The revised specification then had its own review, which worked cases
-through the changed parts and gave R3-1 to R3-12. Every row held for the specification as it then stood. The fix is
+through the changed parts and gave R3-1 to R3-12. The fix of R3-2, which changed the slot table, had a review of its
+own in the same way, which gave R4-1 to R4-10. Every row held for the specification as it then stood. The fix is
 what the specification now says, and the last column names the bench run or sign-off item that shows it. No row is
 open.
 
@@ -208,3 +209,73 @@ open.
      - minor
      - The plan sizes the pass for 127 taps a user.
      - ECO bench runs (not built yet)
+   * - R4-1
+     - Link 1 relocks at HFN 30, the start of target slot 4, while link 0 still waits for that slot. The plan's rewrite
+       flipped the pointer, and link 0's first start of slot 4 flipped it back, so a later relock would write the old
+       table. Two third-row relocks in one cycle did the same.
+     - serious
+     - A promotion sets the pointer to the held bank only while a bank is held. The other link keeps waiting, so
+       commits stay refused until its lanes promote. The RTL already guarded the pointer, so the plan and interface
+       were corrected.
+     - top bench, case ``top_relock``: link 0 relocks in slot 3 while link 1 waits, a commit then is refused, and a
+       relock in slot 5 gets the new table. A double flip changes 4 of its 24 packets in the model.
+   * - R4-2
+     - A commit decided between a link's lock (cycle 3 from the ``hfs`` word) and its rewrite took the link's writer
+       first, so the rewrite's commit word reached the lanes in cycles 24 to 27, at or after the first sample. In
+       cycles 3 to 5 the commit was also judged on the link's stale slot.
+     - serious
+     - A link counts as locked only from the start of its rewrite, and commits wait from cycle 3. A commit decided
+       earlier writes only the other link. The rewrite always starts in cycle 6, with its commit word in cycle 17.
+     - trace of ``top_relock`` (cycles 7, 17, 24 and 27 at every relock). Model test of a commit just after a relock.
+       No bench run places a commit in that window.
+   * - R4-3
+     - Whether a commit word with bit 5 set, or ``in_lock`` low, cancels a target armed in the lanes was not stated.
+       With a target left armed, a relock in the target slot promoted a half-written next copy.
+     - minor
+     - Stated as the lane is built: a bit-5 word disarms the target and ``in_lock`` low does not. The top opens every
+       rewrite with a bit-5 word before the link's first sample and sends an unlocked link no symbol start.
+     - top bench, case ``top_relock`` (relock with a target armed). Model test of the lane's target.
+   * - R4-4
+     - Lock lost or regained during a rewrite was undefined, and an ``hfs`` on every word made a lock edge every 6
+       cycles, which could hold a commit and ``apb_pready`` indefinitely.
+     - minor
+     - Lock loss ends a write at once. A link rewrites at most once ahead of a waiting commit, so a commit is decided
+       within 62 cycles.
+     - no directed run yet
+   * - R4-5
+     - The plan's relock rule had no case for no held bank, so a relock in slot 10 after a commit for slot 7 had
+       promoted would have flipped to the old table.
+     - minor
+     - The plan writes the active bank only, promoted at once, as the RTL does.
+     - top bench, case ``top_relock`` (relock in slot 5)
+   * - R4-6
+     - A link's wait ended at antenna-carrier 0's symbol start, about 140 cycles before lane 3 took its own. A commit
+       accepted in between overwrote lane 3's next copy and replaced its target, so lane 3 ran the old table through the
+       target slot.
+     - serious
+     - The wait ends at the ``in_sym_start`` that the top sends to the link's last lane (3 or 7), and a new commit's
+       first word reaches the lanes at least six cycles after it.
+     - model test of a commit in that window, which the previous model accepts. No bench run places a commit there.
+   * - R4-7
+     - The plan's held-delay rule left out the exception for a DMRS symbol dropped by an overrun.
+     - minor
+     - The plan names it.
+     - top bench run ``top_overrun``
+   * - R4-8
+     - The plan gave the writer's start as 5 and as 6 cycles after the ``hfs`` word and the slot's arrival as 6 or 7,
+       so the relock decision might read the slot before it arrived.
+     - minor
+     - One table of cycles from the ``hfs`` word, with the decision in cycle 6, one cycle after the slot is loaded.
+     - trace of ``top_relock``
+   * - R4-9
+     - The first sample in cycle 24 holds for antenna-carrier 0 only.
+     - note
+     - Antenna-carrier ``a`` is stated at ``24 + 46a``.
+     - trace of ``top_relock`` (24, 70, 116 and 162)
+   * - R4-10
+     - ``sectionId`` carrying the delay departs from O-RAN's matching of U-plane to C-plane sections, and delay 0 is
+       also sent for unrotated data. ``numPrbu`` 0 for a section over 255 PRBs that does not start at PRB 0 is not
+       standard.
+     - note
+     - The integration notes say how the DU reads these fields.
+     - none needed

@@ -48,6 +48,18 @@ Clocks and resets
 * ``axis_tready`` drives only flops. A long low ``axis_tready`` makes lanes drop whole symbols, counted in ``OVERRUN0``
   to ``OVERRUN7``.
 
+Packets at the DU
+-----------------
+
+* ``sectionId`` of a data section carries the delay that the lane applied to it, not an index into the C-plane. The DU
+  must read it as ``{delay[9:0], response, user}`` (interface description, Packets) and must not match it against the
+  ``sectionId`` of a C-plane section, which is how O-RAN uses the field.
+* Data rotated by a delay of 0 and data sent unrotated both carry 0. The DU can treat both alike, because a rotation by
+  0 is the identity within 1 LSB.
+* A section of more than 255 PRBs carries ``numPrbu`` 0. O-RAN reads 0 as every PRB of the carrier, which fits only a
+  section that starts at PRB 0. For such a section the DU must take the number of PRBs from the eCPRI payload size,
+  ``(size - 12) / 28``.
+
 Power
 -----
 

@@ -197,10 +197,17 @@ The core holds two tables. The active table is the one that the lanes of a locke
 the last accepted commit, held until its target slot. An accepted commit copies all shadow registers into the pending
 table in one step and writes it, with its target slot, into the lanes of every locked link. Those lanes promote it when
 a symbol of the target slot starts. The lanes of an unlocked link are not written, so a commit never reaches a lane
-ahead of its slot. The commit is pending for each link that was locked at the commit, until that link starts a symbol
-of the target slot or loses lock. The first symbol start of the target slot on a link that waits for it makes the
-pending table the active one. With no commit since reset, every lane holds an all-zero table, so no user is valid and
-nothing is sent.
+ahead of its slot. The commit is pending for each link that was locked at the commit, until that link's lane for
+antenna-carrier 3 (lane 3 or 7), which is the last to see it, gets the first symbol start of the target slot on
+``in_sym_start``, or until the link loses lock. That start on a link that waits makes the pending table the active one,
+and a later one on the other link only ends that link's wait. With no commit since reset, every lane holds an all-zero
+table, so no user is valid and nothing is sent.
+
+A link that has just locked counts as locked for these rules only once its relock rewrite (below) has started. A
+commit that reaches the core between the lock and that start waits for it. To bound the wait while a lock flaps, a
+link whose rewrite has already started once while the commit waited holds any further rewrite until the commit is
+decided, and the commit treats that link as unlocked. The core decides a commit at most 62 ``clk`` cycles after its
+request reaches the core.
 
 Relock
 ~~~~~~
@@ -222,7 +229,7 @@ is ``floor(8192 HFN / 61440)`` for the HFN of the ``hfs`` that locks it, and the
      - yes
    * - pending table, distance 0 or more than 10
      - the pending table, which becomes the active one, promoted at once
-     - no
+     - no (the other link, if it waits, still waits)
 
 In the second row the relocked lanes promote the pending table at the first symbol start of the target slot, which is
 the symbol at which the other link's lanes promote it. The third row is a target slot that has begun, or that passed
@@ -230,9 +237,16 @@ while the link was unlocked. A pending table that no locked link waits for, beca
 was accepted while no link was locked, stays pending until a link reaches its target slot, a relock meets the third
 row, or a later commit replaces it.
 
-Each table takes 10 cycles on ``cfg_*``. The commit word of the first is on the lane pins 17 cycles after the ``hfs``
-word is on the link's pins, 7 cycles before the link's first sample reaches the lanes. The second, when there is one,
-follows 10 cycles later and goes only to the lanes' next copy, whose target slot is at least one slot away.
+Each table takes 10 cycles on ``cfg_*``. Counting from the ``hfs`` word on the link's pins as cycle 0, the commit word of
+the first table is on the lane pins in cycle 17. The first sample of antenna-carrier 0 reaches its lane in cycle 24, and
+that of antenna-carrier ``a`` in cycle ``24 + 46a``. The second table's commit word, when there is one, follows in cycle
+27 and goes only to the lanes' next copy, whose target slot is at least one slot away. These cycles hold for every
+relock except one that follows a lock flap during a waiting commit (see Commits). That rewrite can start up to 62 cycles
+late, and the link's first symbol after it may run with the table that its lanes last held.
+
+Lock loss ends any table write to the link's lanes at once and ends the link's wait. The lanes keep what they were
+given, including an armed target, but they get no symbol start until the link locks again, and the rewrite then opens
+with a commit word that promotes at once and disarms that target.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
@@ -242,21 +256,31 @@ Requests that meet
 * A commit against promotion in a lane: the refusal rule keeps every copy at least 512 samples (4,608 cycles) ahead of
   the target slot's first symbol, and the copy into the lanes takes under 20 cycles, so a lane never promotes a table that
   is partly written.
+* A commit against the lanes' promotion of the previous one: a link waits until its last lane has taken the start, so
+  the first word of a commit accepted after that reaches the lane pins at least six cycles after that lane's
+  ``in_sym_start``, and at least five after every lane of the link has promoted.
 * A relock rewrite against a commit: the core serializes them on the ``cfg_*`` path. A commit waits for a rewrite
-  in progress and is then judged with the relocked link counted as locked, so it is refused when the rewrite left that
-  link pending. A rewrite that would start while a commit is being decided waits one cycle and writes the tables as
-  that commit left them. A commit accepted in the few cycles between a link's lock and its rewrite may write that
-  link's lanes first, and the rewrite that follows writes both tables again.
+  in progress, and for the rewrite of a link that has just locked, and is then judged with that link counted as
+  locked, so it is refused when the rewrite left the link pending. A commit decided before the lock reaches the core
+  (cycle 2 or earlier) writes only the other link, and the rewrite writes the tables as that commit left them. The
+  exception for a flapping lock is given under Commits.
 * A relock against the pending target being reached on the other link: whichever the core sees first decides. When
-  the other link's first symbol start of the target slot comes before the rewrite starts, the relocked lanes get the
-  new table at once. Otherwise they get the active table at once and the pending one with its target, and promote it
-  at their own first symbol start of that slot. Either way both links run the new table from the target slot on.
+  the other link's last lane takes the first symbol start of the target slot before the rewrite starts, the relocked
+  lanes get the new table at once. Otherwise they get the active table at once and the pending one with its target,
+  and promote it at their own first symbol start of that slot. Either way both links run the new table from the target
+  slot on.
+* A relock at distance 0 while the other link still waits: the rewrite makes the pending table active and writes it at
+  once, and the other link keeps waiting, so commits stay refused until its lanes have promoted. Its start then
+  changes nothing in the core, and a later relock of either link gets the new table.
 * A second commit against a pending one: a commit is refused while a locked link waits for the pending one. When no
   locked link waits, the second commit replaces the pending table and target, and the first never runs. Only lanes of
   unlocked links can still hold the first in their next copy, and their relock rewrite replaces it.
 * Both links relocking: each link has its own rewrite on its own ``cfg_*`` path and decides from its own slot, and the
   two may overlap. A rewrite that makes the pending table active (third row above) before the other one starts turns
-  the other one into the first row. Rewrites that start in the same cycle both see the same two tables.
+  the other one into the first row. Rewrites that start in the same cycle both see the same two tables, and when both
+  take the third row the pending table becomes active once.
+* Lock lost or regained during a rewrite: the loss ends the rewrite at once. The next lock starts a new rewrite from
+  the beginning, in its cycle 6 unless a waiting commit goes first (see Commits), and never joins the one that was cut.
 * Table writes over ``cfg_*`` against a symbol entering processing: a lane uses only its active table at a symbol start,
   and ``cfg_*`` writes go to its next copy. Promotion happens at the symbol start, before the half copies the table.
 * Readout against the next symbol's arrival: see the overrun rule in the lane section.
@@ -449,8 +473,11 @@ Lane table words
      - commit
      - [4:0] target slot, [5] promote at once. Written last
 
-A commit word with bit 5 set promotes the next copy at once. Otherwise the lane promotes it at the first symbol start
-whose ``in_slot`` equals the target, and a later commit word replaces an unpromoted target.
+A commit word with bit 5 set promotes the next copy at once, ignores bits 4 to 0 and leaves no target armed. A commit
+word with bit 5 clear arms its target, and the lane promotes the next copy at the first symbol start whose ``in_slot``
+equals it. A later commit word replaces an armed target. ``in_lock`` low leaves an armed target and the next copy as
+they are. A symbol start and a commit word that meet in the lane's input flops act in that order: the start promotes
+when it matches the armed target, and the word then promotes at once or arms its own target.
 
 Section descriptor
 ~~~~~~~~~~~~~~~~~~

@@ -160,8 +160,9 @@ once. A promotion marks the next symbol that is stored in a half, and a dropped 
 one. When the engine starts the marked symbol, it clears the valid bit of each user that the new table does not mark as
 continuing. A DMRS symbol sets the delays of its valid users at its peak search, including a user whose PRBs are all
 cut. Because these happen in the engine's order, a data symbol sees the delays of the most recent DMRS symbol that came
-before it on air. The exception is a lock loss: a DMRS symbol already received when ``in_lock`` falls still sets its
-delays afterwards, and a data symbol already received but not yet started is sent unrotated.
+before it on air. There are two exceptions. A DMRS symbol already received when ``in_lock`` falls still sets its
+delays afterwards, and a data symbol already received but not yet started is sent unrotated. A DMRS symbol dropped by
+an overrun sets no delays, so the data symbols after it keep the delays of the last DMRS symbol that was processed.
 
 Readout
 ~~~~~~~
@@ -227,24 +228,65 @@ Slot table
 
 The slot table at the top keeps two banks of the core table (slot, users, scales and the eight lane words, 386 bits
 each) and a pointer to the active bank. An accepted commit fills the other bank from the shadow registers and marks it
-held. A promotion flips the pointer and clears the mark, so a lane write in progress, which latches its bank when it
-starts, never reads a table that changes under it. Each link has its own writer on its own ``cfg_*`` path, and a table
-takes 10 cycles: five shared words, the four lane words one lane at a time, and the commit word to all four lanes.
+held. A promotion sets the pointer to the held bank and clears the mark. With no bank held a promotion does nothing, so
+one commit never moves the pointer twice, however many links and rewrites promote it. A lane write in progress latches
+its bank when it starts and never reads a table that changes under it. Each link has its own writer on its own
+``cfg_*`` path, and a table takes 10 cycles: five shared words, the four lane words one lane at a time, and the commit
+word to all four lanes.
 
-* A commit is judged only when both writers are idle, and the writers of locked links then write the held bank with its
-  target slot.
-* The first symbol start of the target slot on a link that waits for it flips the pointer. A later start on the other
-  link only clears its pending bit.
-* A relock writes the active bank at once, and then the held bank with its target when that slot is 1 to 10 slots
-  ahead of the link's own slot. Otherwise it flips the pointer first and writes the held bank at once, in one pass.
-* The relock decision needs the link's slot, which the symbol timer loads from the HFN three cycles after the lock and
-  the slot table registers once more. The writer therefore starts from a lock edge delayed by two further flops, five
-  cycles after the deframer takes the ``hfs`` word. The commit word of its first table reaches the lane pins 7 cycles
-  before the link's first sample. A trace of the ``top_relock`` run shows them 14 and 21 cycles after the slot table
-  registers the lock.
+* A commit is judged only when both writers are idle and no link is between its lock and the start of its relock
+  rewrite. The writers of the locked links then write the held bank with its target slot.
+* A link waits for the target until its last lane (antenna-carrier 3, in the column farthest from the slot table) takes
+  the first symbol start of the target slot. The slot table registers that lane's own ``in_sym_start`` and ``in_slot``
+  as they leave the top. The link's pending bit clears in the cycle after the lane promotes, and the first word of a
+  later commit reaches the lane pins at least six cycles after that start left the top.
+* The first such start on a link that waits promotes the held bank. A later start on the other link only clears that
+  link's pending bit.
+* A relock rewrite writes what the core holds when it starts. With no bank held it writes the active bank only,
+  promoted at once. With a held bank whose target is 1 to 10 slots ahead of the link's own slot it writes the active
+  bank at once and then the held bank with its target, and the link waits. Otherwise (distance 0 or more than 10) it
+  promotes the held bank and writes it at once in one pass. A link that still waits keeps its pending bit, so commits
+  stay refused until its own last lane has promoted.
+* Lock loss ends the link's write at once and clears its pending bit. Its lanes can be left with a part-written next
+  copy and an armed target. They get no symbol start while the link is unlocked, and the rewrite at the next lock begins
+  with a commit word that promotes at once, which disarms the target in the lane.
+
+We count the relock sequence in cycles from the ``hfs`` word on the link's pins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Event
+   * - 1
+     - The deframer's input flop takes the ``hfs`` word.
+   * - 2
+     - The deframer is locked and holds the HFN.
+   * - 3
+     - The slot table registers the lock. Commits are held from here until the rewrite starts.
+   * - 5
+     - The symbol timer holds the link's slot, loaded from the HFN.
+   * - 6
+     - The slot table registers the slot, and the rewrite starts and decides from it.
+   * - 8
+     - The first word of the first table is on the lane pins.
+   * - 17
+     - The commit word of the first table is on the lane pins. The lanes promote it at the end of cycle 18.
+   * - 24
+     - The link's first sample of antenna-carrier 0 is on lane pins. Antenna-carrier ``a`` follows ``46a`` cycles
+       later (15 words per antenna-carrier and one flop per column).
+   * - 27
+     - The commit word of the second table, when there is one, is on the lane pins.
+
+A commit decided in cycle 2 or earlier never writes the relocking link, whose rewrite then writes the new tables. Any
+later commit waits for the rewrite, so the rewrite always starts in cycle 6. The one exception bounds the wait of a
+commit while a lock flaps. After a link's rewrite has started while a commit waited, a further lock of that link waits
+for the commit's decision, and the commit is judged with that link counted as unlocked. A commit is therefore decided
+within three table rewrites and its own decision, 62 cycles, of reaching the core. The late rewrite can then start up
+to 62 cycles after cycle 6, so the first symbol of that link after such a lock may run with the table its lanes held.
 
 A relock and a commit never start in the same cycle, because a relock waits while a commit is being decided. So the
-pointer flip and the filling of a bank never meet, and the interface description lists the orders that can.
+pointer and the filling of a bank never meet, and the interface description lists the orders that can.
 
 Clocks, resets and modes
 ------------------------

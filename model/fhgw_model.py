@@ -787,7 +787,9 @@ class Top:
             start = None
             if symbol is not None:
                 start = (symbol, slot, link.bfn & 0xFF, symbol == 0)
-                if carrier == 0 and link.pending == slot:
+                # The link's last lane (antenna-carrier 3) promotes last, and only its start
+                # ends the wait, so no commit can reach a lane that has still to promote.
+                if carrier == 3 and link.pending == slot:
                     link.pending = None
                     self.promote_pending()
             lane = self.lanes[4 * link.number + carrier]

@@ -701,7 +701,8 @@ def top_dead_link():
 def top_relock():
     rng = np.random.default_rng(205)
     case = TopCase("top_relock", "link 0 drops lock while a commit for slot 3 is pending, relocks in "
-                   "slot 1 and switches to the second table at slot 3 symbol 1 with link 1")
+                   "slot 1, drops again and relocks in slot 3 while link 1 still waits, so both run "
+                   "the second table from slot 3 symbol 1, and keeps it at a third relock in slot 5")
     first = table_words(400, 0, [1], [
         user_word(20, 48, pre=PRE_TAPS, post=POST_TAPS),
         user_word(50, 48, pre=PRE_TAPS, post=POST_TAPS)])
@@ -710,16 +711,18 @@ def top_relock():
         user_word(50, 72, continuing=True, pre=PRE_TAPS, post=POST_TAPS)])
     lanes = [lane_word() for _ in range(8)]
     bfn = 0x2E7
-    lag = 300
+    lag = 2000
 
     # Each hfs sets the position from its HFN, so a stream can jump ahead between hyperframes.
     # HFN 0 is slot 0 from its start, HFN 8 is slot 1 from 4,096 samples in, and HFN 23 is
-    # slot 3 from 4,096 samples in, so symbol 1 starts 352 samples after those two hfs.
+    # slot 3 from 4,096 samples in, so symbol 1 starts 352 samples after those two hfs. HFN 38
+    # is slot 5 from 4,096 samples in.
     # (HFN, basic frames, symbols as (slot, symbol, kind, table))
     plans = [
         [(0, 28, [(0, 0, "data", first)]),
          (8, 256, [(1, 1, "dmrs", first), (1, 2, "data", first)]),
-         (23, 149, [(3, 1, "dmrs", second)])],
+         (23, 149, [(3, 1, "dmrs", second)]),
+         (38, 149, [(5, 1, "dmrs", second)])],
         [(0, 256, [(0, 0, "data", first)]),
          (23, 149, [(3, 1, "dmrs", second)])]]
     case.streams = []
@@ -729,8 +732,10 @@ def top_relock():
             stream.idle(lag - 10)
             stream.junk(10)
         for hfn, basic_frames, symbols in plans[k]:
-            if k == 0 and hfn == 8:
+            if k == 0 and hfn != 0:
                 stream.junk(20)
+            if k == 0 and hfn == 38:
+                stream.slots[-20] = (1, stream.slots[-20][1])
             first_sample = hfn * HYPERFRAME_SAMPLES
             carriers = []
             for a in range(4):
@@ -750,7 +755,10 @@ def top_relock():
         case.streams.append(stream)
 
     # A stray hfs on the control word of basic frame 24 drops the lock of link 0 during symbol 0.
-    # The link locks again at HFN 8, 20 word slots after its first hyperframe is cut off.
+    # The link locks again at HFN 8, 20 word slots after its first hyperframe is cut off. Junk in
+    # place of the hfs of HFN 23 drops it again, and it relocks there in the target slot while
+    # link 1, which lags, still waits. HFN 23 is cut short, and a stray hfs in the junk before
+    # HFN 38 drops it a third time, so its relock in slot 5 shows which table the core holds.
     misplaced = 24 * BASIC_FRAME_WORDS
     case.streams[0].slots[misplaced] = (1, case.streams[0].slots[misplaced][1])
 
@@ -760,6 +768,7 @@ def top_relock():
         ("@", 2500), ("r", 0x004), ("w", 0x008, 4),
         ("@", 4000), ("r", 0x004), ("r", 0x008),
         ("@", 26500), ("r", 0x004),
+        ("@", 27330), ("w", 0x008, 5), ("r", 0x004), ("r", 0x008),
         ("@", 30000), ("r", 0x004)]
     last = max(len(s.slots) for s in case.streams) - 1
     case.apb += [("@", last), ("r", 0x004), ("r", 0x008), ("r", 0x00C)]

@@ -486,3 +486,96 @@ def test_commit_while_no_link_is_locked():
         assert top.lanes[n].active.words == second and top.lanes[n].target is None
     load_shadow(top, third)
     assert top.apb_write(0x008, 6)
+
+
+def test_wait_ends_at_the_last_lane_of_the_link():
+    top = Top()
+    first = small_table(10, 0, [0])
+    second = small_table(20, 40, [1])
+    words = hyperframe_words(7)
+    play(top, words[:100], links=(0,))
+    load_shadow(top, first)
+    assert not top.apb_write(0x008, 1)
+
+    # slot 1 symbol 0 has reached antenna-carrier 0 but not yet antenna-carrier 3
+    play(top, words[100:12295], links=(0,))
+    assert top.lanes[0].active.words == first
+    assert top.lanes[3].target == 1 and top.lanes[3].active.words == [0] * 6
+    load_shadow(top, second)
+    assert top.commit_refused(3) == "pending"
+    assert top.apb_write(0x008, 3)
+    assert top.lanes[3].next_words == first
+
+    play(top, words[12295:12340], links=(0,))
+    assert top.lanes[3].active.words == first and top.lanes[3].target is None
+    assert not top.pending()
+    assert not top.apb_write(0x008, 3)
+
+
+def test_relock_in_the_target_slot_while_the_other_link_waits():
+    top = Top()
+    first = small_table(10, 0, [0])
+    second = small_table(20, 40, [1])
+    load_shadow(top, first)
+    assert not top.apb_write(0x008, 0)
+    words = hyperframe_words(7)
+    play(top, words[:100])
+    assert all(lane.active.words == first for lane in top.lanes)
+    load_shadow(top, second)
+    assert not top.apb_write(0x008, 1)
+
+    # link 1 drops lock and relocks in slot 1 while link 0 still waits for it
+    play(top, words[100:5000])
+    top.word(1, 1, 0)
+    play(top, words[5000:12300], links=(0,))
+    play(top, hyperframe_words(8)[:10], links=(1,))
+    assert top.active_table == dict(top.shadow) and top.pending_table is None
+    for n in range(4, 8):
+        assert top.lanes[n].active.words == second and top.lanes[n].target is None
+    assert top.links[0].pending == 1 and top.links[1].pending is None
+    assert top.commit_refused(3) == "pending"
+
+    # link 0 promotes, which leaves the second table active
+    play(top, words[12300:12340], links=(0,))
+    assert all(top.lanes[n].active.words == second for n in range(4))
+    assert not top.pending()
+
+    # a later relock of link 1 gets the second table too
+    top.word(1, 1, 0)
+    play(top, hyperframe_words(9)[:10], links=(1,))
+    for n in range(4, 8):
+        assert top.lanes[n].active.words == second and top.lanes[n].target is None
+
+
+def test_commit_just_after_a_relock_uses_the_new_slot():
+    top = Top()
+    first = small_table(10, 0, [0])
+    second = small_table(20, 40, [1])
+    load_shadow(top, first)
+    assert not top.apb_write(0x008, 0)
+    play(top, hyperframe_words(7)[:100], links=(0,))
+    top.word(0, 1, 0)
+
+    # HFN 60 starts slot 8, so target 13 is 5 slots ahead, and 13 ahead of the slot before
+    play(top, hyperframe_words(60)[:1], links=(0,))
+    assert top.links[0].current_slot() == 8
+    load_shadow(top, second)
+    assert not top.apb_write(0x008, 13)
+    for n in range(4):
+        assert top.lanes[n].active.words == first
+        assert top.lanes[n].next_words == second and top.lanes[n].target == 13
+
+
+def test_lane_target_against_commit_words_and_lock():
+    lane = Lane()
+    first = small_table(10, 0, [0])
+    for addr, word in enumerate(first):
+        lane.cfg(addr, word)
+    lane.cfg(6, 8)
+    lane.set_lock(0)
+    lane.set_lock(1)
+    assert lane.target == 8
+
+    # a word with bit 5 promotes at once, whatever bits 4:0 hold, and leaves no target
+    lane.cfg(6, 0x20 | 8)
+    assert lane.active.words == first and lane.target is None

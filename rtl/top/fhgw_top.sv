@@ -113,8 +113,6 @@ module fhgw_top (
     logic [1:0]       pin_alarm;
     logic [1:0][4:0]  link_slot;
     logic [1:0]       link_ending;
-    logic [1:0]       link_symbol_event;
-    logic [1:0][4:0]  link_symbol_slot;
     logic [1:0][3:0]  timed_valid;
     logic [1:0][29:0] timed_iq;
     logic [1:0]       timed_symbol_start;
@@ -192,8 +190,8 @@ module fhgw_top (
             .out_lock          (timed_lock[link]),
             .slot              (link_slot[link]),
             .slot_ending       (link_ending[link]),
-            .symbol_event      (link_symbol_event[link]),
-            .symbol_event_slot (link_symbol_slot[link])
+            .symbol_event      (),
+            .symbol_event_slot ()
         );
     end
 
@@ -334,8 +332,9 @@ module fhgw_top (
         .link_alarm        (link_alarm),
         .link_slot         (link_slot),
         .link_ending       (link_ending),
-        .link_symbol_event (link_symbol_event),
-        .link_symbol_slot  (link_symbol_slot),
+        .lane_valid        (in_valid),
+        .lane_symbol_start (in_sym_start),
+        .lane_slot         (in_slot),
         .lane_ready        (status_ready),
         .lane_overrun      (status_overrun),
         .cfg_valid         (cfg_valid),

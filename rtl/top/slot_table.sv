@@ -26,10 +26,12 @@ module slot_table (
     input  logic [1:0]       link_alarm,
     input  logic [1:0][4:0]  link_slot,
     input  logic [1:0]       link_ending,
-    input  logic [1:0]       link_symbol_event,
-    input  logic [1:0][4:0]  link_symbol_slot,
 
     // LANES
+    input  logic [7:0]       lane_valid,
+    input  logic [7:0]       lane_symbol_start,
+    input  logic [7:0][4:0]  lane_slot,
+
     input  logic [7:0]       lane_ready,
     input  logic [7:0]       lane_overrun,
     output logic [7:0]       cfg_valid,
@@ -42,9 +44,12 @@ module slot_table (
     localparam logic [3:0] INDEX_REFUSED = 4'd3;
 
     // INPUT REGISTERS
+    // A link's symbol start is taken from its last lane (antenna-carrier 3, farthest column), which
+    // sees it last, so a pending bit clears only once every lane of the link has promoted.
     logic [1:0]      lock;
     logic [1:0]      lock_before;
     logic [1:0]      lock_older;
+    logic [1:0]      lock_third;
     logic [1:0]      alarm;
     logic [1:0][4:0] slot;
     logic [1:0]      ending;
@@ -58,6 +63,7 @@ module slot_table (
             lock         <= 2'd0;
             lock_before  <= 2'd0;
             lock_older   <= 2'd0;
+            lock_third   <= 2'd0;
             alarm        <= 2'd0;
             slot         <= '0;
             ending       <= 2'd0;
@@ -69,18 +75,21 @@ module slot_table (
             lock         <= link_lock;
             lock_before  <= lock;
             lock_older   <= lock_before;
+            lock_third   <= lock_older;
             alarm        <= link_alarm;
             slot         <= link_slot;
             ending       <= link_ending;
-            symbol_event <= link_symbol_event;
-            symbol_slot  <= link_symbol_slot;
+            symbol_event <= {lane_valid[7] & lane_symbol_start[7], lane_valid[3] & lane_symbol_start[3]};
+            symbol_slot  <= {lane_slot[7], lane_slot[3]};
             ready        <= lane_ready;
             overrun      <= lane_overrun;
         end
     end
 
     // COMMIT DECISION
-    // A commit waits until neither link is writing its lanes.
+    // A commit waits until neither link is writing its lanes, and a link counts as locked only once its
+    // slot is loaded and its relock rewrite has started. A link whose rewrite has already overtaken the
+    // waiting commit once lets the commit go first, so a flapping lock cannot hold a commit back.
     logic [4:0]  target;
     logic        commit_waiting;
     logic        deciding;
@@ -91,6 +100,8 @@ module slot_table (
     logic        table_loaded;
     logic [15:0] refused_count;
     logic [1:0]  writer_idle;
+    logic [1:0]  counted;        // locked, settled and not waiting for a rewrite
+    logic [1:0]  judged;         // counted when the commit was judged
     logic        judge;
     logic [1:0]  link_bad;
     logic        refuse_now;
@@ -101,7 +112,7 @@ module slot_table (
         logic [4:0] distance;
 
         assign distance = (target >= slot[link]) ? target - slot[link] : target + 5'd20 - slot[link];
-        assign link_bad[link] = lock[link] & (pending[link] | (distance == 5'd0) | (distance > 5'd10)
+        assign link_bad[link] = counted[link] & (pending[link] | (distance == 5'd0) | (distance > 5'd10)
                                               | ((distance == 5'd1) & ending[link]));
     end
 
@@ -114,6 +125,7 @@ module slot_table (
             commit_waiting <= 1'b0;
             deciding       <= 1'b0;
             refuse         <= 1'b0;
+            judged         <= 2'd0;
             last_target    <= 5'd0;
             table_loaded   <= 1'b0;
             refused_count  <= 16'd0;
@@ -127,6 +139,7 @@ module slot_table (
             deciding <= judge;
             if (judge) begin
                 refuse <= refuse_now;
+                judged <= counted;
             end
             if (accept) begin
                 last_target  <= target;
@@ -150,7 +163,7 @@ module slot_table (
             if (!rst_n) begin
                 pending[link] <= 1'b0;
             end else if (accept) begin
-                pending[link] <= lock[link];
+                pending[link] <= judged[link] & lock[link];
             end else if (relock_start[link]) begin
                 pending[link] <= relock_waits[link];
             end else if (~lock[link] | reach[link]) begin
@@ -221,12 +234,16 @@ module slot_table (
 
     // LANE WRITERS
     // A relock writes the active table at once and then a held table, with its target while that
-    // slot is 1 to 10 slots ahead of the link and at once otherwise. The relock waits two cycles
-    // more than the lock, until the link's slot has been loaded from its hyperframe number.
+    // slot is 1 to 10 slots ahead of the link and at once otherwise. The relock waits three cycles
+    // after the lock, until the link's slot has been loaded from its hyperframe number.
+    // Lock loss ends any write at once, because the relock rewrite starts with a table promoted at once.
     for (genvar link = 0; link < 2; link++) begin : g_writer
         logic       commit_request;
         logic       relock_edge;
         logic       relock_request;
+        logic       settling;       // slot not yet loaded after the lock
+        logic       overtaken;      // a rewrite started while the commit waited
+        logic       commit_first;
         logic       running;
         logic       at_once;
         logic       bank;           // bank being written
@@ -238,16 +255,21 @@ module slot_table (
         assign distance = (last_target >= slot[link]) ? last_target - slot[link] : last_target + 5'd20 - slot[link];
         assign ahead    = (distance != 5'd0) & (distance <= 5'd10);
 
-        assign relock_start[link]   = ~running & relock_request & ~deciding;
+        assign settling      = lock[link] & ~lock_third[link];
+        assign commit_first  = commit_waiting & overtaken;
+        assign counted[link] = lock[link] & ~settling & ~relock_edge & ~relock_request;
+
+        assign relock_start[link]   = lock[link] & ~running & relock_request & ~settling & ~deciding & ~commit_first;
         assign relock_waits[link]   = table_held & ahead;
         assign relock_promote[link] = relock_start[link] & ~ahead;
-        assign writer_idle[link]    = ~running & ~commit_request & ~relock_request & ~relock_edge;
+        assign writer_idle[link]    = ~running & ~commit_request & (commit_first | counted[link] | ~lock[link]);
 
         always_ff @(posedge clk) begin
             if (!rst_n) begin
                 commit_request <= 1'b0;
                 relock_edge    <= 1'b0;
                 relock_request <= 1'b0;
+                overtaken      <= 1'b0;
                 running        <= 1'b0;
                 at_once        <= 1'b0;
                 bank           <= 1'b0;
@@ -255,13 +277,24 @@ module slot_table (
                 step           <= 4'd0;
             end else begin
                 relock_edge <= lock_before[link] & ~lock_older[link] & (table_loaded | accept);
+                overtaken   <= commit_waiting & ~judge & (overtaken | relock_start[link]);
                 if (accept) begin
-                    commit_request <= lock[link];
+                    commit_request <= judged[link] & lock[link];
                 end
-                if (relock_edge) begin
+
+                // A link locked but not counted at the judgment gets both tables by a rewrite
+                if (relock_edge | (accept & ~judged[link])) begin
                     relock_request <= 1'b1;
                 end
-                if (running) begin
+
+                if (~lock[link]) begin
+                    running        <= 1'b0;
+                    at_once        <= 1'b0;
+                    then_held      <= 1'b0;
+                    step           <= 4'd0;
+                    relock_request <= 1'b0;
+                    commit_request <= 1'b0;
+                end else if (running) begin
                     step <= step + 4'd1;
                     if (step == 4'd9) begin
                         running   <= then_held;
