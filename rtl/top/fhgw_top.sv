@@ -189,9 +189,7 @@ module fhgw_top (
             .out_long_cp       (timed_long_cp[link]),
             .out_lock          (timed_lock[link]),
             .slot              (link_slot[link]),
-            .slot_ending       (link_ending[link]),
-            .symbol_event      (),
-            .symbol_event_slot ()
+            .slot_ending       (link_ending[link])
         );
     end
 

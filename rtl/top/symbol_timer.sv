@@ -27,9 +27,7 @@ module symbol_timer (
 
     // SLOT POSITION
     output logic [4:0]  slot,
-    output logic        slot_ending,      // fewer than 512 samples of the slot remain
-    output logic        symbol_event,     // first sample of a symbol on antenna-carrier 0
-    output logic [4:0]  symbol_event_slot
+    output logic        slot_ending       // fewer than 512 samples of the slot remain
 );
 
     localparam logic [10:0] FRAMES_PER_SLOT = 11'd1920;   // basic frames of 32 samples
@@ -131,12 +129,9 @@ module symbol_timer (
             out_frame         <= 8'd0;
             out_long_cp       <= 1'b0;
             out_lock          <= 1'b0;
-            symbol_event      <= 1'b0;
-            symbol_event_slot <= 5'd0;
         end else begin
             out_valid    <= {4{sample_valid}} & (4'd1 << sample_carrier);
             out_lock     <= sample_locked;
-            symbol_event <= symbol_first & (sample_carrier == 2'd0);
             if (sample_valid) begin
                 out_iq           <= sample_iq;
                 out_symbol_start <= symbol_first;
@@ -144,9 +139,6 @@ module symbol_timer (
                 out_slot         <= slot;
                 out_frame        <= frame;
                 out_long_cp      <= boundary_symbol == 4'd0;
-            end
-            if (symbol_first) begin
-                symbol_event_slot <= slot;
             end
         end
     end
