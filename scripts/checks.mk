@@ -155,7 +155,7 @@ check-clock-tree:
 		CLOCK_BALANCE_MAX_PS=$(CLOCK_BALANCE_MAX_PS)) || status=1; \
 	$(call layout_check,scripts/check_clock_tree.tcl,$(CHECKS)/clock/top_$$corner.log,CORNER=$$corner \
 		LAYOUT_DEF=$(TOP_LAYOUT) SDC=constraints/fhgw_top.func.sdc SPEF=$(TOP_SIGNOFF)/parasitics/$$corner.spef \
-		BLOCK=fhgw_lane BLOCK_LEF=$(LANE_ABSTRACT) BLOCK_LIBERTY=$(LANE)/fhgw_lane_$$corner.lib \
+		BLOCK=fhgw_lane BLOCK_LEF=$(LANE_ABSTRACT) BLOCK_LIBERTY=$(BUILD)/views/fhgw_lane_$$(echo $$corner | tr A-Z a-z).lib \
 		BLOCK_RESULTS=$(CHECKS)/clock/lane_$$corner.txt CLOCK_RESULTS=$(CHECKS)/clock/top_$$corner.txt \
 		CLOCK_SKEW_MAX_PS=$(CLOCK_SKEW_MAX_PS) CLOCK_BALANCE_MAX_PS=$(CLOCK_BALANCE_MAX_PS)) || status=1; \
 	done; exit $$status
