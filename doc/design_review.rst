@@ -4,8 +4,8 @@ Design review
 The plan was reviewed before any design work by reviewers who had no part in it, working concrete cases through it and
 recomputing its budgets. A second reading of the plan against the requirements added the cases R2-1 to R2-6. M-1 was
 found while the reference model was written. The revised specification then had its own review, which worked cases
-through the changed parts and gave R3-1 to R3-12. The fix of R3-2, which changed the slot table, had a review of its
-own in the same way, which gave R4-1 to R4-10. Every row held for the specification as it then stood. The fix is
+through the changed parts and gave R3-1 to R3-12. The fixes of R3-2 (the slot table) and R3-3 (the delay in each
+data section) had a review of their own in the same way, which gave R4-1 to R4-10. Every row held for the specification as it then stood. The fix is
 what the specification now says, and the last column names the bench run or sign-off item that shows it. No row is
 open.
 

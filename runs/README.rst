@@ -108,6 +108,16 @@ rows time ideal clocks. A dash means the stage did not produce that figure.
      - --
      - not reached
      - --
+   * - rtl-1
+     - 47066f8 with the stores' ``read_bank`` packed, not committed
+     - lane
+     - global route, failed (congestion)
+     - +26.4 (clock tree)
+     - 0
+     - +17.4 slow, +15.0 fast (clock tree)
+     - 9,385
+     - --
+     - 7,717 (15,450)
 
 Records
 -------
@@ -119,3 +129,4 @@ Records
 * ``route-2.rst``: both levels routed, runs R8 and R9.
 * ``signoff-lane-2.rst``: the second whole sign-off of the lane, run S2.
 * ``equiv-1.rst``: the attempts to prove the lane netlist equal to its RTL.
+* ``rtl-check-1.rst``: the lane's ``rtl`` check, traced to the numbering of the stores' ``read_bank`` stages.

@@ -27,3 +27,6 @@ The sign-off command's own checks point the same way: ``equiv`` (final netlist a
 fails on 275 registers of the butterflies' partial products. The likely cause is that synthesis restructures the
 three-stage multiplier pipeline, so its registers no longer match the RTL one for one. Proving the engine unit by unit
 is the next step. Until then the CI step reports a listed miss (``ci_lane-equiv`` in ``signoff/pending``).
+
+The ``rtl`` failure was later traced to the numbering of the pilot and twiddle stores' ``read_bank`` stages, not to
+the multipliers (Register pairing in the lane's RTL check). The undecided proof is a separate matter.
