@@ -33,7 +33,8 @@ CHANNEL_MAX_UM := 12
 SLVT_MAX_PCT := 35
 CLOCK_SKEW_MAX_PS := 45
 CLOCK_BALANCE_MAX_PS := 45
-TOP_PIN_SIDES := cpri* west clk west axis_* east apb_* north pclk north presetn north scan_* north
+TOP_PIN_SIDES := cpri* west clk west axis_* east apb_* north pclk north presetn north rst_n north scan_en north \
+	scan_in?17? north scan_out?17? north scan_in* west scan_out* east
 
 CHECK_TARGETS := check-scan check-reset check-targets check-flat-timing
 FAULTS := scan-cut scan-enable reset-lane reset-top utilization outline lane-pins top-pins lane-facing channels slvt \
