@@ -296,7 +296,15 @@ doc/fhgw_top_placed.png: $(TOP)/3_3_place.odb
 	QT_QPA_PLATFORM=offscreen PICTURE_LEFS=$(LANE_LEF) PICTURE_DEF=$(TOP)/3_3_place.def PICTURE_PNG=$@ PICTURE_WIDTH=800 \
 	openroad -threads $(THREADS) -no_init -no_splash -exit flow/picture.tcl > $(TOP)/picture.log 2>&1 || (tail -20 $(TOP)/picture.log; exit 1)
 
-pictures: doc/fhgw_lane_placed.png doc/fhgw_top_placed.png
+doc/fhgw_lane_routed.png: $(LANE)/6_final.odb
+	QT_QPA_PLATFORM=offscreen PICTURE_ROUTED=1 PICTURE_DEF=$(LANE)/6_final.def PICTURE_PNG=$@ PICTURE_WIDTH=320 \
+	openroad -threads $(THREADS) -no_init -no_splash -exit flow/picture.tcl > $(LANE)/picture_routed.log 2>&1 || (tail -20 $(LANE)/picture_routed.log; exit 1)
+
+doc/fhgw_top_routed.png: $(TOP)/6_final.odb
+	QT_QPA_PLATFORM=offscreen PICTURE_ROUTED=1 PICTURE_LEFS=$(LANE_LEF) PICTURE_DEF=$(TOP)/6_final.def PICTURE_PNG=$@ PICTURE_WIDTH=800 \
+	openroad -threads $(THREADS) -no_init -no_splash -exit flow/picture.tcl > $(TOP)/picture_routed.log 2>&1 || (tail -20 $(TOP)/picture_routed.log; exit 1)
+
+pictures: doc/fhgw_lane_placed.png doc/fhgw_top_placed.png doc/fhgw_lane_routed.png doc/fhgw_top_routed.png
 
 # CHECKS
 check-floorplan: $(LANE)/3_3_place.odb $(TOP)/3_3_place.odb

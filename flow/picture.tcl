@@ -4,7 +4,9 @@ if {[info exists ::env(PICTURE_LEFS)]} {
 }
 read_def $::env(PICTURE_DEF)
 
-# Cells, macros and pins only, since the grid and the wires would hide them.
+# Cells, macros and pins only, since the grid and the wires would hide them. A routed layout shows its signal and
+# clock wires instead, without the fillers that cover every free site.
+set routed [expr {[info exists ::env(PICTURE_ROUTED)] && $::env(PICTURE_ROUTED)}]
 set view {
     gui::fit
     gui::set_display_controls "*" visible false
@@ -14,6 +16,13 @@ set view {
     gui::set_display_controls "Misc/Instances/Pins" visible false
     gui::set_display_controls "Misc/Scale bar" visible true
     gui::set_display_controls "Misc/Detailed view" visible true
+    if {$routed} {
+        gui::set_display_controls "Instances/Physical/*" visible false
+        gui::set_display_controls "Instances/StdCells/*" visible false
+        gui::set_display_controls "Nets/Signal" visible true
+        gui::set_display_controls "Nets/Clock" visible true
+        gui::set_display_controls "Shape Types/Routing/*" visible true
+    }
     save_image -width $::env(PICTURE_WIDTH) $::env(PICTURE_PNG)
 }
 gui::show $view false
