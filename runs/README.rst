@@ -118,6 +118,96 @@ rows time ideal clocks. A dash means the stage did not produce that figure.
      - 9,385
      - --
      - 7,717 (15,450)
+   * - R10
+     - 0e63e4f
+     - lane
+     - routed, extracted, repaired
+     - +5.5
+     - 0
+     - +35.2 slow, +10.8 fast
+     - 0 (2,212 over adjusted capacity, all with free tracks)
+     - 0
+     - 7,737 (15,449)
+   * - R10
+     - 0e63e4f
+     - top
+     - routed, extracted, repaired
+     - +6.0
+     - 0
+     - +40.5 slow, +11.3 fast
+     - 0
+     - 0
+     - --
+   * - S3
+     - 0e63e4f
+     - lane
+     - whole sign-off on R10; OPEN (rtl, record)
+     - +10.3
+     - 0
+     - +10.4
+     - --
+     - 0 beyond stock rules
+     - 7,737 (15,449)
+   * - S4
+     - 0e63e4f
+     - top
+     - whole sign-off on R10; FAIL (gatesim, lvs, drc, crossings, electrical, slack)
+     - +27.9
+     - 0
+     - -7.5 (FF, CPRI inputs)
+     - --
+     - 35,683 (lanes misplaced in the GDS)
+     - 5,057 (341,303)
+   * - R11
+     - bb3d5ee
+     - top
+     - routed, extracted, repaired
+     - -2.3 (scan_out[8])
+     - -2.3
+     - +37.6 slow, +3.8 fast
+     - 0
+     - 0
+     - --
+   * - T1
+     - bb3d5ee
+     - top
+     - sign-off slack, electrical and clocks on R11; FAIL (slack)
+     - -16.5 (CPRI inputs)
+     - -1,189
+     - passed
+     - --
+     - --
+     - --
+   * - R13
+     - 696ef86
+     - lane
+     - routed, extracted, repaired; the frozen lane
+     - +13.7
+     - 0
+     - +33.6 slow, +10.1 fast
+     - 0
+     - 0
+     - 23,389 with macros
+   * - R14
+     - 004f86e
+     - top
+     - routed, extracted, repaired twice; the frozen top
+     - +2.5
+     - 0
+     - +31.2 slow, +4.1 fast
+     - 0
+     - 0
+     - 348,320 with lanes
+   * - S6
+     - 696ef86
+     - lane
+     - whole sign-off on R13; FAIL only on two stale pending rows (rtl, record)
+     - +21.2
+     - 0
+     - +10.1
+     - --
+     - 0 beyond stock rules
+     - 7,723 (15,449)
 
 Records
 -------
@@ -130,3 +220,7 @@ Records
 * ``signoff-lane-2.rst``: the second whole sign-off of the lane, run S2.
 * ``equiv-1.rst``: the attempts to prove the lane netlist equal to its RTL.
 * ``rtl-check-1.rst``: the lane's ``rtl`` check, traced to the numbering of the stores' ``read_bank`` stages.
+* ``signoff-lane-3.rst``: the third whole sign-off of the lane, run S3.
+* ``signoff-top-1.rst``: the first whole sign-off of the top, run S4.
+* ``route-3.rst``: both levels from the first sign-off fixes to RTL freeze, runs R10 to R14 and T1.
+* ``freeze.rst``: RTL freeze, with the lane's area and outline.
