@@ -54,7 +54,8 @@ class Level:
         return self.outputs.get((instance.name, pin))
 
 
-# What a net reaches through buffers and inverters: flops' SI, a block's scan_in and the chain's end port
+# What a net reaches through buffers and inverters, the clock inverters that repair may use among them: flops' SI, a
+# block's scan_in and the chain's end port
 def follow(level, net, end, inner, inverting=False, depth=0):
     found = []
     if net == end:
@@ -67,10 +68,10 @@ def follow(level, net, end, inner, inverting=False, depth=0):
             found.append(("flop", instance, "QN", not inverting))
         elif cell in inner and re.fullmatch(r"scan_in\[\d+\]", pin):
             found.append(("block", instance, pin, inverting))
-        elif re.match(r"(BUF|HB|INV)", cell) and pin == "A":
+        elif re.match(r"(BUF|HB|INV|CKINVDC)", cell) and pin == "A":
             output = level.output(instance, "Y")
             if output is not None:
-                found += follow(level, output, end, inner, inverting ^ cell.startswith("INV"), depth + 1)
+                found += follow(level, output, end, inner, inverting ^ bool(re.match(r"(INV|CKINVDC)", cell)), depth + 1)
     return found
 
 
