@@ -47,6 +47,11 @@ Clocks and resets
   be reset by the same ``rst_n``, so a partial packet is never joined to the next one.
 * ``axis_tready`` drives only flops. A long low ``axis_tready`` makes lanes drop whole symbols, counted in ``OVERRUN0``
   to ``OVERRUN7``.
+* The CPRI inputs are timed against the mean clock arrival of the top's registers, with 588 ps of input delay at most
+  and 0 at least. The window is narrow at these ports: at the frozen layout's sign-off, hold at FF is met by a few
+  tenths of a picosecond, because 5% OCV on about 450 ps of clock insertion at FF takes most of it. The PCS must not
+  change its outputs earlier than the top's mean clock edge, and a chip-level skew that brings the PCS's clock earlier
+  than the top's eats directly into hold.
 
 Packets at the DU
 -----------------
