@@ -208,6 +208,16 @@ rows time ideal clocks. A dash means the stage did not produce that figure.
      - --
      - 0 beyond stock rules
      - 7,723 (15,449)
+   * - S8
+     - 0c95186
+     - lane
+     - whole sign-off on R13; SIGNOFF PASS
+     - +21.2
+     - 0
+     - +10.1
+     - --
+     - 0 beyond stock rules
+     - 7,723 (15,449)
 
 Records
 -------
@@ -224,3 +234,5 @@ Records
 * ``signoff-top-1.rst``: the first whole sign-off of the top, run S4.
 * ``route-3.rst``: both levels from the first sign-off fixes to RTL freeze, runs R10 to R14 and T1.
 * ``freeze.rst``: RTL freeze, with the lane's area and outline.
+* ``signoff-lane-4.rst``: the whole sign-off of the frozen lane, runs S5, S6 and S8.
+* ``flat-1.rst``: flat timing across both levels, runs F1 and F2.
