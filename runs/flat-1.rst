@@ -46,7 +46,7 @@ Every path inside or across a placement meets both checks in both modes. The one
     Endpoint: g_link[1].u_deframer.word_data[1]$_SDFF_PP0_
     -6.6 ps slack (VIOLATED), setup, func, SS
 
-Flat, the port budgets' reference is the mean clock arrival over all 68,600 registers, the lanes' own included, and
+Flat, the port budgets' reference is the mean clock arrival over all 68,100 registers of clk, the lanes' own included, and
 that mean lies about 7 ps later than the mean over the top's 6,596 registers that the top's own sign-off uses (756.3
 ps at SS by ``check-clock-tree``). The CPRI inputs then lose those 7 ps of setup and gain about 4 ps of hold at FF.
 The window at these ports is narrow at either level (``route-3.rst``). The worst paths of each placement are in
