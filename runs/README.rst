@@ -218,6 +218,46 @@ rows time ideal clocks. A dash means the stage did not produce that figure.
      - --
      - 0 beyond stock rules
      - 7,723 (15,449)
+   * - S7
+     - 004f86e
+     - top
+     - whole sign-off on R14; FAIL (drc rule M6.W.2 at the grid's via stacks, levels while the lane's run was repeated)
+     - +1.4
+     - 0
+     - +0.15 (FF)
+     - --
+     - 6,707 (M6.W.2)
+     - 5,574 (eight lanes)
+   * - F2
+     - 6046cb6
+     - both
+     - flat timing on the parasitics of S6 and S7; FAIL (setup at the CPRI inputs)
+     - -6.6
+     - -163.5
+     - +8.5 (FF)
+     - --
+     - --
+     - --
+   * - C1
+     - ee65d34
+     - both
+     - make signoff from a clean checkout: both DEFs equal to R13's and R14's byte for byte; lane SIGNOFF PASS; top run stopped after 7 checks had passed, to leave the machine to S7
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+   * - P1
+     - ace9713
+     - top
+     - sign-off power and IR alone on R14, with the lane's S8 in place; PASS, 723.3 mW, 0.30% drop
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
 
 Records
 -------
@@ -236,3 +276,4 @@ Records
 * ``freeze.rst``: RTL freeze, with the lane's area and outline.
 * ``signoff-lane-4.rst``: the whole sign-off of the frozen lane, runs S5, S6 and S8.
 * ``flat-1.rst``: flat timing across both levels, runs F1 and F2.
+* ``signoff-top-2.rst``: the whole sign-off of the frozen top, run S7.
