@@ -129,6 +129,9 @@ Tries that did not help, each on a copy of the build:
 * Copies of the lane's clock gates for each group of 32 flops, by script, and the tree builder's own gate copies
   with clusters of 64 flops, both left the lane's insertion at 405 to 443 ps, because the main tree grew deeper
   as the gate's own tree went.
+* Useful skew of up to 80 ps in the top's tree builder left the tree as it was. Clocking the CPRI flops earlier by
+  hand would also move the port registers' mean, which sets the budgets, and sign-off holds port registers within
+  45 ps of it.
 
 The CPRI window stays narrow because the port budgets' reference register and the capture flops share no credit
 for their common clock path, so 5% OCV on about 780 ps of insertion at SS and 430 ps at FF costs about 86 ps of
