@@ -13,8 +13,11 @@ set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
 # OUTLINE
-# The square is sized at 54% over macros and cells, counting the scan flops that replace plain ones next.
+# The square is sized at 54% over macros and the routed cells. Scan flops, the clock tree, repair and hold buffers
+# add about 16% to the cell area after this point (6,642 um2 here, 7,723 um2 routed in the frozen lane's sign-off
+# run S8), so the synthesized area, scan flops counted, is scaled by that growth.
 set utilization 0.54
+set routed_growth 1.163
 set row_height 0.27
 set core_margin 2.16
 set macro_area 0.0
@@ -39,7 +42,7 @@ set wide_memory [$db findMaster fakeram_256x128]
 set memory_width [expr {[$wide_memory getWidth] / double($dbu)}]
 set memory_height [expr {[$wide_memory getHeight] / double($dbu)}]
 set pair_width [expr {2 * $memory_width + $pair_gap}]
-set core_side [expr {sqrt(($macro_area + $cell_area) / $utilization)}]
+set core_side [expr {sqrt(($macro_area + $routed_growth * $cell_area) / $utilization)}]
 set core_side [expr {ceil($core_side / $row_height) * $row_height}]
 if {$core_side < 4 * $pair_width + 3.0} {
     puts "Warning: outline of [format %.2f $core_side] um is too narrow for four data-store pairs, widened"
@@ -48,8 +51,8 @@ if {$core_side < 4 * $pair_width + 3.0} {
 set die_side [expr {$core_side + 2 * $core_margin}]
 set core_low $core_margin
 set core_high [expr {$core_margin + $core_side}]
-puts [format "Outline: macros %.1f um2, cells %.1f um2, die %.2f um square, %.1f%% of the core" \
-    $macro_area $cell_area $die_side [expr {100 * ($macro_area + $cell_area) / $core_side / $core_side}]]
+puts [format "Outline: macros %.1f um2, cells %.1f um2, die %.2f um square, %.1f%% of the core after routing" \
+    $macro_area $cell_area $die_side [expr {100 * ($macro_area + $routed_growth * $cell_area) / $core_side / $core_side}]]
 
 initialize_floorplan -site asap7sc7p5t -die_area [list 0 0 $die_side $die_side] \
     -core_area [list $core_low $core_low $core_high $core_high]

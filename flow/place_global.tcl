@@ -13,6 +13,10 @@ check_macros
 check_supplies
 
 # GLOBAL PLACEMENT
-global_placement -timing_driven -density 0.60 -pad_left 1 -pad_right 1
+# The lane's placement also follows routability, because timing alone packed the data-store strips' registers at
+# the strips' south ends, and the wires up to the memories' northern pins overflowed the strips.
+set options [list -timing_driven -density 0.60 -pad_left 1 -pad_right 1]
+if {$design eq "fhgw_lane"} { lappend options -routability_driven }
+global_placement {*}$options
 
 write_db $build/3_1_place_global.odb

@@ -19,8 +19,10 @@ if {[catch {
 }
 
 # LEVEL SETTINGS
+# The lane's utilization is judged after routing, so the floorplan's cell area is scaled by the growth that the
+# frozen lane showed from the scan netlist to routing, as the floorplan does.
 set limits [dict create \
-    fhgw_lane {utilization 54.0 tolerance 1.0 halo 1.08 pins_edge bottom pins_from 50.0 pins_to 140.0 top_layer M5 chains 8} \
+    fhgw_lane {utilization 54.0 tolerance 1.0 routed_growth 1.163 halo 1.08 pins_edge bottom pins_from 50.0 pins_to 140.0 top_layer M5 chains 8} \
     fhgw_top {top_layer M7 chains 18 channel 12.0}]
 if {![dict exists $limits $design]} { puts "FAIL unknown design $design"; exit 1 }
 set limit [dict get $limits $design]
@@ -67,17 +69,23 @@ if {[catch {
     set die_height [um [$die dy]]
     set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
     set area 0.0
+    set macro_area 0.0
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
         set name [$master getName]
         if {[string match TAPCELL* $name]} continue
         set cell_area [master_area $master]
+        if {[$master isBlock]} {
+            set macro_area [expr {$macro_area + $cell_area}]
+            continue
+        }
         if {[regexp {^DFFHQNx([123])_ASAP7_75t_([RL])$} $name -> drive flavour]} {
             set cell_area [master_area [[ord::get_db] findMaster SDFHx${drive}_ASAP7_75t_$flavour]]
         }
         set area [expr {$area + $cell_area}]
     }
-    set floorplan_utilization [expr {100.0 * $area / $core_area}]
+    set growth [expr {[dict exists $limit routed_growth] ? [dict get $limit routed_growth] : 1.0}]
+    set floorplan_utilization [expr {100.0 * ($macro_area + $growth * $area) / $core_area}]
 } message]} {
     puts "FAIL cannot read the floorplan: $message"
     exit 1
@@ -91,9 +99,9 @@ if {$design eq "fhgw_lane"} {
     }
     set target [dict get $limit utilization]
     if {abs($floorplan_utilization - $target) <= [dict get $limit tolerance]} {
-        pass [format "utilization over cells with scan flops and macros %.1f%%" $floorplan_utilization]
+        pass [format "utilization over macros and cells with scan flops, grown for routing, %.1f%%" $floorplan_utilization]
     } else {
-        fail [format "utilization over cells with scan flops and macros %.1f%%, target %.1f%%" $floorplan_utilization $target]
+        fail [format "utilization over macros and cells with scan flops, grown for routing, %.1f%%, target %.1f%%" $floorplan_utilization $target]
     }
 }
 
@@ -292,7 +300,7 @@ if {$design eq "fhgw_top"} {
         switch -glob -- $name {
             cpri0_* { set good [expr {$west && $in_spine && $y >= $spine_centre}] }
             cpri1_* { set good [expr {$west && $in_spine && $y <= $spine_centre}] }
-            clk { set good [expr {$west && $in_spine}] }
+            clk { set good [expr {$north && $x >= $channel_west && $x <= $channel_east}] }
             axis_* { set good [expr {$east && $in_spine}] }
             apb_* - pclk - presetn - rst_n - scan_en { set good [expr {$north && $x >= $channel_west && $x <= $channel_east}] }
             scan_in* - scan_out* {

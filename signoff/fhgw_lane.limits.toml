@@ -27,3 +27,10 @@ top_supply_layer = "M5"
 [[goal]]
 figure = "bench_dmrs_cycles"
 max = 25830
+
+# Square outline at 54% utilization, within about one point, of the frozen lane's
+# routed cells and macros (7,723 and 15,449 um2) with 2.16 um from die to core.
+[[goal]]
+figure = "die_area_um2"
+min = 43800
+max = 45600
