@@ -42,8 +42,11 @@ if {$design eq "fhgw_top" && [info procs repair_on_extraction] ne ""} {
 }
 
 # FILL
-# Every free site gets a filler, so that the wells and implants run unbroken from tap to tap.
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Every free site gets a filler, so that the wells and implants run unbroken from tap to tap. The SLVT fillers
+# serve the gaps between the clock trees' SLVT buffers.
+set fillers {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL \
+    FILLERxp5_ASAP7_75t_SL}
+filler_placement $fillers
 global_connect
 check_placement -verbose
 
@@ -58,5 +61,4 @@ foreach bterm [$block getBTerms] {
 # The database and DEF are written before any extraction, which would drop the router's patches.
 write_db $build/6_final.odb
 write_def $build/6_final.def
-write_verilog -remove_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L \
-    TAPCELL_ASAP7_75t_R} $build/6_final.v
+write_verilog -remove_cells [concat $fillers TAPCELL_ASAP7_75t_R] $build/6_final.v

@@ -22,10 +22,14 @@ foreach inst [$block getInsts] {
 puts "Memory clock pins taken off the clock: [llength $memories]"
 
 # TREE
-# Clock wires are estimated on M5, where the tree is routed, rather than by the platform's average.
+# Clock wires are estimated on M5, where the tree is routed, rather than by the platform's average. The tree is
+# built of SLVT buffers, which are about a sixth faster than LVT at SS and vary a little less between corners, so
+# the 5% derates on the lane's insertion delay cost the top's port paths less. Their stronger drive would fill
+# clusters of 25 registers, whose leaf wires run long once routed round the memories, so a cluster keeps to 16.
 set_wire_rc -clock -layer M5
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-set tree_options [list -buf_list $clock_buffers -root_buf BUFx12_ASAP7_75t_L]
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+unset_dont_use $clock_buffers
+set tree_options [list -buf_list $clock_buffers -root_buf BUFx12f_ASAP7_75t_SL -sink_clustering_size 16]
 if {[info exists ::env(STAGE_HOOK)]} { source $::env(STAGE_HOOK) }
 clock_tree_synthesis {*}$tree_options
 report_clock_skew
@@ -47,8 +51,8 @@ foreach net [$block getNets] {
     lappend leaves [list $net [$driver getInst] {*}[[$driver getInst] getLocation]]
 }
 if {[llength $leaves] < [llength $memories]} { error "the tree has fewer leaf buffers than memories" }
-set stronger {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx16f_ASAP7_75t_L \
-    BUFx12_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set stronger {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL \
+    BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 set taken {}
 foreach pin $memories {
     lassign [$pin getAvgXY] found x y
@@ -70,7 +74,9 @@ foreach pin $memories {
 }
 
 # REPAIR AFTER THE TREE
-# The constraints are read again so that the port budgets count from the registers' mean clock arrival.
+# The constraints are read again so that the port budgets count from the registers' mean clock arrival. Data
+# paths are repaired without SLVT cells.
+set_dont_use $clock_buffers
 set ::clock_tree_built 1
 read_sdc constraints/fhgw_lane.func.sdc
 set_propagated_clock [all_clocks]

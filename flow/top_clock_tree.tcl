@@ -7,15 +7,52 @@ source flow/layers.tcl
 source flow/cells.tcl
 source flow/checks.tcl
 
+# CPRI CAPTURE FLOPS
+# The CPRI inputs' budget counts from the registers' mean clock arrival, and the 5% derates on both sides of that
+# reference leave a window of a few picoseconds between setup at SS and hold at FF. Hold delay on the data
+# path costs about twice as much at SS as it gains at FF, a clock path about one and a half times, so the flops
+# that take the CPRI words are clocked 35 ps early (within the 45 ps that port registers may lie from the mean),
+# which spares most of their hold buffers.
+# The flops are found from the ports forward, through at most three gates.
+set block [ord::get_db_block]
+set capture {}
+foreach bterm [$block getBTerms] {
+    if {![regexp {^cpri[01]_(data|valid|hfs)} [$bterm getName]]} continue
+    set nets [list [$bterm getNet]]
+    for {set level 0} {$level < 4 && [llength $nets]} {incr level} {
+        set next {}
+        foreach net $nets {
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set inst [$iterm getInst]
+                if {[[$inst getMaster] isSequential]} {
+                    dict set capture [$inst getName] 1
+                    continue
+                }
+                foreach out [$inst getITerms] {
+                    if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend next [$out getNet] }
+                }
+            }
+        }
+        set nets $next
+    }
+}
+if {[dict size $capture] != 132} { error "found [dict size $capture] CPRI capture flops, expected 132" }
+set cpri_capture [lmap name [dict keys $capture] { get_pins "$name/CLK" }]
+set_clock_latency -35 $cpri_capture
+
 # TREE
 # The lanes' views carry their own insertion delay (the clock tree path of the routed lane), so the tree reaches
 # each lane's clock pin that much earlier than the spine's flops, and lane port flops and spine flops see one edge.
+# The tree is built of SLVT buffers, as in the lane, and the CPRI capture flops' latency is built as skew.
 set_wire_rc -clock -layer M5
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-set tree_options [list -buf_list $clock_buffers -root_buf BUFx12_ASAP7_75t_L]
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+unset_dont_use $clock_buffers
+set tree_options [list -buf_list $clock_buffers -root_buf BUFx12f_ASAP7_75t_SL]
 if {[info exists ::env(STAGE_HOOK)]} { source $::env(STAGE_HOOK) }
 clock_tree_synthesis {*}$tree_options
 report_clock_skew
+set_dont_use $clock_buffers
 
 # REPAIR AFTER THE TREE
 # The constraints are read again so that the port budgets count from the registers' mean clock arrival.

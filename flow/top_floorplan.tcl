@@ -168,8 +168,10 @@ if {abs($m8_error) > 0.001 || abs($m9_error) > 0.001} {
 }
 
 # PINS
-# CPRI and the clock enter the west edge within the spine, link 0 above link 1. The stream leaves the east edge
-# within the spine. APB, the resets, scan_en and the APB chain come down the channel between lanes 1 and 2.
+# CPRI enters the west edge within the spine, link 0 above link 1. The stream leaves the east edge within the
+# spine. APB, the resets, scan_en and the APB chain come down the channel between lanes 1 and 2, and so does the
+# clock, down the channel's centre line: from there the tree's trunk reaches the spine's middle, and its longest
+# branch, to either end of the spine, is half as long as from the west edge.
 # The channel's edges come from the placed lanes 1 and 2, because their columns were snapped to the grid.
 set spine_top [expr {$spine_low + $spine_height}]
 set channel_west [expr {[[[$block findInst [lindex $lanes 1]] getBBox] xMax] / double($dbu)}]
@@ -178,7 +180,8 @@ set_io_pin_constraint -region [format "left:%.2f-%.2f" $spine_centre $spine_top]
     -pin_names [get_ports {cpri0_*}]
 set_io_pin_constraint -region [format "left:%.2f-%.2f" $spine_low $spine_centre] \
     -pin_names [get_ports {cpri1_*}]
-set_io_pin_constraint -region [format "left:%.2f-%.2f" [expr {$spine_centre - 2.0}] [expr {$spine_centre + 2.0}]] \
+set channel_centre [expr {($channel_west + $channel_east) / 2.0}]
+set_io_pin_constraint -region [format "top:%.2f-%.2f" [expr {$channel_centre - 1.0}] [expr {$channel_centre + 1.0}]] \
     -pin_names [get_ports {clk}]
 set_io_pin_constraint -region [format "right:%.2f-%.2f" $spine_low $spine_top] -pin_names [get_ports {axis_*}]
 set_io_pin_constraint -region [format "top:%.2f-%.2f" $channel_west $channel_east] \

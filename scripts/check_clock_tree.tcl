@@ -42,16 +42,27 @@ foreach port {clk pclk} {
 }
 
 # REGISTER ARRIVALS BY CLOCK
+# Registers that CLOCK_EARLY names (glob patterns of instance names) are clocked early on purpose. They are left
+# out of the spread and held to lie before the others' mean by at most CLOCK_EARLY_MAX_PS.
+set early_patterns [expr {[info exists ::env(CLOCK_EARLY)] ? $::env(CLOCK_EARLY) : ""}]
 set arrivals {}
+set early {}
 foreach inst [$block getInsts] {
     if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} continue
     set pin [get_pins -quiet "[$inst getName]/CLK"]
     if {[llength $pin] == 0} { fail "[$inst getName] has no timed clock pin"; continue }
     set clocks [get_property $pin clocks]
     if {[llength $clocks] != 1} { fail "[$inst getName] is clocked by [llength $clocks] clocks"; continue }
-    dict lappend arrivals [get_name [lindex $clocks 0]] [get_property $pin arrival_max_rise]
+    set clock [get_name [lindex $clocks 0]]
+    set time [get_property $pin arrival_max_rise]
+    set is_early 0
+    foreach pattern $early_patterns {
+        if {[string match $pattern [$inst getName]]} { set is_early 1; break }
+    }
+    if {$is_early} { dict lappend early $clock $time } else { dict lappend arrivals $clock $time }
 }
 if {[dict size $arrivals] == 0} { fail "no clocked register found" }
+if {[llength $early_patterns] && [dict size $early] == 0} { fail "no register matches CLOCK_EARLY ($early_patterns)" }
 
 foreach {clock times} $arrivals {
     set low [tcl::mathfunc::min {*}$times]
@@ -62,6 +73,14 @@ foreach {clock times} $arrivals {
     set text [format "%s %s: %d registers, insertion %.1f ps mean (%.1f to %.1f), skew %.1f ps, limit %.0f ps" \
         $corner $clock [llength $times] $mean $low $high $skew $skew_limit]
     if {$skew <= $skew_limit} { pass $text } else { fail $text }
+    if {[dict exists $early $clock]} {
+        set early_times [dict get $early $clock]
+        set first [expr {$mean - [tcl::mathfunc::min {*}$early_times]}]
+        set last [expr {$mean - [tcl::mathfunc::max {*}$early_times]}]
+        set text [format "%s %s: %d registers clocked early on purpose, %.1f to %.1f ps before the others' mean, limit %.0f ps" \
+            $corner $clock [llength $early_times] $last $first $::env(CLOCK_EARLY_MAX_PS)]
+        if {$last >= 0 && $first <= $::env(CLOCK_EARLY_MAX_PS)} { pass $text } else { fail $text }
+    }
 }
 close $results
 

@@ -33,7 +33,11 @@ CHANNEL_MAX_UM := 12
 SLVT_MAX_PCT := 35
 CLOCK_SKEW_MAX_PS := 45
 CLOCK_BALANCE_MAX_PS := 45
-TOP_PIN_SIDES := cpri* west clk west axis_* east apb_* north pclk north presetn north rst_n north scan_en north \
+# The CPRI capture flops are clocked early on purpose, within the 5% of the period that port registers may lie
+# from the mean.
+CPRI_CAPTURE := g_link*.u_deframer.word_data* g_link*.u_deframer.word_valid* g_link*.u_deframer.word_hfs*
+PORT_SKEW_MAX_PS := 45
+TOP_PIN_SIDES := cpri* west clk north axis_* east apb_* north pclk north presetn north rst_n north scan_en north \
 	scan_in?17? north scan_out?17? north scan_in* west scan_out* east
 
 CHECK_TARGETS := check-scan check-reset check-targets check-flat-timing
@@ -158,7 +162,8 @@ check-clock-tree:
 		LAYOUT_DEF=$(TOP_LAYOUT) SDC=constraints/fhgw_top.func.sdc SPEF=$(TOP_SIGNOFF)/parasitics/$$corner.spef \
 		BLOCK=fhgw_lane BLOCK_LEF=$(LANE_ABSTRACT) BLOCK_LIBERTY=$(BUILD)/views/fhgw_lane_$$(echo $$corner | tr A-Z a-z).lib \
 		BLOCK_RESULTS=$(CHECKS)/clock/lane_$$corner.txt CLOCK_RESULTS=$(CHECKS)/clock/top_$$corner.txt \
-		CLOCK_SKEW_MAX_PS=$(CLOCK_SKEW_MAX_PS) CLOCK_BALANCE_MAX_PS=$(CLOCK_BALANCE_MAX_PS)) || status=1; \
+		CLOCK_SKEW_MAX_PS=$(CLOCK_SKEW_MAX_PS) CLOCK_BALANCE_MAX_PS=$(CLOCK_BALANCE_MAX_PS) \
+		CLOCK_EARLY="$(CPRI_CAPTURE)" CLOCK_EARLY_MAX_PS=$(PORT_SKEW_MAX_PS)) || status=1; \
 	done; exit $$status
 
 # FLAT TIMING
