@@ -100,14 +100,27 @@ global_connect
 set core_low_y $core_margin
 set m8_offset [expr {fmod($spine_centre - $core_low_y, $m8_pitch)}]
 set m8_spacing [expr {$m8_pitch / 2.0 - $m8_width}]
-# M9 is symmetric about the die's vertical centre line, VSS on it and VDD half a pitch off, so the end columns
-# of lanes are fed like the others. Each set of straps starts with VDD, so that the westmost VDD strap is laid.
+# M9 is symmetric about the die's vertical centre line, which lies midway between a VSS strap and a VDD strap,
+# so the end columns of lanes are fed like the others and each net has a strap within 33 um of either edge.
+# The straps start with the net whose phase comes first, so that the westmost strap is laid.
 set m9_pitch 50.0
 set m9_width 4.0
-set m9_offset [expr {fmod($die_width / 2.0 + $m9_pitch / 2.0 - $core_margin, $m9_pitch)}]
+set m9_vss_phase [expr {fmod($die_width / 2.0 + $m9_pitch / 4.0, $m9_pitch)}]
+if {$m9_vss_phase < $m9_pitch / 2.0} {
+    set m9_first GROUND
+    set m9_offset [expr {$m9_vss_phase - $core_margin}]
+} else {
+    set m9_first POWER
+    set m9_offset [expr {$m9_vss_phase - $m9_pitch / 2.0 - $core_margin}]
+}
+
+# The stacks from M5 up to the 1.6 um M8 straps keep eight rows of cuts (0.59 um), because their M6 landings,
+# which run across M6's direction, may be at most 0.64 um wide.
+set m5_m8_rows 8
 
 proc build_grid {m8_offset m9_offset} {
-    global lane_m5_width lane_m5_spacing lane_m5_pitch lane_m5_offset m8_width m8_spacing m8_pitch m9_width m9_pitch
+    global m5_m8_rows m9_first lane_m5_width lane_m5_spacing lane_m5_pitch lane_m5_offset m8_width m8_spacing m8_pitch \
+        m9_width m9_pitch
     set_voltage_domain -name CORE -power VDD -ground VSS
     define_pdn_grid -name top -voltage_domains CORE -pins {M9}
     add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -117,14 +130,14 @@ proc build_grid {m8_offset m9_offset} {
     add_pdn_stripe -grid top -layer M8 -width $m8_width -spacing $m8_spacing -pitch $m8_pitch -offset $m8_offset \
         -starts_with POWER
     add_pdn_stripe -grid top -layer M9 -width $m9_width -spacing [expr {$m9_pitch / 2.0 - $m9_width}] \
-        -pitch $m9_pitch -offset $m9_offset -starts_with POWER
+        -pitch $m9_pitch -offset $m9_offset -starts_with $m9_first
     add_pdn_connect -grid top -layers {M1 M2}
     add_pdn_connect -grid top -layers {M2 M5}
-    add_pdn_connect -grid top -layers {M5 M8} -cut_pitch {0.08 0.08}
+    add_pdn_connect -grid top -layers {M5 M8} -cut_pitch {0.08 0.08} -max_rows $m5_m8_rows
     add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 
     define_pdn_grid -name lanes -macro -cells fhgw_lane -voltage_domains CORE
-    add_pdn_connect -grid lanes -layers {M5 M8} -cut_pitch {0.08 0.08}
+    add_pdn_connect -grid lanes -layers {M5 M8} -cut_pitch {0.08 0.08} -max_rows $m5_m8_rows
     pdngen
 }
 
@@ -149,10 +162,10 @@ proc strap_phase {net_name layer pitch} {
 }
 
 # The grid generator counts strap offsets from a corner of its own, so the straps are laid once, measured, and
-# laid again where the first try missed the spine's centre line (M8) or the die's centre line (M9).
+# laid again where the first try missed the spine's centre line (M8) or its phase about the die's centre line (M9).
 build_grid $m8_offset $m9_offset
 set m8_error [expr {[strap_phase VDD M8 $m8_pitch] - fmod($spine_centre, $m8_pitch)}]
-set m9_error [expr {[strap_phase VSS M9 $m9_pitch] - fmod($die_width / 2.0, $m9_pitch)}]
+set m9_error [expr {[strap_phase VSS M9 $m9_pitch] - $m9_vss_phase}]
 if {abs($m8_error) > 0.001 || abs($m9_error) > 0.001} {
     puts [format "Grid: M8 off by %.3f um, M9 by %.3f um, laid again" $m8_error $m9_error]
     pdngen -ripup
@@ -162,7 +175,7 @@ if {abs($m8_error) > 0.001 || abs($m9_error) > 0.001} {
     build_grid $m8_offset $m9_offset
 }
 set m8_error [expr {[strap_phase VDD M8 $m8_pitch] - fmod($spine_centre, $m8_pitch)}]
-set m9_error [expr {[strap_phase VSS M9 $m9_pitch] - fmod($die_width / 2.0, $m9_pitch)}]
+set m9_error [expr {[strap_phase VSS M9 $m9_pitch] - $m9_vss_phase}]
 if {abs($m8_error) > 0.001 || abs($m9_error) > 0.001} {
     error [format "supply straps off their centre lines by %.3f um (M8) and %.3f um (M9)" $m8_error $m9_error]
 }
