@@ -21,19 +21,31 @@ Levels
      - Module
      - Instances
      - Estimate
+     - Planned size
      - Memories
    * - top
      - ``fhgw_top``
      - one
      - 16,000 cells of its own
+     - 22,392 cells of its own
      - none
    * - lane partition
      - ``fhgw_lane``
      - ``u_lane0`` to ``u_lane7``, one master
      - 26,000 cells each
+     - 42,375 cells each
      - ten ``fakeram_256x128`` and two ``fakeram_256x64`` each
 
 Link 0 feeds lanes 0 to 3 (its antenna-carriers 0 to 3) and link 1 feeds lanes 4 to 7.
+
+The planned sizes are the first synthesis of the full RTL with ``BUTTERFLIES`` = 2, the count that the frozen
+layout was built from. The specification's ceiling is twice the estimate (52,000 and 32,000 cells), because synthesis
+settings alone move a count by half. The lane comes out 60% over its estimate for three reasons. Its 7,689 registers
+are about a fifth of its cells, and every one is a scan flop. The ASAP7 library has no wide complex gates or
+multi-bit flops, so the butterflies' multipliers map to full-adder trees of small cells. Synthesis also keeps
+registers that are equal or constant from reset, so that the sign-off command's RTL check can pair them, which
+costs about 5% more cells. The top's count grows for the same reasons, with the compressor's and section
+builder's wide multiplexers.
 
 Numbers and notation
 --------------------
@@ -326,13 +338,36 @@ and data are captured under the synchronized request, and the reset flags.
 
 What a reset of one domain alone does at the ports is stated in the interface description.
 
+CPRI input window
+~~~~~~~~~~~~~~~~~
+
+The CPRI inputs arrive 588 ps after the registers' mean clock arrival and have a minimum delay of 0. The sign-off
+command counts the budget from a reference register whose clock arrival is closest to that mean, and applies the 5%
+derates to the reference's latency and to the capture flop's latency with no common-path credit. Setup at SS therefore
+loses about 10% of the insertion delay, and hold at FF needs about 10% of the insertion at FF in delay on the data
+path. Every picosecond of hold buffer at FF costs about two at SS, so the window is set by the insertion delay.
+
+* Both trees are built of SLVT buffers, which are about 16% faster than LVT at SS and vary less between corners. The
+  lane's tree keeps clusters of at most 16 registers.
+* The clock enters at the middle of the die (see the floorplan below).
+* The 132 flops that take the CPRI words (``word_data``, ``word_valid`` and ``word_hfs`` of each deframer) are clocked
+  35 ps before the others at SS. A clock path costs about 1.5 ps at SS for each picosecond of hold it gives at FF,
+  against about 2 ps for a hold buffer, and 35 ps stays within the 45 ps by which port registers may lie from the
+  mean.
+
+The first layout had about 780 ps of insertion at SS and kept +1.4 ps of setup and +0.15 ps of hold at sign-off.
+The figures of the present layout are in the run records.
+
 Floorplan
 ---------
 
-The lane is a square set by 54% utilization over its cells and macros. The macro area is
-10 x 16.72 x 84 + 2 x 16.72 x 42 = 15,450 um2. The plan's 4,000 um2 of cells gave about 190 um, and the synthesized
-lane's 6,650 um2 with scan flops give 206.82 um. Its pins are on the south edge between x = 50 and x = 140 um. The 224
-signal pins, six M5 tracks (0.288 um) apart, need 64.5 um of those 90 um.
+The lane is a square set by 54% utilization over its routed cells and its macros. The macro area is
+10 x 16.72 x 84 + 2 x 16.72 x 42 = 15,450 um2. The synthesized lane has 6,642 um2 of cells with scan flops, and the
+clock tree, repair and hold buffers add about 16% by the end of routing (7,723 um2 in the frozen lane's first
+layout). The floorplan scales the synthesized area by that growth, which gives a 207.36 um core and a 211.68 um die
+(44,808 um2). A first outline sized on the synthesized area alone (206.82 um) came out at 57.0% once routed. Its pins
+are on the south edge between x = 50 and x = 140 um. The 224 signal pins, six M5 tracks (0.288 um) apart, need
+64.5 um of those 90 um.
 
 * The eight data-store macros stand upright along the north edge in four facing pairs. A pair is one macro flipped with
   its pins east, a 12 um strip and one macro with its pins west, 45.4 um in all, and four pairs take 181.8 um. The strip
@@ -345,7 +380,7 @@ signal pins, six M5 tracks (0.288 um) apart, need 64.5 um of those 90 um.
 
 The top places lanes 0 to 3 in an upper row and lanes 4 to 7 in a lower row mirrored about the x axis, so all lane pins
 face a horizontal spine of about 40 um. Channels between lanes in a row are 10 um, within the specification's 12 um.
-With 206.82 um lanes the die is 870.0 x 466.6 um.
+With 211.68 um lanes the die is 889.5 x 476.3 um.
 
 * CPRI enters the west edge within the spine's height, link 0 above link 1. The deframers and their input flops sit at
   the west end, because only 316 ps of the period are left after the 588 ps input delay.
@@ -356,8 +391,10 @@ With 206.82 um lanes the die is 870.0 x 466.6 um.
   above it, 8 to 15 below). A chain that ended in the north channel would need a 900 um return wire from lane 3 or 7.
 * The lane merge runs east along the spine with a register stage at each lane column. The compressor, section builder
   and skid buffer sit at the east end beside the AXI4-Stream pins.
-* ``clk`` enters on the west edge. The top's tree runs along the spine and reaches each lane's clock pin earlier by the
-  lane's own insertion delay.
+* ``clk`` enters on the north edge, on the centre line of the channel between lanes 1 and 2. The trunk runs down the
+  channel to the middle of the spine, so the longest branch, to either end of the spine, is about 650 um rather than
+  the 890 um from the west edge. The top's tree reaches each lane's clock pin earlier by the lane's own insertion
+  delay.
 
 Lanes route on M1 to M5 and the top on M1 to M7, using M6 and M7 over the lanes. M8 and M9 carry power only.
 
@@ -369,7 +406,10 @@ and M9 and the via stacks down to M5. The lane grid is M1 and M2 rails with M5 s
 where the top's M8 straps cross, so the lane's own IR run is fed where the top feeds it. The lane counts 3 mW for each
 256x128 and 1.5 mW for each 256x64, which is 1.5 W/mm2 over the data-store band before any logic. The top is fed at
 16 um bump pads on a 50 um pitch for each rail, given to sign-off as points along the M9 straps under each pad. The top's
-M8 grid is symmetric about the spine's centre line, so the mirrored row sees the same crossings.
+M8 grid is symmetric about the spine's centre line, so the mirrored row sees the same crossings. The M9 straps are
+symmetric about the die's vertical centre line, which lies midway between a VDD and a VSS strap, so each net has a
+strap within 33 um of either edge. The via stacks from the lanes' M5 pins and the top's M5 straps up to the 1.6 um M8
+straps keep eight rows of cuts, because their M6 landings may be at most 0.64 um wide.
 
 Scan, clock gating and threshold voltages
 -----------------------------------------
@@ -379,7 +419,7 @@ Scan, clock gating and threshold voltages
   APB flops. A chain never mixes clocks and never ends on a synchronizer's first stage.
 * Clock gates are ``ICGx1_ASAP7_75t_R`` behind ``clock_gate``, with ``scan_en`` on SE. They gate the engine pipeline
   while idle, the table copies and the APB shadow registers.
-* Synthesis uses RVT and LVT, and SLVT only on paths that need it, at most 35% of cells.
+* Synthesis uses RVT and LVT. SLVT serves only the clock trees' buffers, well within the 35% of cells allowed.
 
 The late change
 ---------------
