@@ -30,9 +30,11 @@ endef
 # equivalence DESIGN, BUILD, FILES, STAGE
 # The proof runs in the build's real folder with its inputs one folder below, as the checker asks. The scan outputs
 # are taken off both sides (the RTL ties them low), scan_en is held at 0 and rst_n resets both designs. Registers
-# are matched by the checker rather than paired one to one: every ASAP7 flop stores the complement of its data
-# (IQN in Liberty), and a paired job then finds no partner by name.
-EQUIVALENCE_WALL ?= 1800
+# are matched by the checker rather than paired one to one, because the reference's registers are unnamed word
+# cells and a paired job finds no partner for them.
+# The reference's x values (case arms that match nothing, reads past the end of an array, the 12-entry FIFO's
+# head among them) are don't-care, as in synthesis. Held free, they left every proof without a verdict.
+EQUIVALENCE_WALL ?= 600
 define equivalence
 	rm -rf $(2)/equiv
 	mkdir -p $(2)/equiv/in
@@ -51,7 +53,7 @@ define equivalence
 	  echo "mode: replace"; \
 	  echo "reset: {rst_n: 0}"; \
 	  echo "reset_cycles: 2"; \
-	  echo "golden_x: free"; \
+	  echo "golden_x: dont_care"; \
 	  echo "coarse_cells: true"; \
 	  echo "clock: ['clk']"; \
 	  echo "constants: {scan_en: 0}"; \
