@@ -258,6 +258,16 @@ rows time ideal clocks. A dash means the stage did not produce that figure.
      - --
      - --
      - --
+   * - E9
+     - 10496bf with the proof's job changed (c3bd703)
+     - lane
+     - scan stitching, then the equivalence proof of that netlist against the RTL: pass in 42 s on 4 threads
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
 
 Records
 -------
@@ -277,3 +287,4 @@ Records
 * ``signoff-lane-4.rst``: the whole sign-off of the frozen lane, runs S5, S6 and S8.
 * ``flat-1.rst``: flat timing across both levels, runs F1 and F2.
 * ``signoff-top-2.rst``: the whole sign-off of the frozen top, run S7.
+* ``equiv-2.rst``: the lane's equivalence proof passing, with the RTL's undefined values as don't-care.
