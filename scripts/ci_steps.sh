@@ -33,9 +33,9 @@ step() {
 ) &
 (
     step lane-place make lane-place THREADS="$CORES"
-    # Four proofs of up to 2,400 s ended undecided (runs/equiv-1.rst), so CI gives the proof 900 s and keeps the
-    # stream within about 20 minutes.
-    step lane-equiv make lane-equiv THREADS="$CORES" EQUIVALENCE_WALL=900
+    # The proof takes under a minute (runs/equiv-2.rst). A faulty netlist ends without a verdict only when the
+    # budget runs out, so the budget is what a failing proof costs the stream.
+    step lane-equiv make lane-equiv THREADS="$CORES" EQUIVALENCE_WALL=600
     step lane-early make lane-early
     step top-synth make top-synth THREADS="$CORES"
     step top-early make top-early
