@@ -26,7 +26,9 @@ proof unit by unit, with the engine's products as black boxes, was not needed.
 Attempts
 --------
 
-All ran on the lane of 10496bf with 4 threads, on a shared machine with a load average of 13 to 16.
+Runs E1 to E9 used the lane of 10496bf, and E10 the flow of 4c72445, whose lane floorplan and global placement
+changed while the netlist of synthesis stayed the same. All ran with 4 threads, on a shared machine with a load
+average of 13 to 16.
 
 .. list-table::
    :header-rows: 1
@@ -71,6 +73,10 @@ All ran on the lane of 10496bf with 4 threads, on a shared machine with a load a
    * - E9
      - ``make lane-place`` and ``make lane-equiv`` in an empty build folder, as CI runs them
      - 61 s and 42 s
+     - pass
+   * - E10
+     - as E9, with the flow of 4c72445
+     - 73 s and 52 s
      - pass
 
 Run E3 is not a proof against the RTL, because the word-level reference is only simulated against the RTL by
