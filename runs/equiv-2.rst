@@ -27,8 +27,8 @@ Attempts
 --------
 
 Runs E1 to E9 used the lane of 10496bf, and E10 the flow of 4c72445, whose lane floorplan and global placement
-changed while the netlist of synthesis stayed the same. All ran with 4 threads, on a shared machine with a load
-average of 13 to 16.
+changed while the netlist of synthesis stayed the same. All ran with 4 threads, on a machine busy with other jobs
+(load average 13 to 16).
 
 .. list-table::
    :header-rows: 1
