@@ -176,10 +176,32 @@ the core and answer when the core has acted, within 16 ``pclk`` cycles while the
      - ``LANE0`` to ``LANE7``
      - RW
      - APB
-     - [0] lane enabled, [1] rotation enabled, [31:2] stored and read back, [31:24] reserved for the noise threshold
+     - [0] lane enabled, [1] rotation enabled, [23:2] stored and read back, [31:24] noise threshold (ECO lane only)
 
 ``SLOT``, ``USER0``, ``USER1``, ``SCALE_FFT``, ``SCALE_CIR`` and the eight ``LANE`` words are shadow registers. Writing
 them changes nothing in the core until a commit. The scale words apply to every lane alike.
+
+Noise threshold (ECO)
+~~~~~~~~~~~~~~~~~~~~~
+
+The ECO lane reads bits 31 to 24 of its ``LANE`` word. The frozen lane stores and reads them back over APB and does
+nothing else with them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits of ``LANEn``
+     - Field
+     - Values
+   * - 31:24
+     - ``M``, noise threshold multiple
+     - 0: off, the lane behaves exactly as the frozen lane. 1 to 255: window taps whose power is below ``M / 16``
+       times the noise floor are zeroed before the back transform
+
+The floor is the mean power of the profile points outside both windows, and a tap exactly at the threshold is kept.
+The exact rule is given in the design plan ("Noise threshold ECO"). The field takes effect per slot like the rest of
+the word. A commit carries it to the lanes, and a DMRS symbol uses the value of the table that was active at its own
+symbol start. With ``M`` not 0 a DMRS response leaves later, by up to about 830 cycles for the widest windows.
 
 Commits
 ~~~~~~~
@@ -468,7 +490,7 @@ Lane table words
      - as ``SCALE_CIR``
    * - 5
      - lane word
-     - as ``LANEn``; the lane reads bits 1 and 0
+     - as ``LANEn``. The frozen lane reads bits 1 and 0, the ECO lane also bits 31 to 24
    * - 6
      - commit
      - [4:0] target slot, [5] promote at once. Written last

@@ -147,7 +147,8 @@ DMRS symbol
    held delay.
 5. Window. Point ``n`` is kept when, for a valid user ``u`` with peak ``q``,
    ``(n - q + pre_u) mod 2048 <= pre_u + post_u``. Every other point is zeroed. The window is applied as the back
-   transform reads its first stage.
+   transform reads its first stage. The ECO lane also zeroes window points below its noise threshold (see
+   "Noise threshold ECO").
 6. 2,048-point forward transform (decimation in time) of the windowed profile with ``SCALE_CIR[21:11]``, on the pilot
    store. Its output ``R[m]``, in natural order, is the denoised comb response.
 7. Readout of the response from the pilot store.
@@ -337,8 +338,8 @@ signal pins, six M5 tracks (0.288 um) apart, need 64.5 um of those 90 um.
 * The eight data-store macros stand upright along the north edge in four facing pairs. A pair is one macro flipped with
   its pins east, a 12 um strip and one macro with its pins west, 45.4 um in all, and four pairs take 181.8 um. The strip
   holds its pair's bank select and read and write registers.
-* The pilot store is a facing pair at the south-west, with the window unit and a reserved area for the late change on
-  its east side.
+* The pilot store is a facing pair at the south-west, with the window unit and a reserved area (20 um wide) for the
+  late change on its east side. The ECO's ``noise_gate`` takes that area.
 * The twiddle store is a facing pair of the 42 um macros at the south-east.
 * The engine, address generator, correlator, peak search, rotator, ingest and output sit in the middle of the south
   half, between the stores and the pins.
@@ -381,11 +382,99 @@ Scan, clock gating and threshold voltages
   while idle, the table copies and the APB shadow registers.
 * Synthesis uses RVT and LVT, and SLVT only on paths that need it, at most 35% of cells.
 
-The late change
----------------
+Noise threshold ECO
+-------------------
 
-The window unit will zero taps whose power is below a programmable multiple, in bits 31 to 24 of the lane word, of the
-noise floor measured over the profile outside both windows. It adds a total-power sum to the peak search, a short pass
-over the window taps after the search (up to 127 a user, about 130 cycles at two taps a cycle), and a keep mask applied where the window
-already zeroes points. Its scope is ``addr_gen``, ``peak_search``, ``cir_window`` and ``lane_cfg``, which holds no flops
-for bits 31 to 24 in the frozen design.
+After freeze the window gained a noise threshold, built as an ECO on the frozen lane master. The ECO lane zeroes every
+window tap whose power is below a programmable multiple of the profile's noise floor, which it measures over the
+points outside both windows. The outline, every pin and the frozen RTL, tests and scripts stay as they are. The RTL
+change is a patch in ``eco/`` that make applies to a copy of ``rtl/`` (``make eco-rtl``), and the patched lane has its
+own sign-off configuration, ``signoff/fhgw_lane_eco.toml``, with the frozen lane's limits.
+
+Field
+~~~~~
+
+The multiple ``M`` is bits 31 to 24 of the lane word (``LANEn``), an unsigned number from 0 to 255 read as ``M / 16``,
+so the threshold runs from 1/16 to 255/16 (15.94) times the floor in steps of 1/16. ``M = 0`` turns the threshold off,
+and the lane then gives exactly the frozen lane's outputs in the same cycles, because it skips both passes below.
+
+The field is part of the table like the rest of the lane word. It is written into the next copy, promoted with it, held
+in the staging copy from the symbol start and carried with the symbol into its half and the pilot-store copy. A DMRS
+symbol therefore uses the field of the table that was active at its own symbol start, even when a later promotion
+changes the active table while the symbol is still being processed.
+
+Floor and keep rule
+~~~~~~~~~~~~~~~~~~~
+
+Let ``W`` be the set of profile points that the frozen window keeps (step 5 of the DMRS symbol), ``P(n) = pr^2 + pi^2``
+the power of profile point ``n`` as the peak search forms it, and
+
+* ``C = 2048 - |W|``, the number of points outside both windows, where a point inside both windows counts once;
+* ``S``, the sum of ``P(n)`` over those ``C`` points, exact (at most 43 bits);
+* ``T = ceil(M S / (16 C))``, exact, an integer of at most 37 bits.
+
+Point ``n`` is kept when it is in ``W`` and ``P(n) >= T``, that is when ``16 C P(n) >= M S``. Every other point is zeroed
+before the back transform. A tap exactly at the threshold is kept. ``M = 0`` gives ``T = 0``, and so does ``S = 0``,
+and every point of ``W`` is then kept.
+
+A window covers at most ``pre + post + 1 = 127`` points, so ``W`` holds at most 254 and ``C`` is never below 1,794.
+Widest windows leave the fewest points outside, and no setting of the table leaves none, so the floor is always
+defined.
+
+Implementation
+~~~~~~~~~~~~~~
+
+The new logic is the unit ``noise_gate``, placed in the reserved area east of the window unit beside the pilot store.
+It borrows the peak search's power unit and the window unit's mask, and it takes the pilot store's first port between
+the peak search and the back transform, when nothing else uses that store. Outside it, ``lane_cfg``, the symbol copies
+and the engine sequence carry the field and start the passes.
+
+1. Total. On the inverse transform's last write-back the unit adds the four powers of each profile word into a 43-bit
+   sum of all 2,048 points. The sum is cleared when the inverse transform starts.
+2. Floor pass. When ``M`` is not 0, after the peak search, the unit reads the pilot-store words that hold window points,
+   one a cycle, for each valid user in turn. A word holds the points ``r``, ``r + 512``, ``r + 1024`` and ``r + 1536``
+   of one residue ``r = n mod 512``, so a window of ``pre + post + 1`` points is that many consecutive residues. The
+   window unit marks the window points of each word, the power unit gives their powers, and the unit subtracts them
+   from the total and counts them. A residue of user 1 that also lies in user 0's range is read but not counted, so
+   each point counts once. The total less the window powers is ``S``.
+3. Threshold. ``M S`` is formed in eight shift-and-add steps and divided by ``16 C`` in 37 steps of restoring division.
+   The quotient is raised by one when the remainder is not 0, which gives ``T``.
+4. Gate pass. The unit reads the same words again, one every two cycles, and writes each back with every point whose
+   power is below ``T`` set to zero. A zeroed point outside ``W`` is zeroed by the window anyway. Skipped residues are
+   not written.
+5. The back transform then runs with the frozen window.
+
+A reset during either pass ends it, and the symbol is lost like any other symbol in flight at a reset. The total and
+the counts start afresh with the next inverse transform, so nothing of the cut symbol reaches the next one.
+
+Because the lane word reaches every lane over ``cfg_data`` (all 32 bits), the change needs no new pin and no change at
+the top. We saw this in a simulation of the frozen top that writes a distinct value into bits 31 to 24 of each of
+``LANE0`` to ``LANE7``, commits it once before the links lock and once while they are locked, and checks every lane
+word on the eight placements' ``cfg_data`` (``make eco-lane-word``).
+
+Cycles
+~~~~~~
+
+With ``M = 0`` the DMRS symbol takes exactly the frozen lane's cycles. Otherwise, with ``L`` the sum of
+``pre + post + 1`` over the valid users, the floor pass takes ``L`` cycles, the gate pass ``2 L``, and the pipeline
+drains, the product, the division and the hand-overs about 65 more, so a DMRS symbol takes about ``3 L + 65`` cycles
+longer.
+
+.. list-table:: Added cycles (estimate from the schedule above)
+   :header-rows: 1
+
+   * - Windows of two valid users
+     - ``L``
+     - Added
+     - DMRS symbol, from the frozen lane's 24,439 (run S6)
+   * - 4 before and 12 after the peak, as in most test cases
+     - 34
+     - about 170
+     - about 24,610
+   * - 63 before and 63 after, the widest
+     - 254
+     - about 830
+     - about 25,270
+
+Both stay inside the specification's bound of 25,830 cycles. The usual windows stay near the specification's figure of
+about 24,600, and the widest windows exceed it by about 3%.
