@@ -324,3 +324,4 @@ FORCE:
 
 include scripts/checks.mk
 include scripts/ci.mk
+include eco/eco.mk

@@ -1,0 +1,2 @@
+-f eco/lane_word_tb.f
++flip_lane=6
