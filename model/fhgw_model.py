@@ -221,6 +221,7 @@ class Table:
         self.scale_cir = self.words[4] & 0x3FFFFF
         self.enabled = bool(self.words[5] & 1)
         self.rotation = bool((self.words[5] >> 1) & 1)
+        self.threshold = (self.words[5] >> 24) & 0xFF
 
     def any_valid(self):
         return any(u.valid for u in self.users)
@@ -286,7 +287,28 @@ def window_mask(table, peaks):
     return keep
 
 
-def dmrs_path(xr, xi, table, slot, symbol):
+# NOISE THRESHOLD (ECO)
+
+def noise_floor(prof_re, prof_im, keep):
+    # Sum and number of the points outside both windows, each point once
+    power = prof_re * prof_re + prof_im * prof_im
+    outside = ~keep
+    return int(power[outside].sum()), int(np.count_nonzero(outside))
+
+
+def noise_threshold(total, count, multiple):
+    # Least power that is kept: ceil(M S / (16 C)), exact
+    return -(-(multiple * total) // (16 * count))
+
+
+def noise_gate(prof_re, prof_im, keep, multiple):
+    total, count = noise_floor(prof_re, prof_im, keep)
+    threshold = noise_threshold(total, count, multiple)
+    power = prof_re * prof_re + prof_im * prof_im
+    return keep & (power >= threshold), SimpleNamespace(total=total, count=count, threshold=threshold)
+
+
+def dmrs_path(xr, xi, table, slot, symbol, eco=False):
     result = SimpleNamespace()
     y_re, y_im = correlate(xr, xi, table, slot, symbol)
     pos_re, pos_im = dif(y_re, y_im, True, table.scale_cir & 0x7FF)
@@ -294,6 +316,10 @@ def dmrs_path(xr, xi, table, slot, symbol):
     prof_im = pos_im[BITREV_11]
     peaks, delays = peak_search(prof_re, prof_im)
     keep = window_mask(table, peaks)
+    result.window = keep
+    result.floor = None
+    if eco and table.threshold:
+        keep, result.floor = noise_gate(prof_re, prof_im, keep, table.threshold)
     keep_pos = keep[BITREV_11]
     resp_re, resp_im = dit(np.where(keep_pos, pos_re, 0), np.where(keep_pos, pos_im, 0),
                            (table.scale_cir >> 11) & 0x7FF)
@@ -413,8 +439,10 @@ class SymbolInFlight:
 
 
 class Lane:
-    def __init__(self, number=0):
+    # eco selects the lane of the noise threshold ECO, which reads bits 31 to 24 of the lane word.
+    def __init__(self, number=0, eco=False):
         self.number = number
+        self.eco = eco
         self.sections = []
         self.symbols = []
         self.lock = False
@@ -487,7 +515,7 @@ class Lane:
         record = {"symbol": sym.symbol, "slot": sym.slot, "frame": sym.frame,
                   "dmrs": sym.dmrs, "fft": (xr, xi)}
         if sym.dmrs:
-            result = dmrs_path(xr, xi, table, sym.slot, sym.symbol)
+            result = dmrs_path(xr, xi, table, sym.slot, sym.symbol, self.eco)
             record["dmrs_result"] = result
             for u, user in enumerate(table.users):
                 if user.valid:
@@ -621,8 +649,8 @@ class Link:
 
 
 class Top:
-    def __init__(self):
-        self.lanes = [Lane(n) for n in range(8)]
+    def __init__(self, eco=False):
+        self.lanes = [Lane(n, eco) for n in range(8)]
         self.links = [Link(0), Link(1)]
         self.shadow = {0x100: 0, 0x104: 0, 0x108: 0, 0x10C: 0, 0x110: 0}
         for n in range(8):

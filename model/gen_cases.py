@@ -6,6 +6,7 @@ import numpy as np
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
+import fhgw_model as fm
 from fhgw_model import (SATURATION, Lane, Top, Table, user_word, slot_word, lane_word,
                         packet_beats, symbol_offset, HYPERFRAME_SAMPLES, BASIC_FRAME_WORDS,
                         CONTROL_WORDS, CARRIER_WORDS, SAMPLES_PER_BASIC_FRAME, SLOT_SAMPLES)
@@ -47,11 +48,11 @@ def symbol_samples(rng, kind, users, table, slot, symbol, level=1.0, snr_db=30.0
 # LANE CASES
 
 class LaneCase:
-    def __init__(self, name, note):
+    def __init__(self, name, note, eco=False):
         self.name = name
         self.note = note
         self.lines = []
-        self.lane = Lane()
+        self.lane = Lane(eco=eco)
 
     def comment(self, text):
         self.lines.append("# " + text)
@@ -348,6 +349,170 @@ def lane_wide_windows():
     return case.write()
 
 
+# NOISE THRESHOLD ECO CASES
+# These cases are for the ECO lane, whose model reads bits 31 to 24 of the lane word.
+
+def threshold_word(multiple, rotation=True):
+    return lane_word(rotation=rotation) | multiple << 24
+
+
+def dmrs_profile(samples, words, slot, symbol):
+    table = Table(words)
+    re, im = fm.ingest(samples, symbol == 0)
+    xr, xi = fm.forward_transform(re, im, table)
+    y_re, y_im = fm.correlate(xr, xi, table, slot, symbol)
+    pos_re, pos_im = fm.dif(y_re, y_im, True, table.scale_cir & 0x7FF)
+    prof_re, prof_im = pos_re[fm.BITREV_11], pos_im[fm.BITREV_11]
+    peaks, _ = fm.peak_search(prof_re, prof_im)
+    return prof_re, prof_im, fm.window_mask(table, peaks)
+
+
+def multiple_around(prof_re, prof_im, keep):
+    # The multiple whose threshold T has window taps at T - 1, T and T + 1, the middle one of
+    # those that do
+    power = prof_re * prof_re + prof_im * prof_im
+    total, count = fm.noise_floor(prof_re, prof_im, keep)
+    powers = set(int(p) for p in power[keep])
+    found = [m for m in range(1, 256)
+             if {fm.noise_threshold(total, count, m) + d for d in (-1, 0, 1)} <= powers]
+    assert found, "no multiple puts window taps at and around the threshold"
+    multiple = found[len(found) // 2]
+    return multiple, fm.noise_threshold(total, count, multiple), total, count
+
+
+def lane_noise_threshold():
+    rng = np.random.default_rng(301)
+    case = LaneCase("lane_noise_threshold",
+                    "window taps just below, at and above the noise threshold, the field changing "
+                    "between slots, field 0 and a profile with no power outside the windows",
+                    eco=True)
+    users = [UserSignal(0, 20, 120, random_channel(rng, 3, 0.9), "qpsk"),
+             UserSignal(1, 60, 150, random_channel(rng, -8, 0.8), "qpsk")]
+    window_users = [user_word(20, 120, continuing=True, pre=16, post=24),
+                    user_word(60, 150, continuing=True, pre=16, post=24)]
+    first = table_words(611, 0, [13], window_users)
+    samples = symbol_samples(rng, "dmrs", users, first, 6, 13, level=0.05)
+    multiple, threshold, total, count = multiple_around(*dmrs_profile(samples, first, 6, 13))
+    first[5] = threshold_word(multiple)
+    frame = 0x61
+    case.lock(1)
+    case.wait_ready()
+    case.table(first)
+    case.comment("slot 6 symbol 13 DMRS at 1/20 of the nominal level, M %d: floor %d / %d, T %d, so "
+                 "window taps of power %d are zeroed and taps of %d and %d kept"
+                 % (multiple, total, count, threshold, threshold - 1, threshold, threshold + 1))
+    case.symbol(samples, 13, 6, frame)
+
+    second = table_words(612, 1, [0], window_users, lane=threshold_word(48))
+    case.comment("second table for slot 7 with M 48, written while symbol 13 is processed")
+    case.table(second, target=7)
+    case.comment("slot 7 symbol 0 DMRS with M 48, three times the floor")
+    case.symbol(symbol_samples(rng, "dmrs", users, second, 7, 0), 0, 7, frame)
+    case.comment("slot 7 symbol 1 data")
+    case.symbol(symbol_samples(rng, "data", users, second, 7, 1), 1, 7, frame)
+
+    third = table_words(613, 0, [2], window_users, lane=lane_word() | 0x00ABCD00)
+    case.comment("third table at once, M 0 with bits 23 to 8 set: the frozen window")
+    case.table(third)
+    case.comment("slot 7 symbol 2 DMRS with the threshold off")
+    case.symbol(symbol_samples(rng, "dmrs", users, third, 7, 2), 2, 7, frame)
+
+    # Users whose PRBs are all cut: the profile is zero, so the floor sum is 0 and every tap
+    # stays. The symbol sends nothing and sets delays 0 and -512.
+    cut = table_words(614, 0, [3], [user_word(280, 10, continuing=True, pre=63, post=63),
+                                   user_word(300, 10, continuing=True, pre=63, post=63)],
+                      lane=threshold_word(255))
+    case.comment("fourth table at once, PRBs all cut and M 255: a zero profile, nothing sent")
+    case.table(cut)
+    case.symbol(symbol_samples(rng, "dmrs", [], cut, 7, 3), 3, 7, frame)
+    fourth = table_words(615, 0, [13], window_users, lane=threshold_word(255))
+    case.comment("fifth table at once, slot 7 symbol 4 data rotated by the delays 0 and -512")
+    case.table(fourth)
+    case.symbol(symbol_samples(rng, "data", users, fourth, 7, 4), 4, 7, frame)
+    return case.write()
+
+
+def lane_noise_wide():
+    rng = np.random.default_rng(302)
+    case = LaneCase("lane_noise_wide",
+                    "widest windows with the largest multiple, apart, overlapping and on the same "
+                    "words, and one user alone", eco=True)
+    widest = [user_word(12, 110, pre=63, post=63), user_word(60, 150, pre=63, post=63)]
+    words = table_words(2040, 0, [1, 6], widest, lane=threshold_word(255))
+    slot, frame = 4, 0x5E
+    delays = {1: (-200, 150), 2: (-200, 150), 6: (500, -500), 7: (500, -500)}
+    notes = {1: "windows apart, 254 taps, 1,794 outside", 6: "windows overlapping by 103 taps"}
+    case.lock(1)
+    case.wait_ready()
+    case.table(words)
+    channels = {}
+    for symbol in (1, 2, 6, 7):
+        d0, d1 = delays[symbol]
+        if (d0, d1) not in channels:
+            channels[(d0, d1)] = [random_channel(rng, d0, 0.9), random_channel(rng, d1, 0.8)]
+        ch = channels[(d0, d1)]
+        users = [UserSignal(0, 12, 110, ch[0], "qam16"), UserSignal(1, 60, 150, ch[1], "qpsk")]
+        kind = "dmrs" if symbol in (1, 6) else "data"
+        case.comment("symbol %d %s, delays %d and %d%s" % (symbol, kind, d0, d1,
+                                                          ", " + notes[symbol] if symbol in notes else ""))
+        case.symbol(symbol_samples(rng, kind, users, words, slot, symbol), symbol, slot, frame)
+
+    # Delays 0 and 0 put both windows on the same pilot-store words, so every word of user 1's
+    # range is skipped in the passes.
+    same = table_words(2041, 1, [9], widest, lane=threshold_word(160))
+    users = [UserSignal(0, 12, 110, random_channel(rng, 0, 0.9), "qam16"),
+             UserSignal(1, 60, 150, random_channel(rng, 0, 0.8), "qpsk")]
+    case.comment("second table at once, M 160, symbol 9 DMRS with delays 0 and 0 on the same words")
+    case.table(same)
+    case.symbol(symbol_samples(rng, "dmrs", users, same, slot, 9), 9, slot, frame)
+
+    alone = table_words(2042, 0, [11], [user_word(12, 110, valid=False, pre=63, post=63),
+                                       user_word(200, 73, pre=40, post=20)],
+                        lane=threshold_word(100))
+    users = [UserSignal(1, 200, 73, random_channel(rng, 33, 0.8), "qpsk")]
+    case.comment("third table at once, user 1 alone with M 100, symbol 11 DMRS with delay 33")
+    case.table(alone)
+    case.symbol(symbol_samples(rng, "dmrs", users, alone, slot, 11), 11, slot, frame)
+    case.comment("symbol 12 data")
+    case.symbol(symbol_samples(rng, "data", users, alone, slot, 12), 12, slot, frame)
+    return case.write()
+
+
+# The reset starts this many cycles after the DMRS symbol's last sample, inside the floor pass of
+# the symbol's 254 window taps (run records of the ECO lane bench).
+FLOOR_PASS_RESET = 18840
+
+
+def lane_noise_reset():
+    rng = np.random.default_rng(303)
+    case = LaneCase("lane_noise_reset",
+                    "reset during the floor measurement, then the threshold on the next DMRS symbol",
+                    eco=True)
+    users = [UserSignal(0, 5, 160, random_channel(rng, -4, 0.9), "qpsk"),
+             UserSignal(1, 100, 173, random_channel(rng, 9, 0.8), "qpsk")]
+    words = table_words(78, 0, [2, 4], [
+        user_word(5, 160, continuing=True, pre=63, post=63),
+        user_word(100, 173, continuing=True, pre=63, post=63)], lane=threshold_word(200))
+    slot, frame = 12, 0x06
+    case.lock(1)
+    case.wait_ready()
+    case.table(words)
+    case.comment("symbol 2 DMRS with M 200, reset while its floor is measured, so it sends nothing")
+    case.symbol(symbol_samples(rng, "dmrs", users, words, slot, 2), 2, slot, frame)
+    before = len(case.lane.sections)
+    case.gap(FLOOR_PASS_RESET - 8)
+    case.reset(16)
+    del case.lane.sections[before - 1:]
+    case.comment("table written in the first cycle after the reset")
+    case.table(words)
+    case.wait_ready()
+    case.comment("symbol 4 DMRS with M 200 from a cleared floor, then symbol 5 data")
+    case.symbol(symbol_samples(rng, "dmrs", users, words, slot, 4), 4, slot, frame)
+    case.symbol(symbol_samples(rng, "data", users, words, slot, 5), 5, slot, frame)
+    return case.write()
+
+
+# TOP CASES
 # TOP CASES
 
 def pack_basic_frame(rng, control, carriers):
@@ -858,6 +1023,7 @@ def top_core_reset():
 
 LANE_CASES = [lane_dmrs_basic, lane_dmrs_2_7_11, lane_full_273, lane_power_mix, lane_user_change,
               lane_after_reset, lane_lock_loss, lane_wide_windows]
+ECO_CASES = [lane_noise_threshold, lane_noise_wide, lane_noise_reset]
 TOP_CASES = [top_workload, top_commit, top_commit_margin, top_dead_link, top_relock, top_overrun,
              top_core_reset]
 
@@ -879,7 +1045,7 @@ def main():
     names = sys.argv[1:]
     verbose = "-v" in names
     names = [n for n in names if n != "-v"]
-    for build in LANE_CASES + TOP_CASES:
+    for build in LANE_CASES + ECO_CASES + TOP_CASES:
         if names and build.__name__ not in names:
             continue
         SATURATION["count"] = 0

@@ -202,6 +202,250 @@ def test_window_mask_skips_invalid_user():
     assert list(np.flatnonzero(keep)) == [998, 999, 1000, 1001, 1002]
 
 
+# NOISE THRESHOLD (ECO)
+
+def eco_table(pre0, post0, pre1, post1, multiple, valid=(True, True)):
+    return Table([slot_word(1, 0, 0, [1]), user_word(0, 10, valid=valid[0], pre=pre0, post=post0),
+                  user_word(20, 10, valid=valid[1], pre=pre1, post=post1), SCALE_FFT, SCALE_CIR,
+                  lane_word() | multiple << 24])
+
+
+def flat_profile(keep, outside, inside):
+    # Every point outside the windows gets the value outside, every window point inside.
+    re = np.where(keep, inside[0], outside[0]).astype(np.int64)
+    im = np.where(keep, inside[1], outside[1]).astype(np.int64)
+    return re, im
+
+
+def test_threshold_field_is_bits_31_to_24():
+    assert eco_table(4, 12, 4, 12, 0xA5).threshold == 0xA5
+    assert Table([0] * 5 + [0x00FFFFFF]).threshold == 0
+    assert Table([0] * 5 + [0xFF000000]).threshold == 255
+
+
+def test_threshold_at_and_around_the_floor():
+    table = eco_table(4, 12, 4, 12, 17)
+    keep = fm.window_mask(table, [10, 1030])
+    re, im = flat_profile(keep, (4, 0), (0, 0))
+    # powers 16, 17 and 18 at three window points, every outside point at 16
+    re[8], im[8] = 4, 0
+    re[9], im[9] = 4, 1
+    re[10], im[10] = 3, 3
+    gated, floor = fm.noise_gate(re, im, keep, 17)
+    assert floor.count == 2048 - 34
+    assert floor.total == 16 * floor.count
+    assert floor.threshold == 17
+    assert not gated[8] and gated[9] and gated[10]
+    assert not gated[~keep].any()
+    # one outside point a little louder raises the threshold to 18
+    outside = np.flatnonzero(~keep)[0]
+    im[outside] = 1
+    gated, floor = fm.noise_gate(re, im, keep, 17)
+    assert floor.threshold == 18
+    assert not gated[9] and gated[10]
+
+
+def test_threshold_zero_keeps_the_window():
+    rng = np.random.default_rng(41)
+    for multiple in (0,):
+        for _ in range(20):
+            pre0, post0, pre1, post1 = (int(v) for v in rng.integers(0, 64, 4))
+            table = eco_table(pre0, post0, pre1, post1, multiple)
+            peaks = [int(rng.integers(0, 2048)), int(rng.integers(512, 1536))]
+            keep = fm.window_mask(table, peaks)
+            re, im = random_points(int(rng.integers(1 << 30)), 2048, 300)
+            gated, floor = fm.noise_gate(re, im, keep, multiple)
+            assert floor.threshold == 0
+            assert (gated == keep).all()
+
+
+def test_threshold_zero_gives_the_frozen_response():
+    re, im = random_points(42, 4096, 900)
+    xr, xi = dif(re, im, False, SCALE_FFT)
+    table = eco_table(4, 12, 30, 50, 0)
+    frozen = fm.dmrs_path(xr[BITREV_12], xi[BITREV_12], table, 3, 2)
+    eco = fm.dmrs_path(xr[BITREV_12], xi[BITREV_12], table, 3, 2, eco=True)
+    assert eco.floor is None
+    assert (frozen.response[0] == eco.response[0]).all() and (frozen.response[1] == eco.response[1]).all()
+    gated = fm.dmrs_path(xr[BITREV_12], xi[BITREV_12], eco_table(4, 12, 30, 50, 64), 3, 2, eco=True)
+    assert gated.floor.threshold > 0
+    assert np.count_nonzero(gated.keep) < np.count_nonzero(gated.window)
+
+
+def test_widest_and_overlapping_windows():
+    table = eco_table(63, 63, 63, 63, 255)
+    keep = fm.window_mask(table, [0, 1024])
+    assert np.count_nonzero(keep) == 254
+    re, im = random_points(43, 2048, 200)
+    _, floor = fm.noise_gate(re, im, keep, 255)
+    assert floor.count == 1794
+    # peaks 20 points apart: the windows share 107 points, which count once
+    keep = fm.window_mask(table, [500, 520])
+    assert np.count_nonzero(keep) == 147
+    _, floor = fm.noise_gate(re, im, keep, 255)
+    assert floor.count == 2048 - 147
+
+
+def test_largest_values_fit_the_registers():
+    # every point at full power and the largest multiple: S in 43 bits, M S in 51, T in 37
+    table = eco_table(63, 63, 63, 63, 255)
+    keep = fm.window_mask(table, [0, 1024])
+    re, im = flat_profile(keep, (-32768, -32768), (0, 0))
+    _, floor = fm.noise_gate(re, im, keep, 255)
+    assert floor.total < 1 << 43
+    assert 255 * floor.total < 1 << 51
+    assert floor.threshold < 1 << 37
+    assert floor.threshold > 1 << 31
+
+
+def gate_schedule(re, im, table, peaks, multiple):
+    # The two passes as the noise unit runs them: residues of each valid user's window, user 1's
+    # residues inside user 0's range skipped, the total less the window powers, a shift-and-add
+    # product and a restoring division.
+    power = re * re + im * im
+    keep = fm.window_mask(table, peaks)
+    ranges = [((peaks[u] - user.pre) % 512, user.pre + user.post + 1)
+              for u, user in enumerate(table.users) if user.valid]
+    scan = []
+    for index, (first, length) in enumerate(ranges):
+        for k in range(length):
+            residue = (first + k) % 512
+            skip = index == 1 and (residue - ranges[0][0]) % 512 < ranges[0][1]
+            if not skip:
+                scan.append(residue)
+    total = int(power.sum())
+    inside = 0
+    for residue in scan:
+        for n in (residue, residue + 512, residue + 1024, residue + 1536):
+            if keep[n]:
+                total -= int(power[n])
+                inside += 1
+    count = 2048 - inside
+    product = 0
+    for bit in range(7, -1, -1):
+        product = 2 * product + (total if (multiple >> bit) & 1 else 0)
+    divisor = 16 * count
+    remainder = product >> 37
+    quotient = 0
+    for bit in range(36, -1, -1):
+        remainder = (remainder << 1) | ((product >> bit) & 1)
+        assert remainder < 2 * divisor
+        taken = remainder >= divisor
+        if taken:
+            remainder -= divisor
+        quotient = (quotient << 1) | int(taken)
+    threshold = quotient + int(remainder != 0)
+    gated_re = re.copy()
+    gated_im = im.copy()
+    for residue in scan:
+        for n in (residue, residue + 512, residue + 1024, residue + 1536):
+            if power[n] < threshold:
+                gated_re[n] = 0
+                gated_im[n] = 0
+    return threshold, np.where(keep, gated_re, 0), np.where(keep, gated_im, 0)
+
+
+def test_two_passes_follow_the_rule():
+    rng = np.random.default_rng(44)
+    for trial in range(40):
+        pre0, post0, pre1, post1 = (int(v) for v in rng.integers(0, 64, 4))
+        valid = [(True, True), (True, False), (False, True)][trial % 3]
+        multiple = int(rng.integers(1, 256)) if trial % 5 else 255
+        table = eco_table(pre0, post0, pre1, post1, multiple, valid)
+        if trial % 4 == 0:
+            peaks = [int(rng.integers(480, 512)), int(rng.integers(512, 544))]
+        else:
+            peaks = [int(rng.integers(0, 2048)), int(rng.integers(512, 1536))]
+        re, im = random_points(int(rng.integers(1 << 30)), 2048, int(rng.integers(20, 3000)))
+        keep = fm.window_mask(table, peaks)
+        gated, floor = fm.noise_gate(re, im, keep, multiple)
+        threshold, gated_re, gated_im = gate_schedule(re, im, table, peaks, multiple)
+        assert threshold == floor.threshold
+        assert (gated_re == np.where(gated, re, 0)).all()
+        assert (gated_im == np.where(gated, im, 0)).all()
+
+
+def test_threshold_follows_the_symbol_table():
+    from gen_cases import table_words, symbol_samples
+    rng = np.random.default_rng(45)
+    users = [UserSignal(0, 10, 60, Channel([(3, 0.8), (9, 0.1)]), "qpsk"),
+             UserSignal(1, 50, 60, Channel([(-4, 0.7)]), "qpsk")]
+    words = [table_words(5, 0, [0, 13], [user_word(10, 60, pre=8, post=8), user_word(50, 60, pre=8, post=8)],
+                         lane=lane_word() | multiple << 24) for multiple in (40, 160)]
+    lane = Lane(eco=True)
+    lane.set_ready()
+    lane.set_lock(1)
+    for addr, word in enumerate(words[0]):
+        lane.cfg(addr, word)
+    lane.cfg(6, 0x20)
+    samples = symbol_samples(rng, "dmrs", users, words[0], 1, 13)
+    for k, iq in enumerate(samples):
+        lane.sample(int(iq), (13, 1, 0, False) if k == 0 else None)
+        if k == 100:
+            for addr, word in enumerate(words[1]):
+                lane.cfg(addr, word)
+            lane.cfg(6, 2)
+    samples = symbol_samples(rng, "dmrs", users, words[1], 2, 0)
+    for k, iq in enumerate(samples):
+        lane.sample(int(iq), (0, 2, 0, True) if k == 0 else None)
+    results = [record["dmrs_result"] for record in lane.symbols]
+    assert len(results) == 2
+    floors = [result.floor for result in results]
+    assert floors[1].threshold == -(-(160 * floors[1].total) // (16 * floors[1].count))
+    assert floors[0].threshold == -(-(40 * floors[0].total) // (16 * floors[0].count))
+
+
+def test_reset_clears_the_lane_for_the_threshold():
+    lane = Lane(eco=True)
+    lane.cfg(5, 0xFF000003)
+    lane.reset()
+    assert lane.next_words[5] == 0 and lane.active.threshold == 0
+
+
+def replay_lane_case(name, eco):
+    lane = Lane(eco=eco)
+    start = None
+    path = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases", name, "lane_in.txt")
+    for line in open(path):
+        words = line.split()
+        if not words or words[0].startswith("#"):
+            continue
+        if words[0] == "c":
+            lane.cfg(int(words[1], 16), int(words[2], 16))
+        elif words[0] == "k":
+            lane.set_lock(int(words[1]))
+        elif words[0] == "w":
+            lane.set_ready()
+        elif words[0] == "r":
+            lane.reset()
+        elif words[0] == "s":
+            start = (int(words[1], 16), int(words[2], 16), int(words[3], 16), bool(int(words[4])))
+        elif words[0] == "x":
+            lane.sample(int(words[1], 16), start)
+            start = None
+    return lane
+
+
+def same_sections(first, second):
+    return len(first) == len(second) and all(
+        a.desc == b.desc and (a.re == b.re).all() and (a.im == b.im).all() for a, b in zip(first, second))
+
+
+@pytest.mark.parametrize("name", ["lane_dmrs_basic", "lane_wide_windows", "lane_user_change"])
+def test_frozen_cases_unchanged_on_the_eco_lane(name):
+    assert same_sections(replay_lane_case(name, True).sections, replay_lane_case(name, False).sections)
+
+
+def test_eco_cases_gate_only_where_the_field_is_set():
+    lane = replay_lane_case("lane_noise_threshold", True)
+    frozen = replay_lane_case("lane_noise_threshold", False)
+    gated = [(s.slot, s.symbol) for s, f in zip(lane.sections, frozen.sections) if not same_sections([s], [f])]
+    assert gated == [(6, 13), (7, 0)]
+    floors = {r["symbol"]: r["dmrs_result"].floor for r in lane.symbols if r["dmrs"]}
+    assert floors[2] is None
+    assert floors[3].total == 0 and floors[3].threshold == 0
+
+
 # CUT SYMBOL
 
 def cut_case():
