@@ -480,7 +480,7 @@ def lane_noise_wide():
 
 # The reset starts this many cycles after the DMRS symbol's last sample, inside the floor pass of
 # the symbol's 254 window taps (run records of the ECO lane bench).
-FLOOR_PASS_RESET = 18840
+FLOOR_PASS_RESET = 18913
 
 
 def lane_noise_reset():
