@@ -40,9 +40,11 @@ open.
      - The late change needs a noise floor before the back transform's first read, but the windows are known only after
        the inverse transform's last write-back, with taps in bit-reversed order.
      - serious
-     - A short pass over the window taps after the search, and a keep mask applied where the window already zeroes
-       points. Operand read to write-back is eight cycles in the frozen design.
-     - ECO bench runs (not built yet)
+     - After the search, a floor pass over the pilot-store words of the window taps forms the floor, and a gate pass
+       zeroes the window taps below the threshold in the pilot store, so the back transform keeps its frozen window.
+       The engine's pipeline is unchanged.
+     - ECO lane bench, cases ``lane_noise_threshold``, ``lane_noise_wide`` and ``lane_noise_reset``, and every frozen
+       lane case with the field at 0
    * - DR-5
      - Bits 31 to 24 of the lane word are read by nothing in the frozen lane, so their flops are removed and the change
        must add them.
@@ -208,7 +210,7 @@ open.
      - The late change sized its pass for 64 taps a user, but a window can hold 127.
      - minor
      - The plan sizes the pass for 127 taps a user.
-     - ECO bench runs (not built yet)
+     - ECO lane bench, case ``lane_noise_wide`` (127 taps a user, ``dmrs_cycles`` 25,269)
    * - R4-1
      - Link 1 relocks at HFN 30, the start of target slot 4, while link 0 still waits for that slot. The plan's rewrite
        flipped the pointer, and link 0's first start of slot 4 flipped it back, so a later relock would write the old

@@ -201,7 +201,7 @@ nothing else with them.
 The floor is the mean power of the profile points outside both windows, and a tap exactly at the threshold is kept.
 The exact rule is given in the design plan ("Noise threshold ECO"). The field takes effect per slot like the rest of
 the word. A commit carries it to the lanes, and a DMRS symbol uses the value of the table that was active at its own
-symbol start. With ``M`` not 0 a DMRS response leaves later, by up to about 830 cycles for the widest windows.
+symbol start. With ``M`` not 0 a DMRS response leaves later, by at most 830 cycles for the widest windows.
 
 Commits
 ~~~~~~~

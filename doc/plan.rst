@@ -456,25 +456,31 @@ Cycles
 ~~~~~~
 
 With ``M = 0`` the DMRS symbol takes exactly the frozen lane's cycles. Otherwise, with ``L`` the sum of
-``pre + post + 1`` over the valid users, the floor pass takes ``L`` cycles, the gate pass ``2 L``, and the pipeline
-drains, the product, the division and the hand-overs about 65 more, so a DMRS symbol takes about ``3 L + 65`` cycles
-longer.
+``pre + post + 1`` over the valid users, the floor pass takes ``L`` cycles and the gate pass ``2 L``, and the pipeline
+drains, the product, the division and the hand-overs add 68, so a DMRS symbol takes ``3 L + 68`` cycles longer. Words
+of user 1 that are skipped still take their cycles.
 
-.. list-table:: Added cycles (estimate from the schedule above)
+.. list-table:: ``dmrs_cycles`` on the ECO lane bench (sign-off run E1)
    :header-rows: 1
 
    * - Windows of two valid users
      - ``L``
      - Added
-     - DMRS symbol, from the frozen lane's 24,439 (run S6)
-   * - 4 before and 12 after the peak, as in most test cases
-     - 34
-     - about 170
-     - about 24,610
-   * - 63 before and 63 after, the widest
+     - ``dmrs_cycles``
+   * - any, with ``M = 0`` (every frozen lane case)
+     - --
+     - 0
+     - 24,439
+   * - 16 before and 24 after the peak (``lane_noise_threshold``)
+     - 82
+     - 314
+     - 24,753
+   * - 63 before and 63 after, the widest (``lane_noise_wide``, ``lane_noise_reset``)
      - 254
-     - about 830
-     - about 25,270
+     - 830
+     - 25,269
 
-Both stay inside the specification's bound of 25,830 cycles. The usual windows stay near the specification's figure of
-about 24,600, and the widest windows exceed it by about 3%.
+The widest windows stay 561 cycles inside the specification's bound of 25,830, and a DMRS symbol's longest path at the
+top becomes 25,269 + 13,104 = 38,373 cycles, inside the 39,456-cycle symbol period. By the same count the test cases'
+usual windows of 4 and 12 taps (``L = 34``) add 170 cycles, 24,609 in all, which is the specification's figure of
+about 24,600. The widest windows exceed that figure by 2.7%.

@@ -258,6 +258,36 @@ rows time ideal clocks. A dash means the stage did not produce that figure.
      - --
      - --
      - --
+   * - eco-synth-1
+     - 82a96e5
+     - ECO lane
+     - synthesis of the patched lane; noise unit 3,046 cells, 675 registers
+     - -156.9 (estimate, frozen arithmetic); unit alone -13.5
+     - -42,661
+     - --
+     - --
+     - --
+     - 6,474 (15,450)
+   * - E1
+     - 82a96e5
+     - ECO lane
+     - sign-off design, bench and coverage; PASS, ``bench_dmrs_cycles`` 25,269
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+   * - E2
+     - 82a96e5
+     - ECO lane
+     - sign-off mutants; PASS, 28 of 30 and 15 of 20
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
 
 Records
 -------
@@ -277,3 +307,6 @@ Records
 * ``signoff-lane-4.rst``: the whole sign-off of the frozen lane, runs S5, S6 and S8.
 * ``flat-1.rst``: flat timing across both levels, runs F1 and F2.
 * ``signoff-top-2.rst``: the whole sign-off of the frozen top, run S7.
+* ``eco-lane-word.rst``: lane word bits 31 to 24 at the pins of all eight lane placements of the frozen top.
+* ``eco-synth-1.rst``: synthesis of the noise threshold ECO, its cell count and the reserved area.
+* ``eco-signoff-1.rst``: bench, coverage and mutants of the ECO lane, runs E1 and E2.
