@@ -1,6 +1,5 @@
 `timescale 1ns/1ps
 
-// Reserved lane-word bits from APB to the cfg pins of all eight lane placements.
 module lane_word_tb;
 
   logic        clk = 1'b0;
