@@ -53,8 +53,8 @@ module butterfly (
     logic [1:0]         shift_q;
     logic signed [26:0] real_high;
     logic signed [26:0] imag_high;
-    logic signed [26:0] real_low;
-    logic signed [26:0] imag_low;
+    logic signed [26:8] real_low;
+    logic signed [26:8] imag_low;
     logic signed [35:0] product_real;
     logic signed [35:0] product_imag;
     logic signed [35:0] first_constant;
@@ -116,8 +116,8 @@ module butterfly (
     // In time decimation a +- rnd(P, 15) is formed in one sum as (a 2^15 +- P + k) >> 15, with
     // k = 2^14 for the sum and 2^14 - 1 for the difference, because a is a whole number.
     always_comb begin
-        product_real = (36'(real_high) <<< 8) + 36'(real_low);
-        product_imag = (36'(imag_high) <<< 8) + 36'(imag_low);
+        product_real = (36'(real_high) <<< 8) + (36'(real_low) <<< 8);
+        product_imag = (36'(imag_high) <<< 8) + (36'(imag_low) <<< 8);
         if (dif_q[1]) begin
             first_constant = shift_q[1] ? 36'sd32768 : 36'sd16384;
             half_real      = '0;

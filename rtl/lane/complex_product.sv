@@ -12,14 +12,16 @@ module complex_product #(
     input  logic signed [W_WIDTH-1:0]  w_sin,
     input  logic                       inverse,
     output logic signed [HIGH_SUM-1:0] real_high,
-    output logic signed [LOW_SUM-1:0]  real_low,
+    output logic signed [LOW_SUM-1:8]  real_low,
     output logic signed [HIGH_SUM-1:0] imag_high,
-    output logic signed [LOW_SUM-1:0]  imag_low
+    output logic signed [LOW_SUM-1:8]  imag_low
 );
 
     // A forward product takes v times (cos - j sin) and an inverse one v times (cos + j sin).
     // Each twiddle part is split into a signed high part and an unsigned low byte. The product
-    // is (high << 8) + low, which the user adds with its own rounding terms.
+    // is (high + low) << 8, which the user adds with its own rounding terms. The low sum's own
+    // low byte is not kept, because every user rounds at bit 14 or above with terms whose low
+    // byte is zero, so that byte never carries into a kept bit.
     localparam int HIGH = W_WIDTH - 8;
 
     logic signed [HIGH-1:0] cos_high;
@@ -35,14 +37,14 @@ module complex_product #(
     always_ff @(posedge clk) begin
         if (inverse) begin
             real_high <= HIGH_SUM'(v_real * cos_high) - HIGH_SUM'(v_imag * sin_high);
-            real_low  <= LOW_SUM'(v_real * cos_low) - LOW_SUM'(v_imag * sin_low);
+            real_low  <= (LOW_SUM-8)'((LOW_SUM'(v_real * cos_low) - LOW_SUM'(v_imag * sin_low)) >>> 8);
             imag_high <= HIGH_SUM'(v_imag * cos_high) + HIGH_SUM'(v_real * sin_high);
-            imag_low  <= LOW_SUM'(v_imag * cos_low) + LOW_SUM'(v_real * sin_low);
+            imag_low  <= (LOW_SUM-8)'((LOW_SUM'(v_imag * cos_low) + LOW_SUM'(v_real * sin_low)) >>> 8);
         end else begin
             real_high <= HIGH_SUM'(v_real * cos_high) + HIGH_SUM'(v_imag * sin_high);
-            real_low  <= LOW_SUM'(v_real * cos_low) + LOW_SUM'(v_imag * sin_low);
+            real_low  <= (LOW_SUM-8)'((LOW_SUM'(v_real * cos_low) + LOW_SUM'(v_imag * sin_low)) >>> 8);
             imag_high <= HIGH_SUM'(v_imag * cos_high) - HIGH_SUM'(v_real * sin_high);
-            imag_low  <= LOW_SUM'(v_imag * cos_low) - LOW_SUM'(v_real * sin_low);
+            imag_low  <= (LOW_SUM-8)'((LOW_SUM'(v_imag * cos_low) - LOW_SUM'(v_real * sin_low)) >>> 8);
         end
     end
 

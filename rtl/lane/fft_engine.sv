@@ -53,6 +53,9 @@ module fft_engine #(
     // Read request to write request, in cycles
     localparam int DEPTH = 7;
 
+    // Stage at which the second half of a pair enters the butterflies
+    localparam int OPERAND_STAGE = 4;
+
     typedef enum logic [1:0] {
         IDLE,
         WAIT_PHASE,
@@ -155,8 +158,8 @@ module fft_engine #(
     logic [9:0] flight_word0 [1:DEPTH];
     logic [9:0] flight_word1 [1:DEPTH];
     logic [1:0] flight_span [1:DEPTH];
-    logic       flight_shift [1:DEPTH];
-    logic       flight_window [1:DEPTH];
+    logic       flight_shift [1:OPERAND_STAGE];
+    logic       flight_window [1:OPERAND_STAGE];
     logic       flight_profile [1:DEPTH];
 
     always_ff @(posedge clk) begin
@@ -183,9 +186,11 @@ module fft_engine #(
             flight_word0[stage]   <= flight_word0[stage-1];
             flight_word1[stage]   <= flight_word1[stage-1];
             flight_span[stage]    <= flight_span[stage-1];
-            flight_shift[stage]   <= flight_shift[stage-1];
-            flight_window[stage]  <= flight_window[stage-1];
             flight_profile[stage] <= flight_profile[stage-1];
+        end
+        for (int stage = 2; stage <= OPERAND_STAGE; stage++) begin
+            flight_shift[stage]  <= flight_shift[stage-1];
+            flight_window[stage] <= flight_window[stage-1];
         end
     end
 

@@ -202,7 +202,8 @@ module fhgw_lane
     logic [1:0]      context_clock;
     logic [1:0]      delay_clock;
     logic [1:0]      delay_copy;
-    symbol_context_t pilot_context;
+    logic [$bits(symbol_context_t)-2:0] pilot_context;
+    symbol_context_t pilot_symbol;
 
     for (genvar half = 0; half < 2; half++) begin : g_half
         clock_gate u_context_gate (
@@ -303,7 +304,7 @@ module fhgw_lane
         end else if (!sample_lock[1]) begin
             held_valid <= '0;
         end else if (delay_update) begin
-            held_valid <= held_valid | {pilot_context.user1.valid, pilot_context.user0.valid};
+            held_valid <= held_valid | {pilot_symbol.user1.valid, pilot_symbol.user0.valid};
         end else begin
             held_valid <= held_valid & ~valid_clear;
         end
@@ -312,10 +313,10 @@ module fhgw_lane
     // The offset of a peak from its user's centre is the low ten bits of its point.
     always_ff @(posedge clk) begin
         if (delay_update) begin
-            if (pilot_context.user0.valid) begin
+            if (pilot_symbol.user0.valid) begin
                 held_delay[0] <= peak[0][9:0];
             end
-            if (pilot_context.user1.valid) begin
+            if (pilot_symbol.user1.valid) begin
                 held_delay[1] <= peak[1][9:0];
             end
         end
@@ -447,7 +448,7 @@ module fhgw_lane
                         engine_dit     <= 1'b0;
                         engine_inverse <= 1'b1;
                         engine_window  <= 1'b0;
-                        engine_scale   <= {1'b0, pilot_context.scale_cir[10:0]};
+                        engine_scale   <= {1'b0, pilot_symbol.scale_cir[10:0]};
                         peak_clear     <= 1'b1;
                     end
                 end
@@ -472,7 +473,7 @@ module fhgw_lane
                         engine_dit     <= 1'b1;
                         engine_inverse <= 1'b0;
                         engine_window  <= 1'b1;
-                        engine_scale   <= {1'b0, pilot_context.scale_cir[21:11]};
+                        engine_scale   <= {1'b0, pilot_symbol.scale_cir[21:11]};
                     end
                 end
                 default: begin
@@ -501,9 +502,12 @@ module fhgw_lane
         if (!reset_n) begin
             pilot_context <= '0;
         end else begin
-            pilot_context <= job_context;
+            pilot_context <= job_context[$bits(symbol_context_t)-2:0];
         end
     end
+
+    // Pilot sections are never rotated, so the copy leaves out rotate, the record's top bit.
+    assign pilot_symbol = {1'b0, pilot_context};
 
     // ENGINE
     logic         engine_read;
@@ -608,15 +612,15 @@ module fhgw_lane
         .peak          (peak)
     );
 
-    assign window_pre[0]  = pilot_context.user0.pre;
-    assign window_pre[1]  = pilot_context.user1.pre;
-    assign window_post[0] = pilot_context.user0.post;
-    assign window_post[1] = pilot_context.user1.post;
+    assign window_pre[0]  = pilot_symbol.user0.pre;
+    assign window_pre[1]  = pilot_symbol.user1.pre;
+    assign window_post[0] = pilot_symbol.user0.post;
+    assign window_post[1] = pilot_symbol.user1.post;
 
     cir_window u_window (
         .clk        (clk),
         .rst_n      (reset_n),
-        .user_valid ({pilot_context.user1.valid, pilot_context.user0.valid}),
+        .user_valid ({pilot_symbol.user1.valid, pilot_symbol.user0.valid}),
         .peak       (peak),
         .pre        (window_pre),
         .post       (window_post),
@@ -662,7 +666,7 @@ module fhgw_lane
         .half_context         (half_context),
         .half_delay           (half_delay),
         .half_delay_valid     (half_delay_valid),
-        .pilot_context        (pilot_context),
+        .pilot_context        (pilot_symbol),
         .data_read_enable     (out_read),
         .data_read_half       (out_read_half),
         .data_read_address    (out_read_address),

@@ -289,14 +289,15 @@ module lane_out
     assign load_exponent = setup_delay;
 
     // BEAT REQUESTS
-    // Bin and response counters start with the section and step with each beat.
+    // Bin and response counters start with the section and step with each beat. A section has at
+    // least six beats, so its first beat is never its last.
     assign subcarrier = 12'({section_start, 3'b000} + {section_start, 2'b00});
 
     always_ff @(posedge clk) begin
         if (state == SECTION_START) begin
             bin            <= subcarrier - CENTRE;
             response_index <= 11'({section_start, 2'b00} + {section_start, 1'b0});
-            last_beat      <= 12'({section_count, 2'b00}) + 12'({section_count, 1'b0}) == 12'd1;
+            last_beat      <= 1'b0;
         end else if (issue) begin
             bin            <= bin + 12'd2;
             response_index <= response_index + 11'd1;

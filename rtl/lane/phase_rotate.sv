@@ -162,8 +162,8 @@ module phase_rotate (
     // NEXT PHASE
     logic signed [25:0] next_real_high;
     logic signed [25:0] next_imag_high;
-    logic signed [26:0] next_real_low;
-    logic signed [26:0] next_imag_low;
+    logic signed [26:8] next_real_low;
+    logic signed [26:8] next_imag_low;
     logic signed [33:0] next_real;
     logic signed [33:0] next_imag;
 
@@ -181,8 +181,8 @@ module phase_rotate (
     );
 
     always_ff @(posedge clk) begin
-        next_real <= (34'(next_real_high) <<< 8) + 34'(next_real_low) + $signed(ROUND);
-        next_imag <= (34'(next_imag_high) <<< 8) + 34'(next_imag_low) + $signed(ROUND);
+        next_real <= (34'(next_real_high) <<< 8) + (34'(next_real_low) <<< 8) + $signed(ROUND);
+        next_imag <= (34'(next_imag_high) <<< 8) + (34'(next_imag_low) <<< 8) + $signed(ROUND);
     end
 
     assign rotate_a[1]       = second_bin[2];
