@@ -64,3 +64,31 @@ define equivalence
 	|| (grep -E 'Verdict|diagnosis' run.log | cut -c1-400; exit 1)
 	grep -h Verdict $(2)/equiv/run.log
 endef
+
+# equivalence_netlists DESIGN, GOLDEN, CANDIDATE, FOLDER, EXTRA_LIBERTY, CLAIM
+# Proves a synthesized netlist equal to an earlier one of the same level, as an RTL change that keeps the
+# function needs. CLAIM paired compares register by register, which suits a change that keeps every register
+# name. CLAIM reset compares both designs from the reset of every domain, for a change whose next-state logic
+# differs only in states that the reset never reaches. Two clocks then need control_rule off and
+# best_effort crossings, which leaves glitches and crossings unchecked.
+define equivalence_netlists
+	rm -rf $(4)
+	mkdir -p $(4)/in
+	cp $(2) $(4)/in/golden.v
+	cp $(3) $(4)/in/candidate.v
+	{ echo "input_paths: ['in/golden.v', 'in/candidate.v']"; \
+	  echo "verilog_design1_top: '$(1)'"; \
+	  echo "verilog_design2_top: '$(1)'"; \
+	  echo "liberty_files: [$(subst $(space),$(comma),$(foreach lib,$(SLOW_LIBERTY) $(realpath $(5)),'$(lib)'))]"; \
+	  $(if $(filter paired,$(6)),echo "registers: paired"; echo "clock: ['clk']";) \
+	  $(if $(filter reset,$(6)),echo "mode: reset"; echo "reset: {rst_n: 0$(comma) presetn: 0}"; echo "reset_cycles: 4"; \
+	  echo "clock: ['clk'$(comma) 'pclk']"; echo "control_rule: off"; echo "crossings: best_effort";) \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "report_json: 'report.json'"; \
+	  echo "log_file: 'equivalence.log'"; \
+	  echo "threads: $(THREADS)"; \
+	  echo "budget_wall_s: $(EQUIVALENCE_WALL)"; } > $(4)/job.yaml
+	cd $$(realpath $(4)) && $(EQUIVALENCE_TOOL) --config job.yaml > run.log 2>&1 \
+	|| (grep -E 'Verdict|diagnosis' run.log | cut -c1-400; exit 1)
+	grep -h Verdict $(4)/run.log
+endef
