@@ -29,7 +29,7 @@ READ_TCL := flow/read_libraries.tcl flow/read_lefs.tcl
 PLACE_TCL := flow/layers.tcl flow/cells.tcl
 
 .PHONY: all lane-synth lane-floorplan lane-ir lane-scan lane-clock-gates lane-place-global lane-stitch lane-constraints lane-place \
-	lane-cts lane-grt lane-route lane-final lane-equiv lane-early lane-handoff top-early top-cts top-grt top-route top-final \
+	lane-cts lane-grt lane-route lane-final lane-equiv lane-equiv-frozen top-equiv-frozen lane-early lane-handoff top-early top-cts top-grt top-route top-final \
 	views signoff \
 	lane-views top-synth top-floorplan top-ir top-scan top-clock-gates top-place-global top-stitch top-constraints top-place \
 	pictures check-floorplan clean FORCE
@@ -126,6 +126,10 @@ lane-route: $(LANE)/6_final.odb
 lane-final: $(LANE)/6_final_summary.rpt
 lane-equiv: $(LANE)/3_2_scan_stitch.odb
 	$(call equivalence,fhgw_lane,$(LANE),$(LANE_FILES),3_2_scan_stitch)
+# An RTL change after the freeze is proven against the synthesized netlists of a build of the freeze commit.
+lane-equiv-frozen: $(LANE)/synth.v
+	$(if $(FROZEN_BUILD),,$(error FROZEN_BUILD must name a build folder of the frozen RTL))
+	$(call equivalence_netlists,fhgw_lane,$(FROZEN_BUILD)/lane/synth.v,$(LANE)/synth.v,$(LANE)/equiv_frozen,,paired)
 lane-early: $(LANE)/3_3_place.odb
 	signoff run signoff/fhgw_lane.toml --early $(LANE)/3_3_place.def --out $(BUILD)/signoff/fhgw_lane.early
 lane-views: $(LANE)/fhgw_lane.lef
@@ -262,6 +266,9 @@ TOP_HANDOFF := $(addprefix $(VIEWS)/fhgw_top,.gds .lef _ss.lib _tt.lib _ff.lib .
 views: $(LANE_HANDOFF) $(TOP_HANDOFF)
 
 top-synth: $(TOP)/synth.v
+top-equiv-frozen: $(TOP)/synth.v
+	$(if $(FROZEN_BUILD),,$(error FROZEN_BUILD must name a build folder of the frozen RTL))
+	$(call equivalence_netlists,fhgw_top,$(FROZEN_BUILD)/top/synth.v,$(TOP)/synth.v,$(TOP)/equiv_frozen,$(LANE)/fhgw_lane_ss.lib,reset)
 top-floorplan: $(TOP)/1_floorplan.odb
 top-ir: $(TOP)/1_floorplan_ir.rpt
 top-scan: $(TOP)/2_1_scan_swap.odb
