@@ -66,6 +66,9 @@ module symbol_timer (
 
     // POSITION
     // The first basic frame of a hyperframe is loaded two cycles late, long before its first IQ word.
+    // Every even slot boundary, the end of slot 19 among them, falls on a hyperframe start and is
+    // taken from the HFN, so the count itself never wraps. A link without its hfs is not locked and
+    // gives no basic frames.
     logic [10:0] frame_offset;   // basic frame within the slot
     logic [7:0]  frame;
 
@@ -81,7 +84,7 @@ module symbol_timer (
         end else if (basic_frame_start & ~hyperframe_start) begin
             if (frame_offset == FRAMES_PER_SLOT - 11'd1) begin
                 frame_offset <= 11'd0;
-                slot         <= (slot == 5'd19) ? 5'd0 : slot + 5'd1;
+                slot         <= slot + 5'd1;
             end else begin
                 frame_offset <= frame_offset + 11'd1;
             end
