@@ -273,7 +273,8 @@ Records
 * ``signoff-lane-3.rst``: the third whole sign-off of the lane, run S3.
 * ``signoff-top-1.rst``: the first whole sign-off of the top, run S4.
 * ``route-3.rst``: both levels from the first sign-off fixes to RTL freeze, runs R10 to R14 and T1.
-* ``freeze.rst``: RTL freeze, with the lane's area and outline.
+* ``freeze.rst``: RTL freeze, with the lane's area and outline, and the one RTL change after it with its
+  equivalence runs.
 * ``signoff-lane-4.rst``: the whole sign-off of the frozen lane, runs S5, S6 and S8.
 * ``flat-1.rst``: flat timing across both levels, runs F1 and F2.
 * ``signoff-top-2.rst``: the whole sign-off of the frozen top, run S7.
