@@ -128,3 +128,25 @@ taken out of the RTL had already been removed by synthesis. Synthesis of the lan
 change alone gives 42,552 cells and the engine, pilot and compare changes alone 42,722, against 42,387 for the freeze
 commit, which synthesis repeats exactly. The lane's layout built from the changed RTL will therefore not match R13
 cell for cell, and its timing and utilization have to be seen again.
+
+Testbenches
+~~~~~~~~~~~
+
+The sign-off command's ``bench`` and ``design`` checks were run alone on the changed RTL of both levels:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - ``bench``
+     - ``design``
+   * - lane
+     - pass, 15 of 15 items, ``bench_dmrs_cycles`` 24,439 as before
+     - pass, 14 of 14 items
+   * - top
+     - pass, 9 of 9 items, ``bench_symbol_cycles`` 38,440 as before
+     - pass, 14 of 14 items
+
+No top case runs through the end of slot 19, so the benches do not exercise the frame boundary where the wrap stood.
+The rest of the sign-off (gate-level runs, coverage, mutants, the ``rtl`` check and every layout check) was not run on
+the changed RTL.
