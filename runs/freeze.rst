@@ -44,8 +44,8 @@ builds the changed RTL, while the databases of runs R13 and R14 were built befor
 Unread registers. The lane held register bits that nothing reads and that synthesis already removed. Each was traced
 to its readers before it went:
 
-* the low byte of each low partial sum of the shared complex product. Every user adds the product to terms whose low
-  byte is zero and keeps bit 14 and up, so that byte never carries into a kept bit. This is 32 bits in the two
+* the low byte of each low partial sum of the shared complex product. Every user adds or subtracts the product with
+  multiples of 256 (less one in a difference) and keeps bit 14 and up, so that byte never reaches a kept bit. This is 32 bits in the two
   butterflies and, because the module is shared, 16 in the phase rotator's next-phase product;
 * ``flight_shift`` and ``flight_window`` stages 5 to 7 of the engine (6 bits), because only stages 3 and 4 select
   the operands;

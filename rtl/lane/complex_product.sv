@@ -19,9 +19,9 @@ module complex_product #(
 
     // A forward product takes v times (cos - j sin) and an inverse one v times (cos + j sin).
     // Each twiddle part is split into a signed high part and an unsigned low byte. The product
-    // is (high + low) << 8, which the user adds with its own rounding terms. The low sum's own
-    // low byte is not kept, because every user rounds at bit 14 or above with terms whose low
-    // byte is zero, so that byte never carries into a kept bit.
+    // is (high + low) << 8, which the user adds with its own rounding terms. The low sums' own
+    // low byte is not kept. Every user adds or subtracts the product with multiples of 256 (less
+    // one in a difference) and keeps bit 14 and up, so that byte never reaches a kept bit.
     localparam int HIGH = W_WIDTH - 8;
 
     logic signed [HIGH-1:0] cos_high;
