@@ -79,10 +79,12 @@ jobs that ``make lane-equiv-frozen`` and ``make top-equiv-frozen`` write (``FROZ
      - Result
    * - lane
      - register by register, ``scan_en`` held at 0, memories compared at their pins
-     - equivalent, exit 0, 222 s
+     - equivalent, exit 0, 222 s, and again through ``make lane-equiv-frozen`` (exit 0, 16 minutes on three busy
+       cores)
    * - top
      - both designs from the reset of both domains, two clocks, lanes compared at their pins
-     - no answer, exit 2: the search used its 741 s share of a 900 s budget
+     - no answer, exit 2: the search used its 741 s share of a 900 s budget (the same job, run by hand before the
+       make target existed)
 
 The top's run names as the only points that differ the next states of ``slot[2]`` and ``slot[4]`` in both links'
 timers, which are exactly the bits that the wrap changes (20 in place of 0), and adds that no run was found that
