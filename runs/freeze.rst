@@ -45,13 +45,13 @@ Unread registers. The lane held register bits that nothing reads and that synthe
 to its readers before it went:
 
 * the low byte of each low partial sum of the shared complex product. Every user adds or subtracts the product with
-  multiples of 256 (less one in a difference) and keeps bit 14 and up, so that byte never reaches a kept bit. This is 32 bits in the two
-  butterflies and, because the module is shared, 16 in the phase rotator's next-phase product;
+  multiples of 256 (less one in a difference) and keeps bit 14 and up, so that byte never reaches a kept bit. This is
+  32 bits in the two butterflies and, because the module is shared, 16 in the phase rotator's next-phase product;
 * ``flight_shift`` and ``flight_window`` stages 5 to 7 of the engine (6 bits), because only stages 3 and 4 select
   the operands;
 * ``pilot_context[135]``, the rotate flag of the pilot copy of the symbol record (1 bit). The output block ANDs it
-  with ``!pilot_now``, so a pilot section never reads it. The register keeps its name and holds bits 0 to 134, and the record
-  seen by the output block has rotate tied to 0.
+  with ``!pilot_now``, so a pilot section never reads it. The register keeps its name and holds bits 0 to 134, and
+  the record seen by the output block has rotate tied to 0.
 
 The first-beat compare in the output block, six times the PRB count against 1, was always false (six times anything
 is even) and is now the constant 0.
