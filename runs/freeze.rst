@@ -125,11 +125,11 @@ Size and registers
      - 7,115
      - 182,168.6
 
-Each level keeps exactly the same set of register names. The lane has 174 more cells, although every register
-taken out of the RTL had already been removed by synthesis. Synthesis of the lane is sensitive to small edits of the RTL: the product
-change alone gives 42,552 cells and the engine, pilot and compare changes alone 42,722, against 42,387 for the freeze
-commit, which synthesis repeats exactly. The lane's layout built from the changed RTL will therefore not match R13
-cell for cell, and its timing and utilization have to be seen again.
+Each level keeps exactly the same set of register names. The lane has 174 more cells, although every register taken out
+of the RTL had already been removed by synthesis. Synthesis of the lane is sensitive to small edits of the RTL: the
+product change alone gives 42,552 cells and the engine, pilot and compare changes alone 42,722, against 42,387 for the
+freeze commit, which synthesis repeats exactly. The lane's layout built from the changed RTL will therefore not match
+R13 cell for cell, and its timing and utilization have to be seen again.
 
 Testbenches
 ~~~~~~~~~~~
