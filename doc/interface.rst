@@ -193,6 +193,9 @@ A refusal adds one to ``REFUSED`` and changes nothing else. The core refuses a c
 * for some locked link, the distance ``(target - current slot) mod 20`` is 0 or more than 10;
 * for some locked link the distance is 1 and fewer than 512 samples of its current slot remain.
 
+For these rules a link's position at a word is 8192 HFN plus a third of the valid words since its ``hfs``, rounded
+down. The last rule therefore holds from word 3 of the basic frame that starts 512 samples before the next slot.
+
 The core holds two tables. The active table is the one that the lanes of a locked link run, and the pending table is
 the last accepted commit, held until its target slot. An accepted commit copies all shadow registers into the pending
 table in one step and writes it, with its target slot, into the lanes of every locked link. Those lanes promote it when

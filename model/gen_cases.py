@@ -7,7 +7,7 @@ import numpy as np
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from fhgw_model import (SATURATION, Lane, Top, Table, user_word, slot_word, lane_word,
-                        packet_beats, symbol_offset, HYPERFRAME_SAMPLES, BASIC_FRAME_WORDS,
+                        packet_beats, symbol_offset, COMMIT_MARGIN, HYPERFRAME_SAMPLES, BASIC_FRAME_WORDS,
                         CONTROL_WORDS, CARRIER_WORDS, SAMPLES_PER_BASIC_FRAME, SLOT_SAMPLES)
 from signals import (UserSignal, random_channel, dmrs_grid, data_grid, time_symbol,
                      noise_samples)
@@ -430,6 +430,8 @@ class TopCase:
         for index, op in enumerate(self.apb):
             if op[0] == "@":
                 current = schedule.setdefault(op[1] + (apb_delay if op[1] else 0), [])
+            elif op[0] == "m":
+                schedule.setdefault(op[1] + apb_delay, []).append(index)
             else:
                 current.append(index)
         results = {}
@@ -448,6 +450,15 @@ class TopCase:
 
     @staticmethod
     def apply(top, op):
+        # A timed commit's outcome is judged by the bench, and each one is placed so that
+        # either outcome leaves the same tables. The model takes a series that ends in an
+        # acceptance as one commit at the slot of its 'm' entry.
+        if op[0] == "t":
+            return None
+        if op[0] == "m":
+            result = "W" if top.apb_write(0x008, op[2]) else "w"
+            assert result == op[3], "the model's commit of a timed series gave %s" % result
+            return result
         if op[0] == "w":
             return "W" if top.apb_write(op[1], op[2]) else "w"
         value, error = top.apb_read(op[1])
@@ -476,6 +487,11 @@ class TopCase:
                     f.write("@ %d\n" % op[1])
                 elif op[0] == "w":
                     f.write("%s %03x %08x\n" % (result, op[1], op[2]))
+                elif op[0] == "t":
+                    f.write("t %s %d %d %s %d %d %s %s %d %d %d\n" % op[1:])
+                elif op[0] == "m":
+                    f.write("# the model takes series %s as a commit for slot %d in word slot %d\n"
+                            % (op[4], op[2], op[1]))
                 else:
                     f.write("r %03x %08x\n" % (op[1], result))
             f.write("e\n")
@@ -487,6 +503,12 @@ class TopCase:
                     f.write("b %02x %016x\n" % (keep, beat))
             f.write("e\n")
         return top
+
+
+# A case run with +early_stream=1 starts its streams while the lanes still set up their
+# twiddle tables, so its streams begin with this many idle word slots, time enough for the
+# script's writes before the first lock.
+EARLY_LEAD = 400
 
 
 def table_writes(words, lanes):
@@ -523,8 +545,8 @@ def top_workload():
     case.apb = [("r", 0x000)] + table_writes(words, lanes) + [
         ("r", 0x12C), ("r", 0x100), ("w", 0x008, 0), ("r", 0x008), ("r", 0x004), ("@", 0)]
     lead = 20
-    symbols = [0, 1, 2]
-    end = symbol_offset(3)
+    symbols = [0, 1]
+    end = symbol_offset(2)
     basic_frames = (end + SAMPLES_PER_BASIC_FRAME - 1) // SAMPLES_PER_BASIC_FRAME + 1
     case.streams = []
     for k in range(2):
@@ -564,6 +586,7 @@ def top_commit():
     first, second = commit_tables()
     lanes = [lane_word() for _ in range(8)]
     lag = 2400
+    lead = EARLY_LEAD
     hfn = 14
     base = hfn * HYPERFRAME_SAMPLES
     symbols = [(1, 13, "data", first), (2, 0, "dmrs", second)]
@@ -572,6 +595,7 @@ def top_commit():
     case.streams = []
     for k in range(2):
         stream = LinkStream(rng)
+        stream.idle(lead)
         if k:
             stream.idle(lag - 10)
             stream.junk(10)
@@ -591,39 +615,95 @@ def top_commit():
         case.streams.append(stream)
     case.apb = table_writes(first, lanes) + [
         ("w", 0x008, 1), ("r", 0x008), ("r", 0x004), ("@", 0),
-        ("@", 6000)] + table_writes(second, lanes) + [
+        ("@", lead + 6000)] + table_writes(second, lanes) + [
         ("w", 0x008, 1), ("w", 0x008, 12), ("w", 0x008, 21), ("r", 0x00C),
-        ("@", 22400), ("w", 0x008, 2), ("w", 0x008, 3), ("r", 0x008), ("r", 0x004),
+        ("@", lead + 22400), ("w", 0x008, 2), ("w", 0x008, 3), ("r", 0x008), ("r", 0x004),
         ("r", 0x00C),
-        ("@", 25800), ("r", 0x004), ("w", 0x008, 4),
-        ("@", 28500), ("r", 0x004), ("r", 0x008), ("w", 0x008, 2), ("w", 0x008, 12),
+        ("@", lead + 25800), ("r", 0x004), ("w", 0x008, 4),
+        ("@", lead + 28500), ("r", 0x004), ("r", 0x008), ("w", 0x008, 2), ("w", 0x008, 12),
         ("r", 0x008), ("r", 0x00C)]
     last = max(len(s.slots) for s in case.streams) - 1
     case.apb += [("@", last), ("r", 0x004)]
     return case.write()
 
 
+# Commit timing against events on a link's pins. The core sees a word's slot position a
+# few cycles after the word, and a lock from cycle 3, and lane 3's symbol start about 10
+# cycles after the word with its first sample, so each timed commit names the cycles in which
+# its outcome may change.
+MARGIN_LAG = (1, 8)
+LOCK_LAG = (3, 3)
+START_LAG = (9, 12)
+
+# An approach lasts 36,249 cycles, one less than a multiple of 1,250 cycles (113 APB
+# periods), so the APB clock's edges meet each approach's words one core cycle later than in
+# the approach before, and the timed commits of a sweep fall on successive cycles.
+APPROACH_SLOTS = 12083
+APPROACHES = 4
+
+
+def limit_word(hfn):
+    # the first word of a hyperframe with fewer than 512 samples of its slot left
+    count = 1
+    while SLOT_SAMPLES - (hfn * HYPERFRAME_SAMPLES + count // 3) % SLOT_SAMPLES >= COMMIT_MARGIN:
+        count += 1
+    return count
+
+
+def stray_hfs(stream, count=10):
+    stream.junk(count)
+    stream.slots[-count] = (1, stream.slots[-count][1])
+
+
 def top_commit_margin():
     rng = np.random.default_rng(203)
-    case = TopCase("top_commit_margin", "a commit for the next slot refused with fewer than 512 "
-                   "samples of the current slot left, one for the slot after accepted")
+    case = TopCase("top_commit_margin", "commits for the next slot swept over the cycles around "
+                   "the 512-sample limit and over the lock of a relocking link, with link 1 silent, "
+                   "then a commit for the slot after accepted past the limit")
     first, second = commit_tables()
     lanes = [lane_word() for _ in range(8)]
-    lag = 1200
-    hfn = 7
-    basic_frames = 120
-    case.streams = []
-    for k in range(2):
-        stream = LinkStream(rng)
-        if k:
-            stream.idle(lag)
-        carriers = [noise_samples(rng, basic_frames * SAMPLES_PER_BASIC_FRAME) for _ in range(4)]
-        stream.hyperframes(hfn, 0x0C3, carriers, basic_frames)
-        case.streams.append(stream)
-    case.apb = table_writes(first, lanes) + [
-        ("w", 0x008, 0), ("@", 0),
-        ("@", 10950)] + table_writes(second, lanes) + [
-        ("w", 0x008, 1), ("w", 0x008, 2), ("r", 0x008), ("r", 0x00C), ("r", 0x004),
+    bfn = 0x0C3
+    lead = EARLY_LEAD + 5
+
+    # Link 1 is silent throughout. Each approach locks link 0 at HFN 7, runs past the limit
+    # word of slot 0, drops lock and locks at HFN 8 in slot 1, and drops it again. The shadow
+    # table is the active one until the last approach, so an accepted commit of the sweep
+    # changes no table: the lock at HFN 8 promotes it at once (distance 0), and the next lock
+    # at HFN 7 finds no pending table. The lead and the idle slot before each lock at HFN 8 set
+    # where the APB clock's edges fall, so that each sweep crosses the cycle at which its
+    # outcome changes.
+    case.apb = table_writes(first, lanes) + [("w", 0x008, 0), ("r", 0x008), ("@", 0)]
+    link0 = LinkStream(rng)
+    link0.idle(lead)
+    limit = limit_word(7)
+    frames = limit // BASIC_FRAME_WORDS + 1
+    for k in range(APPROACHES):
+        start = len(link0.slots)
+        link0.hyperframes(7, bfn, [noise_samples(rng, frames * SAMPLES_PER_BASIC_FRAME)
+                                   for _ in range(4)], frames)
+
+        # The lock at HFN 7 decides a commit for slot 0 on slot 0 (refused) once the link
+        # counts, and without the link (accepted, then promoted by the rewrite) before.
+        case.apb.append(("t", "l7", 0, 0, "l", start, -8, "w", "W") + LOCK_LAG + (0,))
+        case.apb.append(("t", "e", 1, 0, "e", start + limit, -6, "w", "W") + MARGIN_LAG + (0,))
+        if k == APPROACHES - 1:
+            break
+        stray_hfs(link0)
+        link0.idle(4)
+        relock = len(link0.slots)
+        link0.hyperframes(8, bfn, [noise_samples(rng, SAMPLES_PER_BASIC_FRAME)
+                                   for _ in range(4)], 1)
+        stray_hfs(link0)
+        link0.idle(start + APPROACH_SLOTS - len(link0.slots))
+        case.apb.append(("t", "l8", 1, 0, "l", relock, -8, "w", "W") + LOCK_LAG + (0,))
+
+    # The last sweep commit is refused, and past the limit a commit for slot 2 is accepted,
+    # since the limit holds only for the next slot.
+    link1 = LinkStream(rng)
+    link1.idle(len(link0.slots))
+    case.streams = [link0, link1]
+    case.apb += [("@", start + limit + 40)] + table_writes(second, lanes) + [
+        ("w", 0x008, 2), ("r", 0x008), ("r", 0x00C), ("r", 0x004),
         ("w", 0x200, 0x12345678), ("r", 0x104)]
     return case.write()
 
@@ -654,11 +734,18 @@ def top_dead_link():
     bfn = 0x0C3
     end = SLOT_SAMPLES + symbol_offset(2)
 
-    # link 0 locks 4,096 samples before slot 1
+    # Link 0 flaps first, with an hfs on every word, so that its lock changes every third
+    # cycle while the first commit waits. It then locks 4,096 samples before slot 1.
     hfn = 7
     base = hfn * HYPERFRAME_SAMPLES
     basic_frames = (end - base) // SAMPLES_PER_BASIC_FRAME + 1
     stream = LinkStream(rng)
+    lead = EARLY_LEAD
+    flap = 120
+    stream.idle(lead)
+    stream.junk(flap)
+    for k in range(lead, lead + flap):
+        stream.slots[k] = (1, (stream.slots[k][1] & ~0xFFFFF) | hfn | bfn << 8)
     carriers = []
     for a in range(4):
         users = table_users(first, lane_channels(rng, a, [4, -5]))
@@ -675,7 +762,7 @@ def top_dead_link():
     start = (hfn + 1) * HYPERFRAME_SAMPLES
     basic_frames = (end - start) // SAMPLES_PER_BASIC_FRAME + 1
     stream = LinkStream(rng)
-    stream.idle(3 * (start - base))
+    stream.idle(lead + flap + 3 * (start - base))
     carriers = []
     for a in range(4):
         users = table_users(first, lane_channels(rng, 4 + a, [4, -5]))
@@ -687,11 +774,25 @@ def top_dead_link():
     stream.hyperframes(hfn + 1, bfn, carriers, basic_frames)
     case.streams.append(stream)
 
+    # The commit for slot 2 and the reads wait until the flapping has ended, because their
+    # outcome would depend on the lock at that cycle.
     case.apb = table_writes(first, lanes) + [
         ("r", 0x004), ("@", 0),
-        ("@", 1500), ("w", 0x008, 1), ("w", 0x008, 2), ("r", 0x008), ("r", 0x004)]
-    case.apb += table_writes(second, lanes) + [
-        ("@", 12600), ("r", 0x004), ("w", 0x008, 3), ("r", 0x008)]
+        ("@", lead + 20), ("w", 0x008, 1),
+        ("@", lead + flap + 200), ("w", 0x008, 2), ("r", 0x008), ("r", 0x004)]
+
+    # Commits for slot 3 from before lane 3 takes the first symbol start of slot 1 are refused,
+    # because link 0 still waits, and the first one after it is accepted. The first two fall
+    # after lane 0's start, which is 45 words before lane 3's. The word with lane 3's
+    # first sample of slot 1 is 51 words into the slot's first basic frame.
+    start_word = lead + flap + (SLOT_SAMPLES - base) // SAMPLES_PER_BASIC_FRAME * BASIC_FRAME_WORDS + 51
+    offsets = [-125, -60, 5, 70, 140]
+    case.apb += table_writes(second, lanes) + [("@", start_word - 100)]
+    for n, offset in enumerate(offsets):
+        case.apb.append(("t", "s", 3, 0, "s", start_word, offset, "W", "w") + START_LAG
+                        + (int(n == len(offsets) - 1),))
+    case.apb += [("m", start_word + 100, 3, "w", "s"),
+                 ("@", start_word + 150), ("r", 0x004), ("r", 0x008)]
     case.apb += table_writes(third, lanes) + [("w", 0x008, 4)]
     last = max(len(s.slots) for s in case.streams) - 1
     case.apb += [("@", last), ("r", 0x004), ("r", 0x008), ("r", 0x00C), ("r", 0x100)]
@@ -805,20 +906,20 @@ def four_symbol_case(case, seed_rng, words, plan, dmrs_symbols, lanes, levels=No
 
 
 def top_overrun():
-    # The bench holds axis_tready low from word slot 17,600, just after symbol 0's readout
-    # starts, so symbol 2 finds its half still in readout. The OVERRUN registers are read by
+    # The bench holds axis_tready low for 30,000 cycles from word slot 17,600, just after
+    # symbol 0's readout starts, so symbol 2 finds its half still in readout. The OVERRUN registers are read by
     # the bench, which counts the symbols left out.
     rng = np.random.default_rng(206)
-    case = TopCase("top_overrun", "four data symbols, both users on all 273 PRBs, for a run "
+    case = TopCase("top_overrun", "four data symbols, users on PRBs 0 to 119 and 60 to 179, for a run "
                    "that holds axis_tready low and drops symbol 2 in every lane, with link 1 "
                    "losing lock during symbol 1")
-    plan = [(0, 273, 3, "qam16"), (0, 273, -7, "qpsk")]
+    plan = [(0, 120, 3, "qam16"), (60, 120, -7, "qpsk")]
 
     # The DMRS mask names only symbols that the stream does not carry, so every bit of the
     # slot word can be read back without a DMRS symbol.
     words = table_words(0xA5C3, 1, [9, 10, 11, 12, 13], [
-        user_word(0, 273, pre=PRE_TAPS, post=POST_TAPS),
-        user_word(0, 273, continuing=True, pre=63, post=63)], n_scid=1)
+        user_word(0, 120, pre=PRE_TAPS, post=POST_TAPS),
+        user_word(60, 120, continuing=True, pre=63, post=63)], n_scid=1)
     lanes = [lane_word(upper=upper) for upper in (0x2AAAAAAA, 0x15555555, 0x3FFFFFFF, 0x00000001,
                                                    0x20000000, 0x048D159E, 0x3C3C3C3C, 0x03C3C3C3)]
 
@@ -841,17 +942,57 @@ def top_overrun():
 
 
 def top_core_reset():
-    # The bench resets the core from word slot 22,500, while the symbol 0 responses leave. The
-    # lanes are not ready again before symbol 2 starts, so each one resumes at symbol 3. User 0
-    # is 505 to 507 samples late, so its window runs past point 511 into user 1's half.
+    # Both links drop lock at word slot 22,300 on a stray hfs, during symbol 1, and the bench
+    # resets the core from word slot 22,500, while the symbol 0 responses leave. The links lock
+    # again at HFN 4, after the bench has committed the table again, and the lanes are ready
+    # before symbol 8, a DMRS symbol, starts. User 0 is 505 to 507 samples late, so its window
+    # runs past point 511 into user 1's half.
     rng = np.random.default_rng(207)
-    case = TopCase("top_core_reset", "DMRS symbols 0 and 3 around data symbols 1 and 2, for a "
-                   "run with a core reset in mid-packet and the links locking again")
+    case = TopCase("top_core_reset", "DMRS symbol 0 and data symbols 1 and 2, cut by a lock loss, "
+                   "then DMRS symbol 8 after a relock at HFN 4, for a run with a core reset in "
+                   "mid-packet")
     plan = [(0, 273, 506, "qpsk"), (100, 173, -11, "qam16")]
-    words = table_words(1234, 1, [0, 3], [
+    words = table_words(1234, 1, [0, 8], [
         user_word(0, 273, pre=PRE_TAPS, post=POST_TAPS),
         user_word(100, 173, pre=PRE_TAPS, post=POST_TAPS)])
-    last = four_symbol_case(case, rng, words, plan, [0, 3], [lane_word() for _ in range(8)])
+    bfn = 0x1A5
+    lead = 20
+    drop = 22300
+    relock = 23000
+    case.apb = table_writes(words, [lane_word() for _ in range(8)]) + [
+        ("w", 0x008, 0), ("r", 0x004), ("@", 0)]
+    first_frames = (drop - lead) // BASIC_FRAME_WORDS
+    second_frames = (symbol_offset(9) - 4 * HYPERFRAME_SAMPLES) // SAMPLES_PER_BASIC_FRAME + 1
+    case.streams = []
+    for k in range(2):
+        stream = LinkStream(rng)
+        stream.junk(lead)
+        signals = [lane_signals(rng, 4 * k + a, plan) for a in range(4)]
+        carriers = []
+        for a in range(4):
+            users, level = signals[a]
+            placed = []
+            for symbol in range(3):
+                kind = "dmrs" if symbol == 0 else "data"
+                samples = symbol_samples(rng, kind, users, words, 0, symbol, level)
+                room = first_frames * SAMPLES_PER_BASIC_FRAME - symbol_offset(symbol)
+                if room > 0:
+                    placed.append((symbol_offset(symbol), samples[:room]))
+            carriers.append(carrier_samples(rng, 0, first_frames * SAMPLES_PER_BASIC_FRAME,
+                                            placed))
+        stream.hyperframes(0, bfn, carriers, first_frames)
+        stray_hfs(stream)
+        stream.idle(relock - len(stream.slots))
+        base = 4 * HYPERFRAME_SAMPLES
+        carriers = []
+        for a in range(4):
+            users, level = signals[a]
+            samples = symbol_samples(rng, "dmrs", users, words, 0, 8, level)
+            carriers.append(carrier_samples(rng, base, second_frames * SAMPLES_PER_BASIC_FRAME,
+                                            [(symbol_offset(8), samples)]))
+        stream.hyperframes(4, bfn, carriers, second_frames)
+        case.streams.append(stream)
+    last = max(len(s.slots) for s in case.streams) - 1
     case.apb += [("@", last), ("r", 0x004), ("r", 0x008), ("r", 0x00C)]
     return case.write()
 

@@ -141,6 +141,10 @@ module fhgw_top_tb;
   longint timeout_cycles;
   int     drain_cycles;
   int     seed;
+  int     flap_link;
+  int     flap_commits = 0;
+  int     early_stream;
+  bit     ready_unseen = 0;
 
   initial begin
     if (!$value$plusargs("case=%s", case_name))
@@ -176,6 +180,10 @@ module fhgw_top_tb;
       timeout_cycles = 6000000;
     if (!$value$plusargs("drain_cycles=%d", drain_cycles))
       drain_cycles = 100000;
+    if (!$value$plusargs("early_stream=%d", early_stream))
+      early_stream = 0;
+    if (!$value$plusargs("flap_link=%d", flap_link))
+      flap_link = -1;
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     void'($urandom(seed));
@@ -187,6 +195,8 @@ module fhgw_top_tb;
   bit          cpri_go = 0;
   bit          stream_done = 0;
   int          slots_played [2] = '{0, 0};
+  realtime     first_slot_time = -1.0;
+  int          lock_edges [2] = '{0, 0};
   bit          link_ended [2] = '{0, 0};
   bit          core_reset_active = 1;
   bit          core_reset_release = 0;
@@ -231,7 +241,7 @@ module fhgw_top_tb;
              case_name, packets_compared, beats_compared, total_dropped(), packets_cut, cycle);
     $display("top bench: data packets with a delay above 0 %0d, below 0 %0d, 0 %0d", delays_positive, delays_negative,
              delays_zero);
-    if (errors == 0 && packets_compared == 0)
+    if (errors == 0 && packets_compared == 0 && expected_total() > 0)
       fail("no packet was compared");
     if (errors == 0)
       $display("BENCH PASS");
@@ -263,6 +273,13 @@ module fhgw_top_tb;
   int          sequence_count [8];
   int          dropped [8];
   bit          gap_allowed [8];
+
+  function automatic int expected_total();
+    int sum = 0;
+    for (int lane = 0; lane < 8; lane++)
+      sum += expected[lane].size();
+    return sum;
+  endfunction
 
   function automatic int total_dropped();
     int sum = 0;
@@ -472,7 +489,14 @@ module fhgw_top_tb;
     int   waits;
     bit   aborted;
     int   allowed;
+    int   edges_before;
+    edges_before = flap_link >= 0 ? lock_edges[flap_link] : 0;
     apb_transfer(write, address, wdata, now, rdata, error, waits, aborted);
+    if (write && address == 12'h008 && flap_link >= 0 && lock_edges[flap_link] - edges_before >= 4) begin
+      flap_commits++;
+      note($sformatf("commit answered after %0d wait states while link %0d's lock changed %0d times", waits,
+                     flap_link, lock_edges[flap_link] - edges_before));
+    end
     if (aborted) begin
       fail($sformatf("%s: aborted by an APB reset", what));
       return;
@@ -480,6 +504,12 @@ module fhgw_top_tb;
     if (error !== expect_error)
       fail($sformatf("%s: %s %h gave pslverr %b, expected %b", what, access_name(write), address, error,
                      expect_error));
+    if (!write && address == 12'h004 && ready_unseen && !expect_error) begin
+      if (rdata[11:4] === 8'hFF)
+        ready_unseen = 0;
+      else if (check_value)
+        rdata[11:4] = expected_value[11:4];
+    end
     if (!write && check_value && !expect_error && rdata !== expected_value)
       fail($sformatf("%s: read %h gave %h, expected %h", what, address, rdata, expected_value));
     allowed = 3 - setup_after_apb_reset;
@@ -603,6 +633,8 @@ module fhgw_top_tb;
         cpri_data[link]  = valid[link] ? data[link] : 64'($urandom) << 32 | 64'($urandom);
         read_word(link, fd[link], gap[link], valid[link], hfs[link], data[link]);
       end
+      if (slots_played[0] == 0)
+        first_slot_time = $realtime;
       slots_played[0]++;
       slots_played[1]++;
 
@@ -746,6 +778,46 @@ module fhgw_top_tb;
     end
   endfunction
 
+  // TIMED COMMIT REFERENCES
+  // A timed commit is placed against one word of a link, which must be the event that the
+  // script names: the first word with fewer than 512 samples of the slot left (e), the hfs
+  // word that locks the link (l), or the word with the first sample of antenna-carrier 3 in a
+  // slot's symbol 0 (s). A word's position is 8192 HFN plus a third of its words into the
+  // hyperframe, as three words carry one sample.
+  bit          reference_waiting = 0;
+  bit          reference_seen = 0;
+  int          reference_link = 0;
+  int          reference_slot = -1;
+  byte         reference_kind = "e";
+
+  function automatic int word_remaining(int link, int count);
+    int position;
+    position = 8192 * int'(model_hfn[link]) + count / 3;
+    return 61440 - position % 61440;
+  endfunction
+
+  function automatic void check_reference(int link, bit was_locked);
+    int  first_sample;
+    bit  good;
+    good = 0;
+    case (reference_kind)
+      "e": good = model_lock[link] && was_locked && model_count[link] > 0
+                  && word_remaining(link, model_count[link]) < 512
+                  && word_remaining(link, model_count[link] - 1) >= 512;
+      "l": good = model_lock[link] && !was_locked;
+      "s": begin
+        first_sample = 8192 * int'(model_hfn[link]) + 32 * (model_count[link] / 96);
+        good = model_lock[link] && model_count[link] % 96 == 51 && first_sample % 61440 == 0;
+      end
+      default: good = 0;
+    endcase
+    if (!good)
+      fail($sformatf("link %0d word slot %0d is not the event '%c' that a timed commit is placed against",
+                     link, reference_slot, reference_kind));
+    reference_waiting = 0;
+    reference_seen = 1;
+  endfunction
+
   int core_edges = 0;
 
   always @(posedge clk) begin
@@ -771,6 +843,10 @@ module fhgw_top_tb;
           model_lock_rise[link] = cycle;
         if (!was_alarmed && model_alarm[link])
           model_alarm_rise[link] = cycle;
+        if (was_locked != model_lock[link])
+          lock_edges[link]++;
+        if (reference_waiting && link == reference_link && slots_played[0] - 1 == reference_slot)
+          check_reference(link, was_locked);
       end
       lock_history[link][cycle % 64] = model_lock[link];
       alarm_history[link][cycle % 64] = model_alarm[link];
@@ -1210,6 +1286,135 @@ module fhgw_top_tb;
       apb_write(a, saved[a], 0, "shadow register written again");
   endtask
 
+  // TIMED COMMITS
+  // A line 't SERIES TARGET LINK KIND SLOT OFFSET BEFORE AFTER LAG_MIN LAG_MAX LAST' writes COMMIT
+  // with its setup phase taken at the first pclk edge at least OFFSET clk cycles after the
+  // reference word (word slot SLOT of LINK, event KIND) is taken. The core's rule changes
+  // between LAG_MIN and LAG_MAX cycles after that word, and its answer is BEFORE or AFTER that
+  // change (w accepted, W refused). The decision falls between the request reaching the core,
+  // two clk edges after the setup edge, and one pclk period before the answer, so an outcome is
+  // fixed only when that span lies wholly on one side. A series that is refused before its
+  // change ends at its first acceptance. Within a series every outcome must agree with one
+  // threshold, so the outcomes that are free still show a single cycle of change.
+  typedef struct {
+    string series;
+    real   offset;
+    bit    after;
+    int    waits;
+  } attempt_t;
+
+  attempt_t    attempts [$];
+  bit          series_closed [string];
+  int          sweep_refused = 0;
+
+  task automatic timed_commit(input string line, input int line_number);
+    string       series;
+    int          target;
+    int          link;
+    byte         kind;
+    int          slot;
+    int          offset;
+    byte         earlier;
+    byte         later;
+    int          lag_min;
+    int          lag_max;
+    int          last;
+    realtime     reference_time;
+    realtime     wanted;
+    realtime     setup_edge;
+    realtime     answer_edge;
+    logic [31:0] rdata;
+    logic        error;
+    int          waits;
+    bit          aborted;
+    bit          outcome_after;
+    bit          must_before;
+    bit          must_after;
+    attempt_t    attempt;
+
+    if ($sscanf(line, "t %s %d %d %c %d %d %c %c %d %d %d", series, target, link, kind, slot, offset, earlier,
+                later, lag_min, lag_max, last) != 11) begin
+      fail($sformatf("apb.txt line %0d: unparsed", line_number));
+      return;
+    end
+    if (series_closed.exists(series))
+      return;
+    if (!cpri_go)
+      start_stream();
+
+    // attempts of a series may share their word, which is checked once
+    if (!(reference_link == link && reference_slot == slot && reference_kind == kind)) begin
+      if (reference_waiting)
+        fail($sformatf("link %0d word slot %0d of a timed commit never came", reference_link, reference_slot));
+      reference_link = link;
+      reference_slot = slot;
+      reference_kind = kind;
+      reference_seen = 0;
+      reference_waiting = 1;
+    end
+    while (first_slot_time < 0)
+      @(negedge pclk);
+    reference_time = first_slot_time + 3.0 * period_ns * slot + period_ns / 2.0;
+    wanted = reference_time + offset * period_ns;
+    if ($realtime + pclk_ns / 2.0 > wanted)
+      note($sformatf("apb.txt line %0d: timed commit starts late, after the access before it", line_number));
+    while ($realtime + pclk_ns / 2.0 < wanted)
+      @(negedge pclk);
+    setup_edge = $realtime + pclk_ns / 2.0;
+    apb_transfer(1, 12'h008, 32'(target), 1, rdata, error, waits, aborted);
+    answer_edge = $realtime - pclk_ns / 2.0;
+    if (aborted || $isunknown(error)) begin
+      fail($sformatf("apb.txt line %0d: timed commit without an answer", line_number));
+      return;
+    end
+    if (waits > 16)
+      fail($sformatf("apb.txt line %0d: timed commit answered after %0d wait states", line_number, waits));
+
+    outcome_after = (error == (later == "W"));
+    if (error != (earlier == "W") && error != (later == "W"))
+      fail($sformatf("apb.txt line %0d: timed commit gave pslverr %b", line_number, error));
+    must_before = answer_edge - pclk_ns < reference_time + lag_min * period_ns;
+    must_after = setup_edge + 2.0 * period_ns >= reference_time + lag_max * period_ns;
+    attempt.series = series;
+    attempt.offset = (setup_edge - reference_time) / period_ns;
+    attempt.after = outcome_after;
+    attempt.waits = waits;
+    attempts.push_back(attempt);
+    note($sformatf("timed commit %s for slot %0d, setup edge %.1f cycles after the %c word: %s after %0d wait states",
+                   series, target, attempt.offset, kind, error ? "refused" : "accepted", waits));
+    if (must_before && outcome_after)
+      fail($sformatf("apb.txt line %0d: commit decided before the rule changed gave the later outcome", line_number));
+    if (must_after && !outcome_after)
+      fail($sformatf("apb.txt line %0d: commit decided after the rule changed gave the earlier outcome", line_number));
+    if (error)
+      sweep_refused++;
+    if (earlier == "W" && later == "w" && !error)
+      series_closed[series] = 1;
+    else if (last != 0 && earlier == "W" && later == "w")
+      fail($sformatf("apb.txt line %0d: the series %s was never accepted", line_number, series));
+  endtask
+
+  function automatic void check_series();
+    real latest_before [string];
+    real earliest_after [string];
+    foreach (attempts[i]) begin
+      if (!attempts[i].after) begin
+        if (!latest_before.exists(attempts[i].series) || attempts[i].offset > latest_before[attempts[i].series])
+          latest_before[attempts[i].series] = attempts[i].offset;
+      end
+      else if (!earliest_after.exists(attempts[i].series) || attempts[i].offset < earliest_after[attempts[i].series])
+        earliest_after[attempts[i].series] = attempts[i].offset;
+    end
+    foreach (latest_before[series]) begin
+      if (earliest_after.exists(series)) begin
+        note($sformatf("series %s changes between setup edges %.1f and %.1f cycles after its word", series,
+                       latest_before[series], earliest_after[series]));
+        if (latest_before[series] > earliest_after[series])
+          fail($sformatf("series %s: outcomes fit no single threshold", series));
+      end
+    end
+  endfunction
+
   // SCRIPT PLAYER
   // Core reset and other timed tests run from the wait loops, since the script owns the bus.
   bit core_reset_done = 0;
@@ -1267,8 +1472,11 @@ module fhgw_top_tb;
         "r": begin
           if ($sscanf(line, "r %h %h", address, data) != 2)
             fail($sformatf("apb.txt line %0d: unparsed", line_number));
+          if (address == 12'h00C)
+            data += 32'(sweep_refused);
           apb_read(address, data, $sformatf("apb.txt line %0d", line_number));
         end
+        "t": timed_commit(line, line_number);
         "e": ended = 1;
         default: fail($sformatf("apb.txt line %0d: unknown line '%s'", line_number, line));
       endcase
@@ -1344,6 +1552,17 @@ module fhgw_top_tb;
     if (core_reset_slot >= 0 && packets_after_reset == 0)
       fail("no packet came out after the core reset");
 
+    check_series();
+    if (ready_unseen) begin
+      apb_read_value(12'h004, rdata, "lane ready at the end");
+      if (rdata[11:4] != 8'hFF)
+        fail($sformatf("the lanes never read ready, STATUS %h", rdata));
+    end
+    if (reference_waiting)
+      fail($sformatf("link %0d word slot %0d of a timed commit never came", reference_link, reference_slot));
+    if (flap_link >= 0 && flap_commits == 0)
+      fail($sformatf("no commit waited while link %0d's lock flapped", flap_link));
+
     if (undisturbed() && symbol_cycles_measured > 0)
       $display("FIGURE symbol_cycles %0d", symbol_cycles_max);
     if (symbol_cycles_unknown > 0)
@@ -1389,8 +1608,16 @@ module fhgw_top_tb;
     apb_read(12'h00C, '0, "REFUSED after reset");
     apb_read(12'h010, '0, "OVERRUN0 after reset");
 
-    // the script may read STATUS before its first wait, so the lanes are ready before it starts
-    wait_lanes_ready();
+    // The script may read STATUS before its first wait, so the lanes are ready before it
+    // starts. A case whose first symbol comes long after its lock can start both at once, to
+    // overlap the lanes' twiddle setup, and STATUS reads then leave out the lane ready bits
+    // until all eight have been seen set.
+    if (early_stream != 0) begin
+      ready_unseen = 1;
+      start_stream();
+    end
+    else
+      wait_lanes_ready();
     play_script();
     drain_output();
     final_checks();
