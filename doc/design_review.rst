@@ -72,7 +72,7 @@ open.
        after next overwrote the half being read.
      - serious
      - Each half carries its symbol's table. A lane drops a symbol whose half is not free and counts it.
-     - top bench run ``top_overrun``, ``axis_tready`` low for 20,000 cycles
+     - top bench run ``top_overrun``, ``axis_tready`` low for 30,000 cycles
    * - DR-10
      - A data symbol ahead of the slot's first DMRS used the delay of the comb position, not of the user, and delays
        stayed valid across reset and lock loss.
@@ -108,7 +108,9 @@ open.
        link lost its next table.
      - serious
      - Commits are tracked per link, an unlocked link does not count, and a link's lanes are reloaded when it relocks.
-     - top bench, case ``top_relock``. Case ``top_dead_link`` exists but is in no run, since the run list is full
+     - top bench runs ``top_relock`` and ``top_dead_link`` (link 1 silent while link 0 commits, promotes and commits
+       again, then link 1 locks with a commit pending). Link 1 is also silent through the sweep of
+       ``top_commit_margin``
    * - R2-4
      - Two users sharing every PRB each need their own ramp, but the plan sent each bin once.
      - serious
@@ -119,8 +121,10 @@ open.
        the old table and symbols 1 to 13 the new one.
      - serious
      - A commit is refused when fewer than 512 samples of the slot before the target remain.
-     - top bench, case ``top_commit`` (accepted with 726 samples left). The refusal below 512 is in case
-       ``top_commit_margin``, which no run plays yet
+     - top bench run ``top_commit`` (accepted with 726 samples left, and slot 2 symbol 0 runs the new table). Run
+       ``top_commit_margin`` sweeps a commit for the next slot over four successive cycles around the first word with
+       fewer than 512 samples left: accepted with its setup edge 2.1 and 1.1 cycles before that word, refused 0.1 cycles
+       before and 0.9 after it (run bench-1). That run plays no symbol of the target slot
    * - R2-6
      - Under back-pressure a later DMRS symbol changed the held delay while a data symbol was still being read out, and
        overwrote the pilot store before its response was sent.
@@ -226,8 +230,10 @@ open.
      - serious
      - A link counts as locked only from the start of its rewrite, and commits wait from cycle 3. A commit decided
        earlier writes only the other link. The rewrite always starts in cycle 6, with its commit word in cycle 17.
-     - trace of ``top_relock`` (cycles 7, 17, 24 and 27 at every relock). Model test of a commit just after a relock.
-       No bench run places a commit in that window.
+     - top bench run ``top_commit_margin``: timed commits across each lock, for slot 0 at HFN 7 and slot 1 at HFN 8
+       (distance 0 once the link counts), accepted up to 2.8 and 2.4 cycles before the ``hfs`` word and refused
+       from 1.8 and 1.4 cycles before it (run bench-1). The stale slot would refuse these commits too, and no symbol
+       follows these locks, so the commit word ahead of the first sample still rests on the trace of ``top_relock``
    * - R4-3
      - Whether a commit word with bit 5 set, or ``in_lock`` low, cancels a target armed in the lanes was not stated.
        With a target left armed, a relock in the target slot promoted a half-written next copy.
@@ -241,7 +247,8 @@ open.
      - minor
      - Lock loss ends a write at once. A link rewrites at most once ahead of a waiting commit, so a commit is decided
        within 62 cycles.
-     - no directed run yet
+     - top bench run ``top_dead_link`` with ``+flap_link=0``: link 0 gets an ``hfs`` on 120 words in a row, and the
+       commit written meanwhile saw 26 lock changes and was answered after 4 wait states (run bench-1)
    * - R4-5
      - The plan's relock rule had no case for no held bank, so a relock in slot 10 after a commit for slot 7 had
        promoted would have flipped to the old table.
@@ -255,7 +262,9 @@ open.
      - serious
      - The wait ends at the ``in_sym_start`` that the top sends to the link's last lane (3 or 7), and a new commit's
        first word reaches the lanes at least six cycles after it.
-     - model test of a commit in that window, which the previous model accepts. No bench run places a commit there.
+     - top bench run ``top_dead_link``: timed commits for slot 3 with setup edges 121.3 and 54.9 cycles before the
+       word with lane 3's first sample of slot 1, both after lane 0's start, are refused, and one 11.5 cycles after it
+       is accepted. Lane 3 then sends slot 1 symbol 0 with the promoted table (run bench-1). Model test of the window
    * - R4-7
      - The plan's held-delay rule left out the exception for a DMRS symbol dropped by an overrun.
      - minor

@@ -1,0 +1,138 @@
+Top bench: commit timing runs and shorter cases
+===============================================
+
+Five rows of the design review rested on the model or on one trace of ``top_relock``: the per-link dead-link rule
+(R2-3), the refusal of a commit within 512 samples of its slot (R2-5), a commit that meets a relock (R4-2), a commit
+while a lock flaps (R4-4) and a commit between lane 0's and lane 3's first symbol start of the target slot (R4-6). The
+cases ``top_dead_link`` and ``top_commit_margin`` existed but were in no run. At the same time the five top runs took
+47 s against the bench's 40 s::
+
+    PASS  bench        9 of 9 items passed, 48 s
+            note: the runs took 47 s in all; over 40 s makes gatesim and mutants slow
+
+Timed commits
+-------------
+
+A commit near a limit cannot be placed from the script's word-slot marks, because the APB access starts at the next
+``pclk`` edge and the request crosses to the core through two flops. The bench now has timed commits: the setup phase
+is taken at the first ``pclk`` edge at least a given number of cycles after one word of a link, and the bench checks
+that this word is the named event (the first word with fewer than 512 samples of its slot left, a locking ``hfs``, or
+lane 3's first sample of a slot). The bench cannot see the decision cycle. It fixes an outcome only where the whole
+span from the request's arrival to one ``pclk`` period before the answer lies on one side of the change, and requires
+every outcome of a series to fit one cycle of change. The test cases README gives the line format.
+
+The APB clock runs 113 periods in 1,250 core cycles. Each approach of ``top_commit_margin`` lasts 36,249 cycles, so
+its commits meet the words one core cycle later in every approach, and four approaches give four successive cycles.
+Each sweep commit is placed where either outcome leaves the same tables, because the shadow table is the active one.
+
+Runs added
+----------
+
+* ``top_commit_margin``: four approaches of link 0 to the end of slot 0 with link 1 silent. A commit for slot 1
+  around the limit word, and commits around each relock at HFN 7 (slot 0, target 0) and HFN 8 (slot 1, target 1),
+  which the core refuses once the lock counts. Past the last limit a commit for slot 2 is accepted.
+* ``top_dead_link +flap_link=0``: link 0 gets an ``hfs`` on 120 words in a row while the first commit waits, and the
+  bench requires a commit that saw at least four lock changes. Commits for slot 3 are timed from before lane 0's
+  first start of slot 1 until one is accepted after lane 3's.
+
+The sweep results of this run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Series
+     - Setup edges (cycles after the word) and outcome
+     - Change
+   * - ``e``, commit for slot 1 at the 512-sample limit
+     - -2.1 and -1.1 accepted, -0.1 and +0.9 refused
+     - between -1.1 and -0.1
+   * - ``l7``, commit for slot 0 at the lock at HFN 7
+     - -4.8, -3.8 and -2.8 accepted, -1.8 refused
+     - between -2.8 and -1.8
+   * - ``l8``, commit for slot 1 at the lock at HFN 8
+     - -2.4 accepted, -1.4 and -0.4 refused
+     - between -2.4 and -1.4
+   * - ``s``, commit for slot 3 at lane 3's start
+     - -121.3 and -54.9 refused, +11.5 accepted
+     - between -54.9 and +11.5
+   * - flapping lock
+     - accepted after 4 wait states, 26 lock changes meanwhile
+     - --
+
+The three ``s`` outcomes are fixed by the bench's rule, so a commit accepted in the window of R4-6 fails the run. The
+``e``, ``l7`` and ``l8`` outcomes lie within the crossing's span and are held only to a single cycle of change.
+
+Shorter cases
+-------------
+
+* ``top_workload`` plays DMRS symbol 0 and data symbol 1, no longer data symbol 2. ``bench_symbol_cycles`` stays at
+  38,440, from the data symbol with both users on all 273 PRBs.
+* ``top_core_reset`` drops both links on a stray ``hfs`` before the core reset and relocks them at HFN 4, where DMRS
+  symbol 8 starts 2,368 samples after the lock, in place of resuming at symbol 3 of HFN 0.
+* ``top_overrun`` has its users on 120 PRBs each, for a shorter readout, and holds ``axis_tready`` low for 30,000
+  cycles so that symbol 2 is still dropped in every lane.
+* ``top_commit``, ``top_commit_margin`` and ``top_dead_link`` run with ``+early_stream=1``. Their first symbol comes
+  long after the first lock, so the stream starts while the lanes set up their twiddle tables, and STATUS reads leave
+  out the ready bits until all eight are seen set.
+
+The bench also accepts a case that expects no packet, and it adds the refusals of timed commits to every ``REFUSED``
+that it reads.
+
+Results
+-------
+
+``signoff run signoff/fhgw_top.toml --only bench,coverage,mutants -j 3 --out build/so_top``, bench and coverage::
+
+    PASS  coverage     3 of 3 items passed, 162 s
+    PASS  bench        11 of 11 items passed, 175 s
+            note: the runs took 42 s in all; over 40 s makes gatesim and mutants slow
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Before (us simulated, s)
+     - After (us simulated, s)
+   * - ``top_workload``
+     - 162, 8.7
+     - 126, 7.6
+   * - ``top_commit``
+     - 153, 7.2
+     - 139, 5.9
+   * - ``top_relock``
+     - 195, 10.1
+     - 195, 5.8
+   * - ``top_overrun``
+     - 198, 10.8
+     - 184, 5.9
+   * - ``top_core_reset``
+     - 196, 10.0
+     - 170, 8.0
+   * - ``top_commit_margin``
+     - not run
+     - 134, 5.5
+   * - ``top_dead_link``
+     - not run
+     - 125, 5.7
+   * - all runs
+     - 904, 47
+     - 1,073, 42
+
+The bench ran at 18 to 37 us of simulated time a second depending on the machine's load, so the seconds vary far more
+than the simulated time. An earlier pass on a busier machine, with ``top_overrun`` still at 198 us, took 50 s.
+
+Not met and not run
+-------------------
+
+* The budget is not met. The runs hold 1,073 us of simulated time, which is 42 to 53 s at the speeds seen, against
+  40 s and the aim of 32 s on a loaded machine. That aim needs about 650 us. The floor is set by whole symbol periods
+  (35.7 us each), the lanes' twiddle setup of 15.7 us at the start of each run that cannot overlap its stream, and
+  the four approaches of the sweep (33 us each). Meeting it would take dropping or merging runs, which was not done.
+* ``top_workload`` no longer shows a data symbol following a data symbol. ``top_overrun`` plays four in a row.
+* The sweeps of ``top_commit_margin`` play no symbol of the target slot, so that a commit accepted at the limit
+  reaches every lane before slot 1 rests on ``top_commit`` (accepted with 726 samples left). The stale slot of R4-2
+  would refuse the ``l7`` and ``l8`` commits too, so those commits do not tell it from the fix.
+* The mutant check of this state was still running when this record was written.
+* Checks seen to fail on bad input: a timed commit placed one word slot off its limit word (``link 0 word slot 10962
+  is not the event 'e'``), and the ``s`` series with its outcomes swapped (``commit decided before the rule changed
+  gave the later outcome``, ``series s: outcomes fit no single threshold``).
