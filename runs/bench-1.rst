@@ -134,5 +134,6 @@ Not met and not run
   would refuse the ``l7`` and ``l8`` commits too, so those commits do not tell it from the fix.
 * The mutant check of this state was still running when this record was written.
 * Checks seen to fail on bad input: a timed commit placed one word slot off its limit word (``link 0 word slot 10962
-  is not the event 'e'``), and the ``s`` series with its outcomes swapped (``commit decided before the rule changed
-  gave the later outcome``, ``series s: outcomes fit no single threshold``).
+  is not the event 'e'``), the ``s`` series with its outcomes swapped (``commit decided before the rule changed
+  gave the later outcome``, ``series s: outcomes fit no single threshold``), and the ``e`` series moved 11 cycles
+  later (``series e never changed its outcome``).

@@ -1331,6 +1331,7 @@ module fhgw_top_tb;
     bit          must_before;
     bit          must_after;
     attempt_t    attempt;
+    string       verdict;
 
     if ($sscanf(line, "t %s %d %d %c %d %d %c %c %d %d %d", series, target, link, kind, slot, offset, earlier,
                 later, lag_min, lag_max, last) != 11) begin
@@ -1380,8 +1381,9 @@ module fhgw_top_tb;
     attempt.after = outcome_after;
     attempt.waits = waits;
     attempts.push_back(attempt);
+    verdict = error ? "refused" : "accepted";
     note($sformatf("timed commit %s for slot %0d, setup edge %.1f cycles after the %c word: %s after %0d wait states",
-                   series, target, attempt.offset, kind, error ? "refused" : "accepted", waits));
+                   series, target, attempt.offset, kind, verdict, waits));
     if (must_before && outcome_after)
       fail($sformatf("apb.txt line %0d: commit decided before the rule changed gave the later outcome", line_number));
     if (must_after && !outcome_after)
@@ -1404,6 +1406,13 @@ module fhgw_top_tb;
       end
       else if (!earliest_after.exists(attempts[i].series) || attempts[i].offset < earliest_after[attempts[i].series])
         earliest_after[attempts[i].series] = attempts[i].offset;
+    end
+    // every series is placed to cross its change, so one that shows a single outcome has moved
+    foreach (attempts[i]) begin
+      if (!latest_before.exists(attempts[i].series) || !earliest_after.exists(attempts[i].series)) begin
+        fail($sformatf("series %s never changed its outcome", attempts[i].series));
+        break;
+      end
     end
     foreach (latest_before[series]) begin
       if (earliest_after.exists(series)) begin
