@@ -322,3 +322,4 @@ Records
 * ``eco-lane-word.rst``: lane word bits 31 to 24 at the pins of all eight lane placements of the frozen top.
 * ``eco-synth-1.rst``: synthesis of the noise threshold ECO, its cell count and the reserved area.
 * ``eco-signoff-1.rst``: bench, coverage and mutants of the ECO lane, runs N1 and N2.
+* ``bench-1.rst``: the top bench's commit timing runs and shorter cases.
