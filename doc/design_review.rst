@@ -6,8 +6,8 @@ recomputing its budgets. A second reading of the plan against the requirements a
 found while the reference model was written. The revised specification then had its own review, which worked cases
 through the changed parts and gave R3-1 to R3-12. The fixes of R3-2 (the slot table) and R3-3 (the delay in each
 data section) had a review of their own in the same way, which gave R4-1 to R4-10. Every row held for the specification as it then stood. The fix is
-what the specification now says, and the last column names the bench run or sign-off item that shows it. No row is
-open.
+what the specification now says, and the last column names the bench run or sign-off item that shows it. No row up
+to R4-10 is open.
 
 .. list-table::
    :header-rows: 1
@@ -279,3 +279,78 @@ open.
      - note
      - The integration notes say how the DU reads these fields.
      - none needed
+
+Noise threshold ECO
+-------------------
+
+The plan of the noise threshold ECO (design plan, "Noise threshold ECO", and the lane word in the interface
+description) had a review of its own in the same way. Cases were worked through the field, the floor and keep rule,
+both passes on the pilot store, the cycle count, the floorplan and scan, and gave E-1 to E-5. These rows are open,
+because their fixes are proposed and not yet in the plan.
+
+What held is summarized here rather than listed. The widest windows add 3 x 254 + 65 = 827 cycles, which gives 25,266
+from the frozen lane's 24,439 (run S6) and 25,561 from the plan's own budget of 24,734, both under the specification's
+bound of 25,830. At ``M`` = 255 and full-scale powers ``M S`` stays below 2^50 and ``T`` below 2^35, so the stated
+widths and the 37 division steps hold. For valid users the floor pass counts each point of ``W`` once, also when the
+windows overlap, wrap or share every pilot-store word.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E-1
+     - The plan keeps the frozen tests and changes nothing at the top, but the top's sustained workload (case
+       ``top_workload``) commits ``LANE3`` = 0xAB000003. On a top with ECO lanes, lane 3 runs DMRS symbol 0 with ``M`` =
+       171 (10.7 times the floor) and windows of 4 and 12 taps, so its response leaves about 167 cycles later. The
+       model of the ECO lane, run on this case, gives a lane 3 response packet that differs from the frozen one in
+       2,725 of its 7,660 bytes. The frozen expected packets then fail, and the top cannot be re-signed on its own
+       workload.
+     - serious
+     - The plan states how the top is re-signed. With ECO lanes the top bench takes its expected packets from the
+       model of the ECO lane, as a test change in the ECO's patch. ``top_workload`` keeps ``M`` = 171 in lane 3, so
+       one placement runs the threshold and seven run with the field at 0.
+     - to be added (top bench, ``top_workload`` on the top with ECO lanes)
+   * - E-2
+     - The gate pass reads a word every second cycle on the pilot store's first port and writes it back, but the plan
+       gives the write no cycle. Each ``fakeram_256x128`` has a single port. With the frozen eight cycles from operand
+       read to write-back (DR-4), the write of residue ``r`` falls in the cycle that reads residue ``r + 4``, nearly
+       always in the same macro. That is 250 of the 254 words of the widest windows. Every even distance collides and
+       every odd one fits.
+     - minor
+     - The plan fixes the gate pass's distance from read to write at an odd number of cycles (nine, with one more
+       register), so the writes take the cycles between reads. The pass stays at ``2 L`` cycles and its drain.
+     - lane case ``lane_noise_wide`` on the ECO lane. An assertion of at most one access per macro and cycle is to
+       be added.
+   * - E-3
+     - A residue of user 1 that lies in user 0's range is skipped, but the plan does not ask user 0 to be valid. Take
+       user 1 alone (peak 1,029, 4 and 12 taps) with user 0's fields left at 63 and 63 and its search peak at 3. All 17
+       residues of user 1 lie in that range, so none of its window points is counted or gated. ``C`` is 2,048
+       instead of 2,031, ``S`` holds the peak's own power, and no tap is zeroed.
+     - minor
+     - The rule reads "in the window residues of user 0 when user 0 is valid", in the floor pass and in the gate pass.
+     - to be added (user 0 not valid, its search peak on user 1's residues)
+   * - E-4
+     - The ECO adds about 200 flops and keeps every pin. They are eight bits in each of the six table copies and
+       ``noise_gate``'s 43-bit sum, window count, 51-bit product, 37-bit quotient and residue address. The plan puts
+       none of them on a scan chain. Left out, they break full scan. Stitched into the lane's eight chains, they
+       lengthen chains 0 to 15 of the top, which the frozen top's scan shift simulation does not cover.
+     - minor
+     - The ECO script stitches the new flops into the lane chain that runs nearest to them, with ``scan_in`` and
+       ``scan_out`` where they are. The scan shift simulation runs on the ECO lane and on the top with ECO lanes.
+     - to be added (scan shift simulation of the ECO lane and top)
+   * - E-5
+     - The plan calls the pilot store a facing pair and gives only the reserved area's width. The floorplan places
+       both pilot macros with their pins east, and the reserved area is 20 by 54 um (1,080 um2), from 30 um above the
+       core's south edge to the top of the store. The west macro's port registers sit in the strip between the
+       macros, whose only wide opening is its north end, so the wires from ``noise_gate`` to them run about 140 um
+       around the store.
+     - note
+     - The plan describes the store as placed and gives the area. At the kit's average wire RC a 140 um wire adds
+       about 55 ps (estimate), which leaves these register-to-register paths well inside 904 ps, so no design change
+       is needed.
+     - to be added (sign-off ``timing`` of the ECO lane)
