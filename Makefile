@@ -307,14 +307,19 @@ doc/fhgw_top_placed.png: $(TOP)/3_3_place.odb
 	openroad -threads $(THREADS) -no_init -no_splash -exit flow/picture.tcl > $(TOP)/picture.log 2>&1 || (tail -20 $(TOP)/picture.log; exit 1)
 
 doc/fhgw_lane_routed.png: $(LANE)/6_final.odb
-	QT_QPA_PLATFORM=offscreen PICTURE_ROUTED=1 PICTURE_DEF=$(LANE)/6_final.def PICTURE_PNG=$@ PICTURE_WIDTH=320 \
+	QT_QPA_PLATFORM=offscreen PICTURE_ROUTED=1 PICTURE_DEF=$(LANE)/6_final.def PICTURE_PNG=$@ PICTURE_WIDTH=480 \
 	openroad -threads $(THREADS) -no_init -no_splash -exit flow/picture.tcl > $(LANE)/picture_routed.log 2>&1 || (tail -20 $(LANE)/picture_routed.log; exit 1)
 
 doc/fhgw_top_routed.png: $(TOP)/6_final.odb
 	QT_QPA_PLATFORM=offscreen PICTURE_ROUTED=1 PICTURE_LEFS=$(LANE_LEF) PICTURE_DEF=$(TOP)/6_final.def PICTURE_PNG=$@ PICTURE_WIDTH=800 \
 	openroad -threads $(THREADS) -no_init -no_splash -exit flow/picture.tcl > $(TOP)/picture_routed.log 2>&1 || (tail -20 $(TOP)/picture_routed.log; exit 1)
 
-pictures: doc/fhgw_lane_placed.png doc/fhgw_top_placed.png doc/fhgw_lane_routed.png doc/fhgw_top_routed.png
+# The whole top from its GDS, with the lanes' contents, drawn by KLayout.
+doc/fhgw_top_gds.png: $(VIEWS)/fhgw_top.gds flow/gds_picture.py
+	PICTURE_GDS=$< PICTURE_PNG=$@ PICTURE_WIDTH=600 $(PYTHON_EXE) flow/gds_picture.py > $(TOP)/picture_gds.log 2>&1 \
+	|| (tail -20 $(TOP)/picture_gds.log; exit 1)
+
+pictures: doc/fhgw_lane_placed.png doc/fhgw_top_placed.png doc/fhgw_lane_routed.png doc/fhgw_top_routed.png doc/fhgw_top_gds.png
 
 # CHECKS
 check-floorplan: $(LANE)/3_3_place.odb $(TOP)/3_3_place.odb

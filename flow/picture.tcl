@@ -4,8 +4,9 @@ if {[info exists ::env(PICTURE_LEFS)]} {
 }
 read_def $::env(PICTURE_DEF)
 
-# Cells, macros and pins only, since the grid and the wires would hide them. A routed layout shows its signal and
-# clock wires instead, without the fillers that cover every free site.
+# Cells, macros and pins only, since the grid and the wires would hide them. A routed layout adds its clock wires,
+# and leaves out the fillers that cover every free site, so that the macros, the strips' cells and the empty
+# reserved area stay visible.
 set routed [expr {[info exists ::env(PICTURE_ROUTED)] && $::env(PICTURE_ROUTED)}]
 set view {
     gui::fit
@@ -18,8 +19,6 @@ set view {
     gui::set_display_controls "Misc/Detailed view" visible true
     if {$routed} {
         gui::set_display_controls "Instances/Physical/*" visible false
-        gui::set_display_controls "Instances/StdCells/*" visible false
-        gui::set_display_controls "Nets/Signal" visible true
         gui::set_display_controls "Nets/Clock" visible true
         gui::set_display_controls "Shape Types/Routing/*" visible true
     }

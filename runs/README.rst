@@ -298,6 +298,56 @@ rows time ideal clocks. A dash means the stage did not produce that figure.
      - --
      - --
      - --
+   * - R15
+     - 4c72445
+     - lane
+     - routed, 211.68 um outline, SLVT clock tree (flow's extraction)
+     - +24.1
+     - 0
+     - +15.0 (FF)
+     - 0 (first route 50,155)
+     - 0
+     - 8,002 (15,450)
+   * - R15
+     - 4c72445
+     - top
+     - routed, clock from the north, CPRI capture 35 ps early, eight-row grid stacks (flow's extraction)
+     - +27.0
+     - 0
+     - +7.4 (FF)
+     - 0
+     - 0
+     - --
+   * - SL1
+     - 4c72445
+     - both
+     - sign-off slack and electrical alone on R15; PASS at both levels, CPRI setup +27.4 at SS
+     - +28.8 lane, +27.4 top
+     - 0
+     - +14.5 lane, +7.2 top (FF)
+     - --
+     - --
+     - --
+   * - R16
+     - 43783a4
+     - lane
+     - routed after the RTL change of d506c71 (flow's extraction)
+     - +8.3
+     - 0
+     - +10.9 (FF)
+     - 0 (first route 48,685)
+     - 0
+     - 7,877 (15,450)
+   * - R16
+     - 43783a4
+     - top
+     - routed after the RTL change of f12a94e (flow's extraction); CPRI +16.5 setup, +13.6 hold
+     - +15.5
+     - 0
+     - +8.9 (FF)
+     - 0
+     - 0
+     - --
 
 Records
 -------
@@ -323,3 +373,4 @@ Records
 * ``eco-synth-1.rst``: synthesis of the noise threshold ECO, its cell count and the reserved area.
 * ``eco-signoff-1.rst``: bench, coverage and mutants of the ECO lane, runs N1 and N2.
 * ``bench-1.rst``: the top bench's commit timing runs and shorter cases.
+* ``window-1.rst``: the CPRI window and the clock trees' insertion, layouts R15 and R16, run SL1.

@@ -60,4 +60,29 @@ registers at 515.7 ps (SS) and 345.4 ps (FF) on average, the capture flops 29.9 
 The tree builder makes the early flops early partly by delaying the other registers: with the early capture the mean
 rose by 21 ps at SS. Only the layout with all three changes was routed.
 
-Not run: the sign-off command's whole runs of R15, which the closing sign-off run gives.
+The sign-off command's slack and electrical checks alone on R15 (run SL1, ``--only slack,electrical``) passed at both
+levels: the lane at +28.8 ps of setup and +14.5 ps of hold, the top at +27.4 ps of setup on the CPRI inputs (SS) and
++7.2 ps of hold (FF, inside the compressor); no CPRI input is among the ten worst hold paths there. The project's own
+report on SL1's parasitics gives the CPRI inputs +22.6 ps of setup and +13.3 ps of hold.
+
+The RTL change that followed (d506c71, f12a94e) moved synthesis's netlists, and the rebuilt layout R16 reads, by the
+flow's extraction, +8.3 ps of setup in the lane and +15.5 ps at the top, with +16.5 ps of setup and +13.6 ps of hold
+on the CPRI inputs and the top's registers at 501.6 ps (SS) and 334.3 ps (FF) on average.
+
+.. list-table:: Before and after
+   :header-rows: 1
+
+   * - Figure
+     - R14 (frozen RTL, sign-off S7)
+     - R16 (flow)
+   * - top register insertion, SS
+     - about 780 ps
+     - 501.6 ps mean
+   * - lane tree at the clock-tree stage
+     - 345.4 to 364.6 ps
+     - 255.7 to 271.6 ps
+   * - CPRI setup at SS / hold at FF
+     - +1.4 / +0.15 ps
+     - +16.5 / +13.6 ps
+
+Not run here: the whole sign-off of R16, which the closing run gives.
