@@ -47,11 +47,14 @@ Clocks and resets
   be reset by the same ``rst_n``, so a partial packet is never joined to the next one.
 * ``axis_tready`` drives only flops. A long low ``axis_tready`` makes lanes drop whole symbols, counted in ``OVERRUN0``
   to ``OVERRUN7``.
+* ``clk`` enters on the north edge, on the centre line of the channel between lanes 1 and 2, beside the APB pins.
+  The top's registers sit about 500 ps (SS) and 335 ps (FF) after that pin, and each lane's clock pin earlier by the
+  lane's own insertion delay.
 * The CPRI inputs are timed against the mean clock arrival of the top's registers, with 588 ps of input delay at most
-  and 0 at least. The window is narrow at these ports: at the frozen layout's sign-off, hold at FF is met by a few
-  tenths of a picosecond, because 5% OCV on about 450 ps of clock insertion at FF takes most of it. The PCS must not
-  change its outputs earlier than the top's mean clock edge, and a chip-level skew that brings the PCS's clock earlier
-  than the top's eats directly into hold.
+  and 0 at least. The 132 flops that take the CPRI words are clocked about 30 ps (SS) and 16 ps (FF) before that mean,
+  which the plan explains. The PCS must not change its outputs earlier than the top's mean clock edge, and a
+  chip-level skew that brings the PCS's clock earlier than the top's eats directly into hold. The window that the
+  layout leaves is given in the run records (``runs/window-1.rst``) and in the README's table.
 
 Packets at the DU
 -----------------
