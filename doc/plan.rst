@@ -338,8 +338,10 @@ signal pins, six M5 tracks (0.288 um) apart, need 64.5 um of those 90 um.
 * The eight data-store macros stand upright along the north edge in four facing pairs. A pair is one macro flipped with
   its pins east, a 12 um strip and one macro with its pins west, 45.4 um in all, and four pairs take 181.8 um. The strip
   holds its pair's bank select and read and write registers.
-* The pilot store is a facing pair at the south-west, with the window unit and a reserved area (20 um wide) for the
-  late change on its east side. The ECO's ``noise_gate`` takes that area.
+* The pilot store stands at the south-west with the pins of both macros facing east. The west macro faces a 12 um
+  strip between the two, and the east macro faces a 12 um strip against its pins. East of that strip come the window
+  unit (25 um wide) and a reserved area of 20 x 54 um (1,080 um2) for the late change, both from 30 um above the
+  core's south edge to the top of the store. The ECO's ``noise_gate`` takes the reserved area.
 * The twiddle store is a facing pair of the 42 um macros at the south-east.
 * The engine, address generator, correlator, peak search, rotator, ingest and output sit in the middle of the south
   half, between the stores and the pins.
@@ -406,7 +408,8 @@ changes the active table while the symbol is still being processed.
 Floor and keep rule
 ~~~~~~~~~~~~~~~~~~~
 
-Let ``W`` be the set of profile points that the frozen window keeps (step 5 of the DMRS symbol), ``P(n) = pr^2 + pi^2``
+Let ``W`` be the set of profile points that the frozen window keeps (step 5 of the DMRS symbol), which holds the
+windows of valid users only, ``P(n) = pr^2 + pi^2``
 the power of profile point ``n`` as the peak search forms it, and
 
 * ``C = 2048 - |W|``, the number of points outside both windows, where a point inside both windows counts once;
@@ -429,20 +432,33 @@ It borrows the peak search's power unit and the window unit's mask, and it takes
 the peak search and the back transform, when nothing else uses that store. Outside it, ``lane_cfg``, the symbol copies
 and the engine sequence carry the field and start the passes.
 
+The port registers of the west pilot macro sit in the strip between the two macros, which is open wide only at its
+north end. Wires from ``noise_gate`` to them therefore run about 140 um around the east macro. At the platform's
+average signal wire RC (32.3 ohm and 0.173 fF per um) such a wire adds about 55 ps (estimate), on paths that start
+and end at registers. No design change is made for it, and the ECO lane's sign-off timing is the check.
+
 1. Total. On the inverse transform's last write-back the unit adds the four powers of each profile word into a 43-bit
    sum of all 2,048 points. The sum is cleared when the inverse transform starts.
 2. Floor pass. When ``M`` is not 0, after the peak search, the unit reads the pilot-store words that hold window points,
    one a cycle, for each valid user in turn. A word holds the points ``r``, ``r + 512``, ``r + 1024`` and ``r + 1536``
    of one residue ``r = n mod 512``, so a window of ``pre + post + 1`` points is that many consecutive residues. The
    window unit marks the window points of each word, the power unit gives their powers, and the unit subtracts them
-   from the total and counts them. A residue of user 1 that also lies in user 0's range is read but not counted, so
-   each point counts once. The total less the window powers is ``S``.
+   from the total and counts them. When user 0 is valid, a residue of user 1 that also lies in user 0's window
+   residues is read but not counted, so each point counts once. When user 0 is not valid its fields and search peak
+   mark nothing, and every residue of user 1 is counted. The total less the window powers is ``S``.
 3. Threshold. ``M S`` is formed in eight shift-and-add steps and divided by ``16 C`` in 37 steps of restoring division.
    The quotient is raised by one when the remainder is not 0, which gives ``T``.
-4. Gate pass. The unit reads the same words again, one every two cycles, and writes each back with every point whose
-   power is below ``T`` set to zero. A zeroed point outside ``W`` is zeroed by the window anyway. Skipped residues are
-   not written.
+4. Gate pass. The unit reads the same words again, one every two cycles, and writes each back seven cycles after
+   its read, with every point whose power is below ``T`` set to zero. A zeroed point outside ``W`` is zeroed by the
+   window anyway. The residues skipped in the floor pass (user 1's residues in user 0's window residues, when user 0
+   is valid) are read but not written.
 5. The back transform then runs with the frozen window.
+
+Each pilot-store macro has a single port, so the distance from a read to its write-back must be odd. Reads come every
+second cycle, so a write seven cycles after its read falls between two reads. At an even distance it would fall in
+the cycle of a later read, and nearly always in the same macro (at eight cycles, the write of residue ``r`` meets the
+read of ``r + 4`` in 250 of the 254 words of the widest windows). An assertion in the pilot store fails when a macro
+gets more than one access in a cycle.
 
 A reset during either pass ends it, and the symbol is lost like any other symbol in flight at a reset. The total and
 the counts start afresh with the next inverse transform, so nothing of the cut symbol reaches the next one.
@@ -484,3 +500,30 @@ The widest windows stay 561 cycles inside the specification's bound of 25,830, a
 top becomes 25,269 + 13,104 = 38,373 cycles, inside the 39,456-cycle symbol period. By the same count the test cases'
 usual windows of 4 and 12 taps (``L = 34``) add 170 cycles, 24,609 in all, which is the specification's figure of
 about 24,600. The widest windows exceed that figure by 2.7%.
+
+Scan
+~~~~
+
+The ECO adds 724 registers (run eco-synth-1): 675 in ``noise_gate``, the next and active field in ``lane_cfg``, eight
+bits in each of the four symbol copies and ``gate_start``. Every one of them is a scan flop. The layout ECO swaps them
+and stitches each into the lane chain that runs nearest to it, so ``scan_in[7:0]`` and ``scan_out[7:0]`` stay where
+they are and no pin is added. Chains keep one clock and never end on a synchronizer. The chains of the ECO lane are
+longer than the frozen ones, and so are chains 0 to 15 of the top, which thread the lanes. The scan shift simulation
+therefore runs on the ECO lane and again on the top with ECO lanes, with the chain lengths that the layout ECO gives.
+
+Top with ECO lanes
+~~~~~~~~~~~~~~~~~~
+
+The top is re-signed with eight placements of the ECO lane. Its RTL, constraints and scripts are the frozen ones, and
+only its tests change. The design description ``eco/fhgw_top_eco.json`` takes the frozen top RTL with the patched
+lane from ``make eco-rtl`` and the frozen top bench. Its sign-off configuration, ``signoff/fhgw_top_eco.toml``, takes
+the top's limits, and its lane views are those of the ECO lane, which the layout ECO writes.
+
+The sustained workload commits ``LANE3`` = 0xAB000003, so lane 3 runs its DMRS symbol with ``M`` = 171 and the other
+seven lanes with the field at 0. We keep this, because one run then shows the threshold in one placement and the
+frozen behaviour in seven. Lane 3's response differs from the frozen one and leaves 170 cycles later (``L`` = 34), so
+the frozen expected packets no longer hold. The model of the ECO lane writes the case ``top_eco_workload`` from the
+same inputs, with the packets of a top with ECO lanes, and the ECO top bench runs it in place of ``top_workload``.
+The other four runs keep their frozen cases. In them no table with ``M`` other than 0 reaches a DMRS symbol
+(``top_overrun`` sets bits 31 to 24 in every lane word but carries only data symbols), and the model gives the same
+packets for both lanes.
