@@ -282,7 +282,7 @@ diff -ruN a/rtl/lane/lane_types.sv b/rtl/lane/lane_types.sv
 diff -ruN a/rtl/lane/noise_gate.sv b/rtl/lane/noise_gate.sv
 --- a/rtl/lane/noise_gate.sv
 +++ b/rtl/lane/noise_gate.sv
-@@ -0,0 +1,359 @@
+@@ -0,0 +1,360 @@
 +// Noise floor outside both windows and zeroing of the window taps below its threshold, on the pilot store.
 +module noise_gate (
 +    input  logic         clk,
@@ -319,7 +319,8 @@ diff -ruN a/rtl/lane/noise_gate.sv b/rtl/lane/noise_gate.sv
 +    output logic [127:0] measure_data
 +);
 +
-+    // Read request to the powers of its word, and to its write-back
++    // Read request to the powers of its word, and to its write-back. The gate pass reads every second cycle on
++    // single-port macros, so the write-back distance must stay odd to land between two reads.
 +    localparam int POWER_DELAY = 6;
 +    localparam int WRITE_DELAY = 7;
 +
@@ -690,3 +691,36 @@ diff -ruN a/rtl/lane/peak_search.sv b/rtl/lane/peak_search.sv
 +    assign point_power = power;
 +
  endmodule
+diff -ruN a/rtl/lane/two_bank_store.sv b/rtl/lane/two_bank_store.sv
+--- a/rtl/lane/two_bank_store.sv
++++ b/rtl/lane/two_bank_store.sv
+@@ -49,6 +49,29 @@
+         end
+     end
+ 
++    // SINGLE PORT CHECK
++    // A second access to a bank in the same cycle would be dropped by the routing above without a trace, so it is
++    // caught here. Two reads of one word are one access.
++    logic [1:0] read_bank_now;
++    logic [1:0] write_bank_now;
++    logic       collision;
++
++    assign read_bank_now[0]  = ^read_address[0];
++    assign read_bank_now[1]  = ^read_address[1];
++    assign write_bank_now[0] = ^write_address[0];
++    assign write_bank_now[1] = ^write_address[1];
++
++    assign collision = (read_enable[0] && read_enable[1] && read_bank_now[0] == read_bank_now[1]
++                        && read_address[0] != read_address[1])
++                    || (write_enable[0] && write_enable[1] && write_bank_now[0] == write_bank_now[1])
++                    || (read_enable[0] && write_enable[0] && read_bank_now[0] == write_bank_now[0])
++                    || (read_enable[0] && write_enable[1] && read_bank_now[0] == write_bank_now[1])
++                    || (read_enable[1] && write_enable[0] && read_bank_now[1] == write_bank_now[0])
++                    || (read_enable[1] && write_enable[1] && read_bank_now[1] == write_bank_now[1]);
++
++    // Random power-up can show a clock edge at time zero, before the reset has acted.
++    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $time == 0) !collision);
++
+     // PAIR
+     store_pair #(.WIDTH(WIDTH), .SHARED(1'b0)) u_pair (
+         .clk         (clk),
