@@ -436,7 +436,7 @@ def lane_noise_wide():
     rng = np.random.default_rng(302)
     case = LaneCase("lane_noise_wide",
                     "widest windows with the largest multiple, apart, overlapping and on the same "
-                    "words, and one user alone", eco=True)
+                    "words, and user 1 alone inside the residues of user 0, which is not valid", eco=True)
     widest = [user_word(12, 110, pre=63, post=63), user_word(60, 150, pre=63, post=63)]
     words = table_words(2040, 0, [1, 6], widest, lane=threshold_word(255))
     slot, frame = 4, 0x5E
@@ -466,15 +466,27 @@ def lane_noise_wide():
     case.table(same)
     case.symbol(symbol_samples(rng, "dmrs", users, same, slot, 9), 9, slot, frame)
 
+    # User 1 alone, with user 0 not valid but its fields left at 63 and 63. A transmitter that the table
+    # does not list sends on user 0's cyclic shift at delay 3, so user 0's search peak is 3 and all 17
+    # residues of user 1's window lie in user 0's. They are counted and gated, because user 0 is not valid.
     alone = table_words(2042, 0, [11], [user_word(12, 110, valid=False, pre=63, post=63),
-                                       user_word(200, 73, pre=40, post=20)],
+                                       user_word(200, 73, pre=PRE_TAPS, post=POST_TAPS)],
                         lane=threshold_word(100))
-    users = [UserSignal(1, 200, 73, random_channel(rng, 33, 0.8), "qpsk")]
-    case.comment("third table at once, user 1 alone with M 100, symbol 11 DMRS with delay 33")
+    user1 = UserSignal(1, 200, 73, random_channel(rng, 5, 0.8), "qpsk")
+    unlisted = UserSignal(0, 200, 73, random_channel(rng, 3, 0.3), "qpsk")
+    samples = symbol_samples(rng, "dmrs", [unlisted, user1], alone, slot, 11)
+    profile = dmrs_profile(samples, alone, slot, 11)
+    peaks, _ = fm.peak_search(profile[0], profile[1])
+    assert peaks == [3, 1029], peaks
+    gated, floor = fm.noise_gate(*profile, 100)
+    assert floor.count == 2031 and 0 < np.count_nonzero(gated) < 17
+    case.comment("third table at once, M 100, user 1 alone with delay 5 and user 0 not valid; a transmitter "
+                 "on user 0's shift puts its search peak at 3, so user 1's residues lie in user 0's: "
+                 "%d outside, T %d, %d of 17 taps kept" % (floor.count, floor.threshold, np.count_nonzero(gated)))
     case.table(alone)
-    case.symbol(symbol_samples(rng, "dmrs", users, alone, slot, 11), 11, slot, frame)
+    case.symbol(samples, 11, slot, frame)
     case.comment("symbol 12 data")
-    case.symbol(symbol_samples(rng, "data", users, alone, slot, 12), 12, slot, frame)
+    case.symbol(symbol_samples(rng, "data", [user1], alone, slot, 12), 12, slot, frame)
     return case.write()
 
 

@@ -365,6 +365,31 @@ def test_two_passes_follow_the_rule():
         assert (gated_im == np.where(gated, im, 0)).all()
 
 
+def test_user_one_alone_inside_user_zero_residues():
+    # User 0 not valid, its fields at 63 and 63 and its search peak at 3, so all 17 residues of user 1 (peak
+    # 1,029, 4 and 12 taps) lie in user 0's residues. They are counted and gated all the same.
+    table = eco_table(63, 63, 4, 12, 64, valid=(False, True))
+    peaks = [3, 1029]
+    keep = fm.window_mask(table, peaks)
+    assert list(np.flatnonzero(keep)) == list(range(1025, 1042))
+    assert all((n % 512 - (3 - 63)) % 512 <= 126 for n in np.flatnonzero(keep))
+    re, im = random_points(46, 2048, 100)
+    re[1029], im[1029] = 3000, 0
+    gated, floor = fm.noise_gate(re, im, keep, 64)
+    power = re * re + im * im
+    assert floor.count == 2031
+    assert floor.total == int(power.sum()) - int(power[keep].sum())
+    assert 0 < np.count_nonzero(gated) < 17
+    threshold, gated_re, gated_im = gate_schedule(re, im, table, peaks, 64)
+    assert threshold == floor.threshold
+    assert (gated_re == np.where(gated, re, 0)).all() and (gated_im == np.where(gated, im, 0)).all()
+    # with user 0 valid the same residues are skipped in user 1's turn and counted in user 0's
+    both = eco_table(63, 63, 4, 12, 64)
+    _, floor_both = fm.noise_gate(re, im, fm.window_mask(both, peaks), 64)
+    threshold_both, _, _ = gate_schedule(re, im, both, peaks, 64)
+    assert floor_both.count == 2048 - 127 - 17 and threshold_both == floor_both.threshold
+
+
 def test_threshold_follows_the_symbol_table():
     from gen_cases import table_words, symbol_samples
     rng = np.random.default_rng(45)
