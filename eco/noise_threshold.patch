@@ -200,6 +200,35 @@ diff -ruN a/rtl/lane/fhgw_lane.sv b/rtl/lane/fhgw_lane.sv
          end else begin
              pilot_read_enable      = {1'b0, out_pilot_read};
              pilot_read_address[0]  = out_pilot_address;
+@@ -800,6 +874,28 @@
+         end
+     end
+ 
++    // Each pilot macro has a single port. A second access to it in one cycle would be lost in the store's bank
++    // routing without a trace, so it is caught here. Two reads of one word are one access.
++    logic [1:0] pilot_read_bank;
++    logic [1:0] pilot_write_bank;
++    logic       pilot_collision;
++
++    assign pilot_read_bank[0]  = ^pilot_read_address[0];
++    assign pilot_read_bank[1]  = ^pilot_read_address[1];
++    assign pilot_write_bank[0] = ^pilot_write_address[0];
++    assign pilot_write_bank[1] = ^pilot_write_address[1];
++
++    assign pilot_collision = (pilot_read_enable[0] && pilot_read_enable[1] && pilot_read_bank[0] == pilot_read_bank[1]
++                              && pilot_read_address[0] != pilot_read_address[1])
++                          || (pilot_write_enable[0] && pilot_write_enable[1] && pilot_write_bank[0] == pilot_write_bank[1])
++                          || (pilot_read_enable[0] && pilot_write_enable[0] && pilot_read_bank[0] == pilot_write_bank[0])
++                          || (pilot_read_enable[0] && pilot_write_enable[1] && pilot_read_bank[0] == pilot_write_bank[1])
++                          || (pilot_read_enable[1] && pilot_write_enable[0] && pilot_read_bank[1] == pilot_write_bank[0])
++                          || (pilot_read_enable[1] && pilot_write_enable[1] && pilot_read_bank[1] == pilot_write_bank[1]);
++
++    // Random power-up can show a clock edge at time zero, before the reset has acted.
++    assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || $time == 0) !pilot_collision);
++
+     two_bank_store #(.WIDTH(128)) u_pilot_store (
+         .clk           (clk),
+         .rst_n         (reset_n),
 diff -ruN a/rtl/lane/lane_cfg.sv b/rtl/lane/lane_cfg.sv
 --- a/rtl/lane/lane_cfg.sv
 +++ b/rtl/lane/lane_cfg.sv
@@ -691,36 +720,3 @@ diff -ruN a/rtl/lane/peak_search.sv b/rtl/lane/peak_search.sv
 +    assign point_power = power;
 +
  endmodule
-diff -ruN a/rtl/lane/two_bank_store.sv b/rtl/lane/two_bank_store.sv
---- a/rtl/lane/two_bank_store.sv
-+++ b/rtl/lane/two_bank_store.sv
-@@ -49,6 +49,29 @@
-         end
-     end
- 
-+    // SINGLE PORT CHECK
-+    // A second access to a bank in the same cycle would be dropped by the routing above without a trace, so it is
-+    // caught here. Two reads of one word are one access.
-+    logic [1:0] read_bank_now;
-+    logic [1:0] write_bank_now;
-+    logic       collision;
-+
-+    assign read_bank_now[0]  = ^read_address[0];
-+    assign read_bank_now[1]  = ^read_address[1];
-+    assign write_bank_now[0] = ^write_address[0];
-+    assign write_bank_now[1] = ^write_address[1];
-+
-+    assign collision = (read_enable[0] && read_enable[1] && read_bank_now[0] == read_bank_now[1]
-+                        && read_address[0] != read_address[1])
-+                    || (write_enable[0] && write_enable[1] && write_bank_now[0] == write_bank_now[1])
-+                    || (read_enable[0] && write_enable[0] && read_bank_now[0] == write_bank_now[0])
-+                    || (read_enable[0] && write_enable[1] && read_bank_now[0] == write_bank_now[1])
-+                    || (read_enable[1] && write_enable[0] && read_bank_now[1] == write_bank_now[0])
-+                    || (read_enable[1] && write_enable[1] && read_bank_now[1] == write_bank_now[1]);
-+
-+    // Random power-up can show a clock edge at time zero, before the reset has acted.
-+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $time == 0) !collision);
-+
-     // PAIR
-     store_pair #(.WIDTH(WIDTH), .SHARED(1'b0)) u_pair (
-         .clk         (clk),
