@@ -592,14 +592,15 @@ def carrier_samples(rng, first_sample, count, symbols):
 
 
 class TopCase:
-    def __init__(self, name, note):
+    def __init__(self, name, note, eco=False):
         self.name = name
         self.note = note
+        self.eco = eco
         self.apb = []
         self.streams = None
 
     def play(self, apb_delay=0):
-        top = Top()
+        top = Top(eco=self.eco)
         length = max(len(s.slots) for s in self.streams)
         schedule = {}
         pre = []
@@ -685,10 +686,11 @@ def lane_signals(rng, lane, user_plan, level_scale=1.0):
     return users, LANE_LEVELS[lane] * level_scale
 
 
-def top_workload():
+def top_workload(name="top_workload", eco=False):
     rng = np.random.default_rng(201)
-    case = TopCase("top_workload", "both links, eight lanes, a DMRS symbol and two data symbols, "
-                   "both users sharing all 273 PRBs, links aligned to a hyperframe with HFN 0")
+    case = TopCase(name, "both links, eight lanes, a DMRS symbol and two data symbols, "
+                   "both users sharing all 273 PRBs, links aligned to a hyperframe with HFN 0"
+                   + (", ECO lanes with M 171 in lane 3" if eco else ""), eco=eco)
     plan = [(0, 273, 6, "qam16"), (0, 273, -9, "qpsk")]
     words = table_words(933, 0, [0], [
         user_word(0, 273, pre=PRE_TAPS, post=POST_TAPS),
@@ -722,6 +724,11 @@ def top_workload():
     case.apb += [("@", last), ("r", 0x004), ("r", 0x00C)]
     case.apb += [("r", 0x010 + 4 * n) for n in range(8)]
     return case.write()
+
+
+# The same inputs on a top with ECO lanes, whose lane 3 runs the threshold with M 171 from LANE3
+def top_eco_workload():
+    return top_workload("top_eco_workload", eco=True)
 
 
 def commit_tables():
@@ -1035,7 +1042,7 @@ def top_core_reset():
 
 LANE_CASES = [lane_dmrs_basic, lane_dmrs_2_7_11, lane_full_273, lane_power_mix, lane_user_change,
               lane_after_reset, lane_lock_loss, lane_wide_windows]
-ECO_CASES = [lane_noise_threshold, lane_noise_wide, lane_noise_reset]
+ECO_CASES = [lane_noise_threshold, lane_noise_wide, lane_noise_reset, top_eco_workload]
 TOP_CASES = [top_workload, top_commit, top_commit_margin, top_dead_link, top_relock, top_overrun,
              top_core_reset]
 

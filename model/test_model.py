@@ -471,6 +471,20 @@ def test_eco_cases_gate_only_where_the_field_is_set():
     assert floors[3].total == 0 and floors[3].threshold == 0
 
 
+@pytest.mark.parametrize("name", ["top_workload", "top_commit", "top_relock", "top_overrun", "top_core_reset"])
+def test_top_cases_on_eco_lanes(name, monkeypatch):
+    # Only the workload's lane 3 has M other than 0 at a DMRS symbol, so only its response changes.
+    import gen_cases
+    monkeypatch.setattr(gen_cases.TopCase, "write", lambda case: case.play()[0])
+    packets = {}
+    for eco in (False, True):
+        monkeypatch.setattr(gen_cases, "Top", lambda eco_lanes=eco, **_: Top(eco=eco_lanes))
+        packets[eco] = getattr(gen_cases, name)().packets
+    changed = [lane for (lane, data), (_, frozen) in zip(packets[True], packets[False]) if data != frozen]
+    assert len(packets[True]) == len(packets[False])
+    assert changed == ([3] if name == "top_workload" else [])
+
+
 # CUT SYMBOL
 
 def cut_case():

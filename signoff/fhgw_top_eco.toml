@@ -1,0 +1,75 @@
+include = "signoff/fhgw_top.limits.toml"
+design = "eco/fhgw_top_eco.json"
+
+# Views of the ECO lane, written by the layout ECO. The top's [files] with ECO lanes come from the same stage.
+[vars]
+lane_views = "build/eco_lane"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/fhgw_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/fhgw_top.shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fhgw_lane"
+lef = "$lane_views/fhgw_lane.lef"
+gds = "$lane_views/fhgw_lane.gds"
+lib = { slow = "$lane_views/fhgw_lane_ss.lib", typical = "$lane_views/fhgw_lane_tt.lib", fast = "$lane_views/fhgw_lane_ff.lib" }
+
+# Scan ports carry nothing in func mode, so they get a token 90 ps of outside delay.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.09]
+output_ns = [0.0, 0.09]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# CLOCK-DOMAIN CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_bridge.request", "u_apb_bridge.acknowledge"]
+reason = "APB access handshake, each level taken by a two-flop synchronizer in the other domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.u_first", "u_core_reset.u_second", "u_core_reset_apb.u_first", "u_core_reset_apb.u_second"]
+modes = ["func"]
+reason = "core reset, asserted asynchronously and released by a synchronizer in each domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_apb_reset.u_first", "u_apb_reset.u_second", "u_apb_reset_core.u_first", "u_apb_reset_core.u_second"]
+modes = ["func"]
+reason = "APB reset, asserted asynchronously and released by a synchronizer in each domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_bridge.held_*"]
+reason = "the held access stays still from the request until the acknowledgement, and the core reads it only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_bridge.core_rdata", "u_apb_bridge.core_error"]
+reason = "the core's response stays still until the next request, and the APB side takes it only after the synchronized acknowledgement"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_slave.shadow_*", "u_apb_slave.g_lane_word[*].word"]
+to = ["u_slot_table.copy_*"]
+reason = "the shadow table stays still while a commit write waits, and the copy's clock gate opens only on the commit that the synchronized request brings"
