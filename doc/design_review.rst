@@ -287,8 +287,9 @@ Noise threshold ECO
 
 The plan of the noise threshold ECO (design plan, "Noise threshold ECO", and the lane word in the interface
 description) had a review of its own in the same way. Cases were worked through the field, the floor and keep rule,
-both passes on the pilot store, the cycle count, the floorplan and scan, and gave E-1 to E-5. These rows are open,
-because their fixes are proposed and not yet in the plan.
+both passes on the pilot store, the cycle count, the floorplan and scan, and gave E-1 to E-5. The plan now states
+each fix. E-4 stays open until the layout ECO has stitched the new flops and the scan shift simulation has run on the
+ECO lane and on the top with ECO lanes.
 
 What held is summarized here rather than listed. The widest windows add 3 x 254 + 65 = 827 cycles, which gives 25,266
 from the frozen lane's 24,439 (run S6) and 25,561 from the plan's own budget of 24,734, both under the specification's
@@ -313,10 +314,13 @@ windows overlap, wrap or share every pilot-store word.
        2,725 of its 7,660 bytes. The frozen expected packets then fail, and the top cannot be re-signed on its own
        workload.
      - serious
-     - The plan states how the top is re-signed. With ECO lanes the top bench takes its expected packets from the
-       model of the ECO lane, as a test change in the ECO's patch. ``top_workload`` keeps ``M`` = 171 in lane 3, so
-       one placement runs the threshold and seven run with the field at 0.
-     - to be added (top bench, ``top_workload`` on the top with ECO lanes)
+     - The plan states how the top is re-signed ("Top with ECO lanes"). The top's RTL stays frozen. A design
+       description of the top with ECO lanes takes the patched lane and the frozen top bench, with its own sign-off
+       configuration on the top's limits and the ECO lane's views. The model writes the case ``top_eco_workload``
+       from the inputs of ``top_workload`` with the packets of ECO lanes, so lane 3 keeps ``M`` = 171 and seven lanes
+       run with the field at 0. The other four top runs give the same packets on both lanes (model test).
+     - ECO top bench, ``top_eco_workload`` and the four frozen top runs, PASS (run N2). The frozen
+       ``top_workload`` fails on ECO lanes (41 errors, the 25 printed all in lane 3's response).
    * - E-2
      - The gate pass reads a word every second cycle on the pilot store's first port and writes it back, but the plan
        gives the write no cycle. Each ``fakeram_256x128`` has a single port. With the frozen eight cycles from operand
@@ -324,27 +328,32 @@ windows overlap, wrap or share every pilot-store word.
        always in the same macro. That is 250 of the 254 words of the widest windows. Every even distance collides and
        every odd one fits.
      - minor
-     - The plan fixes the gate pass's distance from read to write at an odd number of cycles (nine, with one more
-       register), so the writes take the cycles between reads. The pass stays at ``2 L`` cycles and its drain.
-     - lane case ``lane_noise_wide`` on the ECO lane. An assertion of at most one access per macro and cycle is to
-       be added.
+     - The plan fixes the write-back at seven cycles after the read, an odd distance, so each write falls between
+       two reads. The patched RTL already wrote back at seven cycles, so no register is added and the cycle count
+       stays. An assertion beside the pilot store fails a run when a macro gets more than one access in a cycle.
+     - every ECO lane and ECO top bench run with the assertion, PASS (runs N1 and N2). A copy with the write-back at
+       eight cycles fails it in all three ECO lane cases.
    * - E-3
      - A residue of user 1 that lies in user 0's range is skipped, but the plan does not ask user 0 to be valid. Take
        user 1 alone (peak 1,029, 4 and 12 taps) with user 0's fields left at 63 and 63 and its search peak at 3. All 17
        residues of user 1 lie in that range, so none of its window points is counted or gated. ``C`` is 2,048
        instead of 2,031, ``S`` holds the peak's own power, and no tap is zeroed.
      - minor
-     - The rule reads "in the window residues of user 0 when user 0 is valid", in the floor pass and in the gate pass.
-     - to be added (user 0 not valid, its search peak on user 1's residues)
+     - The rule reads "in user 0's window residues when user 0 is valid", in the floor pass and in the gate pass. The
+       model and the RTL already skipped only for a valid user 0, so neither changed.
+     - model test of this case (2,031 points outside). ECO lane case ``lane_noise_wide``, third table, PASS (run
+       N1). An RTL copy that skips regardless of user 0 fails it with 30 errors.
    * - E-4
      - The ECO adds about 200 flops and keeps every pin. They are eight bits in each of the six table copies and
        ``noise_gate``'s 43-bit sum, window count, 51-bit product, 37-bit quotient and residue address. The plan puts
        none of them on a scan chain. Left out, they break full scan. Stitched into the lane's eight chains, they
        lengthen chains 0 to 15 of the top, which the frozen top's scan shift simulation does not cover.
      - minor
-     - The ECO script stitches the new flops into the lane chain that runs nearest to them, with ``scan_in`` and
-       ``scan_out`` where they are. The scan shift simulation runs on the ECO lane and on the top with ECO lanes.
-     - to be added (scan shift simulation of the ECO lane and top)
+     - The plan states that every new flop is a scan flop and joins the lane chain that runs nearest to it in the
+       layout ECO, with ``scan_in`` and ``scan_out`` where they are. Synthesis of the patched lane counts 724 new
+       registers (run eco-synth-1), not about 200. The scan shift simulation runs on the ECO lane and on the top with
+       ECO lanes.
+     - open, the layout ECO's scan shift runs (to be named)
    * - E-5
      - The plan calls the pilot store a facing pair and gives only the reserved area's width. The floorplan places
        both pilot macros with their pins east, and the reserved area is 20 by 54 um (1,080 um2), from 30 um above the
@@ -352,7 +361,7 @@ windows overlap, wrap or share every pilot-store word.
        macros, whose only wide opening is its north end, so the wires from ``noise_gate`` to them run about 140 um
        around the store.
      - note
-     - The plan describes the store as placed and gives the area. At the kit's average wire RC a 140 um wire adds
-       about 55 ps (estimate), which leaves these register-to-register paths well inside 904 ps, so no design change
-       is needed.
-     - to be added (sign-off ``timing`` of the ECO lane)
+     - The plan describes the store as placed, with both macros' pins east, and gives the reserved area as 20 x 54
+       um (1,080 um2). At the platform's average signal wire RC (32.3 ohm and 0.173 fF per um) a 140 um wire adds
+       about 55 ps (estimate) on register-to-register paths. No design change is made.
+     - sign-off timing of the ECO lane, in the layout ECO (not yet run)

@@ -198,7 +198,8 @@ nothing else with them.
      - 0: off, the lane behaves exactly as the frozen lane. 1 to 255: window taps whose power is below ``M / 16``
        times the noise floor are zeroed before the back transform
 
-The floor is the mean power of the profile points outside both windows, and a tap exactly at the threshold is kept.
+The floor is the mean power of the profile points outside the windows of the valid users, and a tap exactly at the
+threshold is kept.
 The exact rule is given in the design plan ("Noise threshold ECO"). The field takes effect per slot like the rest of
 the word. A commit carries it to the lanes, and a DMRS symbol uses the value of the table that was active at its own
 symbol start. With ``M`` not 0 a DMRS response leaves later, by at most 830 cycles for the widest windows.

@@ -288,6 +288,27 @@ rows time ideal clocks. A dash means the stage did not produce that figure.
      - --
      - --
      - --
+   * - N1
+     - f769503
+     - ECO lane
+     - sign-off design, bench, coverage and mutants after the ECO review's fixes; PASS, ``bench_dmrs_cycles`` 25,269,
+       28 of 30 and 15 of 20
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+   * - N2
+     - f769503
+     - top with ECO lanes
+     - sign-off design and bench; PASS, ``bench_symbol_cycles`` 38,440, runs 38.5 s together
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
 
 Records
 -------
@@ -310,3 +331,5 @@ Records
 * ``eco-lane-word.rst``: lane word bits 31 to 24 at the pins of all eight lane placements of the frozen top.
 * ``eco-synth-1.rst``: synthesis of the noise threshold ECO, its cell count and the reserved area.
 * ``eco-signoff-1.rst``: bench, coverage and mutants of the ECO lane, runs E1 and E2.
+* ``eco-signoff-2.rst``: the ECO review's fixes, the ECO lane's function checks and the first bench of the top with
+  ECO lanes, runs N1 and N2.
