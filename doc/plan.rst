@@ -455,9 +455,9 @@ and end at registers. No design change is made for it, and the ECO lane's sign-o
 5. The back transform then runs with the frozen window.
 
 Each pilot-store macro has a single port, so the distance from a read to its write-back must be odd. Reads come every
-second cycle, so a write seven cycles after its read falls between two reads. At an even distance it would fall in
-the cycle of a later read, and nearly always in the same macro (at eight cycles, the write of residue ``r`` meets the
-read of ``r + 4`` in 250 of the 254 words of the widest windows). An assertion in the pilot store fails when a macro
+second cycle, so a write seven cycles after its read falls between two reads. At an even distance it would fall in the
+cycle of a later read, and nearly always in the same macro (at eight cycles, the write of residue ``r`` meets the read
+of ``r + 4`` in 250 of the 254 words of the widest windows). An assertion at the pilot store's inputs fails when a macro
 gets more than one access in a cycle.
 
 A reset during either pass ends it, and the symbol is lost like any other symbol in flight at a reset. The total and
