@@ -200,6 +200,35 @@ diff -ruN a/rtl/lane/fhgw_lane.sv b/rtl/lane/fhgw_lane.sv
          end else begin
              pilot_read_enable      = {1'b0, out_pilot_read};
              pilot_read_address[0]  = out_pilot_address;
+@@ -800,6 +874,28 @@
+         end
+     end
+ 
++    // Each pilot macro has a single port. A second access to it in one cycle would be lost in the store's bank
++    // routing without a trace, so it is caught here. Two reads of one word are one access.
++    logic [1:0] pilot_read_bank;
++    logic [1:0] pilot_write_bank;
++    logic       pilot_collision;
++
++    assign pilot_read_bank[0]  = ^pilot_read_address[0];
++    assign pilot_read_bank[1]  = ^pilot_read_address[1];
++    assign pilot_write_bank[0] = ^pilot_write_address[0];
++    assign pilot_write_bank[1] = ^pilot_write_address[1];
++
++    assign pilot_collision = (pilot_read_enable[0] && pilot_read_enable[1] && pilot_read_bank[0] == pilot_read_bank[1]
++                              && pilot_read_address[0] != pilot_read_address[1])
++                          || (pilot_write_enable[0] && pilot_write_enable[1] && pilot_write_bank[0] == pilot_write_bank[1])
++                          || (pilot_read_enable[0] && pilot_write_enable[0] && pilot_read_bank[0] == pilot_write_bank[0])
++                          || (pilot_read_enable[0] && pilot_write_enable[1] && pilot_read_bank[0] == pilot_write_bank[1])
++                          || (pilot_read_enable[1] && pilot_write_enable[0] && pilot_read_bank[1] == pilot_write_bank[0])
++                          || (pilot_read_enable[1] && pilot_write_enable[1] && pilot_read_bank[1] == pilot_write_bank[1]);
++
++    // Random power-up can show a clock edge at time zero, before the reset has acted.
++    assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || $time == 0) !pilot_collision);
++
+     two_bank_store #(.WIDTH(128)) u_pilot_store (
+         .clk           (clk),
+         .rst_n         (reset_n),
 diff -ruN a/rtl/lane/lane_cfg.sv b/rtl/lane/lane_cfg.sv
 --- a/rtl/lane/lane_cfg.sv
 +++ b/rtl/lane/lane_cfg.sv
@@ -282,7 +311,7 @@ diff -ruN a/rtl/lane/lane_types.sv b/rtl/lane/lane_types.sv
 diff -ruN a/rtl/lane/noise_gate.sv b/rtl/lane/noise_gate.sv
 --- a/rtl/lane/noise_gate.sv
 +++ b/rtl/lane/noise_gate.sv
-@@ -0,0 +1,359 @@
+@@ -0,0 +1,360 @@
 +// Noise floor outside both windows and zeroing of the window taps below its threshold, on the pilot store.
 +module noise_gate (
 +    input  logic         clk,
@@ -319,7 +348,8 @@ diff -ruN a/rtl/lane/noise_gate.sv b/rtl/lane/noise_gate.sv
 +    output logic [127:0] measure_data
 +);
 +
-+    // Read request to the powers of its word, and to its write-back
++    // Read request to the powers of its word, and to its write-back. The gate pass reads every second cycle on
++    // single-port macros, so the write-back distance must stay odd to land between two reads.
 +    localparam int POWER_DELAY = 6;
 +    localparam int WRITE_DELAY = 7;
 +

@@ -436,7 +436,7 @@ def lane_noise_wide():
     rng = np.random.default_rng(302)
     case = LaneCase("lane_noise_wide",
                     "widest windows with the largest multiple, apart, overlapping and on the same "
-                    "words, and one user alone", eco=True)
+                    "words, and user 1 alone inside the residues of user 0, which is not valid", eco=True)
     widest = [user_word(12, 110, pre=63, post=63), user_word(60, 150, pre=63, post=63)]
     words = table_words(2040, 0, [1, 6], widest, lane=threshold_word(255))
     slot, frame = 4, 0x5E
@@ -466,15 +466,27 @@ def lane_noise_wide():
     case.table(same)
     case.symbol(symbol_samples(rng, "dmrs", users, same, slot, 9), 9, slot, frame)
 
+    # User 1 alone, with user 0 not valid but its fields left at 63 and 63. A transmitter that the table
+    # does not list sends on user 0's cyclic shift at delay 3, so user 0's search peak is 3 and all 17
+    # residues of user 1's window lie in user 0's. They are counted and gated, because user 0 is not valid.
     alone = table_words(2042, 0, [11], [user_word(12, 110, valid=False, pre=63, post=63),
-                                       user_word(200, 73, pre=40, post=20)],
+                                       user_word(200, 73, pre=PRE_TAPS, post=POST_TAPS)],
                         lane=threshold_word(100))
-    users = [UserSignal(1, 200, 73, random_channel(rng, 33, 0.8), "qpsk")]
-    case.comment("third table at once, user 1 alone with M 100, symbol 11 DMRS with delay 33")
+    user1 = UserSignal(1, 200, 73, random_channel(rng, 5, 0.8), "qpsk")
+    unlisted = UserSignal(0, 200, 73, random_channel(rng, 3, 0.3), "qpsk")
+    samples = symbol_samples(rng, "dmrs", [unlisted, user1], alone, slot, 11)
+    profile = dmrs_profile(samples, alone, slot, 11)
+    peaks, _ = fm.peak_search(profile[0], profile[1])
+    assert peaks == [3, 1029], peaks
+    gated, floor = fm.noise_gate(*profile, 100)
+    assert floor.count == 2031 and 0 < np.count_nonzero(gated) < 17
+    case.comment("third table at once, M 100, user 1 alone with delay 5 and user 0 not valid; a transmitter "
+                 "on user 0's shift puts its search peak at 3, so user 1's residues lie in user 0's: "
+                 "%d outside, T %d, %d of 17 taps kept" % (floor.count, floor.threshold, np.count_nonzero(gated)))
     case.table(alone)
-    case.symbol(symbol_samples(rng, "dmrs", users, alone, slot, 11), 11, slot, frame)
+    case.symbol(samples, 11, slot, frame)
     case.comment("symbol 12 data")
-    case.symbol(symbol_samples(rng, "data", users, alone, slot, 12), 12, slot, frame)
+    case.symbol(symbol_samples(rng, "data", [user1], alone, slot, 12), 12, slot, frame)
     return case.write()
 
 
@@ -580,14 +592,15 @@ def carrier_samples(rng, first_sample, count, symbols):
 
 
 class TopCase:
-    def __init__(self, name, note):
+    def __init__(self, name, note, eco=False):
         self.name = name
         self.note = note
+        self.eco = eco
         self.apb = []
         self.streams = None
 
     def play(self, apb_delay=0):
-        top = Top()
+        top = Top(eco=self.eco)
         length = max(len(s.slots) for s in self.streams)
         schedule = {}
         pre = []
@@ -695,10 +708,11 @@ def lane_signals(rng, lane, user_plan, level_scale=1.0):
     return users, LANE_LEVELS[lane] * level_scale
 
 
-def top_workload():
+def top_workload(name="top_workload", eco=False):
     rng = np.random.default_rng(201)
-    case = TopCase("top_workload", "both links, eight lanes, a DMRS symbol and two data symbols, "
-                   "both users sharing all 273 PRBs, links aligned to a hyperframe with HFN 0")
+    case = TopCase(name, "both links, eight lanes, a DMRS symbol and two data symbols, "
+                   "both users sharing all 273 PRBs, links aligned to a hyperframe with HFN 0"
+                   + (", ECO lanes with M 171 in lane 3" if eco else ""), eco=eco)
     plan = [(0, 273, 6, "qam16"), (0, 273, -9, "qpsk")]
     words = table_words(933, 0, [0], [
         user_word(0, 273, pre=PRE_TAPS, post=POST_TAPS),
@@ -732,6 +746,11 @@ def top_workload():
     case.apb += [("@", last), ("r", 0x004), ("r", 0x00C)]
     case.apb += [("r", 0x010 + 4 * n) for n in range(8)]
     return case.write()
+
+
+# The same inputs on a top with ECO lanes, whose lane 3 runs the threshold with M 171 from LANE3
+def top_eco_workload():
+    return top_workload("top_eco_workload", eco=True)
 
 
 def commit_tables():
@@ -1164,7 +1183,7 @@ def top_core_reset():
 
 LANE_CASES = [lane_dmrs_basic, lane_dmrs_2_7_11, lane_full_273, lane_power_mix, lane_user_change,
               lane_after_reset, lane_lock_loss, lane_wide_windows]
-ECO_CASES = [lane_noise_threshold, lane_noise_wide, lane_noise_reset]
+ECO_CASES = [lane_noise_threshold, lane_noise_wide, lane_noise_reset, top_eco_workload]
 TOP_CASES = [top_workload, top_commit, top_commit_margin, top_dead_link, top_relock, top_overrun,
              top_core_reset]
 

@@ -365,6 +365,31 @@ def test_two_passes_follow_the_rule():
         assert (gated_im == np.where(gated, im, 0)).all()
 
 
+def test_user_one_alone_inside_user_zero_residues():
+    # User 0 not valid, its fields at 63 and 63 and its search peak at 3, so all 17 residues of user 1 (peak
+    # 1,029, 4 and 12 taps) lie in user 0's residues. They are counted and gated all the same.
+    table = eco_table(63, 63, 4, 12, 64, valid=(False, True))
+    peaks = [3, 1029]
+    keep = fm.window_mask(table, peaks)
+    assert list(np.flatnonzero(keep)) == list(range(1025, 1042))
+    assert all((n % 512 - (3 - 63)) % 512 <= 126 for n in np.flatnonzero(keep))
+    re, im = random_points(46, 2048, 100)
+    re[1029], im[1029] = 3000, 0
+    gated, floor = fm.noise_gate(re, im, keep, 64)
+    power = re * re + im * im
+    assert floor.count == 2031
+    assert floor.total == int(power.sum()) - int(power[keep].sum())
+    assert 0 < np.count_nonzero(gated) < 17
+    threshold, gated_re, gated_im = gate_schedule(re, im, table, peaks, 64)
+    assert threshold == floor.threshold
+    assert (gated_re == np.where(gated, re, 0)).all() and (gated_im == np.where(gated, im, 0)).all()
+    # with user 0 valid the same residues are skipped in user 1's turn and counted in user 0's
+    both = eco_table(63, 63, 4, 12, 64)
+    _, floor_both = fm.noise_gate(re, im, fm.window_mask(both, peaks), 64)
+    threshold_both, _, _ = gate_schedule(re, im, both, peaks, 64)
+    assert floor_both.count == 2048 - 127 - 17 and threshold_both == floor_both.threshold
+
+
 def test_threshold_follows_the_symbol_table():
     from gen_cases import table_words, symbol_samples
     rng = np.random.default_rng(45)
@@ -444,6 +469,20 @@ def test_eco_cases_gate_only_where_the_field_is_set():
     floors = {r["symbol"]: r["dmrs_result"].floor for r in lane.symbols if r["dmrs"]}
     assert floors[2] is None
     assert floors[3].total == 0 and floors[3].threshold == 0
+
+
+@pytest.mark.parametrize("name", ["top_workload", "top_commit", "top_relock", "top_overrun", "top_core_reset"])
+def test_top_cases_on_eco_lanes(name, monkeypatch):
+    # Only the workload's lane 3 has M other than 0 at a DMRS symbol, so only its response changes.
+    import gen_cases
+    monkeypatch.setattr(gen_cases.TopCase, "write", lambda case: case.play()[0])
+    packets = {}
+    for eco in (False, True):
+        monkeypatch.setattr(gen_cases, "Top", lambda eco_lanes=eco, **_: Top(eco=eco_lanes))
+        packets[eco] = getattr(gen_cases, name)().packets
+    changed = [lane for (lane, data), (_, frozen) in zip(packets[True], packets[False]) if data != frozen]
+    assert len(packets[True]) == len(packets[False])
+    assert changed == ([3] if name == "top_workload" else [])
 
 
 # CUT SYMBOL

@@ -348,6 +348,27 @@ rows time ideal clocks. A dash means the stage did not produce that figure.
      - 0
      - 0
      - --
+   * - N3
+     - f769503
+     - ECO lane
+     - sign-off design, bench, coverage and mutants after the ECO review's fixes; PASS, ``bench_dmrs_cycles`` 25,269,
+       28 of 30 and 15 of 20
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+   * - N4
+     - f769503
+     - top with ECO lanes
+     - sign-off design and bench; PASS, ``bench_symbol_cycles`` 38,440, runs 38.5 s together
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
 
 Records
 -------
@@ -374,3 +395,5 @@ Records
 * ``eco-signoff-1.rst``: bench, coverage and mutants of the ECO lane, runs N1 and N2.
 * ``bench-1.rst``: the top bench's commit timing runs and shorter cases.
 * ``window-1.rst``: the CPRI window and the clock trees' insertion, layouts R15 and R16, run SL1.
+* ``eco-signoff-2.rst``: the ECO review's fixes, the ECO lane's function checks and the first bench of the top with
+  ECO lanes, runs N3 and N4.
