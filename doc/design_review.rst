@@ -326,10 +326,11 @@ windows overlap, wrap or share every pilot-store word.
      - The plan states how the top is re-signed ("Top with ECO lanes"). The top's RTL stays frozen. A design
        description of the top with ECO lanes takes the patched lane and the frozen top bench, with its own sign-off
        configuration on the top's limits and the ECO lane's views. The model writes the case ``top_eco_workload``
-       from the inputs of ``top_workload`` with the packets of ECO lanes, so lane 3 keeps ``M`` = 171 and seven lanes
-       run with the field at 0. The other four top runs give the same packets on both lanes (model test).
-     - ECO top bench, ``top_eco_workload`` and the four frozen top runs, PASS (run N4). The frozen
-       ``top_workload`` fails on ECO lanes (41 errors, the 25 printed all in lane 3's response).
+       from the inputs of ``top_workload`` with the packets of ECO lanes and lane 3 at ``M`` = 255, and seven lanes
+       run with the field at 0. Since the workload was shortened to one data symbol, its own ``M`` = 171 zeroes no
+       tap of lane 3, and every frozen top run gives the same packets on both lanes (model tests).
+     - ECO top bench, ``top_eco_workload`` and the four frozen top runs, PASS (run N4, on the case before the
+       workload was shortened and lane 3 moved to 255); not yet run on the present case.
    * - E-2
      - The gate pass reads a word every second cycle on the pilot store's first port and writes it back, but the plan
        gives the write no cycle. Each ``fakeram_256x128`` has a single port. With the frozen eight cycles from operand

@@ -560,10 +560,10 @@ lane from ``make eco-rtl`` and the frozen top bench. Its sign-off configuration,
 the top's limits, and its lane views are those of the ECO lane, which the layout ECO writes.
 
 The sustained workload commits ``LANE3`` = 0xAB000003, so lane 3 runs its DMRS symbol with ``M`` = 171 and the other
-seven lanes with the field at 0. We keep this, because one run then shows the threshold in one placement and the frozen
-behaviour in seven. In the model, lane 3's response packet differs from the frozen one in 2,725 of its 7,660 bytes, and
-by the count above it leaves 170 cycles later (``L`` = 34), so the frozen expected packets no longer hold. The model of
-the ECO lane writes the case ``top_eco_workload`` from the same inputs, with the packets of a top with ECO lanes, and
-the ECO top bench runs it in place of ``top_workload``. The other four runs keep their frozen cases. In them no table
-with ``M`` other than 0 reaches a DMRS symbol (``top_overrun`` sets bits 31 to 24 in every lane word but carries only
-data symbols), and the model gives the same packets for both lanes.
+seven lanes with the field at 0. In the workload's present draw (a DMRS symbol and one data symbol) 171 times the
+floor zeroes none of lane 3's window taps, so the frozen packets hold on ECO lanes as well. The model of the ECO lane
+writes the case ``top_eco_workload`` from the same inputs but for lane 3's field, which is 255, the largest multiple.
+That zeroes some of lane 3's taps, so one run shows the threshold in one placement and the frozen behaviour in seven,
+and the ECO top bench runs it in place of ``top_workload``. The other four runs keep their frozen cases. In them no
+table with ``M`` other than 0 reaches a DMRS symbol (``top_overrun`` sets bits 31 to 24 in every lane word but carries
+only data symbols), and the model gives the same packets for both lanes.

@@ -708,17 +708,17 @@ def lane_signals(rng, lane, user_plan, level_scale=1.0):
     return users, LANE_LEVELS[lane] * level_scale
 
 
-def top_workload(name="top_workload", eco=False):
+def top_workload(name="top_workload", eco=False, lane3_field=0xAB):
     rng = np.random.default_rng(201)
     case = TopCase(name, "both links, eight lanes, a DMRS symbol and two data symbols, "
                    "both users sharing all 273 PRBs, links aligned to a hyperframe with HFN 0"
-                   + (", ECO lanes with M 171 in lane 3" if eco else ""), eco=eco)
+                   + (", ECO lanes with M %d in lane 3" % lane3_field if eco else ""), eco=eco)
     plan = [(0, 273, 6, "qam16"), (0, 273, -9, "qpsk")]
     words = table_words(933, 0, [0], [
         user_word(0, 273, pre=PRE_TAPS, post=POST_TAPS),
         user_word(0, 273, pre=PRE_TAPS, post=POST_TAPS)])
     lanes = [lane_word() for _ in range(8)]
-    lanes[3] = lane_word(upper=0x2AC00000)
+    lanes[3] = lane_word(upper=lane3_field << 22)
     lanes[5] = lane_word(rotation=False)
     bfn = 0x1A5
     case.apb = [("r", 0x000)] + table_writes(words, lanes) + [
@@ -748,9 +748,10 @@ def top_workload(name="top_workload", eco=False):
     return case.write()
 
 
-# The same inputs on a top with ECO lanes, whose lane 3 runs the threshold with M 171 from LANE3
+# The same inputs on a top with ECO lanes, but for lane 3's field. With the workload's draw, M 171 zeroes no tap of
+# lane 3, so lane 3 takes the largest multiple, 255, which does.
 def top_eco_workload():
-    return top_workload("top_eco_workload", eco=True)
+    return top_workload("top_eco_workload", eco=True, lane3_field=0xFF)
 
 
 def commit_tables():

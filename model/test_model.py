@@ -473,7 +473,8 @@ def test_eco_cases_gate_only_where_the_field_is_set():
 
 @pytest.mark.parametrize("name", ["top_workload", "top_commit", "top_relock", "top_overrun", "top_core_reset"])
 def test_top_cases_on_eco_lanes(name, monkeypatch):
-    # Only the workload's lane 3 has M other than 0 at a DMRS symbol, so only its response changes.
+    # Only the workload's lane 3 has M other than 0 at a DMRS symbol, and its 171 zeroes no tap of that draw, so
+    # every frozen top case keeps its packets on ECO lanes.
     import gen_cases
     monkeypatch.setattr(gen_cases.TopCase, "write", lambda case: case.play()[0])
     packets = {}
@@ -482,7 +483,7 @@ def test_top_cases_on_eco_lanes(name, monkeypatch):
         packets[eco] = getattr(gen_cases, name)().packets
     changed = [lane for (lane, data), (_, frozen) in zip(packets[True], packets[False]) if data != frozen]
     assert len(packets[True]) == len(packets[False])
-    assert changed == ([3] if name == "top_workload" else [])
+    assert changed == []
 
 
 # CUT SYMBOL
@@ -862,3 +863,15 @@ def test_lane_target_against_commit_words_and_lock():
     # a word with bit 5 promotes at once, whatever bits 4:0 hold, and leaves no target
     lane.cfg(6, 0x20 | 8)
     assert lane.active.words == first and lane.target is None
+
+
+def test_top_eco_workload_runs_the_threshold(monkeypatch):
+    # The ECO top case gives lane 3 M 255, and only lane 3's response changes.
+    import gen_cases
+    monkeypatch.setattr(gen_cases.TopCase, "write", lambda case: case.play()[0])
+    packets = {}
+    for eco in (False, True):
+        monkeypatch.setattr(gen_cases, "Top", lambda eco_lanes=eco, **_: Top(eco=eco_lanes))
+        packets[eco] = gen_cases.top_eco_workload().packets
+    changed = [lane for (lane, data), (_, frozen) in zip(packets[True], packets[False]) if data != frozen]
+    assert changed == [3]

@@ -97,3 +97,8 @@ Gate-level simulation, equivalence, structure, timing and every layout check of 
 top with ECO lanes beyond design and bench. They need the layout ECO's netlists, databases and lane views
 (``build/eco_lane``). Coverage and mutants of the top with ECO lanes were not run. The scan shift simulation of the
 ECO lane and of the top with ECO lanes (E-4) waits for the layout ECO's chains.
+
+After run N4 the top's workload case was shortened to one data symbol on the main line. With that draw lane 3's
+``M`` = 171 zeroes none of its taps, so ``top_eco_workload`` was generated again with lane 3 at ``M`` = 255, the largest
+multiple, which does (model test ``test_top_eco_workload_runs_the_threshold``). N4 ran the earlier case; the present
+one has not yet run on the RTL.
