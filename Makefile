@@ -288,11 +288,14 @@ top-early: $(TOP)/synth.v
 # Each level is built to its GDS and hand-off views, then each configuration runs whole, the lane first, and the
 # target fails if either does. The configurations name files under build/, so this runs with BUILD=build.
 SIGNOFF_JOBS ?= 4
+# After a change that moves the main figures, SIGNOFF_ARGS=--record renews runs/signoff.csv from this run, and the
+# file is then committed.
+SIGNOFF_ARGS ?=
 # The project's own checks follow the command's runs, because flat timing and the clock-tree check read their
 # netlists and parasitics.
 signoff: views
-	signoff run signoff/fhgw_lane.toml -j $(SIGNOFF_JOBS); lane=$$?; \
-	signoff run signoff/fhgw_top.toml -j $(SIGNOFF_JOBS); top=$$?; \
+	signoff run signoff/fhgw_lane.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS); lane=$$?; \
+	signoff run signoff/fhgw_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS); top=$$?; \
 	$(MAKE) --no-print-directory checks; own=$$?; \
 	test $$lane -eq 0 && test $$top -eq 0 && test $$own -eq 0
 
