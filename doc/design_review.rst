@@ -72,7 +72,7 @@ open.
        after next overwrote the half being read.
      - serious
      - Each half carries its symbol's table. A lane drops a symbol whose half is not free and counts it.
-     - top bench run ``top_overrun``, ``axis_tready`` low for 30,000 cycles
+     - top bench run ``top_overrun``, ``axis_tready`` low for 20,000 cycles
    * - DR-10
      - A data symbol ahead of the slot's first DMRS used the delay of the comb position, not of the user, and delays
        stayed valid across reset and lock loss.

@@ -906,20 +906,20 @@ def four_symbol_case(case, seed_rng, words, plan, dmrs_symbols, lanes, levels=No
 
 
 def top_overrun():
-    # The bench holds axis_tready low for 30,000 cycles from word slot 17,600, just after
-    # symbol 0's readout starts, so symbol 2 finds its half still in readout. The OVERRUN registers are read by
+    # The bench holds axis_tready low from word slot 17,600, just after symbol 0's readout
+    # starts, so symbol 2 finds its half still in readout. The OVERRUN registers are read by
     # the bench, which counts the symbols left out.
     rng = np.random.default_rng(206)
-    case = TopCase("top_overrun", "four data symbols, users on PRBs 0 to 119 and 60 to 179, for a run "
+    case = TopCase("top_overrun", "four data symbols, both users on all 273 PRBs, for a run "
                    "that holds axis_tready low and drops symbol 2 in every lane, with link 1 "
                    "losing lock during symbol 1")
-    plan = [(0, 120, 3, "qam16"), (60, 120, -7, "qpsk")]
+    plan = [(0, 273, 3, "qam16"), (0, 273, -7, "qpsk")]
 
     # The DMRS mask names only symbols that the stream does not carry, so every bit of the
     # slot word can be read back without a DMRS symbol.
     words = table_words(0xA5C3, 1, [9, 10, 11, 12, 13], [
-        user_word(0, 120, pre=PRE_TAPS, post=POST_TAPS),
-        user_word(60, 120, continuing=True, pre=63, post=63)], n_scid=1)
+        user_word(0, 273, pre=PRE_TAPS, post=POST_TAPS),
+        user_word(0, 273, continuing=True, pre=63, post=63)], n_scid=1)
     lanes = [lane_word(upper=upper) for upper in (0x2AAAAAAA, 0x15555555, 0x3FFFFFFF, 0x00000001,
                                                    0x20000000, 0x048D159E, 0x3C3C3C3C, 0x03C3C3C3)]
 

@@ -69,8 +69,6 @@ Shorter cases
   38,440, from the data symbol with both users on all 273 PRBs.
 * ``top_core_reset`` drops both links on a stray ``hfs`` before the core reset and relocks them at HFN 4, where DMRS
   symbol 8 starts 2,368 samples after the lock, in place of resuming at symbol 3 of HFN 0.
-* ``top_overrun`` has its users on 120 PRBs each, for a shorter readout, and holds ``axis_tready`` low for 30,000
-  cycles so that symbol 2 is still dropped in every lane.
 * ``top_commit``, ``top_commit_margin`` and ``top_dead_link`` run with ``+early_stream=1``. Their first symbol comes
   long after the first lock, so the stream starts while the lanes set up their twiddle tables, and STATUS reads leave
   out the ready bits until all eight are seen set.
@@ -81,11 +79,21 @@ that it reads.
 Results
 -------
 
-``signoff run signoff/fhgw_top.toml --only bench,coverage,mutants -j 3 --out build/so_top``, bench and coverage::
+``signoff run signoff/fhgw_top.toml --only bench,coverage,mutants -j 3 --out build/so_top`` on the cases of the first
+commit, in which ``top_overrun`` also read out only 120 PRBs per user::
 
     PASS  coverage     3 of 3 items passed, 162 s
     PASS  bench        11 of 11 items passed, 175 s
             note: the runs took 42 s in all; over 40 s makes gatesim and mutants slow
+    PASS  mutants      2 of 2 items passed, 1642 s
+            note: survivor 11 (all): rtl/top/lane_merge.sv:123: u_lane_merge.g_column[1].up_sent[0] stuck at 0
+
+The mutant check caught 27 of 30 in the whole draw and 17 of 20 in control logic. Survivor 11 had been caught by
+``top_overrun`` with all 273 PRBs, whose readout order depends on the merge's share. The shorter readout of that case
+was therefore reverted, and the run is as before. ``--only bench`` on the final cases (``build/so_top_c``)::
+
+    PASS  bench        11 of 11 items passed, 62 s
+            note: the runs took 59 s in all; over 40 s makes gatesim and mutants slow
 
 .. list-table::
    :header-rows: 1
@@ -95,44 +103,43 @@ Results
      - After (us simulated, s)
    * - ``top_workload``
      - 162, 8.7
-     - 126, 7.6
+     - 126, 6.5
    * - ``top_commit``
      - 153, 7.2
-     - 139, 5.9
+     - 139, 7.7
    * - ``top_relock``
      - 195, 10.1
-     - 195, 5.8
+     - 195, 10.7
    * - ``top_overrun``
      - 198, 10.8
-     - 184, 5.9
+     - 198, 10.9
    * - ``top_core_reset``
      - 196, 10.0
-     - 170, 8.0
+     - 170, 9.8
    * - ``top_commit_margin``
      - not run
-     - 134, 5.5
+     - 134, 6.5
    * - ``top_dead_link``
      - not run
-     - 125, 5.7
+     - 125, 7.2
    * - all runs
      - 904, 47
-     - 1,073, 42
+     - 1,087, 59
 
-The bench ran at 18 to 37 us of simulated time a second depending on the machine's load, so the seconds vary far more
-than the simulated time. An earlier pass on a busier machine, with ``top_overrun`` still at 198 us, took 50 s.
+The bench ran at 17 to 37 us of simulated time a second depending on the machine's load, so the seconds vary far more
+than the simulated time. The same seven runs took 42 s in ``build/so_top`` and 59 s in ``build/so_top_c``.
 
 Not met and not run
 -------------------
 
-* The budget is not met. The runs hold 1,073 us of simulated time, which is 42 to 53 s at the speeds seen, against
-  40 s and the aim of 32 s on a loaded machine. That aim needs about 650 us. The floor is set by whole symbol periods
+* The budget is not met. The runs hold 1,087 us of simulated time, which took 42 to 59 s, against 40 s and the aim
+  of 32 s on a loaded machine. That aim needs about 600 us at the loaded speed. The floor is set by whole symbol periods
   (35.7 us each), the lanes' twiddle setup of 15.7 us at the start of each run that cannot overlap its stream, and
   the four approaches of the sweep (33 us each). Meeting it would take dropping or merging runs, which was not done.
 * ``top_workload`` no longer shows a data symbol following a data symbol. ``top_overrun`` plays four in a row.
 * The sweeps of ``top_commit_margin`` play no symbol of the target slot, so that a commit accepted at the limit
   reaches every lane before slot 1 rests on ``top_commit`` (accepted with 726 samples left). The stale slot of R4-2
   would refuse the ``l7`` and ``l8`` commits too, so those commits do not tell it from the fix.
-* The mutant check of this state was still running when this record was written.
 * Checks seen to fail on bad input: a timed commit placed one word slot off its limit word (``link 0 word slot 10962
   is not the event 'e'``), the ``s`` series with its outcomes swapped (``commit decided before the rule changed
   gave the later outcome``, ``series s: outcomes fit no single threshold``), and the ``e`` series moved 11 cycles
