@@ -60,7 +60,7 @@
       "+case=lane_user_change +ready_percent=60 +seed=11",
       "+case=lane_full_273 +replay=1 +ready_percent=50 +seed=3",
       "+case=lane_power_mix +ready_percent=45 +seed=9",
-      "+case=lane_dmrs_2_7_11 +ready_low_at=125000 +ready_low_cycles=40000 +drops=1 +drain_cycles=60000"
+      "+case=lane_dmrs_2_7_11 +ready_low_at=100000 +ready_low_cycles=60000 +drops=1 +drain_cycles=60000"
     ]
   },
   "spec": "doc/plan.rst",

@@ -131,7 +131,8 @@ open.
      - serious
      - Delays are copied into each data half, correlation waits until the pilot store is read out, and every half that
        is not free counts as busy in the overrun rule.
-     - top bench run ``top_overrun``; lane bench overrun run
+     - top bench run ``top_overrun``; lane bench overrun run, with ``out_ready`` low from before the response of DMRS
+       symbol 7 until the transform of DMRS symbol 11, whose correlation waits for the pilot store
    * - M-1
      - A DMRS symbol with two users sharing all 273 PRBs sent a response per user, which took about 24,750 + 26,208 =
        50,950 cycles, past the 39,456-cycle symbol period.

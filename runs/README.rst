@@ -277,4 +277,4 @@ Records
 * ``signoff-lane-4.rst``: the whole sign-off of the frozen lane, runs S5, S6 and S8.
 * ``flat-1.rst``: flat timing across both levels, runs F1 and F2.
 * ``signoff-top-2.rst``: the whole sign-off of the frozen top, run S7.
-* ``bench-1.rst``: the top bench's commit timing runs and shorter cases.
+* ``bench-1.rst``: the top bench's commit timing runs and shorter cases, and the lane mutants that survive.

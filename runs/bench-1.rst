@@ -144,3 +144,78 @@ Not met and not run
   is not the event 'e'``), the ``s`` series with its outcomes swapped (``commit decided before the rule changed
   gave the later outcome``, ``series s: outcomes fit no single threshold``), and the ``e`` series moved 11 cycles
   later (``series e never changed its outcome``).
+
+Lane mutants that survive
+-------------------------
+
+The top's mutant check (``build/so_top``) left five survivors in lane modules, in both of its draws, and the lane's
+own check (``signoff run signoff/fhgw_lane.toml --only bench,coverage,mutants -j 3 --out build/so_lane``) left eight::
+
+    PASS  mutants      2 of 2 items passed, 610 s
+    all 90 % (at least 85), 27 of 30 caught (2 others proved equivalent, 1 set aside)
+    control 75 % (at least 70), 15 of 20 caught (0 others proved equivalent)
+
+For each survivor we simulated the mutated design beside the unmutated one on every run of its bench and compared
+every output in every cycle, valid or not. Only the top's survivor 97 was then given a test. The others changed no
+output in any cycle of any run, and the reasons below show why none can. These are arguments checked by simulation,
+not proofs: the sign-off command's proof of each one was undecided.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Change
+     - Verdict
+   * - top 97, ``fhgw_lane``
+     - ``grant`` ignores ``pass_active``, so a data section can start its readout while the engine runs a pass
+     - Killed by the lane bench's overrun run, whose ``out_ready`` is now low from cycle 100,000 for 60,000 cycles
+       (it was 125,000 and 40,000). The response of DMRS symbol 7 then waits, data symbol 8 is queued behind it, and
+       it is taken during the transform of DMRS symbol 11. With the change the section shares the twiddle store and
+       butterflies with that pass and its first beat is wrong (``section 2 beat 0: out_data ffebffaf001c0023, expected
+       06e202d9fd730718``, 32 errors). It was checked on a copy of the RTL with that one line changed. No top run
+       lets a lane take a data section while one of its own passes runs, so the top's check still lists it, and a
+       run that does would cost about three more symbol periods of the top bench's budget
+   * - top 3, ``fft_engine``
+     - ``inverse_q`` is cleared in ``IDLE`` in place of holding
+     - Equivalent. ``inverse_q`` is read only through ``rotate_mode || inverse_q`` into the butterflies, whose clock
+       runs in ``IDLE`` only with ``rotate_mode``, and it is loaded from ``inverse`` at every start
+   * - top 4, ``lane_out``
+     - ``user_index`` is set when a response section ends
+     - Equivalent. It is cleared with the next token, and in ``FINISH`` and ``IDLE`` it feeds only signals that
+       are used at a section start, a descriptor push or an issued beat, and beats in flight carry their own user
+   * - top 105 and lane 98, ``addr_gen``
+     - one bit of ``stage`` set or inverted while idle
+     - Equivalent. A start clears ``stage`` in the cycle before the first valid pair and twiddle, and every output
+       formed from ``stage`` is used only with ``pair_valid``, ``twiddle_valid`` or ``flight_valid``
+   * - top 110, ``dmrs_corr``
+     - ``n_id_q`` follows ``n_id`` except in the prepare cycle
+     - Equivalent. It is read once, nine cycles after the prepare cycle, and the engine's half and its table do not
+       change during the transform in which the multiply runs
+   * - lane 1, ``butterfly``
+     - bit 11 of ``half_real + product_real`` held at 0
+     - Equivalent. The constant added next has no bits below 14, and ``scale_down`` keeps bits 15 and up, so
+       clearing a set bit 11 never changes them
+   * - lane 14, ``store_pair``
+     - ``reading`` is not reset
+     - Equivalent in effect. It differs only in the first cycle of a reset, when it can take the last read's data
+       once more, and every user of that data waits for a later enabled read
+   * - lane 32, ``fft_engine``
+     - the profile is also taken in the last stage of the back transform
+     - Equivalent. The extra profile words come in the last stage of the back transform, after the window has used
+       the peaks in its first stage, and the next DMRS symbol clears the search before its own profile
+   * - lane 90 and 103, ``fft_engine``
+     - ``flight_valid`` not cleared by reset, or its reset value 0 held at 0
+     - 103 changes nothing. 90 leaves writes in flight after a reset, but ``data_engine`` and ``engine_on_pilot``
+       are reset, so no store takes them
+   * - lane 104, ``dmrs_corr``
+     - bit 8 of ``pilot_word`` inverted where it is read
+     - Equivalent for the correlation's fixed schedule. Inverting bit 8 on every read adds 256 in every cycle, and
+       the correlated words come every second cycle from the start, so the words are counted and addressed as before
+   * - lane 105, ``lane_out``
+     - ``last_beat`` compares six times the PRB count with 0 in place of 1
+     - Equivalent. Neither is ever true for a section with PRBs, and an empty section moves on before ``last_beat``
+       is used
+
+Step B changes only the lane bench's overrun run. The lane bench's twelve runs took 10.5 s (``build/so_lane``), and
+the lane's bench, coverage and mutant checks passed. Top 97 stays a survivor of the top's check for the reason above,
+which is a miss of the top bench. The lane's own draw does not hold that change, so its count is unchanged.
