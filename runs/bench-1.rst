@@ -1,5 +1,5 @@
-Top bench: commit timing runs and shorter cases
-===============================================
+Commit timing runs, shorter top cases and surviving lane mutants
+================================================================
 
 Five rows of the design review rested on the model or on one trace of ``top_relock``: the per-link dead-link rule
 (R2-3), the refusal of a commit within 512 samples of its slot (R2-5), a commit that meets a relock (R4-2), a commit
@@ -128,6 +128,18 @@ was therefore reverted, and the run is as before. ``--only bench`` on the final 
 
 The bench ran at 17 to 37 us of simulated time a second depending on the machine's load, so the seconds vary far more
 than the simulated time. The same seven runs took 42 s in ``build/so_top`` and 59 s in ``build/so_top_c``.
+
+The final cases, with the lane bench of step B, in ``build/so_top_final``::
+
+    PASS  bench        11 of 11 items passed, 150 s
+            note: the runs took 54 s in all; over 40 s makes gatesim and mutants slow
+    PASS  coverage     3 of 3 items passed, 158 s
+    PASS  mutants      2 of 2 items passed, 1717 s
+    all 93.333 % (at least 85), 28 of 30 caught (0 others proved equivalent)
+    control 85 % (at least 70), 17 of 20 caught (2 others proved equivalent)
+
+Survivor 11 is caught again, and the five that survive are the lane mutants below. The mutant check ran 1,717 s on
+three cores, against 2,157 s for the sign-off's run on the previous cases.
 
 Not met and not run
 -------------------
