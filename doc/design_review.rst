@@ -74,7 +74,7 @@ to R4-10 is open.
        after next overwrote the half being read.
      - serious
      - Each half carries its symbol's table. A lane drops a symbol whose half is not free and counts it.
-     - top bench run ``top_overrun``, ``axis_tready`` low for 30,000 cycles
+     - top bench run ``top_overrun``, ``axis_tready`` low for 20,000 cycles
    * - DR-10
      - A data symbol ahead of the slot's first DMRS used the delay of the comb position, not of the user, and delays
        stayed valid across reset and lock loss.
@@ -133,7 +133,8 @@ to R4-10 is open.
      - serious
      - Delays are copied into each data half, correlation waits until the pilot store is read out, and every half that
        is not free counts as busy in the overrun rule.
-     - top bench run ``top_overrun``; lane bench overrun run
+     - top bench run ``top_overrun``; lane bench overrun run, with ``out_ready`` low from before the response of DMRS
+       symbol 7 until the transform of DMRS symbol 11, whose correlation waits for the pilot store
    * - M-1
      - A DMRS symbol with two users sharing all 273 PRBs sent a response per user, which took about 24,750 + 26,208 =
        50,950 cycles, past the 39,456-cycle symbol period.

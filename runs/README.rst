@@ -393,7 +393,7 @@ Records
 * ``eco-lane-word.rst``: lane word bits 31 to 24 at the pins of all eight lane placements of the frozen top.
 * ``eco-synth-1.rst``: synthesis of the noise threshold ECO, its cell count and the reserved area.
 * ``eco-signoff-1.rst``: bench, coverage and mutants of the ECO lane, runs N1 and N2.
-* ``bench-1.rst``: the top bench's commit timing runs and shorter cases.
+* ``bench-1.rst``: the top bench's commit timing runs and shorter cases, and the lane mutants that survive.
 * ``window-1.rst``: the CPRI window and the clock trees' insertion, layouts R15 and R16, run SL1.
 * ``eco-signoff-2.rst``: the ECO review's fixes, the ECO lane's function checks and the first bench of the top with
   ECO lanes, runs N3 and N4.
