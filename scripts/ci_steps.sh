@@ -8,6 +8,8 @@ mkdir -p "$LOGS"
 
 CHECKS=${CHECKS:-lock,design,bench,coverage,mutants}
 CORES=${CORES:-4}
+# The top's mutants are the longest step, so its stream gets the cores that the other two leave.
+TOP_CORES=${TOP_CORES:-7}
 
 # step NAME COMMAND...: runs one step and leaves NAME.pass or NAME.fail beside its log
 step() {
@@ -22,14 +24,14 @@ step() {
 }
 
 # STREAMS
-# The two sign-off function runs and the flow share the machine, four cores each.
+# The two sign-off function runs and the flow share the machine.
 (
     step model python3 -m pytest -q model
     step lock signoff lock
     step lane-function signoff run signoff/fhgw_lane.toml --only "$CHECKS" -j "$CORES" --out build/signoff/ci_lane
 ) &
 (
-    step top-function signoff run signoff/fhgw_top.toml --only "$CHECKS" -j "$CORES" --out build/signoff/ci_top
+    step top-function signoff run signoff/fhgw_top.toml --only "$CHECKS" -j "$TOP_CORES" --out build/signoff/ci_top
 ) &
 (
     step lane-place make lane-place THREADS="$CORES"
