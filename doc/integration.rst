@@ -56,6 +56,53 @@ Clocks and resets
   chip-level skew that brings the PCS's clock earlier than the top's eats directly into hold. The window that the
   layout leaves is given in the run records (``runs/window-1.rst``) and in the README's table.
 
+Lane budgets
+------------
+
+One set of budgets holds in all eight placements. Each lane port is given 40% of the period outside the lane (0.3616 ns
+of input and output delay in ``func``, 5 ns in ``shift``), driven by ``BUFx4_ASAP7_75t_R`` and loaded with 10 fF,
+against the registers' mean clock arrival. The lane's own side of each port path keeps the other 60% less setup,
+uncertainty and the derates, and the top's side is timed against the lane's Liberty views. Every lane input enters a
+flop and every output leaves one, so each budget covers the top's flop, its wire across the spine and the lane pin.
+
+Flat timing reads the top's netlist with each placement's own parasitics (run F3, on layout R16 with the sign-off
+command's extraction). Every path inside each placement has +11.8 ps of setup at SS and +10.6 ps of hold at FF, and the
+paths across each placement's ports have:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Placement
+     - Setup at SS (ps)
+     - Hold at FF (ps)
+   * - ``u_lane0``
+     - +98.6
+     - +21.2
+   * - ``u_lane1``
+     - +188.0
+     - +58.1
+   * - ``u_lane2``
+     - +184.9
+     - +57.9
+   * - ``u_lane3``
+     - +111.5
+     - +38.4
+   * - ``u_lane4``
+     - +116.1
+     - +27.5
+   * - ``u_lane5``
+     - +191.3
+     - +56.6
+   * - ``u_lane6``
+     - +179.6
+     - +56.7
+   * - ``u_lane7``
+     - +125.0
+     - +52.2
+
+Over the whole chip flat timing gives +11.8 ps of setup (SS) and +9.1 ps of hold (FF) in ``func``. The ECO lane is not
+yet laid out, so its flat timing has not run.
+
 Packets at the DU
 -----------------
 
