@@ -526,16 +526,35 @@ def main():
     # netlist.
     changed_set = set(changed)
     changed_pins = {key for key in changed if key[0] != "port"}
+    # Buffers and inverters between a flop and the next flop's scan input, or the chain's scan output, stay on the
+    # chain.
+    scan_cells = set()
+    chain_inputs = [instance.bits["SI"] for instance in frozen.module.instances
+                    if "SI" in instance.bits and storage_kind(cells, instance) == "storage"]
+    chain_inputs += [frozen.net(port) for port in frozen.outputs if port.startswith("scan_out")]
+    for net in chain_inputs:
+        while net in frozen.driver and re.match(r"(BUF|HB|INV)", frozen.driver[net][0].cell):
+            scan_cells.add(frozen.driver[net][0].name)
+            net = frozen.driver[net][0].bits["A"]
+
+    # A reader on a chain keeps its input, and its own readers move in its place.
     moves = {}          # (frozen instance, pin) -> (new net, inverted)
     for net, target in sorted(innermost.items()):
-        for reader, pin in frozen.loads.get(net, []):
-            if pin in SCAN_PINS:
-                continue
-            outputs = [bit for other, bit in reader.bits.items()
-                       if cells[reader.cell]["pins"][other.split("[")[0]].get("direction") == "output"]
-            if (reader.name, pin) in changed_pins or (storage_kind(cells, reader) == "logic"
-                                                      and any(bit in frozen_region for bit in outputs)):
-                moves[(reader.name, pin)] = target
+        stack = [(net, target)]
+        while stack:
+            net, (point, inverted) = stack.pop()
+            for reader, pin in frozen.loads.get(net, []):
+                if pin in SCAN_PINS:
+                    continue
+                if reader.name in scan_cells:
+                    flip = reader.cell.startswith("INV")
+                    stack.append((reader.bits["Y"], (point, inverted != flip)))
+                    continue
+                outputs = [bit for other, bit in reader.bits.items()
+                           if cells[reader.cell]["pins"][other.split("[")[0]].get("direction") == "output"]
+                if (reader.name, pin) in changed_pins or (storage_kind(cells, reader) == "logic"
+                                                          and any(bit in frozen_region for bit in outputs)):
+                    moves[(reader.name, pin)] = (point, inverted)
     print(f"substitution: {len(idle_words)} new nets carry frozen words at rest, {len(targets)} frozen nets "
           f"could take them, {len(innermost)} innermost, {len(moves)} frozen pins moved", file=report)
 
