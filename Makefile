@@ -325,3 +325,4 @@ FORCE:
 include scripts/checks.mk
 include scripts/ci.mk
 include eco/eco.mk
+include eco/eco_lane.mk

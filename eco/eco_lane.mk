@@ -1,0 +1,70 @@
+# LAYOUT OF THE NOISE THRESHOLD ECO
+# The change is made on a copy of the frozen routed lane in $(LANE), whatever that holds when the stage runs.
+ECO_LANE := $(BUILD)/eco_lane
+ECO_VIEWS := $(BUILD)/eco_views
+ECO_LIBERTY := $(SLOW_LIBERTY) $(LIBRARY_DIR)/asap7sc7p5t_INVBUF_SLVT_SS_nldm_220122.lib.gz
+ECO_LAYOUT_TCL := eco/lane_eco.tcl flow/read_corners.tcl flow/layers.tcl flow/cells.tcl flow/checks.tcl \
+	flow/extraction.tcl tools/hooks/lane_eco.tcl tools/hooks/detail_route.tcl constraints/fhgw_lane.func.sdc
+
+.PHONY: eco-lane eco-lane-edits eco-lane-final eco-lane-views eco-lane-check eco-lane-check-fault
+
+# The edit list: the new netlist's cones for every endpoint that the change alters, the frozen cells that
+# stay, and the frozen pins that move to new nets
+$(eval $(call stamp,$(ECO_LANE)/edits.stamp,$(LANE)/6_final.v $(ECO)/lane/synth.v eco/eco_cones.py scripts/netlist.py))
+$(ECO_LANE)/edits.tcl $(ECO_LANE)/cones.rpt &: $(ECO_LANE)/edits.stamp
+	python3 eco/eco_cones.py --frozen $(LANE)/6_final.v --new $(ECO)/lane/synth.v --liberty $(ECO_LIBERTY) \
+		--edits $(ECO_LANE)/edits.tcl --report $(ECO_LANE)/cones.rpt
+
+# The frozen database that the stage starts from is named by its DEF's checksum in frozen.md5.
+$(eval $(call stamp,$(ECO_LANE)/layout.stamp,$(LANE)/6_final.odb $(ECO_LANE)/edits.tcl $(ECO_LAYOUT_TCL)))
+$(ECO_LANE)/6_final.odb $(ECO_LANE)/6_final.def $(ECO_LANE)/6_final.v &: $(ECO_LANE)/layout.stamp
+	md5sum $(LANE)/6_final.def > $(ECO_LANE)/frozen.md5
+	FROZEN=$(LANE) $(call layout,fhgw_lane,$(ECO_LANE),eco/lane_eco.tcl,eco)
+
+$(eval $(call stamp,$(ECO_LANE)/final.stamp,$(ECO_LANE)/6_final.odb flow/final_report.tcl flow/extraction.tcl \
+	constraints/fhgw_lane.func.sdc))
+$(ECO_LANE)/6_final.spef $(ECO_LANE)/6_final_summary.rpt &: $(ECO_LANE)/final.stamp
+	$(call layout,fhgw_lane,$(ECO_LANE),flow/final_report.tcl,6_final)
+
+# HAND-OFF VIEWS OF THE ECO LANE
+# Written as the frozen lane's are, one session for each corner
+$(eval $(call stamp,$(ECO_LANE)/views.stamp,$(ECO_LANE)/6_final.odb $(ECO_LANE)/6_final.spef flow/lane_views.tcl \
+	constraints/fhgw_lane.func.sdc))
+$(ECO_VIEWS)/fhgw_lane_ss.lib $(ECO_VIEWS)/fhgw_lane_ff.lib $(ECO_VIEWS)/fhgw_lane_tt.lib $(ECO_VIEWS)/fhgw_lane.lef &: \
+	$(ECO_LANE)/views.stamp
+	mkdir -p $(ECO_VIEWS)
+	$(foreach corner,SS FF TT,CORNER=$(corner) STAGE=6_final VIEWS=$(ECO_VIEWS) \
+	$(call layout,fhgw_lane,$(ECO_LANE),flow/lane_views.tcl,views_$(corner)) &&) true
+
+$(ECO_VIEWS)/fhgw_lane.gds: $(ECO_LANE)/6_final.def flow/stream_gds.py
+	mkdir -p $(ECO_VIEWS)
+	DESIGN=fhgw_lane DEF=$(ECO_LANE)/6_final.def GDS=$@ $(PYTHON_EXE) flow/stream_gds.py > $(ECO_LANE)/gds.log 2>&1 \
+	|| (tail -20 $(ECO_LANE)/gds.log; exit 1)
+
+$(ECO_VIEWS)/fhgw_lane.v: $(ECO_LANE)/6_final.v
+	cp $< $@
+$(ECO_VIEWS)/fhgw_lane_ss.spef $(ECO_VIEWS)/fhgw_lane_ff.spef: $(ECO_LANE)/6_final.spef
+	cp $< $@
+$(ECO_VIEWS)/fhgw_lane.%.sdc: constraints/fhgw_lane.%.sdc
+	mkdir -p $(ECO_VIEWS)
+	cp $< $@
+
+ECO_LANE_HANDOFF := $(addprefix $(ECO_VIEWS)/fhgw_lane,.gds .lef _ss.lib _tt.lib _ff.lib .v _ss.spef _ff.spef .func.sdc \
+	.shift.sdc)
+
+eco-lane-edits: $(ECO_LANE)/edits.tcl
+eco-lane: $(ECO_LANE)/6_final_summary.rpt
+eco-lane-final: $(ECO_LANE)/6_final_summary.rpt
+eco-lane-views: $(ECO_LANE_HANDOFF)
+
+# The routed ECO lane carries the new netlist's function at every register, memory pin, clock gate enable and
+# output, by the simulation of eco_cones.py. The frozen lane must fail the same comparison.
+eco-lane-check: $(ECO_LANE)/6_final.v $(ECO)/lane/synth.v
+	python3 eco/eco_cones.py --compare --frozen $(ECO_LANE)/6_final.v --new $(ECO)/lane/synth.v \
+		--liberty $(ECO_LIBERTY) --report $(ECO_LANE)/compare.rpt
+
+eco-lane-check-fault: $(LANE)/6_final.v $(ECO)/lane/synth.v
+	if python3 eco/eco_cones.py --compare --frozen $(LANE)/6_final.v --new $(ECO)/lane/synth.v \
+		--liberty $(ECO_LIBERTY) --report $(ECO_LANE)/compare_fault.rpt; then \
+		echo "FAIL the frozen lane matched the new netlist"; exit 1; fi
+	grep -h 'endpoints:' $(ECO_LANE)/compare_fault.rpt

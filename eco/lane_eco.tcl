@@ -1,0 +1,721 @@
+set build $::env(BUILD)
+set frozen $::env(FROZEN)
+source flow/read_corners.tcl
+read_db $frozen/6_final.odb
+set ::clock_tree_built 1
+read_sdc constraints/fhgw_lane.func.sdc
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+source flow/layers.tcl
+source flow/cells.tcl
+source flow/checks.tcl
+source flow/extraction.tcl
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+
+set frozen_cells {}
+foreach inst [$block getInsts] {
+    dict set frozen_cells [$inst getName] [list [$inst getPlacementStatus] [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+remove_fillers
+global_route -start_incremental
+
+# NETLIST EDITS
+# The edit list names new nets (new:), frozen nets by a pin on them (old:INSTANCE/PIN) and constants (tie:).
+source $build/edits.tcl
+set touched {}
+set eco_cells {}
+
+foreach name $eco_nets { odb::dbNet_create $block $name }
+
+set ties {}
+proc eco_net {word} {
+    global block db ties eco_cells
+    if {[string match new:* $word]} {
+        set net [$block findNet [string range $word 4 end]]
+    } elseif {[string match old:* $word]} {
+        set slash [string last / $word]
+        set inst [$block findInst [string range $word 4 [expr {$slash - 1}]]]
+        if {$inst eq "NULL"} { error "no frozen cell for $word" }
+        set net [[$inst findITerm [string range $word [expr {$slash + 1}] end]] getNet]
+    } elseif {$word in {tie:0 tie:1}} {
+        if {![dict exists $ties $word]} {
+            set master [expr {$word eq "tie:0" ? "TIELOx1_ASAP7_75t_R" : "TIEHIx1_ASAP7_75t_R"}]
+            set pin [expr {$word eq "tie:0" ? "L" : "H"}]
+            set name "eco_[string map {: _} $word]"
+            set tie [odb::dbInst_create $block [$db findMaster $master] $name]
+            set net [odb::dbNet_create $block "${name}_net"]
+            odb::dbITerm_connect [$tie findITerm $pin] $net
+            lappend eco_cells $tie
+            dict set ties $word $net
+        }
+        set net [dict get $ties $word]
+    } else {
+        error "edit word $word is not understood"
+    }
+    if {$net eq "NULL"} { error "no net for $word" }
+    return $net
+}
+
+proc eco_connect {inst pins} {
+    global touched
+    foreach {pin word} $pins {
+        set iterm [$inst findITerm $pin]
+        if {$iterm eq "NULL"} { error "[$inst getName] has no pin $pin" }
+        set net [eco_net $word]
+        odb::dbITerm_connect $iterm $net
+        dict set touched [$net getName] 1
+    }
+}
+
+foreach gate $eco_gates {
+    lassign $gate name master pins
+    set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+    if {$inst eq "NULL"} { error "cannot create $name of $master" }
+    eco_connect $inst $pins
+    lappend eco_cells $inst
+}
+
+set eco_flop_cells {}
+set flop_clocks {}
+foreach flop $eco_flops {
+    lassign $flop name master clock pins
+    set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+    if {$inst eq "NULL"} { error "cannot create $name of $master" }
+    eco_connect $inst $pins
+    lappend eco_cells $inst
+    lappend eco_flop_cells $inst
+    dict lappend flop_clocks $clock $inst
+}
+
+foreach endpoint $eco_endpoints {
+    lassign $endpoint name pin word
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { error "no frozen cell $name" }
+    set iterm [$inst findITerm $pin]
+    set old [$iterm getNet]
+    if {$old ne "NULL"} {
+        dict set touched [$old getName] 1
+        odb::dbITerm_disconnect $iterm
+    }
+    set net [eco_net $word]
+    odb::dbITerm_connect $iterm $net
+    dict set touched [$net getName] 1
+}
+
+foreach name $eco_removed {
+    set inst [$block findInst $name]
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL"} { dict set touched [[$iterm getNet] getName] 1 }
+    }
+    odb::dbInst_destroy $inst
+}
+puts "Edits: [llength $eco_gates] gates and [llength $eco_flops] flops added, [llength $eco_endpoints] frozen pins\
+    moved, [llength $eco_removed] registers removed"
+
+set eco_names [lmap inst $eco_cells { $inst getName }]
+
+# DEAD GATES
+# Logic that drives nothing is removed, round after round, so that the replaced cones go.
+proc sweep_dead {} {
+    global block touched
+    set swept 0
+    set dead_nets 0
+    while 1 {
+        set dead {}
+        foreach inst [$block getInsts] {
+            set master [$inst getMaster]
+            if {[$master isBlock] || [$master isSequential] || [$master getType] ne "CORE"} continue
+            set drives 0
+            set outputs 0
+            foreach iterm [$inst getITerms] {
+                if {![$iterm isOutputSignal]} continue
+                incr outputs
+                set net [$iterm getNet]
+                if {$net eq "NULL"} continue
+                if {[llength [$net getBTerms]] || [llength [$net getITerms]] > 1} { set drives 1 }
+            }
+            if {$outputs && !$drives} { lappend dead $inst }
+        }
+        if {![llength $dead]} break
+        foreach inst $dead {
+            set nets {}
+            foreach iterm [$inst getITerms] {
+                if {[$iterm getNet] ne "NULL"} { lappend nets [$iterm getNet] }
+            }
+            odb::dbInst_destroy $inst
+            incr swept
+            foreach net $nets {
+                dict set touched [$net getName] 1
+                if {[$net getSigType] ni {POWER GROUND} && ![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
+                    dict unset touched [$net getName]
+                    odb::dbNet_destroy $net
+                    incr dead_nets
+                }
+            }
+        }
+    }
+    puts "Dead logic: $swept cells and $dead_nets nets removed"
+}
+sweep_dead
+
+# RESERVE
+# The hard blockage that kept the reserve free goes, and it becomes a fence for the new cells.
+set reserve ""
+foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft]} continue
+    if {$reserve ne ""} { error "more than one hard blockage; the reserve is not found" }
+    set box [$blockage getBBox]
+    set reserve [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    odb::dbBlockage_destroy $blockage
+}
+if {$reserve eq ""} { error "no hard blockage for the reserve" }
+lassign $reserve reserve_x0 reserve_y0 reserve_x1 reserve_y1
+puts [format "Reserve: %.3f %.3f to %.3f %.3f um" [expr {$reserve_x0 / double($dbu)}] [expr {$reserve_y0 / double($dbu)}] \
+    [expr {$reserve_x1 / double($dbu)}] [expr {$reserve_y1 / double($dbu)}]]
+
+# Taps
+# Each row keeps the floorplan's step between taps. A row whose taps on both sides of the reserve stand more than a
+# step apart gets the missing ones, in the orientation of the row's other taps.
+set tap_master [$db findMaster TAPCELL_ASAP7_75t_R]
+set rows_taps {}
+foreach inst [$block getInsts] {
+    if {[$inst getMaster] ne $tap_master} continue
+    lassign [$inst getLocation] x y
+    dict lappend rows_taps $y [list $x [$inst getOrient]]
+}
+set step ""
+dict for {y taps} $rows_taps {
+    if {$y + [$tap_master getHeight] <= $reserve_y0 || $y >= $reserve_y1} continue
+    set xs [lsort -integer [lmap tap $taps {lindex $tap 0}]]
+    foreach a [lrange $xs 0 end-1] b [lrange $xs 1 end] {
+        if {$a < $reserve_x0 && $b >= $reserve_x1 && ($step eq "" || $b - $a < $step)} { set step [expr {$b - $a}] }
+    }
+}
+if {$step eq ""} { error "no row has taps on both sides of the reserve" }
+set added_taps 0
+dict for {y taps} $rows_taps {
+    if {$y + [$tap_master getHeight] <= $reserve_y0 || $y >= $reserve_y1} continue
+    set west ""
+    set east ""
+    foreach tap $taps {
+        lassign $tap x orient
+        if {$x < $reserve_x0 && ($west eq "" || $x > [lindex $west 0])} { set west $tap }
+        if {$x >= $reserve_x1 && ($east eq "" || $x < [lindex $east 0])} { set east $tap }
+    }
+    if {$west eq "" || $east eq ""} continue
+    if {[lindex $east 0] - [lindex $west 0] < 1.5 * $step} continue
+    for {set x [expr {[lindex $west 0] + $step}]} {$x + [$tap_master getWidth] <= [lindex $east 0]} {incr x $step} {
+        if {$x < $reserve_x0 || $x + [$tap_master getWidth] > $reserve_x1} continue
+        set tap [odb::dbInst_create $block $tap_master "eco_tap_[incr added_taps]"]
+        $tap setOrient [lindex $west 1]
+        $tap setLocation $x $y
+        $tap setPlacementStatus LOCKED
+    }
+}
+puts "Reserve taps: $added_taps added, [expr {$step / double($dbu)}] um apart along a row"
+
+# PLACEMENT
+# Every frozen cell is locked, so that placement and legalization move the new ones alone. The new unit is fenced
+# into the reserve, and the rest of the change is placed beside the frozen cells that it joins.
+foreach inst [$block getInsts] {
+    if {[dict exists $frozen_cells [$inst getName]] && [$inst getPlacementStatus] ne "LOCKED"} {
+        $inst setPlacementStatus LOCKED
+    }
+}
+set eco_cells [lmap inst $eco_names { $block findInst $inst }]
+set eco_cells [lsearch -all -inline -not -exact $eco_cells NULL]
+set fence [odb::dbRegion_create $block eco_reserve]
+$fence setRegionType EXCLUSIVE
+odb::dbBox_create $fence {*}$reserve
+set middle_x [expr {($reserve_x0 + $reserve_x1) / 2}]
+set middle_y [expr {($reserve_y0 + $reserve_y1) / 2}]
+foreach inst $eco_cells {
+    $inst setLocation $middle_x $middle_y
+    $inst setPlacementStatus PLACED
+}
+set fenced 0
+foreach name $eco_reserve_cells {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} continue
+    $fence addInst $inst
+    incr fenced
+}
+puts "Placement: [llength $eco_cells] new cells, $fenced of them fenced into the reserve"
+global_placement -density 0.65 -pad_left 1 -pad_right 1
+detailed_placement
+
+# The fence has placed the change. It is dropped so that clock, repair and hold buffers can stand where they serve.
+odb::dbRegion_destroy $fence
+
+# SCAN
+# The unit's flops join the four chains that pass nearest the reserve, a quarter each, in a serpentine by rows of
+# the reserve. Every other new flop joins the chain of the frozen flop nearest to it, right behind that flop. New
+# flops take the scan enable of the flop that they follow.
+
+# The next flop's scan input on a net, also behind buffers, inverters and hold cells
+proc scan_input {net} {
+    set stack [list $net]
+    while {[llength $stack]} {
+        set net [lindex $stack end]
+        set stack [lrange $stack 0 end-1]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[[$iterm getMTerm] getName] eq "SI" && [string match SDFH* [[$inst getMaster] getName]]} { return $iterm }
+            if {[regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "A"} {
+                lappend stack [[$inst findITerm Y] getNet]
+            }
+        }
+    }
+    return ""
+}
+proc chain_of {block bterm_name} {
+    set net [[$block findBTerm $bterm_name] getNet]
+    set flops {}
+    while 1 {
+        set next [scan_input $net]
+        if {$next eq ""} break
+        lappend flops [$next getInst]
+        set net [[[$next getInst] findITerm QN] getNet]
+    }
+    return $flops
+}
+proc insert_after {after flops} {
+    global touched
+    set enable [[$after findITerm SE] getNet]
+    set previous [[$after findITerm QN] getNet]
+    set next [scan_input $previous]
+    if {$next eq ""} { error "no scan input follows [$after getName]" }
+    dict set touched [[$next getNet] getName] 1
+    odb::dbITerm_disconnect $next
+    foreach flop $flops {
+        odb::dbITerm_connect [$flop findITerm SI] $previous
+        odb::dbITerm_connect [$flop findITerm SE] $enable
+        set previous [[$flop findITerm QN] getNet]
+        dict set touched [$previous getName] 1
+    }
+    odb::dbITerm_connect $next $previous
+    dict set touched [$enable getName] 1
+    return [$next getInst]
+}
+
+set chains [llength [get_ports scan_in*]]
+set chain_flops {}
+set chain_of_flop {}
+for {set chain 0} {$chain < $chains} {incr chain} {
+    set flops [chain_of $block "scan_in\[$chain\]"]
+    dict set chain_flops $chain $flops
+    foreach flop [lrange $flops 0 end-1] { dict set chain_of_flop $flop $chain }
+}
+proc nearest_flop {x y} {
+    global chain_of_flop
+    set best ""
+    set distance 1e18
+    dict for {flop chain} $chain_of_flop {
+        lassign [$flop getLocation] fx fy
+        set length [expr {abs($fx - $x) + abs($fy - $y)}]
+        if {$length < $distance} { set distance $length; set best $flop }
+    }
+    return [list $best $distance]
+}
+
+set reserve_flops {}
+set other_flops {}
+set fenced_names [dict create {*}[concat {*}[lmap name $eco_reserve_cells {list $name 1}]]]
+foreach flop $eco_flop_cells {
+    if {[dict exists $fenced_names [$flop getName]]} { lappend reserve_flops $flop } else { lappend other_flops $flop }
+}
+
+set nearest {}
+dict for {chain flops} $chain_flops {
+    set best ""
+    set distance 1e18
+    foreach flop [lrange $flops 0 end-1] {
+        lassign [$flop getLocation] x y
+        set length [expr {abs($x - $middle_x) + abs($y - $middle_y)}]
+        if {$length < $distance} { set distance $length; set best $flop }
+    }
+    if {$best ne ""} { lappend nearest [list $chain $distance $best] }
+}
+set nearest [lrange [lsort -real -index 1 $nearest] 0 3]
+if {[llength $nearest] < 4} { error "fewer than four chains were traced" }
+set report [open $build/eco_scan.rpt w]
+set added_to {}
+set groups [llength $nearest]
+set ordered [lsort -integer -index 2 [lmap flop $reserve_flops { list $flop {*}[$flop getLocation] }]]
+set count [llength $ordered]
+set start 0
+foreach entry $nearest {
+    lassign $entry chain distance after
+    set size [expr {($count - $start) / $groups}]
+    incr groups -1
+    set members [lrange $ordered $start [expr {$start + $size - 1}]]
+    incr start $size
+    set rows {}
+    foreach member $members { dict lappend rows [lindex $member 2] $member }
+    set chain_order {}
+    set east 1
+    foreach y [lsort -integer [dict keys $rows]] {
+        set row [lsort -integer -index 1 [dict get $rows $y]]
+        if {!$east} { set row [lreverse $row] }
+        set east [expr {!$east}]
+        foreach member $row { lappend chain_order [lindex $member 0] }
+    }
+    set before [insert_after $after $chain_order]
+    dict incr added_to $chain [llength $chain_order]
+    puts $report "chain $chain: [llength $chain_order] flops of the unit after [$after getName], before [$before getName]"
+}
+set behind {}
+foreach flop $other_flops {
+    lassign [nearest_flop {*}[$flop getLocation]] after distance
+    dict lappend behind $after $flop
+}
+dict for {after flops} $behind {
+    set chain [dict get $chain_of_flop $after]
+    insert_after $after $flops
+    dict incr added_to $chain [llength $flops]
+    puts $report "chain $chain: [llength $flops] flops after [$after getName]"
+}
+dict for {chain count} $added_to {
+    puts $report "chain $chain: [llength [dict get $chain_flops $chain]] frozen flops and $count new"
+}
+
+# Every scan flop must lie on a chain from its scan input to its scan output.
+set on_chains 0
+for {set chain 0} {$chain < $chains} {incr chain} {
+    set flops [chain_of $block "scan_in\[$chain\]"]
+    incr on_chains [llength $flops]
+    set net [[[lindex $flops end] findITerm QN] getNet]
+    set ends 0
+    set stack [list $net]
+    while {[llength $stack]} {
+        set net [lindex $stack end]
+        set stack [lrange $stack 0 end-1]
+        foreach bterm [$net getBTerms] { if {[$bterm getName] eq "scan_out\[$chain\]"} { set ends 1 } }
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "A"} {
+                lappend stack [[$inst findITerm Y] getNet]
+            }
+        }
+    }
+    if {!$ends} { error "chain $chain does not end on scan_out\[$chain\]" }
+    puts $report "chain $chain: [llength $flops] flops from scan_in to scan_out"
+}
+set scan_total 0
+foreach inst [$block getInsts] { if {[string match SDFH* [[$inst getMaster] getName]]} { incr scan_total } }
+if {$on_chains != $scan_total} { error "$on_chains of $scan_total scan flops lie on the chains" }
+close $report
+puts [read [open $build/eco_scan.rpt]]
+sweep_dead
+
+# CLOCK
+# The new flops of each clock join its tree at the level of its leaves: clusters of 16 get a buffer of the size of
+# a frozen leaf buffer, fed from the net that feeds it. For more than eight clusters a
+# middle level of buffers, beside the leaves' own drivers, keeps the number of stages that the frozen leaves have.
+proc clock_root {block source} {
+    if {$source eq "clk"} { return [[$block findBTerm clk] getNet] }
+    set gate [$block findInst $source]
+    if {$gate eq "NULL"} { error "no clock gate $source" }
+    return [[$gate findITerm GCLK] getNet]
+}
+# Leaf nets of a tree, with the number of buffers between the root and each
+proc leaf_nets {net} {
+    set found {}
+    set stack [list [list $net 0]]
+    while {[llength $stack]} {
+        lassign [lindex $stack end] net depth
+        set stack [lrange $stack 0 end-1]
+        set flops 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set master [[$iterm getInst] getMaster]
+            if {[$master isSequential] && [[$iterm getMTerm] getName] eq "CLK"} { incr flops; continue }
+            if {[string match BUF* [$master getName]] && [[$iterm getMTerm] getName] eq "A"} {
+                lappend stack [list [[[$iterm getInst] findITerm Y] getNet] [expr {$depth + 1}]]
+            }
+        }
+        if {$flops} { lappend found [list $net $depth] }
+    }
+    return $found
+}
+proc driver_of {net} {
+    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { return [$iterm getInst] } }
+    return ""
+}
+
+set clock_cells {}
+set middle_count 0
+set leaf_count 0
+set cluster_size 16
+set clusters_per_middle 8
+# The leaf copied is the one within 60 um of the new flops whose flops' clock arrival lies nearest the median of the
+# clock's frozen flops, so that the new flops come out at the tree's usual latency.
+estimate_parasitics -placement
+proc sink_arrival {net} {
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] eq "CLK" && [[[$iterm getInst] getMaster] isSequential]} {
+            return [get_property [get_pins -of_objects [$iterm getInst] -filter "name == CLK"] arrival_max_rise]
+        }
+    }
+    return ""
+}
+dict for {source flops} $flop_clocks {
+    set root [clock_root $block $source]
+    set leaves [leaf_nets $root]
+    set arrivals {}
+    foreach leaf $leaves {
+        set arrival [sink_arrival [lindex $leaf 0]]
+        if {$arrival ne ""} { lappend arrivals $arrival }
+    }
+    set arrivals [lsort -real $arrivals]
+    set target [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+    set sum_x 0
+    set sum_y 0
+    foreach flop $flops {
+        lassign [$flop getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    set centre_x [expr {$sum_x / [llength $flops]}]
+    set centre_y [expr {$sum_y / [llength $flops]}]
+    set best ""
+    set best_cost 1e18
+    set nearest ""
+    set nearest_length 1e18
+    foreach leaf $leaves {
+        set net [lindex $leaf 0]
+        set driver [driver_of $net]
+        if {$driver eq ""} continue
+        lassign [$driver getLocation] x y
+        set length [expr {(abs($x - $centre_x) + abs($y - $centre_y)) / double($dbu)}]
+        if {$length < $nearest_length} { set nearest_length $length; set nearest $net }
+        if {$length > 60.0 || ![string match BUF* [[$driver getMaster] getName]]} continue
+        set cost [expr {abs([sink_arrival $net] - $target)}]
+        if {$cost < $best_cost} { set best_cost $cost; set best $net }
+    }
+    if {$best eq ""} { set best $nearest }
+    set leaf_driver [driver_of $best]
+    if {![string match BUF* [[$leaf_driver getMaster] getName]]} {
+        # A gate that drives its flops directly takes the new ones on the same net.
+        foreach flop $flops { odb::dbITerm_connect [$flop findITerm CLK] $best }
+        dict set touched [$best getName] 1
+        puts "Clock $source: [llength $flops] new flops on [$best getName], beside the frozen ones"
+        continue
+    }
+    set parent [[$leaf_driver findITerm A] getNet]
+    set ordered [lsort -integer -index 2 [lmap flop $flops { list $flop {*}[$flop getLocation] }]]
+    set clusters {}
+    for {set i 0} {$i < [llength $ordered]} {incr i $cluster_size} {
+        lappend clusters [lrange $ordered $i [expr {$i + $cluster_size - 1}]]
+    }
+    set middles [expr {[llength $clusters] > $clusters_per_middle}]
+    if {$middles} {
+        set middle_driver [driver_of $parent]
+        if {$middle_driver eq "" || ![string match BUF* [[$middle_driver getMaster] getName]]} {
+            error "clock $source: the leaf buffers' parent net has no buffer for a middle level"
+        }
+        set grandparent [[$middle_driver findITerm A] getNet]
+    }
+    set index 0
+    set middle_net ""
+    set middle_members {}
+    foreach cluster $clusters {
+        if {$middles && $index % $clusters_per_middle == 0} {
+            set middle [odb::dbInst_create $block [$middle_driver getMaster] "eco_clock_middle_[incr ::middle_count]"]
+            set middle_net [odb::dbNet_create $block "eco_clock_middle_net_$::middle_count"]
+            $middle_net setSigType CLOCK
+            odb::dbITerm_connect [$middle findITerm A] $grandparent
+            odb::dbITerm_connect [$middle findITerm Y] $middle_net
+            lappend clock_cells $middle
+            dict set middle_members $middle {}
+            dict set touched [$grandparent getName] 1
+        }
+        set buffer [odb::dbInst_create $block [$leaf_driver getMaster] "eco_clock_leaf_[incr ::leaf_count]"]
+        set net [odb::dbNet_create $block "eco_clock_leaf_net_$::leaf_count"]
+        $net setSigType CLOCK
+        odb::dbITerm_connect [$buffer findITerm A] [expr {$middles ? $middle_net : $parent}]
+        odb::dbITerm_connect [$buffer findITerm Y] $net
+        set sum_x 0
+        set sum_y 0
+        foreach member $cluster {
+            lassign $member flop x y
+            odb::dbITerm_connect [$flop findITerm CLK] $net
+            incr sum_x $x
+            incr sum_y $y
+        }
+        $buffer setLocation [expr {$sum_x / [llength $cluster]}] [expr {$sum_y / [llength $cluster]}]
+        $buffer setPlacementStatus PLACED
+        lappend clock_cells $buffer
+        if {$middles} { dict lappend middle_members $middle [list [expr {$sum_x / [llength $cluster]}] [expr {$sum_y / [llength $cluster]}]] }
+        dict set touched [$net getName] 1
+        incr index
+    }
+    if {$middles} {
+        dict for {middle places} $middle_members {
+            set xs [lmap place $places {lindex $place 0}]
+            set ys [lmap place $places {lindex $place 1}]
+            $middle setLocation [expr {int(([tcl::mathop::+ {*}$xs]) / [llength $xs])}] \
+                [expr {int(([tcl::mathop::+ {*}$ys]) / [llength $ys])}]
+            $middle setPlacementStatus PLACED
+        }
+    }
+    dict set touched [$parent getName] 1
+    puts [format "Clock %s: %d new flops in %d clusters beside %s (%s), whose flops see %.1f ps against a median of %.1f" \
+        $source [llength $flops] [llength $clusters] [$leaf_driver getName] [[$leaf_driver getMaster] getName] \
+        [sink_arrival $best] $target]
+}
+
+
+detailed_placement
+check_placement -verbose
+
+foreach inst [$block getInsts] {
+    if {[dict exists $frozen_cells [$inst getName]]} {
+        $inst setPlacementStatus [lindex [dict get $frozen_cells [$inst getName]] 0]
+    }
+}
+
+write_db $build/eco_place.odb
+
+# REPAIR
+# Limits alone are repaired before routing. Placement's estimates read the frozen lane's routed paths far worse
+# than their wires are: timing repair on them resized most of the lane, and with the frozen lane's parasitics read
+# in for its own nets, the routed lane came out with some 1,900 pins over their limits. Timing is therefore repaired
+# on extracted wires after routing. Repair may size frozen cells too, and only those whose footprint changed may
+# move when the new cells are legalized.
+set pins_before {}
+foreach net [$block getNets] {
+    dict set pins_before [$net getName] [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+}
+estimate_parasitics -placement
+repair_design
+
+proc footprint {master} { regsub {_ASAP7_75t_(R|L|SL)$} $master {} }
+set resized {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $frozen_cells $name]} continue
+    set before [lindex [dict get $frozen_cells $name] 1]
+    set after [[$inst getMaster] getName]
+    if {[footprint $before] ne [footprint $after]} {
+        dict set resized $name 1
+        $inst setPlacementStatus PLACED
+    } elseif {[$inst getPlacementStatus] ne "LOCKED"} {
+        $inst setPlacementStatus LOCKED
+    }
+}
+detailed_placement
+check_placement -verbose
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $frozen_cells $name] && ![dict exists $resized $name]} {
+        $inst setPlacementStatus [lindex [dict get $frozen_cells $name] 0]
+    }
+}
+puts "Repair: [dict size $resized] frozen cells took another footprint"
+
+# ROUTING
+# A net is routed again where the edits touched it, where its pins changed, or where it reaches a new, resized or
+# moved cell; the rest keep their wires.
+set rerouted 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set name [$net getName]
+    set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+    set changed [expr {[dict exists $touched $name] || ![dict exists $pins_before $name] || [dict get $pins_before $name] != $pins}]
+    if {!$changed} {
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            set cell [$inst getName]
+            if {![dict exists $frozen_cells $cell] || [dict exists $resized $cell]
+                || [lrange [dict get $frozen_cells $cell] 2 3] ne [$inst getLocation]} {
+                set changed 1
+                break
+            }
+        }
+    }
+    if {!$changed} continue
+    incr rerouted
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+puts "Routing: $rerouted nets to route"
+global_route -end_incremental -congestion_report_file $build/eco_congestion.rpt
+detailed_route -output_drc $build/eco_route_drc.rpt -droute_end_iter 12 -verbose 1
+
+# Where the incremental route leaves markers, every signal net is routed again from a fresh global route, as the
+# frozen lane was. The pilot store's strips leave the incremental router too little room to converge.
+proc markers {file} {
+    set count 0
+    foreach line [split [read [open $file]] \n] { if {[string match "violation type:*" $line]} { incr count } }
+    return $count
+}
+set left [markers $build/eco_route_drc.rpt]
+if {$left} {
+    puts "Warning: $left markers after the incremental route; every signal net is routed again"
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    global_route -congestion_report_file $build/eco_congestion_full.rpt
+    detailed_route -output_drc $build/eco_route_drc.rpt -verbose 1
+    set left [markers $build/eco_route_drc.rpt]
+}
+puts "Routing: $left markers left"
+
+# REPAIR ON EXTRACTED WIRES
+# The frozen flow's repair on extracted wires, with its margins
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+read_sdc constraints/fhgw_lane.func.sdc
+set_propagated_clock [all_clocks]
+set setup_margin 5
+set hold_margin 10
+if {[info exists ::env(STAGE_HOOK)]} { source $::env(STAGE_HOOK) }
+if {[info procs repair_on_extraction] ne ""} {
+    repair_on_extraction $setup_margin $hold_margin $platform/rcx_patterns.rules
+} else {
+    puts "Warning: no repair on extracted wires"
+}
+
+# FILL
+set fillers {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL \
+    FILLERxp5_ASAP7_75t_SL}
+filler_placement $fillers
+global_connect
+check_placement -verbose
+check_supplies
+check_macros
+
+# REPORTS
+set added 0
+set moved 0
+set kept 0
+set present {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [$inst getMaster]
+    if {[string match FILLER* [$master getName]]} continue
+    dict set present $name 1
+    if {![dict exists $frozen_cells $name]} { incr added; continue }
+    if {[lrange [dict get $frozen_cells $name] 2 3] ne [$inst getLocation]} { incr moved } else { incr kept }
+}
+set removed 0
+dict for {name data} $frozen_cells {
+    if {![string match FILLER* [lindex $data 1]] && ![dict exists $present $name]} { incr removed }
+}
+set summary [open $build/eco_summary.rpt w]
+puts $summary "cells added $added"
+puts $summary "frozen cells removed $removed"
+puts $summary "frozen cells sized to another footprint [dict size $resized]"
+puts $summary "frozen cells moved $moved"
+puts $summary "frozen cells in place $kept"
+puts $summary "nets routed again $rerouted"
+close $summary
+puts [read [open $build/eco_summary.rpt]]
+
+write_db $build/6_final.odb
+write_def $build/6_final.def
+write_verilog -remove_cells [concat $fillers TAPCELL_ASAP7_75t_R] $build/6_final.v
