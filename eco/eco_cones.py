@@ -260,6 +260,37 @@ class Simulator:
         return self.values[net]
 
 
+# A combinational loop would leave the simulation without an end, so each netlist is searched for one first.
+def find_loop(level, cells):
+    state = {}
+    for start in level.driver:
+        if start in state:
+            continue
+        stack = [(start, False)]
+        while stack:
+            net, leaving = stack.pop()
+            if leaving:
+                state[net] = "done"
+                continue
+            if state.get(net) is not None:
+                continue
+            state[net] = "open"
+            stack.append((net, True))
+            if net not in level.driver:
+                continue
+            instance, _ = level.driver[net]
+            if storage_kind(cells, instance) != "logic":
+                continue
+            for pin, other in instance.bits.items():
+                if cells[instance.cell]["pins"][pin.split("[")[0]].get("direction") == "output":
+                    continue
+                if state.get(other) == "open":
+                    return instance.name, other
+                if other not in state:
+                    stack.append((other, False))
+    return None
+
+
 # ENDPOINTS
 # A register's data pins, a clock gate's enable, a memory's inputs and the output ports, each by a name that both
 # netlists share.
@@ -323,6 +354,10 @@ def main():
     cells = read_liberty(arguments.liberty)
     frozen = Level(arguments.frozen, cells)
     new = Level(arguments.new, cells)
+    for path, level in ((arguments.frozen, frozen), (arguments.new, new)):
+        loop = find_loop(level, cells)
+        if loop:
+            sys.exit(f"eco_cones: {path} has a combinational loop through {loop[1]} at {loop[0]}")
     mask = (1 << arguments.words) - 1
     leaves = {("port", "scan_en"): 0}
     frozen_sim = Simulator(frozen, cells, leaves, mask)
@@ -566,6 +601,26 @@ def main():
     remaining = differing(moved_sim, end_overrides)
     print(f"endpoints still changed with the moved pins: {len(remaining)}", file=report)
     moved_words = word_table(moved_sim)
+
+    # Frozen nets behind a moved pin carry new logic. A copied cone never takes one of them, because a substitution
+    # point's cone could then close a loop through the pin that it feeds.
+    behind = set()
+    stack = []
+    for name, pin in moves:
+        instance = frozen.instances[name]
+        if storage_kind(cells, instance) == "logic":
+            stack.extend(bit for other, bit in instance.bits.items()
+                         if cells[instance.cell]["pins"][other.split("[")[0]].get("direction") == "output")
+    while stack:
+        net = stack.pop()
+        if net in behind:
+            continue
+        behind.add(net)
+        for reader, _ in frozen.loads.get(net, []):
+            if storage_kind(cells, reader) == "logic":
+                stack.extend(bit for other, bit in reader.bits.items()
+                             if cells[reader.cell]["pins"][other.split("[")[0]].get("direction") == "output")
+    moved_words = {value: net for value, net in moved_words.items() if net not in behind}
 
     # CONES
     # Each endpoint that still differs takes the new netlist's cone, back to frozen nets of the same word. A

@@ -453,7 +453,8 @@ set leaf_count 0
 set cluster_size 16
 set clusters_per_middle 8
 # The leaf copied is the one within 60 um of the new flops whose flops' clock arrival lies nearest the median of the
-# clock's frozen flops, so that the new flops come out at the tree's usual latency.
+# leaves there, so that the new flops come out at the latency of the frozen flops around them, which are the ones
+# that they exchange data with. Without leaves in reach the nearest serves, against the clock's median.
 estimate_parasitics -placement
 proc sink_arrival {net} {
     foreach iterm [$net getITerms] {
@@ -482,8 +483,7 @@ dict for {source flops} $flop_clocks {
     }
     set centre_x [expr {$sum_x / [llength $flops]}]
     set centre_y [expr {$sum_y / [llength $flops]}]
-    set best ""
-    set best_cost 1e18
+    set near {}
     set nearest ""
     set nearest_length 1e18
     foreach leaf $leaves {
@@ -494,8 +494,17 @@ dict for {source flops} $flop_clocks {
         set length [expr {(abs($x - $centre_x) + abs($y - $centre_y)) / double($dbu)}]
         if {$length < $nearest_length} { set nearest_length $length; set nearest $net }
         if {$length > 60.0 || ![string match BUF* [[$driver getMaster] getName]]} continue
-        set cost [expr {abs([sink_arrival $net] - $target)}]
-        if {$cost < $best_cost} { set best_cost $cost; set best $net }
+        lappend near [list $net [sink_arrival $net]]
+    }
+    if {[llength $near]} {
+        set local [lsort -real -index 1 $near]
+        set target [lindex $local [expr {[llength $local] / 2}] 1]
+    }
+    set best ""
+    set best_cost 1e18
+    foreach leaf $near {
+        set cost [expr {abs([lindex $leaf 1] - $target)}]
+        if {$cost < $best_cost} { set best_cost $cost; set best [lindex $leaf 0] }
     }
     if {$best eq ""} { set best $nearest }
     set leaf_driver [driver_of $best]
@@ -564,7 +573,7 @@ dict for {source flops} $flop_clocks {
         }
     }
     dict set touched [$parent getName] 1
-    puts [format "Clock %s: %d new flops in %d clusters beside %s (%s), whose flops see %.1f ps against a median of %.1f" \
+    puts [format "Clock %s: %d new flops in %d clusters beside %s (%s), whose flops see %.1f ps against a median of %.1f nearby" \
         $source [llength $flops] [llength $clusters] [$leaf_driver getName] [[$leaf_driver getMaster] getName] \
         [sink_arrival $best] $target]
 }
