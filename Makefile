@@ -29,7 +29,7 @@ READ_TCL := flow/read_libraries.tcl flow/read_lefs.tcl
 PLACE_TCL := flow/layers.tcl flow/cells.tcl
 
 .PHONY: all lane-synth lane-floorplan lane-ir lane-scan lane-clock-gates lane-place-global lane-stitch lane-constraints lane-place \
-	lane-cts lane-grt lane-route lane-final lane-equiv lane-early lane-handoff top-early top-cts top-grt top-route top-final \
+	lane-cts lane-grt lane-route lane-final lane-equiv lane-equiv-frozen top-equiv-frozen lane-early lane-handoff top-early top-cts top-grt top-route top-final \
 	views signoff \
 	lane-views top-synth top-floorplan top-ir top-scan top-clock-gates top-place-global top-stitch top-constraints top-place \
 	pictures check-floorplan clean FORCE
@@ -126,6 +126,10 @@ lane-route: $(LANE)/6_final.odb
 lane-final: $(LANE)/6_final_summary.rpt
 lane-equiv: $(LANE)/3_2_scan_stitch.odb
 	$(call equivalence,fhgw_lane,$(LANE),$(LANE_FILES),3_2_scan_stitch)
+# An RTL change after the freeze is proven against the synthesized netlists of a build of the freeze commit.
+lane-equiv-frozen: $(LANE)/synth.v
+	$(if $(FROZEN_BUILD),,$(error FROZEN_BUILD must name a build folder of the frozen RTL))
+	$(call equivalence_netlists,fhgw_lane,$(FROZEN_BUILD)/lane/synth.v,$(LANE)/synth.v,$(LANE)/equiv_frozen,,paired)
 lane-early: $(LANE)/3_3_place.odb
 	signoff run signoff/fhgw_lane.toml --early $(LANE)/3_3_place.def --out $(BUILD)/signoff/fhgw_lane.early
 lane-views: $(LANE)/fhgw_lane.lef
@@ -262,6 +266,9 @@ TOP_HANDOFF := $(addprefix $(VIEWS)/fhgw_top,.gds .lef _ss.lib _tt.lib _ff.lib .
 views: $(LANE_HANDOFF) $(TOP_HANDOFF)
 
 top-synth: $(TOP)/synth.v
+top-equiv-frozen: $(TOP)/synth.v
+	$(if $(FROZEN_BUILD),,$(error FROZEN_BUILD must name a build folder of the frozen RTL))
+	$(call equivalence_netlists,fhgw_top,$(FROZEN_BUILD)/top/synth.v,$(TOP)/synth.v,$(TOP)/equiv_frozen,$(LANE)/fhgw_lane_ss.lib,reset)
 top-floorplan: $(TOP)/1_floorplan.odb
 top-ir: $(TOP)/1_floorplan_ir.rpt
 top-scan: $(TOP)/2_1_scan_swap.odb
@@ -281,11 +288,14 @@ top-early: $(TOP)/synth.v
 # Each level is built to its GDS and hand-off views, then each configuration runs whole, the lane first, and the
 # target fails if either does. The configurations name files under build/, so this runs with BUILD=build.
 SIGNOFF_JOBS ?= 4
+# After a change that moves the main figures, SIGNOFF_ARGS=--record renews runs/signoff.csv from this run, and the
+# file is then committed.
+SIGNOFF_ARGS ?=
 # The project's own checks follow the command's runs, because flat timing and the clock-tree check read their
 # netlists and parasitics.
 signoff: views
-	signoff run signoff/fhgw_lane.toml -j $(SIGNOFF_JOBS); lane=$$?; \
-	signoff run signoff/fhgw_top.toml -j $(SIGNOFF_JOBS); top=$$?; \
+	signoff run signoff/fhgw_lane.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS); lane=$$?; \
+	signoff run signoff/fhgw_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS); top=$$?; \
 	$(MAKE) --no-print-directory checks; own=$$?; \
 	test $$lane -eq 0 && test $$top -eq 0 && test $$own -eq 0
 
@@ -300,14 +310,19 @@ doc/fhgw_top_placed.png: $(TOP)/3_3_place.odb
 	openroad -threads $(THREADS) -no_init -no_splash -exit flow/picture.tcl > $(TOP)/picture.log 2>&1 || (tail -20 $(TOP)/picture.log; exit 1)
 
 doc/fhgw_lane_routed.png: $(LANE)/6_final.odb
-	QT_QPA_PLATFORM=offscreen PICTURE_ROUTED=1 PICTURE_DEF=$(LANE)/6_final.def PICTURE_PNG=$@ PICTURE_WIDTH=320 \
+	QT_QPA_PLATFORM=offscreen PICTURE_ROUTED=1 PICTURE_DEF=$(LANE)/6_final.def PICTURE_PNG=$@ PICTURE_WIDTH=480 \
 	openroad -threads $(THREADS) -no_init -no_splash -exit flow/picture.tcl > $(LANE)/picture_routed.log 2>&1 || (tail -20 $(LANE)/picture_routed.log; exit 1)
 
 doc/fhgw_top_routed.png: $(TOP)/6_final.odb
 	QT_QPA_PLATFORM=offscreen PICTURE_ROUTED=1 PICTURE_LEFS=$(LANE_LEF) PICTURE_DEF=$(TOP)/6_final.def PICTURE_PNG=$@ PICTURE_WIDTH=800 \
 	openroad -threads $(THREADS) -no_init -no_splash -exit flow/picture.tcl > $(TOP)/picture_routed.log 2>&1 || (tail -20 $(TOP)/picture_routed.log; exit 1)
 
-pictures: doc/fhgw_lane_placed.png doc/fhgw_top_placed.png doc/fhgw_lane_routed.png doc/fhgw_top_routed.png
+# The whole top from its GDS, with the lanes' contents, drawn by KLayout.
+doc/fhgw_top_gds.png: $(VIEWS)/fhgw_top.gds flow/gds_picture.py
+	PICTURE_GDS=$< PICTURE_PNG=$@ PICTURE_WIDTH=600 $(PYTHON_EXE) flow/gds_picture.py > $(TOP)/picture_gds.log 2>&1 \
+	|| (tail -20 $(TOP)/picture_gds.log; exit 1)
+
+pictures: doc/fhgw_lane_placed.png doc/fhgw_top_placed.png doc/fhgw_lane_routed.png doc/fhgw_top_routed.png doc/fhgw_top_gds.png
 
 # CHECKS
 check-floorplan: $(LANE)/3_3_place.odb $(TOP)/3_3_place.odb

@@ -110,7 +110,9 @@ to R4-10 is open.
        link lost its next table.
      - serious
      - Commits are tracked per link, an unlocked link does not count, and a link's lanes are reloaded when it relocks.
-     - top bench, case ``top_relock``. Case ``top_dead_link`` exists but is in no run, since the run list is full
+     - top bench runs ``top_relock`` and ``top_dead_link`` (link 1 silent while link 0 commits, promotes and commits
+       again, then link 1 locks with a commit pending). Link 1 is also silent through the sweep of
+       ``top_commit_margin``
    * - R2-4
      - Two users sharing every PRB each need their own ramp, but the plan sent each bin once.
      - serious
@@ -121,15 +123,18 @@ to R4-10 is open.
        the old table and symbols 1 to 13 the new one.
      - serious
      - A commit is refused when fewer than 512 samples of the slot before the target remain.
-     - top bench, case ``top_commit`` (accepted with 726 samples left). The refusal below 512 is in case
-       ``top_commit_margin``, which no run plays yet
+     - top bench run ``top_commit`` (accepted with 726 samples left, and slot 2 symbol 0 runs the new table). Run
+       ``top_commit_margin`` sweeps a commit for the next slot over four successive cycles around the first word with
+       fewer than 512 samples left: accepted with its setup edge 2.1 and 1.1 cycles before that word, refused 0.1 cycles
+       before and 0.9 after it (run bench-1). That run plays no symbol of the target slot
    * - R2-6
      - Under back-pressure a later DMRS symbol changed the held delay while a data symbol was still being read out, and
        overwrote the pilot store before its response was sent.
      - serious
      - Delays are copied into each data half, correlation waits until the pilot store is read out, and every half that
        is not free counts as busy in the overrun rule.
-     - top bench run ``top_overrun``; lane bench overrun run
+     - top bench run ``top_overrun``; lane bench overrun run, with ``out_ready`` low from before the response of DMRS
+       symbol 7 until the transform of DMRS symbol 11, whose correlation waits for the pilot store
    * - M-1
      - A DMRS symbol with two users sharing all 273 PRBs sent a response per user, which took about 24,750 + 26,208 =
        50,950 cycles, past the 39,456-cycle symbol period.
@@ -228,8 +233,10 @@ to R4-10 is open.
      - serious
      - A link counts as locked only from the start of its rewrite, and commits wait from cycle 3. A commit decided
        earlier writes only the other link. The rewrite always starts in cycle 6, with its commit word in cycle 17.
-     - trace of ``top_relock`` (cycles 7, 17, 24 and 27 at every relock). Model test of a commit just after a relock.
-       No bench run places a commit in that window.
+     - top bench run ``top_commit_margin``: timed commits across each lock, for slot 0 at HFN 7 and slot 1 at HFN 8
+       (distance 0 once the link counts), accepted up to 2.8 and 2.4 cycles before the ``hfs`` word and refused
+       from 1.8 and 1.4 cycles before it (run bench-1). The stale slot would refuse these commits too, and no symbol
+       follows these locks, so the commit word ahead of the first sample still rests on the trace of ``top_relock``
    * - R4-3
      - Whether a commit word with bit 5 set, or ``in_lock`` low, cancels a target armed in the lanes was not stated.
        With a target left armed, a relock in the target slot promoted a half-written next copy.
@@ -243,7 +250,8 @@ to R4-10 is open.
      - minor
      - Lock loss ends a write at once. A link rewrites at most once ahead of a waiting commit, so a commit is decided
        within 62 cycles.
-     - no directed run yet
+     - top bench run ``top_dead_link`` with ``+flap_link=0``: link 0 gets an ``hfs`` on 120 words in a row, and the
+       commit written meanwhile saw 26 lock changes and was answered after 4 wait states (run bench-1)
    * - R4-5
      - The plan's relock rule had no case for no held bank, so a relock in slot 10 after a commit for slot 7 had
        promoted would have flipped to the old table.
@@ -257,7 +265,9 @@ to R4-10 is open.
      - serious
      - The wait ends at the ``in_sym_start`` that the top sends to the link's last lane (3 or 7), and a new commit's
        first word reaches the lanes at least six cycles after it.
-     - model test of a commit in that window, which the previous model accepts. No bench run places a commit there.
+     - top bench run ``top_dead_link``: timed commits for slot 3 with setup edges 121.3 and 54.9 cycles before the
+       word with lane 3's first sample of slot 1, both after lane 0's start, are refused, and one 11.5 cycles after it
+       is accepted. Lane 3 then sends slot 1 symbol 0 with the promoted table (run bench-1). Model test of the window
    * - R4-7
      - The plan's held-delay rule left out the exception for a DMRS symbol dropped by an overrun.
      - minor
@@ -287,8 +297,9 @@ Noise threshold ECO
 
 The plan of the noise threshold ECO (design plan, "Noise threshold ECO", and the lane word in the interface
 description) had a review of its own in the same way. Cases were worked through the field, the floor and keep rule,
-both passes on the pilot store, the cycle count, the floorplan and scan, and gave E-1 to E-5. These rows are open,
-because their fixes are proposed and not yet in the plan.
+both passes on the pilot store, the cycle count, the floorplan and scan, and gave E-1 to E-5. The plan now states
+each fix. E-4 stays open until the layout ECO has stitched the new flops and the scan shift simulation has run on the
+ECO lane and on the top with ECO lanes.
 
 What held is summarized here rather than listed. The widest windows add 3 x 254 + 65 = 827 cycles, which gives 25,266
 from the frozen lane's 24,439 (run S6) and 25,561 from the plan's own budget of 24,734, both under the specification's
@@ -313,10 +324,14 @@ windows overlap, wrap or share every pilot-store word.
        2,725 of its 7,660 bytes. The frozen expected packets then fail, and the top cannot be re-signed on its own
        workload.
      - serious
-     - The plan states how the top is re-signed. With ECO lanes the top bench takes its expected packets from the
-       model of the ECO lane, as a test change in the ECO's patch. ``top_workload`` keeps ``M`` = 171 in lane 3, so
-       one placement runs the threshold and seven run with the field at 0.
-     - to be added (top bench, ``top_workload`` on the top with ECO lanes)
+     - The plan states how the top is re-signed ("Top with ECO lanes"). The top's RTL stays frozen. A design
+       description of the top with ECO lanes takes the patched lane and the frozen top bench, with its own sign-off
+       configuration on the top's limits and the ECO lane's views. The model writes the case ``top_eco_workload``
+       from the inputs of ``top_workload`` with the packets of ECO lanes and lane 3 at ``M`` = 255, and seven lanes
+       run with the field at 0. Since the workload was shortened to one data symbol, its own ``M`` = 171 zeroes no
+       tap of lane 3, and every frozen top run gives the same packets on both lanes (model tests).
+     - ECO top bench, ``top_eco_workload`` and the four frozen top runs, PASS (run N4, on the case before the
+       workload was shortened and lane 3 moved to 255); not yet run on the present case.
    * - E-2
      - The gate pass reads a word every second cycle on the pilot store's first port and writes it back, but the plan
        gives the write no cycle. Each ``fakeram_256x128`` has a single port. With the frozen eight cycles from operand
@@ -324,27 +339,32 @@ windows overlap, wrap or share every pilot-store word.
        always in the same macro. That is 250 of the 254 words of the widest windows. Every even distance collides and
        every odd one fits.
      - minor
-     - The plan fixes the gate pass's distance from read to write at an odd number of cycles (nine, with one more
-       register), so the writes take the cycles between reads. The pass stays at ``2 L`` cycles and its drain.
-     - lane case ``lane_noise_wide`` on the ECO lane. An assertion of at most one access per macro and cycle is to
-       be added.
+     - The plan fixes the write-back at seven cycles after the read, an odd distance, so each write falls between
+       two reads. The patched RTL already wrote back at seven cycles, so no register is added and the cycle count
+       stays. An assertion beside the pilot store fails a run when a macro gets more than one access in a cycle.
+     - every ECO lane and ECO top bench run with the assertion, PASS (runs N3 and N4). A copy with the write-back at
+       eight cycles fails it in all three ECO lane cases.
    * - E-3
      - A residue of user 1 that lies in user 0's range is skipped, but the plan does not ask user 0 to be valid. Take
        user 1 alone (peak 1,029, 4 and 12 taps) with user 0's fields left at 63 and 63 and its search peak at 3. All 17
        residues of user 1 lie in that range, so none of its window points is counted or gated. ``C`` is 2,048
        instead of 2,031, ``S`` holds the peak's own power, and no tap is zeroed.
      - minor
-     - The rule reads "in the window residues of user 0 when user 0 is valid", in the floor pass and in the gate pass.
-     - to be added (user 0 not valid, its search peak on user 1's residues)
+     - The rule reads "in user 0's window residues when user 0 is valid", in the floor pass and in the gate pass. The
+       model and the RTL already skipped only for a valid user 0, so neither changed.
+     - model test of this case (2,031 points outside). ECO lane case ``lane_noise_wide``, third table, PASS (run
+       N3). An RTL copy that skips regardless of user 0 fails it with 30 errors.
    * - E-4
      - The ECO adds about 200 flops and keeps every pin. They are eight bits in each of the six table copies and
        ``noise_gate``'s 43-bit sum, window count, 51-bit product, 37-bit quotient and residue address. The plan puts
        none of them on a scan chain. Left out, they break full scan. Stitched into the lane's eight chains, they
        lengthen chains 0 to 15 of the top, which the frozen top's scan shift simulation does not cover.
      - minor
-     - The ECO script stitches the new flops into the lane chain that runs nearest to them, with ``scan_in`` and
-       ``scan_out`` where they are. The scan shift simulation runs on the ECO lane and on the top with ECO lanes.
-     - to be added (scan shift simulation of the ECO lane and top)
+     - The plan states that every new flop is a scan flop and joins the lane chain that runs nearest to it in the
+       layout ECO, with ``scan_in`` and ``scan_out`` where they are. Synthesis of the patched lane counts 724 new
+       registers (run eco-synth-1), not about 200. The scan shift simulation runs on the ECO lane and on the top with
+       ECO lanes.
+     - open, the layout ECO's scan shift runs (to be named)
    * - E-5
      - The plan calls the pilot store a facing pair and gives only the reserved area's width. The floorplan places
        both pilot macros with their pins east, and the reserved area is 20 by 54 um (1,080 um2), from 30 um above the
@@ -352,7 +372,7 @@ windows overlap, wrap or share every pilot-store word.
        macros, whose only wide opening is its north end, so the wires from ``noise_gate`` to them run about 140 um
        around the store.
      - note
-     - The plan describes the store as placed and gives the area. At the kit's average wire RC a 140 um wire adds
-       about 55 ps (estimate), which leaves these register-to-register paths well inside 904 ps, so no design change
-       is needed.
-     - to be added (sign-off ``timing`` of the ECO lane)
+     - The plan describes the store as placed, with both macros' pins east, and gives the reserved area as 20 x 54
+       um (1,080 um2). At the platform's average signal wire RC (32.3 ohm and 0.173 fF per um) a 140 um wire adds
+       about 55 ps (estimate) on register-to-register paths. No design change is made.
+     - sign-off timing of the ECO lane, in the layout ECO (not yet run)

@@ -198,7 +198,8 @@ nothing else with them.
      - 0: off, the lane behaves exactly as the frozen lane. 1 to 255: window taps whose power is below ``M / 16``
        times the noise floor are zeroed before the back transform
 
-The floor is the mean power of the profile points outside both windows, and a tap exactly at the threshold is kept.
+The floor is the mean power of the profile points outside the windows of the valid users, and a tap exactly at the
+threshold is kept.
 The exact rule is given in the design plan ("Noise threshold ECO"). The field takes effect per slot like the rest of
 the word. A commit carries it to the lanes, and a DMRS symbol uses the value of the table that was active at its own
 symbol start. With ``M`` not 0 a DMRS response leaves later, by at most 830 cycles for the widest windows.
@@ -214,6 +215,9 @@ A refusal adds one to ``REFUSED`` and changes nothing else. The core refuses a c
 * an earlier commit is still pending for a locked link (see below);
 * for some locked link, the distance ``(target - current slot) mod 20`` is 0 or more than 10;
 * for some locked link the distance is 1 and fewer than 512 samples of its current slot remain.
+
+For these rules a link's position at a word is 8192 HFN plus a third of the valid words since its ``hfs``, rounded
+down. The last rule therefore holds from word 3 of the basic frame that starts 512 samples before the next slot.
 
 The core holds two tables. The active table is the one that the lanes of a locked link run, and the pending table is
 the last accepted commit, held until its target slot. An accepted commit copies all shadow registers into the pending

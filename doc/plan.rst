@@ -495,9 +495,9 @@ and end at registers. No design change is made for it, and the ECO lane's sign-o
 5. The back transform then runs with the frozen window.
 
 Each pilot-store macro has a single port, so the distance from a read to its write-back must be odd. Reads come every
-second cycle, so a write seven cycles after its read falls between two reads. At an even distance it would fall in
-the cycle of a later read, and nearly always in the same macro (at eight cycles, the write of residue ``r`` meets the
-read of ``r + 4`` in 250 of the 254 words of the widest windows). An assertion in the pilot store fails when a macro
+second cycle, so a write seven cycles after its read falls between two reads. At an even distance it would fall in the
+cycle of a later read, and nearly always in the same macro (at eight cycles, the write of residue ``r`` meets the read
+of ``r + 4`` in 250 of the 254 words of the widest windows). An assertion at the pilot store's inputs fails when a macro
 gets more than one access in a cycle.
 
 A reset during either pass ends it, and the symbol is lost like any other symbol in flight at a reset. The total and
@@ -516,7 +516,7 @@ With ``M = 0`` the DMRS symbol takes exactly the frozen lane's cycles. Otherwise
 drains, the product, the division and the hand-overs add 68, so a DMRS symbol takes ``3 L + 68`` cycles longer. Words
 of user 1 that are skipped still take their cycles.
 
-.. list-table:: ``dmrs_cycles`` on the ECO lane bench (sign-off run E1)
+.. list-table:: ``dmrs_cycles`` on the ECO lane bench (sign-off run N1)
    :header-rows: 1
 
    * - Windows of two valid users
@@ -560,10 +560,10 @@ lane from ``make eco-rtl`` and the frozen top bench. Its sign-off configuration,
 the top's limits, and its lane views are those of the ECO lane, which the layout ECO writes.
 
 The sustained workload commits ``LANE3`` = 0xAB000003, so lane 3 runs its DMRS symbol with ``M`` = 171 and the other
-seven lanes with the field at 0. We keep this, because one run then shows the threshold in one placement and the
-frozen behaviour in seven. Lane 3's response differs from the frozen one and leaves 170 cycles later (``L`` = 34), so
-the frozen expected packets no longer hold. The model of the ECO lane writes the case ``top_eco_workload`` from the
-same inputs, with the packets of a top with ECO lanes, and the ECO top bench runs it in place of ``top_workload``.
-The other four runs keep their frozen cases. In them no table with ``M`` other than 0 reaches a DMRS symbol
-(``top_overrun`` sets bits 31 to 24 in every lane word but carries only data symbols), and the model gives the same
-packets for both lanes.
+seven lanes with the field at 0. In the workload's present draw (a DMRS symbol and one data symbol) 171 times the
+floor zeroes none of lane 3's window taps, so the frozen packets hold on ECO lanes as well. The model of the ECO lane
+writes the case ``top_eco_workload`` from the same inputs but for lane 3's field, which is 255, the largest multiple.
+That zeroes some of lane 3's taps, so one run shows the threshold in one placement and the frozen behaviour in seven,
+and the ECO top bench runs it in place of ``top_workload``. The other four runs keep their frozen cases. In them no
+table with ``M`` other than 0 reaches a DMRS symbol (``top_overrun`` sets bits 31 to 24 in every lane word but carries
+only data symbols), and the model gives the same packets for both lanes.

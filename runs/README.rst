@@ -278,7 +278,7 @@ rows time ideal clocks. A dash means the stage did not produce that figure.
      - --
      - --
      - 6,474 (15,450)
-   * - E1
+   * - N1
      - 82a96e5
      - ECO lane
      - sign-off design, bench and coverage; PASS, ``bench_dmrs_cycles`` 25,269
@@ -288,10 +288,81 @@ rows time ideal clocks. A dash means the stage did not produce that figure.
      - --
      - --
      - --
-   * - E2
+   * - N2
      - 82a96e5
      - ECO lane
      - sign-off mutants; PASS, 28 of 30 and 15 of 20
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+   * - R15
+     - 4c72445
+     - lane
+     - routed, 211.68 um outline, SLVT clock tree (flow's extraction)
+     - +24.1
+     - 0
+     - +15.0 (FF)
+     - 0 (first route 50,155)
+     - 0
+     - 8,002 (15,450)
+   * - R15
+     - 4c72445
+     - top
+     - routed, clock from the north, CPRI capture 35 ps early, eight-row grid stacks (flow's extraction)
+     - +27.0
+     - 0
+     - +7.4 (FF)
+     - 0
+     - 0
+     - --
+   * - SL1
+     - 4c72445
+     - both
+     - sign-off slack and electrical alone on R15; PASS at both levels, CPRI setup +27.4 at SS
+     - +28.8 lane, +27.4 top
+     - 0
+     - +14.5 lane, +7.2 top (FF)
+     - --
+     - --
+     - --
+   * - R16
+     - 43783a4
+     - lane
+     - routed after the RTL change of d506c71 (flow's extraction)
+     - +8.3
+     - 0
+     - +10.9 (FF)
+     - 0 (first route 48,685)
+     - 0
+     - 7,877 (15,450)
+   * - R16
+     - 43783a4
+     - top
+     - routed after the RTL change of f12a94e (flow's extraction); CPRI +16.5 setup, +13.6 hold
+     - +15.5
+     - 0
+     - +8.9 (FF)
+     - 0
+     - 0
+     - --
+   * - N3
+     - f769503
+     - ECO lane
+     - sign-off design, bench, coverage and mutants after the ECO review's fixes; PASS, ``bench_dmrs_cycles`` 25,269,
+       28 of 30 and 15 of 20
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+   * - N4
+     - f769503
+     - top with ECO lanes
+     - sign-off design and bench; PASS, ``bench_symbol_cycles`` 38,440, runs 38.5 s together
      - --
      - --
      - --
@@ -313,11 +384,16 @@ Records
 * ``signoff-lane-3.rst``: the third whole sign-off of the lane, run S3.
 * ``signoff-top-1.rst``: the first whole sign-off of the top, run S4.
 * ``route-3.rst``: both levels from the first sign-off fixes to RTL freeze, runs R10 to R14 and T1.
-* ``freeze.rst``: RTL freeze, with the lane's area and outline.
+* ``freeze.rst``: RTL freeze, with the lane's area and outline, and the one RTL change after it with its
+  equivalence runs.
 * ``signoff-lane-4.rst``: the whole sign-off of the frozen lane, runs S5, S6 and S8.
 * ``flat-1.rst``: flat timing across both levels, runs F1 and F2.
 * ``signoff-top-2.rst``: the whole sign-off of the frozen top, run S7.
 * ``equiv-2.rst``: the lane's equivalence proof passing, with the RTL's undefined values as don't-care.
 * ``eco-lane-word.rst``: lane word bits 31 to 24 at the pins of all eight lane placements of the frozen top.
 * ``eco-synth-1.rst``: synthesis of the noise threshold ECO, its cell count and the reserved area.
-* ``eco-signoff-1.rst``: bench, coverage and mutants of the ECO lane, runs E1 and E2.
+* ``eco-signoff-1.rst``: bench, coverage and mutants of the ECO lane, runs N1 and N2.
+* ``bench-1.rst``: the top bench's commit timing runs and shorter cases, and the lane mutants that survive.
+* ``window-1.rst``: the CPRI window and the clock trees' insertion, layouts R15 and R16, run SL1.
+* ``eco-signoff-2.rst``: the ECO review's fixes, the ECO lane's function checks and the first bench of the top with
+  ECO lanes, runs N3 and N4.

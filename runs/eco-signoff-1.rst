@@ -5,8 +5,8 @@ The patched lane of the noise threshold ECO (``eco/noise_threshold.patch`` at 82
 ``make eco-rtl``) was run against its own sign-off configuration, ``signoff/fhgw_lane_eco.toml``, which takes the
 frozen lane's limits and ``eco/fhgw_lane_eco.json``. Only the function checks were run, with three jobs:
 
-* run E1, ``signoff run signoff/fhgw_lane_eco.toml --only design,bench,coverage -j 3``;
-* run E2, ``signoff run signoff/fhgw_lane_eco.toml --only mutants -j 3``.
+* run N1, ``signoff run signoff/fhgw_lane_eco.toml --only design,bench,coverage -j 3``;
+* run N2, ``signoff run signoff/fhgw_lane_eco.toml --only mutants -j 3``.
 
 Both gave SIGNOFF PARTIAL with every check that ran passing::
 
@@ -28,7 +28,7 @@ back-pressure, replay and drops, which also carry ``lane_dmrs_2_7_11``, ``lane_u
 
    * - Figure
      - Frozen lane (run S6)
-     - ECO lane (runs E1, E2)
+     - ECO lane (runs N1, N2)
    * - ``bench_dmrs_cycles`` (first run that prints it)
      - 24,439
      - 25,269 (``lane_noise_wide``), at most 25,830
