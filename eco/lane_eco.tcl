@@ -656,7 +656,9 @@ global_route -end_incremental -congestion_report_file $build/eco_congestion.rpt
 detailed_route -output_drc $build/eco_route_drc.rpt -droute_end_iter 12 -verbose 1
 
 # Where the incremental route leaves markers, every signal net is routed again from a fresh global route, as the
-# frozen lane was. The pilot store's strips leave the incremental router too little room to converge.
+# frozen lane was. The pilot store's strips leave the incremental router too little room to converge. The fresh
+# global route may end a few tracks short at the east strip's mouth, which detailed routing has cleared, so it is
+# allowed to, and the markers that detailed routing leaves decide.
 proc markers {file} {
     set count 0
     foreach line [split [read [open $file]] \n] { if {[string match "violation type:*" $line]} { incr count } }
@@ -669,7 +671,7 @@ if {$left} {
         if {[$net getSigType] in {POWER GROUND}} continue
         if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
     }
-    global_route -congestion_report_file $build/eco_congestion_full.rpt
+    global_route -allow_congestion -congestion_report_file $build/eco_congestion_full.rpt
     detailed_route -output_drc $build/eco_route_drc.rpt -verbose 1
     set left [markers $build/eco_route_drc.rpt]
 }
