@@ -369,6 +369,27 @@ rows time ideal clocks. A dash means the stage did not produce that figure.
      - --
      - --
      - --
+   * - L1
+     - bec7d7c, stage script of 9cf76a4
+     - ECO lane
+     - layout ECO on the frozen lane (DEF MD5 7eb5f915...), routed clean after a full route
+     - -285
+     - -99,295
+     - 10.7 (FF)
+     - --
+     - 0
+     - --
+   * - L1s
+     - bec7d7c, stage script of 9cf76a4
+     - ECO lane
+     - sign-off slack and electrical on L1; FAIL, 749 endpoints from measure_select and the pilot write select, 17
+       slew pins
+     - -271
+     - -85,770
+     - 10.2
+     - --
+     - --
+     - --
 
 Records
 -------
@@ -397,3 +418,5 @@ Records
 * ``window-1.rst``: the CPRI window and the clock trees' insertion, layouts R15 and R16, run SL1.
 * ``eco-signoff-2.rst``: the ECO review's fixes, the ECO lane's function checks and the first bench of the top with
   ECO lanes, runs N3 and N4.
+* ``eco-layout-1.rst``: the layout ECO of the noise threshold on the frozen lane and its sign-off timing, runs L1 and
+  L1s.
