@@ -6,7 +6,7 @@ ECO_LIBERTY := $(SLOW_LIBERTY) $(LIBRARY_DIR)/asap7sc7p5t_INVBUF_SLVT_SS_nldm_22
 ECO_LAYOUT_TCL := eco/lane_eco.tcl flow/read_corners.tcl flow/layers.tcl flow/cells.tcl flow/checks.tcl \
 	flow/extraction.tcl tools/hooks/lane_eco.tcl tools/hooks/detail_route.tcl constraints/fhgw_lane.func.sdc
 
-.PHONY: eco-lane eco-lane-edits eco-lane-final eco-lane-views eco-lane-check eco-lane-check-fault
+.PHONY: eco-lane eco-lane-edits eco-lane-final eco-lane-views eco-lane-check eco-lane-check-fault eco-lane-scan
 
 # The edit list: the new netlist's cones for every endpoint that the change alters, the frozen cells that
 # stay, and the frozen pins that move to new nets
@@ -68,3 +68,13 @@ eco-lane-check-fault: $(LANE)/6_final.v $(ECO)/lane/synth.v
 		--liberty $(ECO_LIBERTY) --report $(ECO_LANE)/compare_fault.rpt; then \
 		echo "FAIL the frozen lane matched the new netlist"; exit 1; fi
 	grep -h 'endpoints:' $(ECO_LANE)/compare_fault.rpt
+
+# Every chain of the ECO lane, with its new flops, is shifted as the frozen lane's are.
+$(CHECKS)/eco_lane/netlist.v: $(ECO_LANE)/6_final.def scripts/write_netlist.tcl scripts/read_views.tcl
+	@mkdir -p $(dir $@)
+	LAYOUT_DEF=$< NETLIST=$@ $(call layout_query,scripts/write_netlist.tcl,$(CHECKS)/eco_lane/netlist.log) \
+	|| (tail -5 $(CHECKS)/eco_lane/netlist.log; exit 1)
+
+eco-lane-scan: $(CHECKS)/eco_lane/netlist.v
+	@echo "== scan shift, ECO lane"
+	@$(call scan_check,$(CHECKS)/scan/eco_lane,fhgw_lane,8,$<,,)
