@@ -235,7 +235,9 @@ What failed or was not run
   netlist against the synthesized patched netlist, by simulation) passes on L1, and ``make eco-lane-check-fault``
   shows it failing on the frozen netlist (484 endpoints differ). It is a simulation on 3,072 words, not a proof:
   sign-off's ``equiv`` was not run.
-* Not run on the ECO lane: DRC, LVS, power and IR drop, the bench on the routed netlist, the scan shift simulation
-  through the longer chains, and the project's own floorplan and clock checks. DRC was started after L1l and is not in this record.
+* The scan shift simulation (``make eco-lane-scan``, run L1c) shifts all eight chains of the ECO lane, 961 to 1,177
+  flops long, and every one passes.
+* Not run on the ECO lane: LVS, power and IR drop, the bench on the routed netlist, sign-off's ``equiv``, and the
+  project's own floorplan and clock checks. DRC was started after L1l and is not in this record.
 * The new flops' clock leaves were chosen by placement's estimates of latency; the routed tree there runs about 60 ps
   earlier, which costs the new-to-frozen paths that much.
