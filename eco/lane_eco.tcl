@@ -177,7 +177,7 @@ lassign $reserve reserve_x0 reserve_y0 reserve_x1 reserve_y1
 puts [format "Reserve: %.3f %.3f to %.3f %.3f um" [expr {$reserve_x0 / double($dbu)}] [expr {$reserve_y0 / double($dbu)}] \
     [expr {$reserve_x1 / double($dbu)}] [expr {$reserve_y1 / double($dbu)}]]
 
-# Taps
+# TAPS
 # Each row keeps the floorplan's step between taps. A row whose taps on both sides of the reserve stand more than a
 # step apart gets the missing ones, in the orientation of the row's other taps.
 set tap_master [$db findMaster TAPCELL_ASAP7_75t_R]
@@ -414,8 +414,8 @@ sweep_dead
 
 # CLOCK
 # The new flops of each clock join its tree at the level of its leaves: clusters of 16 get a buffer of the size of
-# a frozen leaf buffer, fed from the net that feeds it. For more than eight clusters a
-# middle level of buffers, beside the leaves' own drivers, keeps the number of stages that the frozen leaves have.
+# a frozen leaf buffer, fed from the net that feeds it. For more than eight clusters a middle level of buffers,
+# beside the leaves' own drivers, keeps the number of stages that the frozen leaves have.
 proc clock_root {block source} {
     if {$source eq "clk"} { return [[$block findBTerm clk] getNet] }
     set gate [$block findInst $source]
@@ -667,8 +667,10 @@ proc markers {file} {
 set left [markers $build/eco_route_drc.rpt]
 if {$left} {
     puts "Warning: $left markers after the incremental route; every signal net is routed again"
+    set rerouted 0
     foreach net [$block getNets] {
         if {[$net getSigType] in {POWER GROUND}} continue
+        incr rerouted
         if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
     }
     global_route -allow_congestion -congestion_report_file $build/eco_congestion_full.rpt
@@ -676,6 +678,7 @@ if {$left} {
     set left [markers $build/eco_route_drc.rpt]
 }
 puts "Routing: $left markers left"
+if {$left} { puts "Warning: the ECO lane is written with $left routing markers" }
 
 # REPAIR ON EXTRACTED WIRES
 # The frozen flow's repair on extracted wires, with its margins
