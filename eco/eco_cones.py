@@ -4,6 +4,7 @@ import gzip
 import random
 import re
 import sys
+from collections import Counter
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "scripts"))
@@ -458,9 +459,9 @@ def main():
     # SUBSTITUTION POINTS
     # With every new register at 0, its reset value, a new net that then carries a frozen net's word stands where
     # that net stood: its cone is copied, and the frozen readers on the way to changed endpoints alone move to it.
-    # The innermost such nets are taken, those with no other such net in their cone.
-    idle_sim = Simulator(new, cells, {}, mask, fixed={name: 0 for name in added})
-    idle_sim.leaves = leaves
+    # Of the frozen nets that such a net can replace, the innermost are taken, those with no other such net in their
+    # cone.
+    idle_sim = Simulator(new, cells, leaves, mask, fixed={name: 0 for name in added})
     region = set()
     stack = [new_ends[key] for key in changed]
     while stack:
@@ -559,8 +560,8 @@ def main():
     # Readers inside the region move, and so do changed endpoints that read such a net directly. The frozen
     # netlist is simulated again with the moves, and every endpoint that then differs takes its cone from the new
     # netlist.
-    changed_set = set(changed)
     changed_pins = {key for key in changed if key[0] != "port"}
+
     # Buffers and inverters between a flop and the next flop's scan input, or the chain's scan output, stay on the
     # chain.
     scan_cells = set()
@@ -782,7 +783,6 @@ def main():
             print("    " + tcl_word(odb_name(name)), file=edits)
         print("}", file=edits)
 
-    from collections import Counter
     for cell, count in Counter(instance.cell for instance in copied.values()).most_common(12):
         print(f"  {count:6d} {cell}", file=report)
     for key in remaining:
