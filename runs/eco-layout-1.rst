@@ -138,20 +138,20 @@ these groups (SS, functional mode):
      - 3
      - -119
 
-The worst group is the patched RTL's own. ``measure_select`` is decoded from ``u_noise.state`` without a register and
-selects the squarers' inputs in front of the peak search's squarers, which were the frozen lane's closest paths
-(+25 ps in the final report of the frozen lane that L1 started from). Synthesis already put it at -157 ps with ideal clocks and no wires
-(``u_noise.state[1]`` to ``u_peak.square_high[3][23]``, run eco-synth-1). In L1 the select takes 275 ps from the
-flop's clock to the multiplexer, the multiplexer 81 ps and the squarer 712 ps, and the new flops are clocked 66 ps
-after the squares' flops (323 against 257 ps): the leaf copied for them read 335 ps on placement's estimates, like
-its neighbours, but the routed tree runs earlier there. The pilot store's group is alike: ``job == JOB_GATE`` is
-decoded without a register and steers 256 multiplexers in the pilot store's strips, 140 um of wire away from the
-reserve (see "Implementation" under the plan's noise threshold ECO). Neither can be closed by repair alone: a
-register for each select in the RTL takes the decode off these paths.
+The worst group is the patched RTL's own. ``measure_select`` is decoded from ``u_noise.state`` without a register
+and selects the squarers' inputs in front of the peak search's squarers, which were the frozen lane's closest paths
+(+25 ps in the final report of the frozen lane that L1 started from). Synthesis already put it at -157 ps with ideal
+clocks and no wires (``u_noise.state[1]`` to ``u_peak.square_high[3][23]``, run eco-synth-1). In L1 the select takes
+275 ps from the flop's clock to the multiplexer, the multiplexer 81 ps and the squarer 712 ps, and the new flops are
+clocked 66 ps after the squares' flops (323 against 257 ps): the leaf copied for them read 335 ps on placement's
+estimates, like its neighbours, but the routed tree runs earlier there. The pilot store's group is alike:
+``job==JOB_GATE`` is decoded without a register and steers 256 multiplexers in the pilot store's strips, 140 um of
+wire away from the reserve (the plan, "Noise threshold ECO", "Implementation"). Neither can be closed by repair
+alone: a register for each select in the RTL takes the decode off these paths.
 
 The 172 frozen endpoints met timing in the frozen lane. They lost slack to the loads that the change adds (the pilot
-store's read data and the peak search's powers now also reach the unit, and ``rst_n`` now also reaches the unit's registers)
-and to the full route, which rerouted every net of the frozen lane without the frozen stages' repairs.
+store's read data and the peak search's powers now also reach the unit, and ``rst_n`` now also reaches the unit's
+registers) and to the full route, which rerouted every net of the frozen lane without the frozen stages' repairs.
 
 .. list-table:: Attempts before L1 (same frozen lane, final report of each stage, SS)
    :header-rows: 1
