@@ -509,10 +509,20 @@ dict for {source flops} $flop_clocks {
     if {$best eq ""} { set best $nearest }
     set leaf_driver [driver_of $best]
     if {![string match BUF* [[$leaf_driver getMaster] getName]]} {
-        # A gate that drives its flops directly takes the new ones on the same net.
+        # A gate that drives its flops directly takes the new ones on the same net, and a drive that grows with
+        # its load: at its frozen drive, two flops grown to ten came out 57 ps after the lane's latest.
+        set before [llength [$best getITerms]]
         foreach flop $flops { odb::dbITerm_connect [$flop findITerm CLK] $best }
+        set growth [expr {double([llength [$best getITerms]] - 1) / ($before - 1)}]
+        set master [$leaf_driver getMaster]
+        if {$growth > 1.5 && [regexp {^ICGx1_ASAP7_75t_(R|L)$} [$master getName] -> flavour]} {
+            set drive [expr {$growth > 3.5 ? 4 : ($growth > 2.5 ? 3 : 2)}]
+            $leaf_driver swapMaster [$db findMaster ICGx${drive}_ASAP7_75t_$flavour]
+            $leaf_driver setPlacementStatus PLACED
+        }
         dict set touched [$best getName] 1
-        puts "Clock $source: [llength $flops] new flops on [$best getName], beside the frozen ones"
+        puts "Clock $source: [llength $flops] new flops on [$best getName], beside the frozen ones, driven by\
+            [[$leaf_driver getMaster] getName]"
         continue
     }
     set parent [[$leaf_driver findITerm A] getNet]
