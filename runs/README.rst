@@ -390,6 +390,26 @@ rows time ideal clocks. A dash means the stage did not produce that figure.
      - --
      - --
      - --
+   * - L2
+     - bec7d7c, stage script of 11cabaa
+     - ECO lane
+     - L1 with the clock gate sized to its added flops; clock spread 34.8 ps at SS, routed clean after a full route
+     - -322
+     - -106,426
+     - 10.2 (FF)
+     - --
+     - 0
+     - --
+   * - L2s
+     - bec7d7c, stage script of 11cabaa
+     - ECO lane
+     - sign-off slack and electrical on L2; FAIL, 717 endpoints, 45 slew pins
+     - -306
+     - -92,630
+     - 8.9
+     - --
+     - --
+     - --
 
 Records
 -------
@@ -418,5 +438,5 @@ Records
 * ``window-1.rst``: the CPRI window and the clock trees' insertion, layouts R15 and R16, run SL1.
 * ``eco-signoff-2.rst``: the ECO review's fixes, the ECO lane's function checks and the first bench of the top with
   ECO lanes, runs N3 and N4.
-* ``eco-layout-1.rst``: the layout ECO of the noise threshold on the frozen lane and its sign-off timing, runs L1 and
-  L1s.
+* ``eco-layout-1.rst``: the layout ECO of the noise threshold on the frozen lane and its sign-off timing, runs L1,
+  L1s and L2, L2s.

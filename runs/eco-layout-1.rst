@@ -1,11 +1,12 @@
-Layout of the noise threshold ECO, run L1
-=========================================
+Layout of the noise threshold ECO, runs L1 and L2
+=================================================
 
 The ECO is a stage of its own on the frozen routed lane (``make eco-lane``, ``eco/eco_lane.mk``). It synthesizes the
 patched RTL with the project's synthesis script, compares that netlist with the frozen routed netlist, edits a copy
 of the frozen database and routes it. Run L1 started from the frozen lane whose ``6_final.def`` has the MD5 sum
 ``7eb5f91582c9ce8a0d344df66c859ca9``, built from the RTL before the removal of the 55 unread register bits, with
-the noise threshold patch of the same date. It ran with four threads.
+the noise threshold patch of the same date. It ran with four threads. Run L2 repeated it with one change to the
+clock of the new flops (below).
 
 Netlist edits
 -------------
@@ -224,6 +225,53 @@ hold. Its figures show what else changed:
    * - router markers
      - 0
 
+Clock spread and run L2
+-----------------------
+
+The project's clock check (``scripts/check_clock_tree.tcl``, with the limit of 45 ps) on L1, with sign-off's
+parasitics (run L1k), failed at SS: 8,413 registers between 294.1 and 367.4 ps, 73.4 ps apart. The late ones were the
+eight new ``u_cfg.next_threshold`` flops and the two frozen ``u_cfg.next_lane`` flops beside them, which their clock
+gate drives directly: its load grew from two flops to ten at the frozen drive. Every other register lay within
+325 ps. The stage now sizes such a gate up with its load (``ICGx1`` to ``ICGx4`` here), and run L2 repeated L1 with
+that change and two threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - L1
+     - L2
+   * - clock spread at SS (FF), ps
+     - 73.4 (34.2)
+     - 34.8 (26.6)
+   * - setup at SS, final report, ps
+     - -285
+     - -322
+   * - hold at SS and FF, final report, ps
+     - 16.7, 10.7
+     - 39.5, 10.2
+   * - cells added, frozen cells removed, resized, moved
+     - 4,970, 1,009, 157, 49 (L1l)
+     - 5,049, 1,009, 59, 34 (stage report)
+   * - ``make eco-lane-check``, ``make eco-lane-scan``
+     - pass, pass
+     - pass, pass
+
+L2's clock check read the flow's own parasitics. Its setup differs from L1's by the full route alone, which drew
+other wires: the incremental route again stopped with markers (1,544), and the stage took 19 minutes on two threads.
+Sign-off on L2 (run L2s, the same ``--only slack,electrical -j 2``) gave SIGNOFF FAIL again::
+
+    FAIL  slack        35 of 36 items passed, 725 s
+            fail setup/func/SS: -0.30593 ns (at least 0), u_noise.state[1]$_SDFFE_PP0P_/QN to
+            u_peak.square_low[3][24]$_DFF_P_/D; 717 of 18359 endpoints miss, by 92.63 ns in all
+    FAIL  electrical   9 of 13 items passed, 724 s
+            fail slew/func/SS: 45 pins over; worst u_noise.word_q[113]$_DFFE_PP_/SE 0.4761 ns (at most 0.32)
+            fail slew/func/TT: 14 pins over; worst u_noise.word_q[113]$_DFFE_PP_/SE 0.3313 ns (at most 0.32)
+    figures: period_ns=0.904 setup_slack_ns=-0.30593 hold_slack_ns=0.008855
+
+The worst slews of L2 are on the scan enable of the unit's flops, behind the buffers that the limit repair put on
+the net that they share with the frozen flop they follow.
+
 What failed or was not run
 --------------------------
 
@@ -241,7 +289,9 @@ What failed or was not run
   sign-off's ``equiv`` was not run.
 * The scan shift simulation (``make eco-lane-scan``, run L1c) shifts all eight chains of the ECO lane, 961 to 1,177
   flops long, and every one passes.
+* Sign-off's DRC was started on L1 with two jobs and stopped after 27 of its 97 windows, to leave the cores to L2;
+  it gave no verdict.
 * Not run on the ECO lane: LVS, power and IR drop, the bench on the routed netlist, sign-off's ``equiv``, and the
-  project's own floorplan and clock checks. DRC was started after L1l and is not in this record.
+  project's own floorplan checks.
 * The new flops' clock leaves were chosen by placement's estimates of latency; the routed tree there runs about 60 ps
   earlier, which costs the new-to-frozen paths that much.
