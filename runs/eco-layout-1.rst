@@ -281,18 +281,18 @@ What failed or was not run
 * The frozen lane was rebuilt after L1 from the RTL without the 55 unread register bits (``6_final.def`` MD5
   ``83a9804e982c4f67ac5f21a26f0126c8``). The noise threshold patch does not apply to that RTL: two hunks of
   ``fhgw_lane.sv`` fail, and the cleanup stores the pilot copy of the symbol record without its top bit, which the
-  patch makes the top of the new ``threshold`` field. L1 and L2 therefore ran on a rebuild of the earlier frozen lane from
-  commit bec7d7c, whose ``6_final.def`` has the MD5 sum that the first copy had (``7eb5f915...``), in a folder of its
-  own, with the stage script of 9cf76a4 and 11cabaa. The stage has not run on the rebuilt frozen lane.
+  patch makes the top of the new ``threshold`` field. L1 and L2 therefore ran on a rebuild of the earlier frozen
+  lane from commit bec7d7c, whose ``6_final.def`` has the MD5 sum that the first copy had (``7eb5f915...``), in a
+  folder of its own, with the stage script of 9cf76a4 and 11cabaa. The stage has not run on the rebuilt frozen lane.
 * ``make eco-lane-check`` (every register input, clock gate enable, memory input and output of the routed ECO
-  netlist against the synthesized patched netlist, by simulation) passes on L1 and L2, and ``make eco-lane-check-fault``
-  shows it failing on the frozen netlist (484 endpoints differ). It is a simulation on 3,072 words, not a proof:
-  sign-off's ``equiv`` was not run.
-* The scan shift simulation (``make eco-lane-scan``, run L1c, and again on L2) shifts all eight chains of the ECO lane, 961 to 1,177
-  flops long, and every one passes.
+  netlist against the synthesized patched netlist, by simulation) passes on L1 and L2, and ``make
+  eco-lane-check-fault`` shows it failing on the frozen netlist (484 endpoints differ). It is a simulation on 3,072
+  words, not a proof: sign-off's ``equiv`` was not run.
+* The scan shift simulation (``make eco-lane-scan``, run L1c, and again on L2) shifts all eight chains of the ECO
+  lane, 961 to 1,177 flops long, and every one passes.
 * Sign-off's DRC was started on L1 with two jobs and stopped after 27 of its 97 windows, to leave the cores to L2;
   it gave no verdict.
 * Not run on the ECO lane: LVS, power and IR drop, the bench on the routed netlist, sign-off's ``equiv``, and the
   project's own floorplan checks.
-* The new flops' clock leaves were chosen by placement's estimates of latency; the routed tree there runs about 60 ps
-  earlier, which costs the new-to-frozen paths that much.
+* The new flops' clock leaves were chosen by placement's estimates of latency; the routed tree there runs about 60
+  ps earlier, which costs the new-to-frozen paths that much.
