@@ -340,3 +340,4 @@ FORCE:
 include scripts/checks.mk
 include scripts/ci.mk
 include eco/eco.mk
+include eco/eco_lane.mk
