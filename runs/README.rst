@@ -410,6 +410,36 @@ rows time ideal clocks. A dash means the stage did not produce that figure.
      - --
      - --
      - --
+   * - C2
+     - 43783a4
+     - both
+     - make signoff from a clean checkout; lane 27 checks passed, FAIL on record (old outline's figures); top stopped
+     - +11.9 lane
+     - 0
+     - +10.6 lane (FF)
+     - --
+     - 0 lane
+     - 7,658 (15,449) lane
+   * - C3
+     - b2aaed0 (built at 43783a4)
+     - both
+     - make signoff with --record from the same clean checkout; lane SIGNOFF PASS; top SIGNOFF OPEN, DRC M4.S.2; own checks pass
+     - +11.9 lane, +16.4 top (CPRI)
+     - 0
+     - +10.6 lane, +8.3 top (FF, CPRI)
+     - --
+     - 0 lane, 92 top (855 windows)
+     - 7,658 (15,449) lane, 5,272 top
+   * - F3
+     - b2aaed0
+     - both
+     - flat timing on C3's parasitics (make checks); PASS
+     - +11.8
+     - 0
+     - +9.1 (FF)
+     - --
+     - --
+     - --
 
 Records
 -------
@@ -436,6 +466,7 @@ Records
 * ``eco-signoff-1.rst``: bench, coverage and mutants of the ECO lane, runs N1 and N2.
 * ``bench-1.rst``: the top bench's commit timing runs and shorter cases, and the lane mutants that survive.
 * ``window-1.rst``: the CPRI window and the clock trees' insertion, layouts R15 and R16, run SL1.
+* ``signoff-3.rst``: the clean-checkout sign-off of R16, runs C2, C3 and F3.
 * ``eco-signoff-2.rst``: the ECO review's fixes, the ECO lane's function checks and the first bench of the top with
   ECO lanes, runs N3 and N4.
 * ``eco-layout-1.rst``: the layout ECO of the noise threshold on the frozen lane and its sign-off timing, runs L1,

@@ -85,4 +85,5 @@ on the CPRI inputs and the top's registers at 501.6 ps (SS) and 334.3 ps (FF) on
      - +1.4 / +0.15 ps
      - +16.5 / +13.6 ps
 
-Not run here: the whole sign-off of R16, which the closing run gives.
+The clean-checkout sign-off of R16 (run C3, ``signoff-3.rst``) reads +16.4 ps of setup at SS and +8.3 ps of hold at
+FF on the CPRI inputs, against +1.4 and +0.15 ps in S7.
