@@ -74,3 +74,16 @@ The top's other figures: CPRI setup +16.4 ps at SS and hold +8.3 ps at FF, clock
 coverage 98.8% of lines and 96.7% of branches, mutants 90% and 85%.
 
 Not run in C3: ``make check-faults`` (the planted faults of the project's checks), and the ECO configurations.
+
+After C3: the cause and a fix
+-----------------------------
+
+In C3's lane GDS, an own KLayout probe of M4 shapes facing each other across x found 34 such gaps under 40 nm, all at
+x = 72.71 to 72.75 um. There the lane's VDD strap on M5 runs 0.11 um inside the pin column of pair 1's west macro
+(straps at 2.46 + 2.7 k um), so the memory grid's M4-to-M5 via lands at x = 72.608 to 72.712 um and the router's wire
+to the signal pin beside it starts at 72.748 um, 36 nm away. The other pairs' pin columns lie 0.22 um from their
+straps. Layout R17 places each data-store pair a whole number of strap pitches east of the first (pair 1 moves from
+x = 56.05 to 53.46 um, pair 2 from 109.94 to 107.46 um, pair 3 from 163.84 to 161.46 um), and the same probe finds no
+such gap in R17's lane GDS nor in the top's GDS with the lanes merged. R17 has had the sign-off command's slack and
+electrical checks alone (run SL2) and the project's layout checks, not a whole sign-off run, so the DRC rows stay in
+``signoff/pending`` until one judges it.
