@@ -372,9 +372,7 @@ are on the south edge between x = 50 and x = 140 um. The 224 signal pins, six M5
 
 * The eight data-store macros stand upright along the north edge in four facing pairs. A pair is one macro flipped with
   its pins east, a 12 um strip and one macro with its pins west, 45.4 um in all, and four pairs take 181.8 um. The strip
-  holds its pair's bank select and read and write registers. The pairs stand a whole number of the 2.7 um M5 strap
-  pitches apart, so the straps cross each pair's pin columns as they cross the first's; a strap 0.11 um inside a pin
-  column put the memory grid's via 36 nm from the router's wire at the pin, under M4's 40 nm spacing.
+  holds its pair's bank select and read and write registers.
 * The pilot store stands at the south-west with the pins of both macros facing east. The west macro faces a 12 um
   strip between the two, and the east macro faces a 12 um strip against its pins. East of that strip come the window
   unit (25 um wide) and a reserved area of 20 x 54 um (1,080 um2) for the late change, both from 30 um above the

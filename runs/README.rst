@@ -440,6 +440,26 @@ rows time ideal clocks. A dash means the stage did not produce that figure.
      - --
      - --
      - --
+   * - R17
+     - 0c12e6a
+     - both
+     - trial, taken back: data-store pairs on the M5 strap pitch; no M4 gap under 40 nm by a KLayout probe, but the early CPRI flops 50.1 ps before the mean at SS
+     - +16.9 lane, +25.0 top
+     - 0
+     - +12.1 lane, +10.2 top (FF)
+     - 0
+     - 0 router
+     - 7,803 (15,449) lane
+   * - SL2
+     - 0c12e6a
+     - both
+     - sign-off slack and electrical alone on R17; PASS at both levels, CPRI setup +20.2 at SS
+     - +22.0 lane, +20.2 top
+     - 0
+     - +12.3 lane, +9.4 top (FF)
+     - --
+     - --
+     - --
 
 Records
 -------
