@@ -82,12 +82,12 @@ In C3's lane GDS, an own KLayout probe of M4 shapes facing each other across x f
 x = 72.71 to 72.75 um. There the lane's VDD strap on M5 runs 0.11 um inside the pin column of pair 1's west macro
 (straps at 2.46 + 2.7 k um), so the memory grid's M4-to-M5 via lands at x = 72.608 to 72.712 um and the router's wire
 to the signal pin beside it starts at 72.748 um, 36 nm away. The other pairs' pin columns lie 0.22 um from their
-straps. Trial layout R17 (commit 0c12e6a) placed each data-store pair a whole number of strap pitches east of the first (pair 1
-from x = 56.05 to 53.46 um, pair 2 from 109.94 to 107.46 um, pair 3 from 163.84 to 161.46 um). The same probe found no
-such gap in R17's lane GDS nor in the top's GDS with the lanes merged, and the sign-off command's slack and electrical
-checks alone passed (run SL2: lane +22.0 ps of setup and +12.3 ps of hold, top +20.2 ps of setup at the CPRI inputs and
-+9.4 ps of hold). But its rebuilt top tree put the 132 early CPRI flops 42.8 to 50.1 ps before the others' mean at SS,
-over the 45 ps that port registers may lie from it, and the project's clock-tree check failed::
+straps. Trial layout R17 (commit 0c12e6a) placed each data-store pair a whole number of strap pitches east of the
+first (pair 1 from x = 56.05 to 53.46 um, pair 2 from 109.94 to 107.46 um, pair 3 from 163.84 to 161.46 um). The same
+probe found no such gap in R17's lane GDS nor in the top's GDS with the lanes merged, and the sign-off command's slack
+and electrical checks alone passed (run SL2: lane +22.0 ps of setup and +12.3 ps of hold, top +20.2 ps of setup at the
+CPRI inputs and +9.4 ps of hold). But its rebuilt top tree put the 132 early CPRI flops 42.8 to 50.1 ps before the
+others' mean at SS, over the 45 ps that port registers may lie from it, and the project's clock-tree check failed::
 
     FAIL SS clk: 132 registers clocked early on purpose, 42.8 to 50.1 ps before the others' mean, limit 45 ps
 
