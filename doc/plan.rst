@@ -352,9 +352,12 @@ path. Every picosecond of hold buffer at FF costs about two at SS, so the window
   lane's tree keeps clusters of at most 16 registers.
 * The clock enters at the middle of the die (see the floorplan below).
 * The 132 flops that take the CPRI words (``word_data``, ``word_valid`` and ``word_hfs`` of each deframer) are clocked
-  35 ps before the others at SS. A clock path costs about 1.5 ps at SS for each picosecond of hold it gives at FF,
-  against about 2 ps for a hold buffer, and 35 ps stays within the 45 ps by which port registers may lie from the
-  mean.
+  early. A clock path costs about 1.5 ps at SS for each picosecond of hold it gives at FF, against about 2 ps for a
+  hold buffer. They are set 28 ps early, which the tree builds as 29 to 33 ps before the others' mean at SS on the
+  routed layout (35 ps set gave 40 to 48 ps there), within the 45 ps by which port registers may lie from the mean.
+* The clock tree stage pads the CPRI inputs for hold on placement's estimate of the tree, which left them about
+  25 ps more hold at FF than needed once routed. The global route stage takes those hold buffers out and repairs
+  hold again on the routes' parasitics.
 
 The first layout had about 780 ps of insertion at SS and kept +1.4 ps of setup and +0.15 ps of hold at sign-off.
 The figures of the present layout are in the run records.
@@ -372,7 +375,9 @@ are on the south edge between x = 50 and x = 140 um. The 224 signal pins, six M5
 
 * The eight data-store macros stand upright along the north edge in four facing pairs. A pair is one macro flipped with
   its pins east, a 12 um strip and one macro with its pins west, 45.4 um in all, and four pairs take 181.8 um. The strip
-  holds its pair's bank select and read and write registers.
+  holds its pair's bank select and read and write registers. The pairs stand a whole number of the 2.7 um M5 strap
+  pitches apart, so the straps cross each pair's pin columns as they cross the first's; a strap 0.11 um inside a pin
+  column put the memory grid's via 36 nm from the router's wire at the pin, under M4's 40 nm spacing.
 * The pilot store stands at the south-west with the pins of both macros facing east. The west macro faces a 12 um
   strip between the two, and the east macro faces a 12 um strip against its pins. East of that strip come the window
   unit (25 um wide) and a reserved area of 20 x 54 um (1,080 um2) for the late change, both from 30 um above the

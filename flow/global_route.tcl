@@ -30,6 +30,42 @@ if {[info procs balance_clock_tree] ne ""} {
     balance_clock_tree
     estimate_parasitics -global_routing
 }
+
+# HOLD BUFFERS ON THE CPRI INPUTS
+# The clock tree stage pads the CPRI inputs for hold on placement's estimate of the tree, and the routed tree gave
+# them about 25 ps more hold at FF than that estimate: with the capture flops set 32 ps early, 28.7 ps of hold at FF
+# and 5.2 ps of setup at SS at sign-off, each picosecond of that hold paid about twice at SS. At the top, the hold
+# buffers between the CPRI ports and their capture flops are taken out here, and hold is repaired again below on
+# the routes' parasitics.
+if {$design eq "fhgw_top"} {
+    set block [ord::get_db_block]
+    set cpri_hold {}
+    foreach bterm [$block getBTerms] {
+        if {![regexp {^cpri[01]_(data|valid|hfs)} [$bterm getName]]} continue
+        set nets [list [$bterm getNet]]
+        for {set level 0} {$level < 10 && [llength $nets]} {incr level} {
+            set next {}
+            foreach net $nets {
+                foreach iterm [$net getITerms] {
+                    if {![$iterm isInputSignal]} continue
+                    set inst [$iterm getInst]
+                    if {[[$inst getMaster] isSequential]} continue
+                    if {[string match hold* [$inst getName]]} { dict set cpri_hold [$inst getName] 1 }
+                    foreach out [$inst getITerms] {
+                        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend next [$out getNet] }
+                    }
+                }
+            }
+            set nets $next
+        }
+    }
+    # remove_buffers with no names would take out every buffer, the clock tree's too.
+    if {[dict size $cpri_hold] > 0} {
+        puts "Removing [dict size $cpri_hold] hold buffers on the CPRI inputs"
+        remove_buffers {*}[dict keys $cpri_hold]
+        estimate_parasitics -global_routing
+    }
+}
 repair_design
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin [expr {$design eq "fhgw_lane" ? 10 : 3}]

@@ -118,10 +118,18 @@ proc place_pair {pair west_x y} {
     return $east_x
 }
 
+# Each data-store pair stands a whole number of M5 strap pitches east of the first, so that the straps cross every
+# pair's pin columns where they cross the first's. A strap 0.11 um inside a pin column put the memory grid's M4-to-M5 via 36 nm
+# from the router's wire at the pin, under M4's 40 nm spacing.
+proc strap_phase {x} {
+    global core_low lane_m5_pitch
+    expr {$core_low + floor(($x - $core_low) / $lane_m5_pitch + 1e-6) * $lane_m5_pitch}
+}
+
 set data_top [expr {floor(($core_high - $memory_height) / $pin_grid) * $pin_grid}]
 set pair_step [expr {$pair_width + ($core_side - 4 * $pair_width - 0.2) / 3.0}]
 foreach pair $data column {0 1 2 3} {
-    place_pair $pair [snap [expr {$core_low + $column * $pair_step}] $site_width] $data_top
+    place_pair $pair [snap [strap_phase [expr {$core_low + $column * $pair_step}]] $site_width] $data_top
 }
 
 # The gaps of about 7 um between data-store pairs are kept free of cells by soft blockages, which leave the taps

@@ -11,8 +11,10 @@ source flow/checks.tcl
 # The CPRI inputs' budget counts from the registers' mean clock arrival, and the 5% derates on both sides of that
 # reference leave a window of a few picoseconds between setup at SS and hold at FF. Hold delay on the data
 # path costs about twice as much at SS as it gains at FF, a clock path about one and a half times, so the flops
-# that take the CPRI words are clocked 35 ps early (within the 45 ps that port registers may lie from the mean),
-# which spares most of their hold buffers.
+# that take the CPRI words are clocked early, which spares most of their hold buffers. The tree builds the latency
+# in steps of its levels: 28 ps set here gave 29 to 33 ps at SS on the routed layout, 32 ps gave 37 to 43 and 35 ps
+# gave 40 to 48, over the 45 ps by which port registers may lie from the mean. Their hold buffers are placed again
+# at global route (flow/global_route.tcl).
 # The flops are found from the ports forward, through at most three gates.
 set block [ord::get_db_block]
 set capture {}
@@ -39,7 +41,7 @@ foreach bterm [$block getBTerms] {
 }
 if {[dict size $capture] != 132} { error "found [dict size $capture] CPRI capture flops, expected 132" }
 set cpri_capture [lmap name [dict keys $capture] { get_pins "$name/CLK" }]
-set_clock_latency -35 $cpri_capture
+set_clock_latency -28 $cpri_capture
 
 # TREE
 # The lanes' views carry their own insertion delay (the clock tree path of the routed lane), so the tree reaches
