@@ -25,7 +25,7 @@ diff -ruN a/rtl/lane/fhgw_lane.sv b/rtl/lane/fhgw_lane.sv
          .promote          (promote),
          .ready            (status_ready),
          .half_free        ({half_free[1], half_free[0]}),
-@@ -331,7 +334,8 @@
+@@ -332,7 +335,8 @@
          JOB_IFFT,
          JOB_PEAK,
          JOB_DIT_WAIT,
@@ -35,7 +35,7 @@ diff -ruN a/rtl/lane/fhgw_lane.sv b/rtl/lane/fhgw_lane.sv
      } job_state_t;
  
      job_state_t      job;
-@@ -355,6 +359,8 @@
+@@ -356,6 +360,8 @@
      logic            corr_prepare;
      logic            peak_clear;
      logic            peak_busy;
@@ -44,7 +44,7 @@ diff -ruN a/rtl/lane/fhgw_lane.sv b/rtl/lane/fhgw_lane.sv
      logic            grant_request;
      logic            grant;
      logic            pass_active;
-@@ -383,6 +389,7 @@
+@@ -384,6 +390,7 @@
              corr_start     <= 1'b0;
              corr_prepare   <= 1'b0;
              peak_clear     <= 1'b0;
@@ -52,7 +52,7 @@ diff -ruN a/rtl/lane/fhgw_lane.sv b/rtl/lane/fhgw_lane.sv
              delay_update   <= 1'b0;
              pilot_busy     <= 1'b0;
              token_push     <= 1'b0;
-@@ -394,6 +401,7 @@
+@@ -395,6 +402,7 @@
              corr_start   <= 1'b0;
              corr_prepare <= 1'b0;
              peak_clear   <= 1'b0;
@@ -60,13 +60,13 @@ diff -ruN a/rtl/lane/fhgw_lane.sv b/rtl/lane/fhgw_lane.sv
              delay_update <= 1'b0;
              token_push   <= 1'b0;
              if (release_valid && release_pilot) begin
-@@ -459,8 +467,18 @@
+@@ -460,8 +468,18 @@
                  end
                  JOB_PEAK: begin
                      if (!peak_busy) begin
 -                        job          <= JOB_DIT_WAIT;
                          delay_update <= 1'b1;
-+                        if (pilot_context.threshold != 8'd0) begin
++                        if (pilot_symbol.threshold != 8'd0) begin
 +                            job        <= JOB_GATE;
 +                            gate_start <= 1'b1;
 +                        end else begin
@@ -80,7 +80,7 @@ diff -ruN a/rtl/lane/fhgw_lane.sv b/rtl/lane/fhgw_lane.sv
                      end
                  end
                  JOB_DIT_WAIT: begin
-@@ -594,18 +612,26 @@
+@@ -598,18 +616,26 @@
      );
  
      // PEAK SEARCH AND WINDOW
@@ -116,10 +116,10 @@ diff -ruN a/rtl/lane/fhgw_lane.sv b/rtl/lane/fhgw_lane.sv
 +        .point_power    (point_power)
      );
  
-     assign window_pre[0]  = pilot_context.user0.pre;
-@@ -613,6 +639,13 @@
-     assign window_post[0] = pilot_context.user0.post;
-     assign window_post[1] = pilot_context.user1.post;
+     assign window_pre[0]  = pilot_symbol.user0.pre;
+@@ -617,6 +643,13 @@
+     assign window_post[0] = pilot_symbol.user0.post;
+     assign window_post[1] = pilot_symbol.user1.post;
  
 +    // The noise passes borrow the window's mask of the first word of a pair.
 +    logic [9:0] mask_word [2];
@@ -131,7 +131,7 @@ diff -ruN a/rtl/lane/fhgw_lane.sv b/rtl/lane/fhgw_lane.sv
      cir_window u_window (
          .clk        (clk),
          .rst_n      (reset_n),
-@@ -620,10 +653,43 @@
+@@ -624,10 +657,43 @@
          .peak       (peak),
          .pre        (window_pre),
          .post       (window_post),
@@ -155,8 +155,8 @@ diff -ruN a/rtl/lane/fhgw_lane.sv b/rtl/lane/fhgw_lane.sv
 +        .power_valid    (power_valid),
 +        .power          (point_power),
 +        .start          (gate_start),
-+        .multiple       (pilot_context.threshold),
-+        .user_valid     ({pilot_context.user1.valid, pilot_context.user0.valid}),
++        .multiple       (pilot_symbol.threshold),
++        .user_valid     ({pilot_symbol.user1.valid, pilot_symbol.user0.valid}),
 +        .peak           (peak),
 +        .pre            (window_pre),
 +        .post           (window_post),
@@ -176,7 +176,7 @@ diff -ruN a/rtl/lane/fhgw_lane.sv b/rtl/lane/fhgw_lane.sv
      // READOUT
      logic         out_read;
      logic         out_read_half;
-@@ -646,7 +712,6 @@
+@@ -650,7 +716,6 @@
      logic         beat_valid;
      logic [63:0]  beat_data;
      logic [2:0]   beat_tag;
@@ -184,7 +184,7 @@ diff -ruN a/rtl/lane/fhgw_lane.sv b/rtl/lane/fhgw_lane.sv
  
      lane_out u_out (
          .clk                  (clk),
-@@ -788,6 +853,15 @@
+@@ -792,6 +857,15 @@
              pilot_write_address[1] = engine_write_address[1][8:0];
              pilot_write_data[0]    = engine_write_data[0];
              pilot_write_data[1]    = engine_write_data[1];
@@ -200,7 +200,7 @@ diff -ruN a/rtl/lane/fhgw_lane.sv b/rtl/lane/fhgw_lane.sv
          end else begin
              pilot_read_enable      = {1'b0, out_pilot_read};
              pilot_read_address[0]  = out_pilot_address;
-@@ -800,6 +874,28 @@
+@@ -804,6 +878,28 @@
          end
      end
  
@@ -300,14 +300,14 @@ diff -ruN a/rtl/lane/lane_ingest.sv b/rtl/lane/lane_ingest.sv
 diff -ruN a/rtl/lane/lane_types.sv b/rtl/lane/lane_types.sv
 --- a/rtl/lane/lane_types.sv
 +++ b/rtl/lane/lane_types.sv
-@@ -13,6 +13,7 @@
- 
+@@ -14,6 +14,7 @@
      // Everything that a symbol carries from its start to its last beat.
      typedef struct packed {
-+        logic [7:0]  threshold;
          logic        rotate;
++        logic [7:0]  threshold;
          logic [21:0] scale_cir;
          logic [11:0] scale_fft;
+         user_t       user1;
 diff -ruN a/rtl/lane/noise_gate.sv b/rtl/lane/noise_gate.sv
 --- a/rtl/lane/noise_gate.sv
 +++ b/rtl/lane/noise_gate.sv
