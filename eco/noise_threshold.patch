@@ -35,24 +35,26 @@ diff -ruN a/rtl/lane/fhgw_lane.sv b/rtl/lane/fhgw_lane.sv
      } job_state_t;
  
      job_state_t      job;
-@@ -356,6 +360,8 @@
+@@ -356,6 +360,9 @@
      logic            corr_prepare;
      logic            peak_clear;
      logic            peak_busy;
 +    logic            gate_start;
 +    logic            gate_done;
++    logic [1:0]      gate_job;  // job is JOB_GATE, one copy for the pilot store and one for the window
      logic            grant_request;
      logic            grant;
      logic            pass_active;
-@@ -384,6 +390,7 @@
+@@ -384,6 +391,8 @@
              corr_start     <= 1'b0;
              corr_prepare   <= 1'b0;
              peak_clear     <= 1'b0;
 +            gate_start     <= 1'b0;
++            gate_job       <= '0;
              delay_update   <= 1'b0;
              pilot_busy     <= 1'b0;
              token_push     <= 1'b0;
-@@ -395,6 +402,7 @@
+@@ -395,6 +404,7 @@
              corr_start   <= 1'b0;
              corr_prepare <= 1'b0;
              peak_clear   <= 1'b0;
@@ -60,7 +62,7 @@ diff -ruN a/rtl/lane/fhgw_lane.sv b/rtl/lane/fhgw_lane.sv
              delay_update <= 1'b0;
              token_push   <= 1'b0;
              if (release_valid && release_pilot) begin
-@@ -460,8 +468,18 @@
+@@ -460,8 +470,20 @@
                  end
                  JOB_PEAK: begin
                      if (!peak_busy) begin
@@ -68,6 +70,7 @@ diff -ruN a/rtl/lane/fhgw_lane.sv b/rtl/lane/fhgw_lane.sv
                          delay_update <= 1'b1;
 +                        if (pilot_symbol.threshold != 8'd0) begin
 +                            job        <= JOB_GATE;
++                            gate_job   <= '1;
 +                            gate_start <= 1'b1;
 +                        end else begin
 +                            job <= JOB_DIT_WAIT;
@@ -76,11 +79,12 @@ diff -ruN a/rtl/lane/fhgw_lane.sv b/rtl/lane/fhgw_lane.sv
 +                end
 +                JOB_GATE: begin
 +                    if (gate_done) begin
-+                        job <= JOB_DIT_WAIT;
++                        job      <= JOB_DIT_WAIT;
++                        gate_job <= '0;
                      end
                  end
                  JOB_DIT_WAIT: begin
-@@ -598,18 +616,26 @@
+@@ -598,18 +620,26 @@
      );
  
      // PEAK SEARCH AND WINDOW
@@ -88,7 +92,7 @@ diff -ruN a/rtl/lane/fhgw_lane.sv b/rtl/lane/fhgw_lane.sv
 -    logic [5:0] window_post [2];
 +    logic [5:0]   window_pre [2];
 +    logic [5:0]   window_post [2];
-+    logic         measure_select;
++    logic         measure_next;
 +    logic [127:0] measure_data;
 +    logic         power_valid;
 +    logic [31:0]  point_power [4];
@@ -108,7 +112,7 @@ diff -ruN a/rtl/lane/fhgw_lane.sv b/rtl/lane/fhgw_lane.sv
 +        .profile_valid  (profile_valid),
 +        .profile_word   (profile_word),
 +        .profile_data   (profile_data),
-+        .measure_select (measure_select),
++        .measure_next   (measure_next),
 +        .measure_data   (measure_data),
 +        .busy           (peak_busy),
 +        .peak           (peak),
@@ -117,7 +121,7 @@ diff -ruN a/rtl/lane/fhgw_lane.sv b/rtl/lane/fhgw_lane.sv
      );
  
      assign window_pre[0]  = pilot_symbol.user0.pre;
-@@ -617,6 +643,13 @@
+@@ -617,6 +647,13 @@
      assign window_post[0] = pilot_symbol.user0.post;
      assign window_post[1] = pilot_symbol.user1.post;
  
@@ -125,13 +129,13 @@ diff -ruN a/rtl/lane/fhgw_lane.sv b/rtl/lane/fhgw_lane.sv
 +    logic [9:0] mask_word [2];
 +    logic [9:0] gate_word;
 +
-+    assign mask_word[0] = job == JOB_GATE ? gate_word : window_word[0];
++    assign mask_word[0] = gate_job[1] ? gate_word : window_word[0];
 +    assign mask_word[1] = window_word[1];
 +
      cir_window u_window (
          .clk        (clk),
          .rst_n      (reset_n),
-@@ -624,10 +657,43 @@
+@@ -624,10 +661,43 @@
          .peak       (peak),
          .pre        (window_pre),
          .post       (window_post),
@@ -169,14 +173,14 @@ diff -ruN a/rtl/lane/fhgw_lane.sv b/rtl/lane/fhgw_lane.sv
 +        .write_data     (gate_write_data),
 +        .window_word    (gate_word),
 +        .window_keep    (window_keep[3:0]),
-+        .measure_select (measure_select),
++        .measure_next   (measure_next),
 +        .measure_data   (measure_data)
 +    );
 +
      // READOUT
      logic         out_read;
      logic         out_read_half;
-@@ -650,7 +716,6 @@
+@@ -650,7 +720,6 @@
      logic         beat_valid;
      logic [63:0]  beat_data;
      logic [2:0]   beat_tag;
@@ -184,23 +188,20 @@ diff -ruN a/rtl/lane/fhgw_lane.sv b/rtl/lane/fhgw_lane.sv
  
      lane_out u_out (
          .clk                  (clk),
-@@ -792,6 +857,15 @@
-             pilot_write_address[1] = engine_write_address[1][8:0];
-             pilot_write_data[0]    = engine_write_data[0];
-             pilot_write_data[1]    = engine_write_data[1];
-+        end else if (job == JOB_GATE) begin
-+            pilot_read_enable      = {1'b0, gate_read};
-+            pilot_read_address[0]  = gate_read_address;
-+            pilot_read_address[1]  = gate_read_address;
-+            pilot_write_enable     = {1'b0, gate_write};
-+            pilot_write_address[0] = gate_write_address;
-+            pilot_write_address[1] = gate_write_address;
-+            pilot_write_data[0]    = gate_write_data;
-+            pilot_write_data[1]    = gate_write_data;
-         end else begin
-             pilot_read_enable      = {1'b0, out_pilot_read};
-             pilot_read_address[0]  = out_pilot_address;
-@@ -804,6 +878,28 @@
+@@ -801,9 +870,41 @@
+             pilot_write_address[1] = corr_write_address;
+             pilot_write_data[0]    = corr_write_data;
+             pilot_write_data[1]    = corr_write_data;
++
++            // The gate pass takes port 0 alone. Port 1 keeps the readout's and the correlation's address and
++            // data, which its low enables leave unused.
++            if (gate_job[0]) begin
++                pilot_read_enable[0]   = gate_read;
++                pilot_read_address[0]  = gate_read_address;
++                pilot_write_enable[0]  = gate_write;
++                pilot_write_address[0] = gate_write_address;
++                pilot_write_data[0]    = gate_write_data;
++            end
          end
      end
  
@@ -311,7 +312,7 @@ diff -ruN a/rtl/lane/lane_types.sv b/rtl/lane/lane_types.sv
 diff -ruN a/rtl/lane/noise_gate.sv b/rtl/lane/noise_gate.sv
 --- a/rtl/lane/noise_gate.sv
 +++ b/rtl/lane/noise_gate.sv
-@@ -0,0 +1,360 @@
+@@ -0,0 +1,389 @@
 +// Noise floor outside both windows and zeroing of the window taps below its threshold, on the pilot store.
 +module noise_gate (
 +    input  logic         clk,
@@ -343,8 +344,8 @@ diff -ruN a/rtl/lane/noise_gate.sv b/rtl/lane/noise_gate.sv
 +    output logic [9:0]   window_word,
 +    input  logic [3:0]   window_keep,
 +
-+    // Words lent to the peak search's power unit
-+    output logic         measure_select,
++    // Words lent to the peak search's power unit, which takes them in the cycle after measure_next
++    output logic         measure_next,
 +    output logic [127:0] measure_data
 +);
 +
@@ -363,6 +364,7 @@ diff -ruN a/rtl/lane/noise_gate.sv b/rtl/lane/noise_gate.sv
 +    } gate_state_t;
 +
 +    gate_state_t state;
++    gate_state_t next_state;
 +    logic [5:0]  step;
 +    logic [7:0]  multiplier;
 +    logic [1:0]  users;
@@ -487,8 +489,9 @@ diff -ruN a/rtl/lane/noise_gate.sv b/rtl/lane/noise_gate.sv
 +        keep_q[2] <= keep_q[1];
 +    end
 +
-+    assign measure_select = state == FLOOR || state == GATE;
-+    assign measure_data   = word_q;
++    // The peak search registers its select from the next state, so no state decode reaches its multiplexers.
++    assign measure_next = next_state == FLOOR || next_state == GATE;
++    assign measure_data = word_q;
 +
 +    // SUMS
 +    // One adder tree serves both sums: the write-back's powers are added into the total, and the window
@@ -619,6 +622,40 @@ diff -ruN a/rtl/lane/noise_gate.sv b/rtl/lane/noise_gate.sv
 +        end
 +    end
 +
++    always_comb begin
++        next_state = state;
++        case (state)
++            IDLE: begin
++                if (start) begin
++                    next_state = FLOOR;
++                end
++            end
++            FLOOR: begin
++                if (!pipeline_busy) begin
++                    next_state = PRODUCT;
++                end
++            end
++            PRODUCT: begin
++                if (step == 6'd7) begin
++                    next_state = DIVIDE;
++                end
++            end
++            DIVIDE: begin
++                if (step == 6'd37) begin
++                    next_state = ROUND;
++                end
++            end
++            ROUND: begin
++                next_state = GATE;
++            end
++            default: begin
++                if (!pipeline_busy) begin
++                    next_state = IDLE;
++                end
++            end
++        endcase
++    end
++
 +    always_ff @(posedge clk) begin
 +        if (!rst_n) begin
 +            state      <= IDLE;
@@ -627,44 +664,37 @@ diff -ruN a/rtl/lane/noise_gate.sv b/rtl/lane/noise_gate.sv
 +            slow       <= 1'b0;
 +            done       <= 1'b0;
 +        end else begin
++            state      <= next_state;
 +            scan_start <= 1'b0;
 +            done       <= 1'b0;
 +            case (state)
 +                IDLE: begin
 +                    if (start) begin
-+                        state      <= FLOOR;
 +                        scan_start <= 1'b1;
 +                        slow       <= 1'b0;
 +                    end
 +                end
 +                FLOOR: begin
 +                    if (!pipeline_busy) begin
-+                        state <= PRODUCT;
-+                        step  <= '0;
++                        step <= '0;
 +                    end
 +                end
 +                PRODUCT: begin
 +                    step <= step + 6'd1;
 +                    if (step == 6'd7) begin
-+                        state <= DIVIDE;
-+                        step  <= '0;
++                        step <= '0;
 +                    end
 +                end
 +                DIVIDE: begin
 +                    step <= step + 6'd1;
-+                    if (step == 6'd37) begin
-+                        state <= ROUND;
-+                    end
 +                end
 +                ROUND: begin
-+                    state      <= GATE;
 +                    scan_start <= 1'b1;
 +                    slow       <= 1'b1;
 +                end
 +                default: begin
 +                    if (!pipeline_busy) begin
-+                        state <= IDLE;
-+                        done  <= 1'b1;
++                        done <= 1'b1;
 +                    end
 +                end
 +            endcase
@@ -679,8 +709,8 @@ diff -ruN a/rtl/lane/peak_search.sv b/rtl/lane/peak_search.sv
      input  logic [8:0]   profile_word,
      input  logic [127:0] profile_data,
  
-+    // Words of the noise passes, whose powers leave two cycles later
-+    input  logic         measure_select,
++    // Words of the noise passes, taken in the cycle after measure_next, whose powers leave two cycles later
++    input  logic         measure_next,
 +    input  logic [127:0] measure_data,
 +
      // Peaks
@@ -694,15 +724,30 @@ diff -ruN a/rtl/lane/peak_search.sv b/rtl/lane/peak_search.sv
  );
  
      function automatic logic [10:0] reverse11(input logic [10:0] value);
-@@ -37,12 +45,15 @@
+@@ -37,12 +45,30 @@
      logic [10:0]        pair_point [2];
      logic [31:0]        best_power [2];
      logic [1:0]         best_valid;
++    logic [3:0]         measure_select;  // one copy for each point of the word
 +    logic [127:0]       word_data;
++
++    // The select is registered here, next to the squarers, because they hold the lane's closest paths. No state
++    // decode of the noise unit lies in front of the multiplexers.
++    always_ff @(posedge clk) begin
++        if (!rst_n) begin
++            measure_select <= '0;
++        end else begin
++            measure_select <= {4{measure_next}};
++        end
++    end
++
++    always_comb begin
++        for (int slot = 0; slot < 4; slot++) begin
++            word_data[32*slot +: 32] = measure_select[slot] ? measure_data[32*slot +: 32] : profile_data[32*slot +: 32];
++        end
++    end
  
      // Profile point n sits at position bitrev(n), so positions 0 and 3 of a word belong to user 0.
-+    assign word_data = measure_select ? measure_data : profile_data;
-+
      always_comb begin
          for (int slot = 0; slot < 4; slot++) begin
 -            part_real[slot] = profile_data[32*slot +: 16];
@@ -712,7 +757,7 @@ diff -ruN a/rtl/lane/peak_search.sv b/rtl/lane/peak_search.sv
          end
      end
  
-@@ -106,4 +117,7 @@
+@@ -106,4 +132,7 @@
  
      assign busy = |valid_q[2:0];
  
