@@ -544,8 +544,9 @@ about 24,600. The widest windows exceed that figure by 2.7%.
 Scan
 ~~~~
 
-The ECO adds 724 registers (run eco-synth-1): 675 in ``noise_gate``, the next and active field in ``lane_cfg``, eight
-bits in each of the four symbol copies and ``gate_start``. Every one of them is a scan flop. The layout ECO swaps them
+The ECO adds 730 registers (run eco-synth-2): 675 in ``noise_gate``, the next and active field in ``lane_cfg``, eight
+bits in each of the four symbol copies, ``gate_start``, and the registered selects of the gate pass (two copies) and
+of the power unit's input (four copies in the peak search). Every one of them is a scan flop. The layout ECO swaps them
 and stitches each into the lane chain that runs nearest to it, so ``scan_in[7:0]`` and ``scan_out[7:0]`` stay where
 they are and no pin is added. Chains keep one clock and never end on a synchronizer. The chains of the ECO lane are
 longer than the frozen ones, and so are chains 0 to 15 of the top, which thread the lanes. The scan shift simulation

@@ -460,6 +460,37 @@ rows time ideal clocks. A dash means the stage did not produce that figure.
      - --
      - --
      - --
+   * - eco-synth-2
+     - 7de1e2e
+     - ECO lane
+     - synthesis of the rebased patch with both selects registered; squarers' select -78.6 (-109.1 from the decode
+       at c0e7e9c)
+     - -191.0 (estimate, frozen arithmetic)
+     - -40,728
+     - --
+     - --
+     - --
+     - 6,360 (15,450)
+   * - N5
+     - 7de1e2e
+     - ECO lane
+     - sign-off design, bench, coverage and mutants; PASS, ``bench_dmrs_cycles`` 25,269, 28 of 30 and 16 of 20
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+   * - N6
+     - 7de1e2e
+     - top with ECO lanes
+     - sign-off design and bench; PASS, ``bench_symbol_cycles`` 38,440
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
 
 Records
 -------
@@ -491,3 +522,4 @@ Records
   ECO lanes, runs N3 and N4.
 * ``eco-layout-1.rst``: the layout ECO of the noise threshold on the frozen lane and its sign-off timing, runs L1,
   L1s and L2, L2s.
+* ``eco-synth-2.rst``: the ECO patch rebased and its two selects registered, runs eco-synth-2, N5 and N6.
