@@ -186,4 +186,8 @@ Not run
   ``fhgw_lane_eco:slack`` stays open until they run.
 * Before repair, the select into the squares still misses at synthesis by 78.6 ps, the noise unit's data word into
   them by 19.1 ps and the window's select by 8.1 ps. Whether the routed lane closes them is open.
-* Gate-level simulation, equivalence and every layout check of the ECO lane.
+* Gate-level simulation, equivalence with the RTL and every layout check of the ECO lane.
+* The equivalence checker compared the patched lane's netlists of c0e7e9c and 7de1e2e from reset, twice with three
+  threads, the second time with the registers that the reset leaves unset chosen freely. Both runs ended with no
+  answer after about 680 s of search: they found no partner for the six new registers, and no trace in which the two
+  designs part. That is no proof that the change keeps every cycle, which rests on the bench alone.
