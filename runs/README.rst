@@ -491,6 +491,66 @@ rows time ideal clocks. A dash means the stage did not produce that figure.
      - --
      - --
      - --
+   * - R18
+     - 0270304
+     - top
+     - trial: R17's lane, CPRI capture latency 28 ps; capture flops 31.0 to 35.0 ps before the mean at SS
+     - +5.4 (CPRI)
+     - 0
+     - +13.0 (FF)
+     - --
+     - 0 router
+     - --
+   * - W1 to W4
+     - 0270304 with 31 to 34 ps
+     - top
+     - trials of the capture latency on R17's lane; 34 ps put the flops 46.1 ps before the mean (``window-2.rst``)
+     - +6.4 to +15.2
+     - 0
+     - +6.8 to +14.4 (FF)
+     - --
+     - 0 router
+     - --
+   * - SL3
+     - W2 (32 ps)
+     - top
+     - sign-off slack and electrical alone; PASS, CPRI setup +5.2 at SS, CPRI hold +28.7 at FF by a query
+     - +5.2
+     - 0
+     - +12.8 (FF)
+     - --
+     - --
+     - --
+   * - W5 to W7
+     - 0584a56 with 32, 31, 30 ps
+     - top
+     - trials with the CPRI hold buffers placed again at global route
+     - +22.4, +5.5, +5.7
+     - 0
+     - +13.5 to +14.2 (FF)
+     - --
+     - 0 router
+     - --
+   * - R19
+     - 0584a56
+     - both
+     - pairs on the strap pitch, capture latency 28 ps, CPRI hold buffers placed at global route; flops 28.7 to 33.0 ps before the mean at SS
+     - +18.0 top (CPRI)
+     - 0
+     - +12.7 top (FF)
+     - --
+     - 0 router
+     - --
+   * - SL4
+     - 0584a56
+     - top
+     - sign-off slack, electrical and clocks alone on R19; PASS, port skew 26.2 ps, CPRI hold +15.5 at FF by a query
+     - +16.5 (CPRI)
+     - 0
+     - +12.3 (FF)
+     - --
+     - --
+     - --
 
 Records
 -------
@@ -523,3 +583,5 @@ Records
 * ``eco-layout-1.rst``: the layout ECO of the noise threshold on the frozen lane and its sign-off timing, runs L1,
   L1s and L2, L2s.
 * ``eco-synth-2.rst``: the ECO patch rebased and its two selects registered, runs eco-synth-2, N5 and N6.
+* ``window-2.rst``: the data-store pairs on the strap pitch and the CPRI capture latency, runs R18, W1 to W7, SL3, R19
+  and SL4.
