@@ -361,8 +361,8 @@ windows overlap, wrap or share every pilot-store word.
        lengthen chains 0 to 15 of the top, which the frozen top's scan shift simulation does not cover.
      - minor
      - The plan states that every new flop is a scan flop and joins the lane chain that runs nearest to it in the
-       layout ECO, with ``scan_in`` and ``scan_out`` where they are. Synthesis of the patched lane counts 724 new
-       registers (run eco-synth-1), not about 200. The scan shift simulation runs on the ECO lane and on the top with
+       layout ECO, with ``scan_in`` and ``scan_out`` where they are. Synthesis of the patched lane counts 730 new
+       registers (run eco-synth-2), not about 200. The scan shift simulation runs on the ECO lane and on the top with
        ECO lanes.
      - open, the layout ECO's scan shift runs (to be named)
    * - E-5

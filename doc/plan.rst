@@ -521,7 +521,7 @@ With ``M = 0`` the DMRS symbol takes exactly the frozen lane's cycles. Otherwise
 drains, the product, the division and the hand-overs add 68, so a DMRS symbol takes ``3 L + 68`` cycles longer. Words
 of user 1 that are skipped still take their cycles.
 
-.. list-table:: ``dmrs_cycles`` on the ECO lane bench (sign-off run N1)
+.. list-table:: ``dmrs_cycles`` on the ECO lane bench (sign-off run N5)
    :header-rows: 1
 
    * - Windows of two valid users
@@ -536,12 +536,16 @@ of user 1 that are skipped still take their cycles.
      - 82
      - 314
      - 24,753
-   * - 63 before and 63 after, the widest (``lane_noise_wide``, ``lane_noise_reset``)
+   * - 63 before and 63 after, the widest (``lane_noise_wide``)
      - 254
      - 830
      - 25,269
+   * - the widest, on the symbol after a reset in the floor pass (``lane_noise_reset``)
+     - 254
+     - 830
+     - 25,268
 
-The widest windows stay 561 cycles inside the specification's bound of 25,830, and a DMRS symbol's longest path at the
+The bench measures ``lane_noise_reset`` one cycle shorter than the count gives. The widest windows stay 561 cycles inside the specification's bound of 25,830, and a DMRS symbol's longest path at the
 top becomes 25,269 + 13,104 = 38,373 cycles, inside the 39,456-cycle symbol period. By the same count the test cases'
 usual windows of 4 and 12 taps (``L = 34``) add 170 cycles, 24,609 in all, which is the specification's figure of
 about 24,600. The widest windows exceed that figure by 2.7%.
