@@ -72,7 +72,8 @@ endef
 # function needs. CLAIM paired compares register by register, which suits a change that keeps every register
 # name. CLAIM reset compares both designs from the reset of every domain, for a change whose next-state logic
 # differs only in states that the reset never reaches. Two clocks then need control_rule off and
-# best_effort crossings, which leaves glitches and crossings unchecked.
+# best_effort crossings, which leaves glitches and crossings unchecked. CLAIM unit compares a unit of one clock and
+# no scan port from the reset rst_n.
 define equivalence_netlists
 	rm -rf $(4)
 	mkdir -p $(4)/in
@@ -85,7 +86,8 @@ define equivalence_netlists
 	  $(if $(filter paired,$(6)),echo "registers: paired"; echo "clock: ['clk']";) \
 	  $(if $(filter reset,$(6)),echo "mode: reset"; echo "reset: {rst_n: 0$(comma) presetn: 0}"; echo "reset_cycles: 4"; \
 	  echo "clock: ['clk'$(comma) 'pclk']"; echo "control_rule: off"; echo "crossings: best_effort";) \
-	  echo "constants: {scan_en: 0}"; \
+	  $(if $(filter unit,$(6)),echo "mode: reset"; echo "reset: {rst_n: 0}"; echo "reset_cycles: 2"; echo "clock: ['clk']";, \
+	  echo "constants: {scan_en: 0}";) \
 	  echo "report_json: 'report.json'"; \
 	  echo "log_file: 'equivalence.log'"; \
 	  echo "threads: $(THREADS)"; \
@@ -93,4 +95,32 @@ define equivalence_netlists
 	cd $$(realpath $(4)) && $(EQUIVALENCE_TOOL) --config job.yaml > run.log 2>&1 \
 	|| (grep -E 'Verdict|diagnosis' run.log | cut -c1-400; exit 1)
 	grep -h Verdict $(4)/run.log
+endef
+
+# equivalence_points DESIGN, GOLDEN, CANDIDATE, FOLDER, EXTRA_LIBERTY, REGISTERS
+# Compares two netlists of the top register by register in one sweep, and passes where the points that differ are
+# the next states of exactly the REGISTERS named, every other point being proven. It shows that a change stays
+# inside those registers' logic, which another proof has to cover.
+define equivalence_points
+	rm -rf $(4)
+	mkdir -p $(4)/in
+	cp $(2) $(4)/in/golden.v
+	cp $(3) $(4)/in/candidate.v
+	{ echo "input_paths: ['in/golden.v', 'in/candidate.v']"; \
+	  echo "verilog_design1_top: '$(1)'"; \
+	  echo "verilog_design2_top: '$(1)'"; \
+	  echo "liberty_files: [$(subst $(space),$(comma),$(foreach lib,$(SLOW_LIBERTY) $(realpath $(5)),'$(lib)'))]"; \
+	  echo "registers: paired"; \
+	  echo "search: points"; \
+	  echo "max_reported_differences: 64"; \
+	  echo "clock: ['clk'$(comma) 'pclk']"; \
+	  echo "control_rule: off"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "report_json: 'report.json'"; \
+	  echo "log_file: 'equivalence.log'"; \
+	  echo "threads: $(THREADS)"; \
+	  echo "budget_wall_s: $(EQUIVALENCE_WALL)"; } > $(4)/job.yaml
+	cd $$(realpath $(4)) && $(EQUIVALENCE_TOOL) --config job.yaml > run.log 2>&1 || true
+	grep -h Verdict $(4)/run.log | cut -c1-400
+	python3 tools/hooks/points_left.py $(4)/report.json $(foreach register,$(6),'$(register)')
 endef
