@@ -29,7 +29,8 @@ READ_TCL := flow/read_libraries.tcl flow/read_lefs.tcl
 PLACE_TCL := flow/layers.tcl flow/cells.tcl
 
 .PHONY: all lane-synth lane-floorplan lane-ir lane-scan lane-clock-gates lane-place-global lane-stitch lane-constraints lane-place \
-	lane-cts lane-grt lane-route lane-final lane-equiv lane-equiv-frozen top-equiv-frozen lane-early lane-handoff top-early top-cts top-grt top-route top-final \
+	lane-cts lane-grt lane-route lane-final lane-equiv lane-equiv-frozen top-equiv-frozen link-sources link-equiv-frozen \
+	lane-early lane-handoff top-early top-cts top-grt top-route top-final \
 	views signoff \
 	lane-views top-synth top-floorplan top-ir top-scan top-clock-gates top-place-global top-stitch top-constraints top-place \
 	pictures check-floorplan clean FORCE
@@ -269,6 +270,40 @@ top-synth: $(TOP)/synth.v
 top-equiv-frozen: $(TOP)/synth.v
 	$(if $(FROZEN_BUILD),,$(error FROZEN_BUILD must name a build folder of the frozen RTL))
 	$(call equivalence_netlists,fhgw_top,$(FROZEN_BUILD)/top/synth.v,$(TOP)/synth.v,$(TOP)/equiv_frozen,$(LANE)/fhgw_lane_ss.lib,reset)
+
+# SLOT WRAP REMOVAL
+# The top's only RTL change after the freeze lies in the symbol timer, and every other source of the top is checked
+# to be the freeze commit's. Each link's deframer and timer are then compared alone, frozen timer against changed,
+# from reset. WRAP_FAULT puts a fault into the frozen timer, and the check must then fail: slot moves its wrap to
+# slot 18, first reached some 12,300 cycles after reset, and frame ends the slot at basic frame 1,792, some 100
+# cycles after reset.
+FREEZE_COMMIT := 004f86e
+LINK := $(BUILD)/link
+WRAP_FAULT ?=
+wrap_fault_slot := s/slot == 5'd19/slot == 5'd18/
+wrap_fault_frame := s/== FRAMES_PER_SLOT - 11'd1/== FRAMES_PER_SLOT - 11'd128/
+wrap_mark_slot := slot == 5'd18
+wrap_mark_frame := FRAMES_PER_SLOT - 11'd128
+frozen_timer = git show $(FREEZE_COMMIT):rtl/top/symbol_timer.sv | sed -e "$(wrap_fault_$(WRAP_FAULT))" $(1)
+fault_check = $(if $(WRAP_FAULT),grep -qF "$(or $(wrap_mark_$(WRAP_FAULT)),$(error WRAP_FAULT is slot or frame))" $(1))
+LINK_FROZEN_FILES := rtl/top/cpri_deframer.sv $(LINK)/frozen_rtl/symbol_timer.sv tb/equiv/cpri_link.sv
+LINK_CHANGED_FILES := rtl/top/cpri_deframer.sv rtl/top/symbol_timer.sv tb/equiv/cpri_link.sv
+
+link-sources:
+	git diff --quiet $(FREEZE_COMMIT) -- $(filter-out rtl/lane/% rtl/top/symbol_timer.sv,$(TOP_FILES)) \
+	|| (echo "top sources other than the symbol timer differ from $(FREEZE_COMMIT)"; exit 1)
+	test "$$(git show $(FREEZE_COMMIT):designs/fhgw_top.json | python3 -c 'import json,sys; print(" ".join(json.load(sys.stdin)["files"]))')" \
+	= "$(TOP_FILES)" || (echo "the top's file list differs from $(FREEZE_COMMIT)"; exit 1)
+
+link-equiv-frozen: link-sources
+	rm -rf $(LINK)/frozen_rtl
+	mkdir -p $(LINK)/frozen_rtl
+	$(call frozen_timer) > $(LINK)/frozen_rtl/symbol_timer.sv
+	$(call fault_check,$(LINK)/frozen_rtl/symbol_timer.sv)
+	$(call synthesize,cpri_link,$(LINK_FROZEN_FILES),tb/equiv/cpri_link.sdc,$(LINK)/frozen,,)
+	$(call synthesize,cpri_link,$(LINK_CHANGED_FILES),tb/equiv/cpri_link.sdc,$(LINK)/changed,,)
+	$(call equivalence_netlists,cpri_link,$(LINK)/frozen/synth.v,$(LINK)/changed/synth.v,$(LINK)/equiv_frozen,,unit)
+
 top-floorplan: $(TOP)/1_floorplan.odb
 top-ir: $(TOP)/1_floorplan_ir.rpt
 top-scan: $(TOP)/2_1_scan_swap.odb
