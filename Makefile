@@ -30,7 +30,7 @@ PLACE_TCL := flow/layers.tcl flow/cells.tcl
 
 .PHONY: all lane-synth lane-floorplan lane-ir lane-scan lane-clock-gates lane-place-global lane-stitch lane-constraints lane-place \
 	lane-cts lane-grt lane-route lane-final lane-equiv lane-equiv-frozen top-equiv-frozen link-sources link-equiv-frozen \
-	lane-early lane-handoff top-early top-cts top-grt top-route top-final \
+	link-wrap-proof lane-early lane-handoff top-early top-cts top-grt top-route top-final \
 	views signoff \
 	lane-views top-synth top-floorplan top-ir top-scan top-clock-gates top-place-global top-stitch top-constraints top-place \
 	pictures check-floorplan clean FORCE
@@ -274,7 +274,7 @@ top-equiv-frozen: $(TOP)/synth.v
 # SLOT WRAP REMOVAL
 # The top's only RTL change after the freeze lies in the symbol timer, and every other source of the top is checked
 # to be the freeze commit's. Each link's deframer and timer are then compared alone, frozen timer against changed,
-# from reset. WRAP_FAULT puts a fault into the frozen timer, and the check must then fail: slot moves its wrap to
+# from reset. WRAP_FAULT puts a fault into the frozen timer, and both checks must then fail: slot moves its wrap to
 # slot 18, first reached some 12,300 cycles after reset, and frame ends the slot at basic frame 1,792, some 100
 # cycles after reset.
 FREEZE_COMMIT := 004f86e
@@ -303,6 +303,21 @@ link-equiv-frozen: link-sources
 	$(call synthesize,cpri_link,$(LINK_FROZEN_FILES),tb/equiv/cpri_link.sdc,$(LINK)/frozen,,)
 	$(call synthesize,cpri_link,$(LINK_CHANGED_FILES),tb/equiv/cpri_link.sdc,$(LINK)/changed,,)
 	$(call equivalence_netlists,cpri_link,$(LINK)/frozen/synth.v,$(LINK)/changed/synth.v,$(LINK)/equiv_frozen,,unit)
+
+# The k-induction proof stands in where the netlist comparison above ends without a verdict. One deframer feeds
+# both timers, and the claims hold from the first reset edge.
+link-wrap-proof: link-sources
+	rm -rf $(LINK)/wrap_proof
+	mkdir -p $(LINK)/wrap_proof
+	cp rtl/top/cpri_deframer.sv rtl/top/symbol_timer.sv tb/equiv/timer_wrap_check.sv tb/equiv/timer_wrap_formal.v \
+	tb/equiv/timer_wrap.sby $(LINK)/wrap_proof
+	$(call frozen_timer,-e 's/^module symbol_timer /module symbol_timer_frozen /') \
+	> $(LINK)/wrap_proof/symbol_timer_frozen.sv
+	grep -q '^module symbol_timer_frozen ' $(LINK)/wrap_proof/symbol_timer_frozen.sv
+	$(call fault_check,$(LINK)/wrap_proof/symbol_timer_frozen.sv)
+	cd $(LINK)/wrap_proof && TMPDIR=/tmp sby -f timer_wrap.sby > sby.log 2>&1 \
+	|| (grep -E 'summary|DONE' sby.log; exit 1)
+	grep -h 'DONE' $(LINK)/wrap_proof/sby.log
 
 top-floorplan: $(TOP)/1_floorplan.odb
 top-ir: $(TOP)/1_floorplan_ir.rpt
