@@ -30,7 +30,7 @@ PLACE_TCL := flow/layers.tcl flow/cells.tcl
 
 .PHONY: all lane-synth lane-floorplan lane-ir lane-scan lane-clock-gates lane-place-global lane-stitch lane-constraints lane-place \
 	lane-cts lane-grt lane-route lane-final lane-equiv lane-equiv-frozen top-equiv-frozen link-sources link-equiv-frozen \
-	link-wrap-proof lane-early lane-handoff top-early top-cts top-grt top-route top-final \
+	link-wrap-proof top-equiv-timer lane-early lane-handoff top-early top-cts top-grt top-route top-final \
 	views signoff \
 	lane-views top-synth top-floorplan top-ir top-scan top-clock-gates top-place-global top-stitch top-constraints top-place \
 	pictures check-floorplan clean FORCE
@@ -318,6 +318,22 @@ link-wrap-proof: link-sources
 	cd $(LINK)/wrap_proof && TMPDIR=/tmp sby -f timer_wrap.sby > sby.log 2>&1 \
 	|| (grep -E 'summary|DONE' sby.log; exit 1)
 	grep -h 'DONE' $(LINK)/wrap_proof/sby.log
+
+# The top synthesized with the freeze commit's timer and today's other sources, against today's top. The wrap
+# removal may change only the next states of slot bits 2 and 4 (20 in place of 0) in each link, and the sweep
+# proves every other point.
+TOP_FROZEN_TIMER := $(BUILD)/top_frozen_timer
+TOP_FROZEN_TIMER_FILES := $(filter-out rtl/top/symbol_timer.sv,$(TOP_FILES)) $(TOP_FROZEN_TIMER)/rtl/symbol_timer.sv
+LANE_SLOW_LIBERTY := $(LANE)/fhgw_lane_ss.lib
+TIMER_POINTS := $(foreach link,0 1,$(foreach bit,2 4,g_link[$(link)].u_timer.slot[$(bit)]))
+
+top-equiv-timer: link-sources $(TOP)/synth.v
+	rm -rf $(TOP_FROZEN_TIMER)
+	mkdir -p $(TOP_FROZEN_TIMER)/rtl
+	$(call frozen_timer) > $(TOP_FROZEN_TIMER)/rtl/symbol_timer.sv
+	$(call fault_check,$(TOP_FROZEN_TIMER)/rtl/symbol_timer.sv)
+	$(call synthesize,fhgw_top,$(TOP_FROZEN_TIMER_FILES),constraints/fhgw_top.func.sdc,$(TOP_FROZEN_TIMER),fhgw_lane,$(LANE_SLOW_LIBERTY))
+	$(call equivalence_points,fhgw_top,$(TOP_FROZEN_TIMER)/synth.v,$(TOP)/synth.v,$(TOP)/equiv_timer,$(LANE_SLOW_LIBERTY),$(TIMER_POINTS))
 
 top-floorplan: $(TOP)/1_floorplan.odb
 top-ir: $(TOP)/1_floorplan_ir.rpt
