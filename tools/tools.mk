@@ -124,3 +124,39 @@ define equivalence_points
 	grep -h Verdict $(4)/run.log | cut -c1-400
 	python3 tools/hooks/points_left.py $(4)/report.json $(foreach register,$(6),'$(register)')
 endef
+
+# equivalence_top_rtl DESIGN, NETLIST, FILES, STAGES, FOLDER, EXTRA_LIBERTY, BLACKBOXES
+# Proves a synthesized netlist of the top equal to its RTL from the reset of both domains, with the stages of
+# synthesis as hints. The x values of the reference are don't-care, as in the lane's job, and the two clocks need
+# control_rule off and best_effort crossings.
+define equivalence_top_rtl
+	rm -rf $(5)
+	mkdir -p $(5)/in
+	cp $(2) $(5)/in/net.v
+	cp -r $(4) $(5)/in/stages
+	$(SYNTHESIS_TOOL) ref --top $(1) $(foreach lib,$(SLOW_LIBERTY) $(6),--lib $(lib)) $(foreach box,$(7),--blackbox $(box)) \
+	--findings $(5)/in/ref.findings -o $(5)/in/ref.v $(3) > $(5)/ref.log 2>&1 || (tail -20 $(5)/ref.log; exit 1)
+	{ echo "input_paths:"; \
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: '$(1)'"; \
+	  echo "verilog_design2_top: '$(1)'"; \
+	  echo "liberty_files: [$(subst $(space),$(comma),$(foreach lib,$(SLOW_LIBERTY) $(realpath $(6)),'$(lib)'))]"; \
+	  echo "mode: replace"; \
+	  echo "reset: {rst_n: 0$(comma) presetn: 0}"; \
+	  echo "reset_cycles: 4"; \
+	  echo "golden_x: dont_care"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: ['clk'$(comma) 'pclk']"; \
+	  echo "control_rule: off"; \
+	  echo "crossings: best_effort"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "hints: ['in/stages']"; \
+	  echo "report_json: 'report.json'"; \
+	  echo "log_file: 'equivalence.log'"; \
+	  echo "threads: $(THREADS)"; \
+	  echo "budget_wall_s: $(EQUIVALENCE_WALL)"; } > $(5)/job.yaml
+	cd $$(realpath $(5)) && $(EQUIVALENCE_TOOL) --config job.yaml > run.log 2>&1 \
+	|| (grep -E 'Verdict|diagnosis' run.log | cut -c1-400; exit 1)
+	grep -h Verdict $(5)/run.log | cut -c1-400
+endef
