@@ -274,7 +274,7 @@ top-equiv-frozen: $(TOP)/synth.v
 # SLOT WRAP REMOVAL
 # The top's only RTL change after the freeze lies in the symbol timer, and every other source of the top is checked
 # to be the freeze commit's. Each link's deframer and timer are then compared alone, frozen timer against changed,
-# from reset. WRAP_FAULT puts a fault into the frozen timer, and both checks must then fail: slot moves its wrap to
+# from reset. WRAP_FAULT puts a fault into the frozen timer, and every check below must then fail: slot moves its wrap to
 # slot 18, first reached some 12,300 cycles after reset, and frame ends the slot at basic frame 1,792, some 100
 # cycles after reset.
 FREEZE_COMMIT := 004f86e
@@ -321,11 +321,13 @@ link-wrap-proof: link-sources
 
 # The top synthesized with the freeze commit's timer and today's other sources, against today's top. The wrap
 # removal may change only the next states of slot bits 2 and 4 (20 in place of 0) in each link, and the sweep
-# proves every other point.
+# proves every other point. Each of the two netlists is then proven equal to its own RTL, which ties the netlists to
+# the RTL that link-wrap-proof reads.
 TOP_FROZEN_TIMER := $(BUILD)/top_frozen_timer
 TOP_FROZEN_TIMER_FILES := $(filter-out rtl/top/symbol_timer.sv,$(TOP_FILES)) $(TOP_FROZEN_TIMER)/rtl/symbol_timer.sv
 LANE_SLOW_LIBERTY := $(LANE)/fhgw_lane_ss.lib
 TIMER_POINTS := $(foreach link,0 1,$(foreach bit,2 4,g_link[$(link)].u_timer.slot[$(bit)]))
+top_rtl_proof = $(call equivalence_top_rtl,fhgw_top,$(1)/synth.v,$(2),$(1)/stages,$(1)/equiv_rtl,$(LANE_SLOW_LIBERTY),fhgw_lane)
 
 top-equiv-timer: link-sources $(TOP)/synth.v
 	rm -rf $(TOP_FROZEN_TIMER)
@@ -334,6 +336,8 @@ top-equiv-timer: link-sources $(TOP)/synth.v
 	$(call fault_check,$(TOP_FROZEN_TIMER)/rtl/symbol_timer.sv)
 	$(call synthesize,fhgw_top,$(TOP_FROZEN_TIMER_FILES),constraints/fhgw_top.func.sdc,$(TOP_FROZEN_TIMER),fhgw_lane,$(LANE_SLOW_LIBERTY))
 	$(call equivalence_points,fhgw_top,$(TOP_FROZEN_TIMER)/synth.v,$(TOP)/synth.v,$(TOP)/equiv_timer,$(LANE_SLOW_LIBERTY),$(TIMER_POINTS))
+	$(call top_rtl_proof,$(TOP_FROZEN_TIMER),$(TOP_FROZEN_TIMER_FILES))
+	$(call top_rtl_proof,$(TOP),$(TOP_FILES))
 
 top-floorplan: $(TOP)/1_floorplan.odb
 top-ir: $(TOP)/1_floorplan_ir.rpt
