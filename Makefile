@@ -274,9 +274,9 @@ top-equiv-frozen: $(TOP)/synth.v
 # SLOT WRAP REMOVAL
 # The top's only RTL change after the freeze lies in the symbol timer, and every other source of the top is checked
 # to be the freeze commit's. Each link's deframer and timer are then compared alone, frozen timer against changed,
-# from reset. WRAP_FAULT puts a fault into the frozen timer, and every check below must then fail: slot moves its wrap to
-# slot 18, first reached some 12,300 cycles after reset, and frame ends the slot at basic frame 1,792, some 100
-# cycles after reset.
+# from reset. WRAP_FAULT puts a fault into the frozen timer, and every check below must then fail. The fault slot
+# moves the wrap to slot 18, first reached some 12,300 cycles after reset, and the fault frame wraps the frame offset
+# at 1,792, reached some 100 cycles after reset.
 FREEZE_COMMIT := 004f86e
 LINK := $(BUILD)/link
 WRAP_FAULT ?=
