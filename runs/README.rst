@@ -551,6 +551,47 @@ rows time ideal clocks. A dash means the stage did not produce that figure.
      - --
      - --
      - --
+   * - Q1, Q2
+     - e32e3f6
+     - link
+     - the deframer and timer synthesized with each timer, compared from reset; no answer at 553 and 573 s of 900
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+   * - Q3
+     - 12170d1
+     - link
+     - k-induction proof of the wrap removal on the RTL, 16 claims; pass in 1 s
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+   * - Q4
+     - 837ae88
+     - top
+     - both top netlists swept with registers paired (4 of 15,210 points differ, all at the timers' slot bits) and
+       each proven equal to its own RTL; pass in 54 s
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+   * - Q5 to Q7
+     - 837ae88
+     - link, top
+     - the same checks on a frozen timer with a fault; every check fails
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
 
 Records
 -------
