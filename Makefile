@@ -29,7 +29,8 @@ READ_TCL := flow/read_libraries.tcl flow/read_lefs.tcl
 PLACE_TCL := flow/layers.tcl flow/cells.tcl
 
 .PHONY: all lane-synth lane-floorplan lane-ir lane-scan lane-clock-gates lane-place-global lane-stitch lane-constraints lane-place \
-	lane-cts lane-grt lane-route lane-final lane-equiv lane-equiv-frozen top-equiv-frozen lane-early lane-handoff top-early top-cts top-grt top-route top-final \
+	lane-cts lane-grt lane-route lane-final lane-equiv lane-equiv-frozen top-equiv-frozen link-sources link-equiv-frozen \
+	link-wrap-proof top-equiv-timer lane-early lane-handoff top-early top-cts top-grt top-route top-final \
 	views signoff \
 	lane-views top-synth top-floorplan top-ir top-scan top-clock-gates top-place-global top-stitch top-constraints top-place \
 	pictures check-floorplan clean FORCE
@@ -269,6 +270,75 @@ top-synth: $(TOP)/synth.v
 top-equiv-frozen: $(TOP)/synth.v
 	$(if $(FROZEN_BUILD),,$(error FROZEN_BUILD must name a build folder of the frozen RTL))
 	$(call equivalence_netlists,fhgw_top,$(FROZEN_BUILD)/top/synth.v,$(TOP)/synth.v,$(TOP)/equiv_frozen,$(LANE)/fhgw_lane_ss.lib,reset)
+
+# SLOT WRAP REMOVAL
+# The top's only RTL change after the freeze lies in the symbol timer, and every other source of the top is checked
+# to be the freeze commit's. Each link's deframer and timer are then compared alone, frozen timer against changed,
+# from reset. WRAP_FAULT puts a fault into the frozen timer, and every check below must then fail. The fault slot
+# moves the wrap to slot 18, first reached some 12,300 cycles after reset, and the fault frame wraps the frame offset
+# at 1,792, reached some 100 cycles after reset.
+FREEZE_COMMIT := 004f86e
+LINK := $(BUILD)/link
+WRAP_FAULT ?=
+wrap_fault_slot := s/slot == 5'd19/slot == 5'd18/
+wrap_fault_frame := s/== FRAMES_PER_SLOT - 11'd1/== FRAMES_PER_SLOT - 11'd128/
+wrap_mark_slot := slot == 5'd18
+wrap_mark_frame := FRAMES_PER_SLOT - 11'd128
+frozen_timer = git show $(FREEZE_COMMIT):rtl/top/symbol_timer.sv | sed -e "$(wrap_fault_$(WRAP_FAULT))" $(1)
+fault_check = $(if $(WRAP_FAULT),grep -qF "$(or $(wrap_mark_$(WRAP_FAULT)),$(error WRAP_FAULT is slot or frame))" $(1))
+LINK_FROZEN_FILES := rtl/top/cpri_deframer.sv $(LINK)/frozen_rtl/symbol_timer.sv tb/equiv/cpri_link.sv
+LINK_CHANGED_FILES := rtl/top/cpri_deframer.sv rtl/top/symbol_timer.sv tb/equiv/cpri_link.sv
+
+link-sources:
+	git diff --quiet $(FREEZE_COMMIT) -- $(filter-out rtl/lane/% rtl/top/symbol_timer.sv,$(TOP_FILES)) \
+	|| (echo "top sources other than the symbol timer differ from $(FREEZE_COMMIT)"; exit 1)
+	test "$$(git show $(FREEZE_COMMIT):designs/fhgw_top.json | python3 -c 'import json,sys; print(" ".join(json.load(sys.stdin)["files"]))')" \
+	= "$(TOP_FILES)" || (echo "the top's file list differs from $(FREEZE_COMMIT)"; exit 1)
+
+link-equiv-frozen: link-sources
+	rm -rf $(LINK)/frozen_rtl
+	mkdir -p $(LINK)/frozen_rtl
+	$(call frozen_timer) > $(LINK)/frozen_rtl/symbol_timer.sv
+	$(call fault_check,$(LINK)/frozen_rtl/symbol_timer.sv)
+	$(call synthesize,cpri_link,$(LINK_FROZEN_FILES),tb/equiv/cpri_link.sdc,$(LINK)/frozen,,)
+	$(call synthesize,cpri_link,$(LINK_CHANGED_FILES),tb/equiv/cpri_link.sdc,$(LINK)/changed,,)
+	$(call equivalence_netlists,cpri_link,$(LINK)/frozen/synth.v,$(LINK)/changed/synth.v,$(LINK)/equiv_frozen,,unit)
+
+# The k-induction proof stands in where the netlist comparison above ends without a verdict. One deframer feeds
+# both timers, and the claims hold from the first reset edge.
+link-wrap-proof: link-sources
+	rm -rf $(LINK)/wrap_proof
+	mkdir -p $(LINK)/wrap_proof
+	cp rtl/top/cpri_deframer.sv rtl/top/symbol_timer.sv tb/equiv/timer_wrap_check.sv tb/equiv/timer_wrap_formal.v \
+	tb/equiv/timer_wrap.sby $(LINK)/wrap_proof
+	$(call frozen_timer,-e 's/^module symbol_timer /module symbol_timer_frozen /') \
+	> $(LINK)/wrap_proof/symbol_timer_frozen.sv
+	grep -q '^module symbol_timer_frozen ' $(LINK)/wrap_proof/symbol_timer_frozen.sv
+	$(call fault_check,$(LINK)/wrap_proof/symbol_timer_frozen.sv)
+	cd $(LINK)/wrap_proof && TMPDIR=/tmp sby -f timer_wrap.sby > sby.log 2>&1 \
+	|| (grep -E 'summary|DONE' sby.log; exit 1)
+	grep -h 'DONE' $(LINK)/wrap_proof/sby.log
+
+# The top synthesized with the freeze commit's timer and today's other sources, against today's top. The wrap
+# removal may change only the next states of slot bits 2 and 4 (20 in place of 0) in each link, and the sweep
+# proves every other point. Each of the two netlists is then proven equal to its own RTL, which ties the netlists to
+# the RTL that link-wrap-proof reads.
+TOP_FROZEN_TIMER := $(BUILD)/top_frozen_timer
+TOP_FROZEN_TIMER_FILES := $(filter-out rtl/top/symbol_timer.sv,$(TOP_FILES)) $(TOP_FROZEN_TIMER)/rtl/symbol_timer.sv
+LANE_SLOW_LIBERTY := $(LANE)/fhgw_lane_ss.lib
+TIMER_POINTS := $(foreach link,0 1,$(foreach bit,2 4,g_link[$(link)].u_timer.slot[$(bit)]))
+top_rtl_proof = $(call equivalence_top_rtl,fhgw_top,$(1)/synth.v,$(2),$(1)/stages,$(1)/equiv_rtl,$(LANE_SLOW_LIBERTY),fhgw_lane)
+
+top-equiv-timer: link-sources $(TOP)/synth.v
+	rm -rf $(TOP_FROZEN_TIMER)
+	mkdir -p $(TOP_FROZEN_TIMER)/rtl
+	$(call frozen_timer) > $(TOP_FROZEN_TIMER)/rtl/symbol_timer.sv
+	$(call fault_check,$(TOP_FROZEN_TIMER)/rtl/symbol_timer.sv)
+	$(call synthesize,fhgw_top,$(TOP_FROZEN_TIMER_FILES),constraints/fhgw_top.func.sdc,$(TOP_FROZEN_TIMER),fhgw_lane,$(LANE_SLOW_LIBERTY))
+	$(call equivalence_points,fhgw_top,$(TOP_FROZEN_TIMER)/synth.v,$(TOP)/synth.v,$(TOP)/equiv_timer,$(LANE_SLOW_LIBERTY),$(TIMER_POINTS))
+	$(call top_rtl_proof,$(TOP_FROZEN_TIMER),$(TOP_FROZEN_TIMER_FILES))
+	$(call top_rtl_proof,$(TOP),$(TOP_FILES))
+
 top-floorplan: $(TOP)/1_floorplan.odb
 top-ir: $(TOP)/1_floorplan_ir.rpt
 top-scan: $(TOP)/2_1_scan_swap.odb
