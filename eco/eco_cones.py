@@ -569,7 +569,7 @@ def main():
                     if "SI" in instance.bits and storage_kind(cells, instance) == "storage"]
     chain_inputs += [frozen.net(port) for port in frozen.outputs if port.startswith("scan_out")]
     for net in chain_inputs:
-        while net in frozen.driver and re.match(r"(BUF|HB|INV)", frozen.driver[net][0].cell):
+        while net in frozen.driver and re.match(r"(BUF|HB|INV|CKINV)", frozen.driver[net][0].cell):
             scan_cells.add(frozen.driver[net][0].name)
             net = frozen.driver[net][0].bits["A"]
 
@@ -583,7 +583,7 @@ def main():
                 if pin in SCAN_PINS:
                     continue
                 if reader.name in scan_cells:
-                    flip = reader.cell.startswith("INV")
+                    flip = reader.cell.startswith(("INV", "CKINV"))
                     stack.append((reader.bits["Y"], (point, inverted != flip)))
                     continue
                 outputs = [bit for other, bit in reader.bits.items()

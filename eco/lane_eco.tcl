@@ -265,7 +265,7 @@ proc scan_input {net} {
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]
             if {[[$iterm getMTerm] getName] eq "SI" && [string match SDFH* [[$inst getMaster] getName]]} { return $iterm }
-            if {[regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "A"} {
+            if {[regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "A"} {
                 lappend stack [[$inst findITerm Y] getNet]
             }
         }
@@ -397,7 +397,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
         foreach bterm [$net getBTerms] { if {[$bterm getName] eq "scan_out\[$chain\]"} { set ends 1 } }
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]
-            if {[regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "A"} {
+            if {[regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "A"} {
                 lappend stack [[$inst findITerm Y] getNet]
             }
         }
