@@ -10,6 +10,7 @@ source flow/layers.tcl
 source flow/cells.tcl
 source flow/checks.tcl
 source flow/extraction.tcl
+if {[info exists ::env(STAGE_HOOK)]} { source $::env(STAGE_HOOK) }
 
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -21,12 +22,10 @@ foreach inst [$block getInsts] {
 }
 
 remove_fillers
-global_route -start_incremental
 
 # NETLIST EDITS
 # The edit list names new nets (new:), frozen nets by a pin on them (old:INSTANCE/PIN) and constants (tie:).
 source $build/edits.tcl
-set touched {}
 set eco_cells {}
 
 foreach name $eco_nets { odb::dbNet_create $block $name }
@@ -61,13 +60,11 @@ proc eco_net {word} {
 }
 
 proc eco_connect {inst pins} {
-    global touched
     foreach {pin word} $pins {
         set iterm [$inst findITerm $pin]
         if {$iterm eq "NULL"} { error "[$inst getName] has no pin $pin" }
         set net [eco_net $word]
         odb::dbITerm_connect $iterm $net
-        dict set touched [$net getName] 1
     }
 }
 
@@ -97,21 +94,13 @@ foreach endpoint $eco_endpoints {
     if {$inst eq "NULL"} { error "no frozen cell $name" }
     set iterm [$inst findITerm $pin]
     set old [$iterm getNet]
-    if {$old ne "NULL"} {
-        dict set touched [$old getName] 1
-        odb::dbITerm_disconnect $iterm
-    }
+    if {$old ne "NULL"} { odb::dbITerm_disconnect $iterm }
     set net [eco_net $word]
     odb::dbITerm_connect $iterm $net
-    dict set touched [$net getName] 1
 }
 
 foreach name $eco_removed {
-    set inst [$block findInst $name]
-    foreach iterm [$inst getITerms] {
-        if {[$iterm getNet] ne "NULL"} { dict set touched [[$iterm getNet] getName] 1 }
-    }
-    odb::dbInst_destroy $inst
+    odb::dbInst_destroy [$block findInst $name]
 }
 puts "Edits: [llength $eco_gates] gates and [llength $eco_flops] flops added, [llength $eco_endpoints] frozen pins\
     moved, [llength $eco_removed] registers removed"
@@ -121,7 +110,7 @@ set eco_names [lmap inst $eco_cells { $inst getName }]
 # DEAD GATES
 # Logic that drives nothing is removed, round after round, so that the replaced cones go.
 proc sweep_dead {} {
-    global block touched
+    global block
     set swept 0
     set dead_nets 0
     while 1 {
@@ -149,9 +138,7 @@ proc sweep_dead {} {
             odb::dbInst_destroy $inst
             incr swept
             foreach net $nets {
-                dict set touched [$net getName] 1
                 if {[$net getSigType] ni {POWER GROUND} && ![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
-                    dict unset touched [$net getName]
                     odb::dbNet_destroy $net
                     incr dead_nets
                 }
@@ -284,21 +271,17 @@ proc chain_of {block bterm_name} {
     return $flops
 }
 proc insert_after {after flops} {
-    global touched
     set enable [[$after findITerm SE] getNet]
     set previous [[$after findITerm QN] getNet]
     set next [scan_input $previous]
     if {$next eq ""} { error "no scan input follows [$after getName]" }
-    dict set touched [[$next getNet] getName] 1
     odb::dbITerm_disconnect $next
     foreach flop $flops {
         odb::dbITerm_connect [$flop findITerm SI] $previous
         odb::dbITerm_connect [$flop findITerm SE] $enable
         set previous [[$flop findITerm QN] getNet]
-        dict set touched [$previous getName] 1
     }
     odb::dbITerm_connect $next $previous
-    dict set touched [$enable getName] 1
     return [$next getInst]
 }
 
@@ -520,7 +503,6 @@ dict for {source flops} $flop_clocks {
             $leaf_driver swapMaster [$db findMaster ICGx${drive}_ASAP7_75t_$flavour]
             $leaf_driver setPlacementStatus PLACED
         }
-        dict set touched [$best getName] 1
         puts "Clock $source: [llength $flops] new flops on [$best getName], beside the frozen ones, driven by\
             [[$leaf_driver getMaster] getName]"
         continue
@@ -551,7 +533,6 @@ dict for {source flops} $flop_clocks {
             odb::dbITerm_connect [$middle findITerm Y] $middle_net
             lappend clock_cells $middle
             dict set middle_members $middle {}
-            dict set touched [$grandparent getName] 1
         }
         set buffer [odb::dbInst_create $block [$leaf_driver getMaster] "eco_clock_leaf_[incr ::leaf_count]"]
         set net [odb::dbNet_create $block "eco_clock_leaf_net_$::leaf_count"]
@@ -570,7 +551,6 @@ dict for {source flops} $flop_clocks {
         $buffer setPlacementStatus PLACED
         lappend clock_cells $buffer
         if {$middles} { dict lappend middle_members $middle [list [expr {$sum_x / [llength $cluster]}] [expr {$sum_y / [llength $cluster]}]] }
-        dict set touched [$net getName] 1
         incr index
     }
     if {$middles} {
@@ -582,7 +562,6 @@ dict for {source flops} $flop_clocks {
             $middle setPlacementStatus PLACED
         }
     }
-    dict set touched [$parent getName] 1
     puts [format "Clock %s: %d new flops in %d clusters beside %s (%s), whose flops see %.1f ps against a median of %.1f nearby" \
         $source [llength $flops] [llength $clusters] [$leaf_driver getName] [[$leaf_driver getMaster] getName] \
         [sink_arrival $best] $target]
@@ -600,18 +579,36 @@ foreach inst [$block getInsts] {
 
 write_db $build/eco_place.odb
 
-# REPAIR
-# Limits alone are repaired before routing. Placement's estimates read the frozen lane's routed paths far worse
-# than their wires are: timing repair on them resized most of the lane, and with the frozen lane's parasitics read
-# in for its own nets, the routed lane came out with some 1,900 pins over their limits. Timing is therefore repaired
-# on extracted wires after routing. Repair may size frozen cells too, and only those whose footprint changed may
-# move when the new cells are legalized.
-set pins_before {}
+# GLOBAL ROUTE
+# The incremental route of the changed nets never converged at the mouth of the pilot store's east strip (runs L1
+# to L3), so every signal net is routed again from a fresh global route, as the frozen lane was.
+set rerouted 0
 foreach net [$block getNets] {
-    dict set pins_before [$net getName] [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+    if {[$net getSigType] in {POWER GROUND}} continue
+    incr rerouted
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
-estimate_parasitics -placement
+global_route -allow_congestion -congestion_report_file $build/eco_congestion_first.rpt
+estimate_parasitics -global_routing
+read_sdc constraints/fhgw_lane.func.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+puts "Global route: setup [sta::worst_slack -max] tns [sta::total_negative_slack -max] hold [sta::worst_slack -min]"
+
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -fields {cap slew fanout} \
+    > $build/eco_grt_unrepaired.rpt
+
+# REPAIR ON GLOBAL ROUTES
+# The frozen global route stage's steps and margins. Every wire of the lane is new, so the frozen tree is evened
+# out on the new routes first: without it the routes left up to 47 ps of skew on frozen paths, which ended 62 ps
+# short after routing.
+if {[info procs balance_clock_tree] ne ""} {
+    balance_clock_tree
+    estimate_parasitics -global_routing
+}
 repair_design
+repair_timing -setup -setup_margin 5
+repair_timing -hold -hold_margin 10
 
 proc footprint {master} { regsub {_ASAP7_75t_(R|L|SL)$} $master {} }
 set resized {}
@@ -636,54 +633,34 @@ foreach inst [$block getInsts] {
     }
 }
 puts "Repair: [dict size $resized] frozen cells took another footprint"
+estimate_parasitics -global_routing
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -fields {cap slew fanout} \
+    > $build/eco_grt_setup.rpt
+report_check_types -max_slew -max_capacitance -violators > $build/eco_grt_electrical.rpt
+set new_registers [get_cells [lmap flop $eco_flop_cells {$flop getName}]]
+report_checks -path_delay max -from $new_registers -group_path_count 20 -format full_clock_expanded \
+    > $build/eco_grt_new.rpt
+report_checks -path_delay max -to $new_registers -group_path_count 20 -format full_clock_expanded \
+    > $build/eco_grt_to_new.rpt
+puts "Global route, repaired: setup [sta::worst_slack -max] tns [sta::total_negative_slack -max] hold [sta::worst_slack -min]"
+write_db $build/eco_grt.odb
 
 # ROUTING
-# A net is routed again where the edits touched it, where its pins changed, or where it reaches a new, resized or
-# moved cell; the rest keep their wires.
-set rerouted 0
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    set name [$net getName]
-    set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
-    set changed [expr {[dict exists $touched $name] || ![dict exists $pins_before $name] || [dict get $pins_before $name] != $pins}]
-    if {!$changed} {
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            set cell [$inst getName]
-            if {![dict exists $frozen_cells $cell] || [dict exists $resized $cell]
-                || [lrange [dict get $frozen_cells $cell] 2 3] ne [$inst getLocation]} {
-                set changed 1
-                break
-            }
-        }
-    }
-    if {!$changed} continue
-    incr rerouted
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-}
-puts "Routing: $rerouted nets to route"
-global_route -end_incremental -congestion_report_file $build/eco_congestion.rpt
-detailed_route -output_drc $build/eco_route_drc.rpt -droute_end_iter 12 -verbose 1
-
-# Where the incremental route leaves markers, every signal net is routed again from a fresh global route, as the
-# frozen lane was. The pilot store's strips leave the incremental router too little room to converge. The fresh
-# global route may end a few tracks short at the east strip's mouth, which detailed routing has cleared, so it is
-# allowed to, and the markers that detailed routing leaves decide.
+# The fresh global route may end a few tracks short at the east strip's mouth, which detailed routing has
+# cleared, so it is allowed to, and the markers that detailed routing leaves decide.
 proc markers {file} {
     set count 0
     foreach line [split [read [open $file]] \n] { if {[string match "violation type:*" $line]} { incr count } }
     return $count
 }
+global_route -allow_congestion -congestion_report_file $build/eco_congestion.rpt
+detailed_route -output_drc $build/eco_route_drc.rpt -verbose 1
 set left [markers $build/eco_route_drc.rpt]
-if {$left} {
-    puts "Warning: $left markers after the incremental route; every signal net is routed again"
-    set rerouted 0
-    foreach net [$block getNets] {
-        if {[$net getSigType] in {POWER GROUND}} continue
-        incr rerouted
-        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-    }
-    global_route -allow_congestion -congestion_report_file $build/eco_congestion_full.rpt
+
+# Extraction refuses a layout with a short, and run L3 stopped there on one marker. Routing is called again on the
+# routed wires while markers remain, up to twice.
+for {set again 0} {$left && $again < 2} {incr again} {
+    puts "Routing: $left markers left; routing again"
     detailed_route -output_drc $build/eco_route_drc.rpt -verbose 1
     set left [markers $build/eco_route_drc.rpt]
 }
@@ -697,7 +674,6 @@ read_sdc constraints/fhgw_lane.func.sdc
 set_propagated_clock [all_clocks]
 set setup_margin 5
 set hold_margin 10
-if {[info exists ::env(STAGE_HOOK)]} { source $::env(STAGE_HOOK) }
 if {[info procs repair_on_extraction] ne ""} {
     repair_on_extraction $setup_margin $hold_margin $platform/rcx_patterns.rules
 } else {
