@@ -233,6 +233,45 @@ foreach name $eco_reserve_cells {
 }
 puts "Placement: [llength $eco_cells] new cells, $fenced of them fenced into the reserve"
 global_placement -density 0.65 -pad_left 1 -pad_right 1
+
+# SELECT REGISTERS
+# Each copy of a registered select is moved to the centroid of the gates that it selects, and every buffer and
+# inverter of its fan-out to the centroid of its own loads. Global placement leaves them between those loads and
+# the next-state logic in the reserve, which has the whole cycle.
+proc load_centroid {net} {
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]] && [$inst getPlacementStatus] ne "LOCKED"} {
+            lassign [load_centroid [[$inst findITerm Y] getNet]] x y weight
+            if {$weight == 0} continue
+            $inst setLocation $x $y
+        } else {
+            lassign [$inst getLocation] x y
+            set weight 1
+        }
+        incr sum_x [expr {$x * $weight}]
+        incr sum_y [expr {$y * $weight}]
+        incr count $weight
+    }
+    if {$count == 0} { return {0 0 0} }
+    return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}] $count]
+}
+set select_registers {u_peak.measure_select* gate_job*}
+foreach inst $eco_cells {
+    set name [$inst getName]
+    set select 0
+    foreach pattern $select_registers { if {[string match $pattern $name]} { set select 1 } }
+    if {!$select} continue
+    lassign [$inst getLocation] before_x before_y
+    lassign [load_centroid [[$inst findITerm QN] getNet]] x y loads
+    $inst setLocation $x $y
+    puts [format "Select %s: %d loads, moved from %.1f %.1f to %.1f %.1f um" $name $loads [expr {$before_x / double($dbu)}] \
+        [expr {$before_y / double($dbu)}] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
 detailed_placement
 
 # The fence has placed the change. It is dropped so that clock, repair and hold buffers can stand where they serve.
@@ -393,12 +432,75 @@ foreach inst [$block getInsts] { if {[string match SDFH* [[$inst getMaster] getN
 if {$on_chains != $scan_total} { error "$on_chains of $scan_total scan flops lie on the chains" }
 close $report
 puts [read [open $build/eco_scan.rpt]]
+
+# SCAN ENABLE OF THE UNIT
+# The unit's flops get a buffer tree of their own from the scan_en port: leaves of 24 flops by rows of the reserve,
+# a middle buffer for every eight leaves, and a root at the reserve's south edge, next to the frozen tree's first
+# buffers. Joined to the frozen leaf of the flop that each group follows, 169 flops shared one net and reached
+# 476 ps of slew at SS. The frozen tree keeps its buffers and loads.
+set enable_port [[$block findBTerm scan_en] getNet]
+set enable_master [$db findMaster BUFx4f_ASAP7_75t_R]
+set enable_cells {}
+set enable_root [odb::dbInst_create $block $enable_master eco_scan_enable_root]
+set enable_root_net [odb::dbNet_create $block eco_scan_enable_root_net]
+odb::dbITerm_connect [$enable_root findITerm A] $enable_port
+odb::dbITerm_connect [$enable_root findITerm Y] $enable_root_net
+$enable_root setLocation [expr {($reserve_x0 + $reserve_x1) / 2}] $reserve_y0
+$enable_root setPlacementStatus PLACED
+lappend enable_cells $enable_root
+
+set ordered [lsort -integer -index 2 [lmap flop $reserve_flops { list $flop {*}[$flop getLocation] }]]
+set enable_leaves {}
+for {set i 0} {$i < [llength $ordered]} {incr i 24} {
+    set leaf [lrange $ordered $i [expr {$i + 23}]]
+    set leaf_index [llength $enable_leaves]
+    set buffer [odb::dbInst_create $block $enable_master "eco_scan_enable_leaf_$leaf_index"]
+    set net [odb::dbNet_create $block "eco_scan_enable_leaf_net_$leaf_index"]
+    odb::dbITerm_connect [$buffer findITerm Y] $net
+    set sum_x 0
+    set sum_y 0
+    foreach member $leaf {
+        lassign $member flop x y
+        set iterm [$flop findITerm SE]
+        odb::dbITerm_disconnect $iterm
+        odb::dbITerm_connect $iterm $net
+        incr sum_x $x
+        incr sum_y $y
+    }
+    $buffer setLocation [expr {$sum_x / [llength $leaf]}] [expr {$sum_y / [llength $leaf]}]
+    $buffer setPlacementStatus PLACED
+    lappend enable_cells $buffer
+    lappend enable_leaves $buffer
+}
+for {set i 0} {$i < [llength $enable_leaves]} {incr i 8} {
+    set members [lrange $enable_leaves $i [expr {$i + 7}]]
+    set middle_index [expr {$i / 8}]
+    set middle [odb::dbInst_create $block $enable_master "eco_scan_enable_middle_$middle_index"]
+    set net [odb::dbNet_create $block "eco_scan_enable_middle_net_$middle_index"]
+    odb::dbITerm_connect [$middle findITerm A] $enable_root_net
+    odb::dbITerm_connect [$middle findITerm Y] $net
+    set sum_x 0
+    set sum_y 0
+    foreach leaf $members {
+        odb::dbITerm_connect [$leaf findITerm A] $net
+        lassign [$leaf getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    $middle setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+    $middle setPlacementStatus PLACED
+    lappend enable_cells $middle
+}
+puts "Scan enable: [llength $reserve_flops] flops of the unit on [llength $enable_leaves] leaves and\
+    [expr {([llength $enable_leaves] + 7) / 8}] middle buffers of their own"
 sweep_dead
 
 # CLOCK
-# The new flops of each clock join its tree at the level of its leaves: clusters of 16 get a buffer of the size of
-# a frozen leaf buffer, fed from the net that feeds it. For more than eight clusters a middle level of buffers,
-# beside the leaves' own drivers, keeps the number of stages that the frozen leaves have.
+# The new flops of each clock join its tree at the level of its leaves. Clusters of 16 flops get a copy of the
+# nearest frozen leaf buffer. Where they are many, a middle buffer drives six clusters and is fed from a frozen net of
+# the tree, one middle to a net, whose arrival lets the new flops come out at the median latency of the frozen flops
+# around them, which are the ones that they exchange data with. In runs L1 to L3 every middle hung on the parent of
+# one leaf, whose net then carried 35 fF and clocked the unit 34 ps after the flops around the reserve.
 proc clock_root {block source} {
     if {$source eq "clk"} { return [[$block findBTerm clk] getNet] }
     set gate [$block findInst $source]
@@ -431,18 +533,19 @@ proc driver_of {net} {
 }
 
 set clock_cells {}
-set middle_count 0
 set leaf_count 0
+set middle_count 0
 set cluster_size 16
-set clusters_per_middle 8
-# The leaf copied is the one within 60 um of the new flops whose flops' clock arrival lies nearest the median of the
-# leaves there, so that the new flops come out at the latency of the frozen flops around them, which are the ones
-# that they exchange data with. Without leaves in reach the nearest serves, against the clock's median.
+set clusters_per_middle 6
+set tapped {}
 estimate_parasitics -placement
+proc pin_arrival {inst pin} {
+    get_property [get_pins -of_objects $inst -filter "name == $pin"] arrival_max_rise
+}
 proc sink_arrival {net} {
     foreach iterm [$net getITerms] {
         if {[[$iterm getMTerm] getName] eq "CLK" && [[[$iterm getInst] getMaster] isSequential]} {
-            return [get_property [get_pins -of_objects [$iterm getInst] -filter "name == CLK"] arrival_max_rise]
+            return [pin_arrival [$iterm getInst] CLK]
         }
     }
     return ""
@@ -450,13 +553,34 @@ proc sink_arrival {net} {
 dict for {source flops} $flop_clocks {
     set root [clock_root $block $source]
     set leaves [leaf_nets $root]
-    set arrivals {}
-    foreach leaf $leaves {
-        set arrival [sink_arrival [lindex $leaf 0]]
-        if {$arrival ne ""} { lappend arrivals $arrival }
+
+    # Flops outside the reserve on a clock whose clusters serve the reserve join the frozen leaf nearest to them.
+    # In a cluster ordered by rows they took a leaf buffer up to 37 um away.
+    set clustered {}
+    set outside {}
+    foreach flop $flops {
+        if {[dict exists $fenced_names [$flop getName]]} { lappend clustered $flop } else { lappend outside $flop }
     }
-    set arrivals [lsort -real $arrivals]
-    set target [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+    if {[llength $clustered] && [llength $outside]} {
+        foreach flop $outside {
+            lassign [$flop getLocation] flop_x flop_y
+            set nearest ""
+            set nearest_length 1e18
+            foreach leaf $leaves {
+                set driver [driver_of [lindex $leaf 0]]
+                if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
+                lassign [$driver getLocation] x y
+                set length [expr {abs($x - $flop_x) + abs($y - $flop_y)}]
+                if {$length < $nearest_length} { set nearest_length $length; set nearest [lindex $leaf 0] }
+            }
+            if {$nearest eq ""} { error "clock $source has no leaf buffer for [$flop getName]" }
+            odb::dbITerm_connect [$flop findITerm CLK] $nearest
+            puts [format "Clock %s: %s on the frozen leaf %s, %.1f um from its buffer" $source [$flop getName] \
+                [$nearest getName] [expr {$nearest_length / double($dbu)}]]
+        }
+        set flops $clustered
+    }
+
     set sum_x 0
     set sum_y 0
     foreach flop $flops {
@@ -466,7 +590,7 @@ dict for {source flops} $flop_clocks {
     }
     set centre_x [expr {$sum_x / [llength $flops]}]
     set centre_y [expr {$sum_y / [llength $flops]}]
-    set near {}
+    set buffered {}
     set nearest ""
     set nearest_length 1e18
     foreach leaf $leaves {
@@ -477,94 +601,138 @@ dict for {source flops} $flop_clocks {
         set length [expr {(abs($x - $centre_x) + abs($y - $centre_y)) / double($dbu)}]
         if {$length < $nearest_length} { set nearest_length $length; set nearest $net }
         if {$length > 60.0 || ![string match BUF* [[$driver getMaster] getName]]} continue
-        lappend near [list $net [sink_arrival $net]]
+        lappend buffered $driver
     }
-    if {[llength $near]} {
-        set local [lsort -real -index 1 $near]
-        set target [lindex $local [expr {[llength $local] / 2}] 1]
-    }
-    set best ""
-    set best_cost 1e18
-    foreach leaf $near {
-        set cost [expr {abs([lindex $leaf 1] - $target)}]
-        if {$cost < $best_cost} { set best_cost $cost; set best [lindex $leaf 0] }
-    }
-    if {$best eq ""} { set best $nearest }
-    set leaf_driver [driver_of $best]
-    if {![string match BUF* [[$leaf_driver getMaster] getName]]} {
+    if {![llength $buffered]} {
         # A gate that drives its flops directly takes the new ones on the same net, and a drive that grows with
         # its load: at its frozen drive, two flops grown to ten came out 57 ps after the lane's latest.
-        set before [llength [$best getITerms]]
-        foreach flop $flops { odb::dbITerm_connect [$flop findITerm CLK] $best }
-        set growth [expr {double([llength [$best getITerms]] - 1) / ($before - 1)}]
+        set leaf_driver [driver_of $nearest]
+        set before [llength [$nearest getITerms]]
+        foreach flop $flops { odb::dbITerm_connect [$flop findITerm CLK] $nearest }
+        set growth [expr {double([llength [$nearest getITerms]] - 1) / ($before - 1)}]
         set master [$leaf_driver getMaster]
         if {$growth > 1.5 && [regexp {^ICGx1_ASAP7_75t_(R|L)$} [$master getName] -> flavour]} {
             set drive [expr {$growth > 3.5 ? 4 : ($growth > 2.5 ? 3 : 2)}]
             $leaf_driver swapMaster [$db findMaster ICGx${drive}_ASAP7_75t_$flavour]
             $leaf_driver setPlacementStatus PLACED
         }
-        puts "Clock $source: [llength $flops] new flops on [$best getName], beside the frozen ones, driven by\
+        puts "Clock $source: [llength $flops] new flops on [$nearest getName], beside the frozen ones, driven by\
             [[$leaf_driver getMaster] getName]"
         continue
     }
-    set parent [[$leaf_driver findITerm A] getNet]
+    # Latency of the frozen flops nearby, and the delay of a leaf stage there
+    set arrivals {}
+    set stages {}
+    foreach driver $buffered {
+        set arrival [sink_arrival [[$driver findITerm Y] getNet]]
+        if {$arrival eq ""} continue
+        lappend arrivals $arrival
+        lappend stages [expr {$arrival - [pin_arrival [driver_of [[$driver findITerm A] getNet]] Y]}]
+    }
+    set target [lindex [lsort -real $arrivals] [expr {[llength $arrivals] / 2}]]
+    set stage [lindex [lsort -real $stages] [expr {[llength $stages] / 2}]]
+
     set ordered [lsort -integer -index 2 [lmap flop $flops { list $flop {*}[$flop getLocation] }]]
     set clusters {}
     for {set i 0} {$i < [llength $ordered]} {incr i $cluster_size} {
-        lappend clusters [lrange $ordered $i [expr {$i + $cluster_size - 1}]]
-    }
-    set middles [expr {[llength $clusters] > $clusters_per_middle}]
-    if {$middles} {
-        set middle_driver [driver_of $parent]
-        if {$middle_driver eq "" || ![string match BUF* [[$middle_driver getMaster] getName]]} {
-            error "clock $source: the leaf buffers' parent net has no buffer for a middle level"
-        }
-        set grandparent [[$middle_driver findITerm A] getNet]
-    }
-    set index 0
-    set middle_net ""
-    set middle_members {}
-    foreach cluster $clusters {
-        if {$middles && $index % $clusters_per_middle == 0} {
-            set middle [odb::dbInst_create $block [$middle_driver getMaster] "eco_clock_middle_[incr ::middle_count]"]
-            set middle_net [odb::dbNet_create $block "eco_clock_middle_net_$::middle_count"]
-            $middle_net setSigType CLOCK
-            odb::dbITerm_connect [$middle findITerm A] $grandparent
-            odb::dbITerm_connect [$middle findITerm Y] $middle_net
-            lappend clock_cells $middle
-            dict set middle_members $middle {}
-        }
-        set buffer [odb::dbInst_create $block [$leaf_driver getMaster] "eco_clock_leaf_[incr ::leaf_count]"]
-        set net [odb::dbNet_create $block "eco_clock_leaf_net_$::leaf_count"]
-        $net setSigType CLOCK
-        odb::dbITerm_connect [$buffer findITerm A] [expr {$middles ? $middle_net : $parent}]
-        odb::dbITerm_connect [$buffer findITerm Y] $net
+        set cluster [lrange $ordered $i [expr {$i + $cluster_size - 1}]]
         set sum_x 0
         set sum_y 0
         foreach member $cluster {
-            lassign $member flop x y
-            odb::dbITerm_connect [$flop findITerm CLK] $net
-            incr sum_x $x
-            incr sum_y $y
+            incr sum_x [lindex $member 1]
+            incr sum_y [lindex $member 2]
         }
-        $buffer setLocation [expr {$sum_x / [llength $cluster]}] [expr {$sum_y / [llength $cluster]}]
-        $buffer setPlacementStatus PLACED
-        lappend clock_cells $buffer
-        if {$middles} { dict lappend middle_members $middle [list [expr {$sum_x / [llength $cluster]}] [expr {$sum_y / [llength $cluster]}]] }
-        incr index
+        set x [expr {$sum_x / [llength $cluster]}]
+        set y [expr {$sum_y / [llength $cluster]}]
+        set beside ""
+        set beside_length 1e18
+        foreach driver $buffered {
+            lassign [$driver getLocation] driver_x driver_y
+            set length [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+            if {$length < $beside_length} { set beside_length $length; set beside $driver }
+        }
+        lappend clusters [list $cluster $x $y $beside]
     }
+
+    # Nets of the tree near the new flops that drive buffers, with their drivers' arrival
+    set taps {}
+    set stack [list $root]
+    while {[llength $stack]} {
+        set net [lindex $stack end]
+        set stack [lrange $stack 0 end-1]
+        set buffers 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal] || [[$iterm getMTerm] getName] ne "A"} continue
+            if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} continue
+            incr buffers
+            lappend stack [[[$iterm getInst] findITerm Y] getNet]
+        }
+        set driver [driver_of $net]
+        if {!$buffers || $driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
+        lassign [$driver getLocation] x y
+        if {(abs($x - $centre_x) + abs($y - $centre_y)) / double($dbu) > 60.0} continue
+        lappend taps [list $net $driver [pin_arrival $driver Y]]
+    }
+
+    set middles [expr {[llength $clusters] > $clusters_per_middle}]
+    set groups {}
     if {$middles} {
-        dict for {middle places} $middle_members {
-            set xs [lmap place $places {lindex $place 0}]
-            set ys [lmap place $places {lindex $place 1}]
-            $middle setLocation [expr {int(([tcl::mathop::+ {*}$xs]) / [llength $xs])}] \
-                [expr {int(([tcl::mathop::+ {*}$ys]) / [llength $ys])}]
+        for {set i 0} {$i < [llength $clusters]} {incr i $clusters_per_middle} {
+            lappend groups [lrange $clusters $i [expr {$i + $clusters_per_middle - 1}]]
+        }
+    } else {
+        set groups [list $clusters]
+    }
+    foreach group $groups {
+        set feed ""
+        if {$middles} {
+            set xs [lmap cluster $group {lindex $cluster 1}]
+            set ys [lmap cluster $group {lindex $cluster 2}]
+            set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+            set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+            # The nearest free net within 20 ps of the aim, which keeps the new wire short, else within 40
+            foreach window {20.0 40.0} {
+                set best_length 1e18
+                foreach tap $taps {
+                    lassign $tap net driver arrival
+                    if {[dict exists $tapped [$net getName]]} continue
+                    if {abs($arrival + 2 * $stage - $target) > $window} continue
+                    lassign [$driver getLocation] driver_x driver_y
+                    set length [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+                    if {$length < $best_length} { set best_length $length; set feed $net; set middle_master [$driver getMaster] }
+                }
+                if {$feed ne ""} break
+            }
+            if {$feed eq ""} { error "clock $source: no free net of the tree near the new flops for a middle buffer" }
+            dict set tapped [$feed getName] 1
+            set middle [odb::dbInst_create $block $middle_master "eco_clock_middle_[incr middle_count]"]
+            set middle_net [odb::dbNet_create $block "eco_clock_middle_net_$middle_count"]
+            $middle_net setSigType CLOCK
+            odb::dbITerm_connect [$middle findITerm A] $feed
+            odb::dbITerm_connect [$middle findITerm Y] $middle_net
+            $middle setLocation $x $y
             $middle setPlacementStatus PLACED
+            lappend clock_cells $middle
+        }
+        foreach cluster $group {
+            lassign $cluster members x y beside
+            set buffer [odb::dbInst_create $block [$beside getMaster] "eco_clock_leaf_[incr leaf_count]"]
+            set net [odb::dbNet_create $block "eco_clock_leaf_net_$leaf_count"]
+            $net setSigType CLOCK
+            odb::dbITerm_connect [$buffer findITerm A] [expr {$middles ? $middle_net : [[$beside findITerm A] getNet]}]
+            odb::dbITerm_connect [$buffer findITerm Y] $net
+            foreach member $members { odb::dbITerm_connect [[lindex $member 0] findITerm CLK] $net }
+            $buffer setLocation $x $y
+            $buffer setPlacementStatus PLACED
+            lappend clock_cells $buffer
         }
     }
-    puts [format "Clock %s: %d new flops in %d clusters beside %s (%s), whose flops see %.1f ps against a median of %.1f nearby" \
-        $source [llength $flops] [llength $clusters] [$leaf_driver getName] [[$leaf_driver getMaster] getName] \
-        [sink_arrival $best] $target]
+    estimate_parasitics -placement
+    set new_arrivals [lsort -real [lmap flop $flops {pin_arrival $flop CLK}]]
+    puts [format "Clock %s: %d new flops in %d clusters and %d middle buffers, clocked at %.1f to %.1f ps (median %.1f)\
+        against a median of %.1f for the frozen flops nearby" $source [llength $flops] [llength $clusters] \
+        [expr {$middles ? [llength $groups] : 0}] [lindex $new_arrivals 0] [lindex $new_arrivals end] \
+        [lindex $new_arrivals [expr {[llength $new_arrivals] / 2}]] $target]
 }
 
 
@@ -595,6 +763,22 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 puts "Global route: setup [sta::worst_slack -max] tns [sta::total_negative_slack -max] hold [sta::worst_slack -min]"
 
+# Clock arrival of the unit's flops against the frozen flops within 20 um of the reserve
+set margin [expr {20 * $dbu}]
+set frozen_arrivals {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isSequential] || ![dict exists $frozen_cells [$inst getName]]} continue
+    if {[$inst findITerm CLK] eq "NULL"} continue
+    lassign [$inst getLocation] x y
+    if {$x < $reserve_x0 - $margin || $x > $reserve_x1 + $margin || $y < $reserve_y0 - $margin || $y > $reserve_y1 + $margin} continue
+    lappend frozen_arrivals [pin_arrival $inst CLK]
+}
+set unit_arrivals [lsort -real [lmap flop $reserve_flops {pin_arrival $flop CLK}]]
+set frozen_arrivals [lsort -real $frozen_arrivals]
+puts [format "Global route: the unit's flops clocked at %.1f to %.1f ps (median %.1f), the %d frozen flops around the\
+    reserve at %.1f to %.1f ps (median %.1f)" [lindex $unit_arrivals 0] [lindex $unit_arrivals end] \
+    [lindex $unit_arrivals [expr {[llength $unit_arrivals] / 2}]] [llength $frozen_arrivals] [lindex $frozen_arrivals 0] \
+    [lindex $frozen_arrivals end] [lindex $frozen_arrivals [expr {[llength $frozen_arrivals] / 2}]]]
 report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -fields {cap slew fanout} \
     > $build/eco_grt_unrepaired.rpt
 
