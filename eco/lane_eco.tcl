@@ -555,7 +555,10 @@ dict for {source flops} $flop_clocks {
     set leaves [leaf_nets $root]
 
     # Flops outside the reserve on a clock whose clusters serve the reserve join the frozen leaf nearest to them.
-    # In a cluster ordered by rows they took a leaf buffer up to 37 um away.
+    # In a cluster ordered by rows they took a leaf buffer up to 37 um away. Leaves high in the tree, which also
+    # drive buffers, are passed over: one such leaf clocked a select copy 150 ps early in run L4.
+    set depths [lsort -integer [lmap leaf $leaves {lindex $leaf 1}]]
+    set low_depth [expr {[lindex $depths [expr {[llength $depths] / 2}]] - 1}]
     set clustered {}
     set outside {}
     foreach flop $flops {
@@ -567,6 +570,7 @@ dict for {source flops} $flop_clocks {
             set nearest ""
             set nearest_length 1e18
             foreach leaf $leaves {
+                if {[lindex $leaf 1] < $low_depth} continue
                 set driver [driver_of [lindex $leaf 0]]
                 if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
                 lassign [$driver getLocation] x y
@@ -782,17 +786,31 @@ puts [format "Global route: the unit's flops clocked at %.1f to %.1f ps (median 
 report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -fields {cap slew fanout} \
     > $build/eco_grt_unrepaired.rpt
 
-# REPAIR ON GLOBAL ROUTES
-# The frozen global route stage's steps and margins. Every wire of the lane is new, so the frozen tree is evened
-# out on the new routes first: without it the routes left up to 47 ps of skew on frozen paths, which ended 62 ps
-# short after routing.
-if {[info procs balance_clock_tree] ne ""} {
-    balance_clock_tree
-    estimate_parasitics -global_routing
+# LIMITS ON GLOBAL ROUTES
+# Limits are repaired on the change alone: frozen cells and the nets between them are held. Timing is repaired on
+# extracted wires after routing, as in the frozen detailed routing stage. A repair of the whole lane on the global
+# route's estimate, clock tree evened out first (run L4), removed 5,079 frozen cells and sized 3,825 to another
+# footprint, and frozen paths that meet by 16.9 ps in the frozen lane missed by up to 63 ps after routing.
+set held {}
+foreach inst [$block getInsts] {
+    if {![dict exists $frozen_cells [$inst getName]] || [$inst isDoNotTouch]} continue
+    $inst setDoNotTouch 1
+    lappend held $inst
 }
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isDoNotTouch]} continue
+    set frozen 1
+    foreach iterm [$net getITerms] {
+        if {![dict exists $frozen_cells [[$iterm getInst] getName]]} { set frozen 0; break }
+    }
+    if {$frozen} {
+        $net setDoNotTouch 1
+        lappend held $net
+    }
+}
+puts "Global route: [llength $held] frozen cells and nets held for the repair of limits"
 repair_design
-repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 10
+foreach object $held { $object setDoNotTouch 0 }
 
 proc footprint {master} { regsub {_ASAP7_75t_(R|L|SL)$} $master {} }
 set resized {}
@@ -826,7 +844,7 @@ report_checks -path_delay max -from $new_registers -group_path_count 20 -format 
     > $build/eco_grt_new.rpt
 report_checks -path_delay max -to $new_registers -group_path_count 20 -format full_clock_expanded \
     > $build/eco_grt_to_new.rpt
-puts "Global route, repaired: setup [sta::worst_slack -max] tns [sta::total_negative_slack -max] hold [sta::worst_slack -min]"
+puts "Global route, limits repaired: setup [sta::worst_slack -max] tns [sta::total_negative_slack -max] hold [sta::worst_slack -min]"
 write_db $build/eco_grt.odb
 
 # ROUTING
