@@ -786,31 +786,14 @@ puts [format "Global route: the unit's flops clocked at %.1f to %.1f ps (median 
 report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -fields {cap slew fanout} \
     > $build/eco_grt_unrepaired.rpt
 
-# LIMITS ON GLOBAL ROUTES
-# Limits are repaired on the change alone: frozen cells and the nets between them are held. Timing is repaired on
-# extracted wires after routing, as in the frozen detailed routing stage. A repair of the whole lane on the global
-# route's estimate, clock tree evened out first (run L4), removed 5,079 frozen cells and sized 3,825 to another
-# footprint, and frozen paths that meet by 16.9 ps in the frozen lane missed by up to 63 ps after routing.
-set held {}
-foreach inst [$block getInsts] {
-    if {![dict exists $frozen_cells [$inst getName]] || [$inst isDoNotTouch]} continue
-    $inst setDoNotTouch 1
-    lappend held $inst
-}
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [$net isDoNotTouch]} continue
-    set frozen 1
-    foreach iterm [$net getITerms] {
-        if {![dict exists $frozen_cells [[$iterm getInst] getName]]} { set frozen 0; break }
-    }
-    if {$frozen} {
-        $net setDoNotTouch 1
-        lappend held $net
-    }
-}
-puts "Global route: [llength $held] frozen cells and nets held for the repair of limits"
+# REPAIR ON GLOBAL ROUTES
+# The frozen global route stage's repair and margins, on the whole lane. The frozen tree is left as it is: evening it
+# out first, as that stage does, sized frozen tree buffers down in run L4 and gained nothing against attempt 1. A
+# repair of limits alone left the change's paths 478 ps short after routing (run L5), beyond the reach of the
+# repair on extracted wires.
 repair_design
-foreach object $held { $object setDoNotTouch 0 }
+repair_timing -setup -setup_margin 5
+repair_timing -hold -hold_margin 10
 
 proc footprint {master} { regsub {_ASAP7_75t_(R|L|SL)$} $master {} }
 set resized {}
@@ -844,7 +827,7 @@ report_checks -path_delay max -from $new_registers -group_path_count 20 -format 
     > $build/eco_grt_new.rpt
 report_checks -path_delay max -to $new_registers -group_path_count 20 -format full_clock_expanded \
     > $build/eco_grt_to_new.rpt
-puts "Global route, limits repaired: setup [sta::worst_slack -max] tns [sta::total_negative_slack -max] hold [sta::worst_slack -min]"
+puts "Global route, repaired: setup [sta::worst_slack -max] tns [sta::total_negative_slack -max] hold [sta::worst_slack -min]"
 write_db $build/eco_grt.odb
 
 # ROUTING
