@@ -551,6 +551,69 @@ rows time ideal clocks. A dash means the stage did not produce that figure.
      - --
      - --
      - --
+   * - L3
+     - 4e0218b
+     - ECO lane
+     - the stage of L2 on R19 (frozen DEF ``1cedc943...``); full route left one short, extraction stopped the stage
+     - --
+     - --
+     - --
+     - --
+     - 1 router
+     - --
+   * - L4
+     - 33c6eb1
+     - ECO lane
+     - own scan enable tree, selects at their loads, new clock leaves by arrival, full route repaired as the frozen
+       global route stage; final report
+     - -72.8
+     - -14,403
+     - +10.0 (FF)
+     - --
+     - 0 router
+     - 8,771 (15,450)
+   * - L4s
+     - 33c6eb1
+     - ECO lane
+     - sign-off slack and electrical on L4; FAIL, 355 endpoints (frozen arithmetic, squares, pilot ports), no slew pin
+     - -57.9
+     - -10,600
+     - +9.3 (FF)
+     - --
+     - --
+     - --
+   * - L5
+     - 6c0e174
+     - ECO lane
+     - L4 with limits alone repaired on the global route, on the change; stopped after nine rounds of repair on
+       extracted wires, taken back
+     - -314.6 (repair's estimate)
+     - -106,763
+     - +10.2
+     - --
+     - 0 router
+     - --
+   * - L6
+     - 106c9c0
+     - ECO lane
+     - L4's repair on the global route without the clock step, frozen tree kept; final report
+     - -161.1
+     - -10,523
+     - +12.1 (FF)
+     - --
+     - 0 router
+     - 8,791 (15,450)
+   * - L6s
+     - 106c9c0
+     - ECO lane
+     - sign-off slack and electrical on L6; electrical PASS, slack OPEN, 305 endpoints, one square 71 ps behind the
+       rest
+     - -145.0
+     - -7,386
+     - +11.5 (FF)
+     - --
+     - --
+     - --
 
 Records
 -------
@@ -585,3 +648,5 @@ Records
 * ``eco-synth-2.rst``: the ECO patch rebased and its two selects registered, runs eco-synth-2, N5 and N6.
 * ``window-2.rst``: the data-store pairs on the strap pitch and the CPRI capture latency, runs R18, W1 to W7, SL3, R19
   and SL4.
+* ``eco-layout-2.rst``: the layout ECO with registered selects on R19, its scan enable, select places, clock leaves and
+  repair, runs L3 to L6 and their sign-off.
