@@ -317,8 +317,11 @@ What failed or was not checked
   1,171 flops). The check is a simulation on 3,072 words, not a proof, and sign-off's ``equiv`` was not run.
 * ``make eco-lane-views`` ran on L6 and wrote the GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC
   without an error; the views themselves were not checked.
-* Not run on L4 or L6: the layout checks (``frozen``, placement, routing, DRC, LVS), power and IR drop, the bench on
-  the routed netlist and the project's clock spread check. The ECO lane's frozen pins and outline were not checked
+* The project's clock spread check (``scripts/check_clock_tree.tcl``, limit 45 ps), run by hand on L6 with the
+  parasitics of L6s, passed: 8,419 registers between 283.3 and 321.9 ps at SS (38.6 ps) and 26.2 ps apart at FF. It
+  was not run on L4.
+* Not run on L4 or L6: the layout checks (``frozen``, placement, routing, DRC, LVS), power and IR drop and the bench
+  on the routed netlist. The ECO lane's frozen pins and outline were not checked
   again in these runs; the stage changes neither.
 * The hold margin of 10 ps that the lane keeps for the top's flat timing is met in L6s (11.5 ps at FF) but not in
   L4s (9.3 ps at FF).
