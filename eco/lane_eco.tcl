@@ -440,14 +440,12 @@ puts [read [open $build/eco_scan.rpt]]
 # 476 ps of slew at SS. The frozen tree keeps its buffers and loads.
 set enable_port [[$block findBTerm scan_en] getNet]
 set enable_master [$db findMaster BUFx4f_ASAP7_75t_R]
-set enable_cells {}
 set enable_root [odb::dbInst_create $block $enable_master eco_scan_enable_root]
 set enable_root_net [odb::dbNet_create $block eco_scan_enable_root_net]
 odb::dbITerm_connect [$enable_root findITerm A] $enable_port
 odb::dbITerm_connect [$enable_root findITerm Y] $enable_root_net
 $enable_root setLocation [expr {($reserve_x0 + $reserve_x1) / 2}] $reserve_y0
 $enable_root setPlacementStatus PLACED
-lappend enable_cells $enable_root
 
 set ordered [lsort -integer -index 2 [lmap flop $reserve_flops { list $flop {*}[$flop getLocation] }]]
 set enable_leaves {}
@@ -469,7 +467,6 @@ for {set i 0} {$i < [llength $ordered]} {incr i 24} {
     }
     $buffer setLocation [expr {$sum_x / [llength $leaf]}] [expr {$sum_y / [llength $leaf]}]
     $buffer setPlacementStatus PLACED
-    lappend enable_cells $buffer
     lappend enable_leaves $buffer
 }
 for {set i 0} {$i < [llength $enable_leaves]} {incr i 8} {
@@ -489,7 +486,6 @@ for {set i 0} {$i < [llength $enable_leaves]} {incr i 8} {
     }
     $middle setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
     $middle setPlacementStatus PLACED
-    lappend enable_cells $middle
 }
 puts "Scan enable: [llength $reserve_flops] flops of the unit on [llength $enable_leaves] leaves and\
     [expr {([llength $enable_leaves] + 7) / 8}] middle buffers of their own"
@@ -788,9 +784,9 @@ report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -
 
 # REPAIR ON GLOBAL ROUTES
 # The frozen global route stage's repair and margins, on the whole lane. The frozen tree is left as it is: evening it
-# out first, as that stage does, sized frozen tree buffers down in run L4 and gained nothing against attempt 1. A
-# repair of limits alone left the change's paths 478 ps short after routing (run L5), beyond the reach of the
-# repair on extracted wires.
+# out first, as that stage does, sized frozen tree buffers down in run L4, whose frozen arithmetic then missed by up
+# to 58 ps at sign-off, against 49 ps in run L6 without it. A repair of limits alone left the change's paths 478 ps
+# short after routing (run L5), beyond the reach of the repair on extracted wires.
 repair_design
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 10
