@@ -30,10 +30,10 @@ stopped before any repair on extracted wires, and L3 gave no timing figure.
 Causes and fixes
 ----------------
 
-**Scan enable.** The unit's 675 flops took the scan enable of the frozen flop that each of their four groups
-follows. Four frozen leaf nets of the scan enable tree then carried 184 to 186 pins each, which L2s read as 476 ps
-of slew behind the few buffers that the limit repair had put on them on placement's estimates. The unit's flops now
-have a tree of their own from the ``scan_en`` port: 29 leaves of 24 flops by rows of the reserve, four middle
+**Scan enable.** The unit's 675 flops took the scan enable of the frozen flop that each of their four groups follows.
+Four frozen leaf nets of the scan enable tree then carried 184 to 186 pins each (L3's placement), and L2s read 476 ps
+of slew there, behind the few buffers that the limit repair had put on them on placement's estimates. The unit's flops
+now have a tree of their own from the ``scan_en`` port: 29 leaves of 24 flops by rows of the reserve, four middle
 buffers and a root at the reserve's south edge. The frozen tree keeps its buffers and loads, and the 55 new flops
 outside the reserve stay on the frozen leaves, one to three each.
 
@@ -250,8 +250,8 @@ that the change touches in L6s are the squares from ``u_noise.word_q`` (80 endpo
 squares from ``measure_select`` (29, -55.7 ps), butterfly inputs from the pilot store's read data (32, -55.8 ps) and
 the pilot store's port registers from ``gate_job`` and ``engine_on_pilot`` (7, -48.0 ps).
 
-The branch keeps L6's script, which leaves the frozen clock tree as it is. L4 gave the better worst slack, with the
-clock step that changed the frozen tree.
+The branch keeps L6's script, which leaves the frozen clock tree as it is (585dbab later changes only a
+comment and drops an unused list). L4 gave the better worst slack, with the clock step that changed the frozen tree.
 
 Before and after
 ----------------
