@@ -24,7 +24,7 @@ inverters alone. Both now follow clock inverters too. The edit list came out the
 
 L3 then ran to its end and failed there. The incremental route of the 9,857 changed nets left 5,995 markers after
 12 iterations, and the full route that follows ended after 33 minutes with one short on M4 (``eco_net_033562``
-against ``eco_net_033622`` at 47.70, 87.98 um). Extraction refuses a layout with a short (RCX-0577), so the stage
+against ``eco_net_033622`` at 47.70, 87.98 um). Extraction refuses a layout with a short, so the stage
 stopped before any repair on extracted wires, and L3 gave no timing figure.
 
 Causes and fixes
