@@ -783,33 +783,13 @@ report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -
     > $build/eco_grt_unrepaired.rpt
 
 # REPAIR ON GLOBAL ROUTES
-# The frozen global route stage's repair and margins. Frozen cells that share no net with a new cell are held, so
-# that the repair sizes, rebuilds and removes only the change and its neighbours, and buffers any net. On the whole
-# lane it resized 16,636 cells and rebuilt 1,063 cones on the global route's estimate (run L4), and frozen arithmetic
-# with no path to the change then missed by up to 49 ps at sign-off (run L6). The frozen tree is left as it is:
-# evening it out first, as that stage does, sized frozen tree buffers down in L4. A repair of limits alone left the
-# change's paths 478 ps short after routing (run L5), beyond the reach of the repair on extracted wires.
-set neighbours {}
-foreach inst [$block getInsts] {
-    if {[dict exists $frozen_cells [$inst getName]]} continue
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-        foreach other [$net getITerms] { dict set neighbours [[$other getInst] getName] 1 }
-    }
-}
-set held {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $frozen_cells $name] || [dict exists $neighbours $name] || [$inst isDoNotTouch]} continue
-    $inst setDoNotTouch 1
-    lappend held $inst
-}
-puts "Global route: [llength $held] frozen cells held, [dict size $neighbours] cells on the change's nets free"
+# The frozen global route stage's repair and margins, on the whole lane. The frozen tree is left as it is: evening it
+# out first, as that stage does, sized frozen tree buffers down in run L4, whose frozen arithmetic then missed by up
+# to 58 ps at sign-off, against 49 ps in run L6 without it. A repair of limits alone left the change's paths 478 ps
+# short after routing (run L5), beyond the reach of the repair on extracted wires.
 repair_design
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 10
-foreach inst $held { $inst setDoNotTouch 0 }
 
 proc footprint {master} { regsub {_ASAP7_75t_(R|L|SL)$} $master {} }
 set resized {}
