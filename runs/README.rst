@@ -614,6 +614,17 @@ rows time ideal clocks. A dash means the stage did not produce that figure.
      - --
      - --
      - --
+   * - L7
+     - 7866e3d
+     - ECO lane
+     - L6 with the frozen cells away from the change held in the repair on the global route; stopped after seven
+       rounds of repair on extracted wires, taken back
+     - -167.8 (repair's estimate)
+     - -18,029
+     - +12.4
+     - --
+     - 0 router
+     - --
 
 Records
 -------
@@ -649,4 +660,4 @@ Records
 * ``window-2.rst``: the data-store pairs on the strap pitch and the CPRI capture latency, runs R18, W1 to W7, SL3, R19
   and SL4.
 * ``eco-layout-2.rst``: the layout ECO with registered selects on R19, its scan enable, select places, clock leaves and
-  repair, runs L3 to L6 and their sign-off.
+  repair, runs L3 to L7 and their sign-off.

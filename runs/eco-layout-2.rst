@@ -1,4 +1,4 @@
-Layout of the noise threshold ECO with registered selects, runs L3 to L6
+Layout of the noise threshold ECO with registered selects, runs L3 to L7
 =======================================================================
 
 These runs put the patch with both selects registered (eco-synth-2) onto the rebuilt frozen lane, layout R19, whose
@@ -219,8 +219,8 @@ within 47 to 57 ps, against 271 and 306 ps in L1s and L2s.
 memories) carry the new netlist's function in the simulation. ``make eco-lane-scan``, with ``ECO_LANE`` set to a copy
 of L4's outputs, shifted all eight chains (961 to 1,171 flops) and passed.
 
-Runs L5 and L6
---------------
+Runs L5 to L7
+-------------
 
 L5 (6c0e174) held the frozen cells and the nets between them and repaired only limits on the global route, so that
 the frozen arithmetic keeps its cells, and left timing to the repair on extracted wires. It also passed over leaves
@@ -250,8 +250,16 @@ that the change touches in L6s are the squares from ``u_noise.word_q`` (80 endpo
 squares from ``measure_select`` (29, -55.7 ps), butterfly inputs from the pilot store's read data (32, -55.8 ps) and
 the pilot store's port registers from ``gate_job`` and ``engine_on_pilot`` (7, -48.0 ps).
 
-The branch keeps L6's script, which leaves the frozen clock tree as it is (585dbab later changes only a
-comment and drops an unused list). L4 gave the better worst slack, with the clock step that changed the frozen tree.
+L7 (7866e3d) kept L6's stage but held, during the repair on the global route, the 53,300 frozen cells that share no
+net with a new cell, so that frozen arithmetic away from the change keeps its cells. That repair then kept its work
+(773 frozen cells took another footprint, against 3,461 in L6), but the squarers of the peak search are such frozen
+cells, and the squares from ``u_noise.word_q`` stood at -144.0 ps on the global route against -92.7 ps in L6. After
+routing (-259.7 ps) the repair on extracted wires kept rounds at -259.7, -226.4, -184.4, -167.7 and -167.8 ps (TNS
+-18.0 ns). We stopped it there, after seven rounds, and took the hold back (6fbfe31).
+
+The branch keeps L6's script, which leaves the frozen clock tree as it is (585dbab later changes only a comment and
+drops an unused list, and 6fbfe31 returns to it). L4 gave the better worst slack, with the clock step that changed the
+frozen tree.
 
 Before and after
 ----------------
@@ -308,8 +316,10 @@ What failed or was not checked
   thousands of markers at the east strip's mouth), by routing the changed nets alone against the frozen wires held
   as special wires and splicing them into the patched DEF; and register the noise unit's word beside the squarers
   in the patch, so that the 75 um lie between two registers, which would need the bench and the cycle counts again.
-  Moving ``u_noise.word_q`` out to the squarers in the layout alone (attempt 8) crowded the routing.
-* L3 failed at extraction and gave no timing figure. L5 was stopped after nine rounds of repair and not signed off.
+  Moving ``u_noise.word_q`` out to the squarers in the layout alone (attempt 8) crowded the routing, and holding the
+  frozen cells away from the change (L7) left the squarers unrepaired.
+* L3 failed at extraction and gave no timing figure. L5 and L7 were stopped in their repair on extracted wires and
+  not signed off.
 * The attempts at global route are the stage's own estimates, not sign-off, and attempts 2, 3, 5, 6 and 8 were
   stopped before routing ended. L4 and L6 differ in two changes (the clock step and the choice of leaves), so the
   gain of each alone is not measured.
