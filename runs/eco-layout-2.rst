@@ -307,11 +307,11 @@ Before and after
 What failed or was not checked
 ------------------------------
 
-* Setup at SS still misses: -57.9 ps in L4s and -145.0 ps in L6s, whose script the branch keeps. Both causes lie in
-  the routing of the whole lane. Every frozen wire is routed anew and the whole lane is repaired on the estimate of
-  that global route, which costs frozen arithmetic that has no path to the change up to 58 ps, and the repair leaves
-  single far gates such as L6s's worst. The change's own paths miss by 47 to 74 ps, worst from ``u_noise.word_q``
-  to the squarers of points 0 and 3, some 75 um west of the reserve.
+* Setup at SS still misses: -57.9 ps in L4s and -145.0 ps in L6s, whose script the branch keeps. Two causes remain.
+  Every frozen wire is routed anew and the whole lane is repaired on the estimate of that global route, which costs
+  frozen arithmetic that has no path to the change up to 58 ps and leaves single far gates such as L6s's worst. The
+  change's own paths miss by 47 to 74 ps, worst from ``u_noise.word_q`` to the squarers of points 0 and 3, some
+  75 um west of the reserve.
 * What we would try next: keep the frozen wires and cells, which the incremental route could not (it leaves
   thousands of markers at the east strip's mouth), by routing the changed nets alone against the frozen wires held
   as special wires and splicing them into the patched DEF; and register the noise unit's word beside the squarers
@@ -331,8 +331,8 @@ What failed or was not checked
   parasitics of L6s, passed: 8,419 registers between 283.3 and 321.9 ps at SS (38.6 ps) and 26.2 ps apart at FF. It
   was not run on L4.
 * Not run on L4 or L6: the layout checks (``frozen``, placement, routing, DRC, LVS), power and IR drop and the bench
-  on the routed netlist. The ECO lane's frozen pins and outline were not checked
-  again in these runs; the stage changes neither.
+  on the routed netlist. The ECO lane's pins and outline were therefore not checked against the frozen lane in these
+  runs; the stage moves neither.
 * The hold margin of 10 ps that the lane keeps for the top's flat timing is met in L6s (11.5 ps at FF) but not in
   L4s (9.3 ps at FF).
 * The top with ECO lanes was not run again.
