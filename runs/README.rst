@@ -614,6 +614,16 @@ rows time ideal clocks. A dash means the stage did not produce that figure.
      - --
      - --
      - --
+   * - L6f
+     - 106c9c0
+     - ECO lane
+     - sign-off frozen on L6; PASS, ports, pin shapes and order and outline as in the frozen lane
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
    * - L7
      - 7866e3d
      - ECO lane

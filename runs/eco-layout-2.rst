@@ -330,9 +330,11 @@ What failed or was not checked
 * The project's clock spread check (``scripts/check_clock_tree.tcl``, limit 45 ps), run by hand on L6 with the
   parasitics of L6s, passed: 8,419 registers between 283.3 and 321.9 ps at SS (38.6 ps) and 26.2 ps apart at FF. It
   was not run on L4.
-* Not run on L4 or L6: the layout checks (``frozen``, placement, routing, DRC, LVS), power and IR drop and the bench
-  on the routed netlist. The ECO lane's pins and outline were therefore not checked against the frozen lane in these
-  runs; the stage moves neither.
+* Sign-off's ``frozen`` check on L6 (run L6f, ``--only frozen -j 3 --out /var/cache/fhgw/so_eco3_3``) passed, 4 of
+  4 items: the ports, the pins' shapes and order and the outline are those of the frozen ``6_final.def``. It was not
+  run on L4.
+* Not run on L4 or L6: the other layout checks (placement, macros, grid, routing, DRC, LVS), power and IR drop and the
+  bench on the routed netlist.
 * The hold margin of 10 ps that the lane keeps for the top's flat timing is met in L6s (11.5 ps at FF) but not in
   L4s (9.3 ps at FF).
 * The top with ECO lanes was not run again.
