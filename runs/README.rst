@@ -571,7 +571,7 @@ rows time ideal clocks. A dash means the stage did not produce that figure.
      - +10.0 (FF)
      - --
      - 0 router
-     - 8,771 (15,450)
+     - --
    * - L4s
      - 33c6eb1
      - ECO lane
@@ -602,7 +602,7 @@ rows time ideal clocks. A dash means the stage did not produce that figure.
      - +12.1 (FF)
      - --
      - 0 router
-     - 8,791 (15,450)
+     - 8,551 (15,450), by L6l
    * - L6s
      - 106c9c0
      - ECO lane
@@ -624,6 +624,16 @@ rows time ideal clocks. A dash means the stage did not produce that figure.
      - --
      - --
      - --
+   * - L6l
+     - 106c9c0
+     - ECO lane
+     - sign-off placement, macros and grid on L6; PASS, 4, 11 and 7 items
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 8,551 (15,450)
    * - L7
      - 7866e3d
      - ECO lane

@@ -333,8 +333,9 @@ What failed or was not checked
 * Sign-off's ``frozen`` check on L6 (run L6f, ``--only frozen -j 3 --out /var/cache/fhgw/so_eco3_3``) passed, 4 of
   4 items: the ports, the pins' shapes and order and the outline are those of the frozen ``6_final.def``. It was not
   run on L4.
-* Not run on L4 or L6: the other layout checks (placement, macros, grid, routing, DRC, LVS), power and IR drop and the
-  bench on the routed netlist.
+* Sign-off's placement, macros and grid checks on L6 (run L6l, ``--out /var/cache/fhgw/so_eco3_4``) passed, 4, 11
+  and 7 items, with a cell area of 8,550.7 um2 in the die of 44,808 um2.
+* Not run on L4 or L6: routing, DRC and LVS, power and IR drop and the bench on the routed netlist.
 * The hold margin of 10 ps that the lane keeps for the top's flat timing is met in L6s (11.5 ps at FF) but not in
   L4s (9.3 ps at FF).
 * The top with ECO lanes was not run again.
