@@ -634,6 +634,16 @@ rows time ideal clocks. A dash means the stage did not produce that figure.
      - --
      - --
      - 8,551 (15,450)
+   * - L6r
+     - 106c9c0
+     - ECO lane
+     - sign-off routing on L6; PASS, 6 items, 658,000 um of wire
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
    * - L7
      - 7866e3d
      - ECO lane

@@ -335,7 +335,9 @@ What failed or was not checked
   run on L4.
 * Sign-off's placement, macros and grid checks on L6 (run L6l, ``--out /var/cache/fhgw/so_eco3_4``) passed, 4, 11
   and 7 items, with a cell area of 8,550.7 um2 in the die of 44,808 um2.
-* Not run on L4 or L6: routing, DRC and LVS, power and IR drop and the bench on the routed netlist.
+* Sign-off's routing check on L6 (run L6r, ``--out /var/cache/fhgw/so_eco3_5``) passed, 6 of 6 items, with
+  658,000 um of wire; nets with a non-default rule were held to the LEF's spacing only.
+* Not run on L4 or L6: DRC and LVS, power and IR drop and the bench on the routed netlist.
 * The hold margin of 10 ps that the lane keeps for the top's flat timing is met in L6s (11.5 ps at FF) but not in
   L4s (9.3 ps at FF).
 * The top with ECO lanes was not run again.
