@@ -48,13 +48,13 @@ Clocks and resets
 * ``axis_tready`` drives only flops. A long low ``axis_tready`` makes lanes drop whole symbols, counted in ``OVERRUN0``
   to ``OVERRUN7``.
 * ``clk`` enters on the north edge, on the centre line of the channel between lanes 1 and 2, beside the APB pins.
-  The top's registers sit about 500 ps (SS) and 335 ps (FF) after that pin, and each lane's clock pin earlier by the
-  lane's own insertion delay.
+  The top's registers sit 536.9 ps (SS) and 362.5 ps (FF) after that pin on average, and each lane's registers
+  within 18.3 ps of that mean, its clock pin earlier by the lane's own insertion delay (run C5).
 * The CPRI inputs are timed against the mean clock arrival of the top's registers, with 588 ps of input delay at most
-  and 0 at least. The 132 flops that take the CPRI words are clocked about 30 ps (SS) and 16 ps (FF) before that mean,
-  which the plan explains. The PCS must not change its outputs earlier than the top's mean clock edge, and a
-  chip-level skew that brings the PCS's clock earlier than the top's eats directly into hold. The window that the
-  layout leaves is given in the run records (``runs/window-1.rst``) and in the README's table.
+  and 0 at least. The 132 flops that take the CPRI words are clocked 25.3 to 29.6 ps (SS) and 10.3 to 14.3 ps (FF)
+  before that mean (run C5), which the plan explains. The PCS must not change its outputs earlier than the top's mean clock edge, and a
+  chip-level skew that brings the PCS's clock earlier than the top's eats directly into hold. The layout leaves +16.5 ps of setup
+  at SS and +15.5 ps of hold at FF on these inputs (runs C5 and SL4, ``runs/window-2.rst``).
 
 Lane budgets
 ------------
@@ -65,9 +65,9 @@ against the registers' mean clock arrival. The lane's own side of each port path
 uncertainty and the derates, and the top's side is timed against the lane's Liberty views. Every lane input enters a
 flop and every output leaves one, so each budget covers the top's flop, its wire across the spine and the lane pin.
 
-Flat timing reads the top's netlist with each placement's own parasitics (run F3, on layout R16 with the sign-off
-command's extraction). Every path inside each placement has +11.8 ps of setup at SS and +10.6 ps of hold at FF, and the
-paths across each placement's ports have:
+Flat timing reads the top's netlist with each placement's own parasitics (run F4, the project's check in run C5, on
+layout R19 with the sign-off command's extraction). Every path inside each placement has +21.7 ps of setup at SS and
++12.3 ps of hold at FF, and the paths across each placement's ports have:
 
 .. list-table::
    :header-rows: 1
@@ -76,32 +76,33 @@ paths across each placement's ports have:
      - Setup at SS (ps)
      - Hold at FF (ps)
    * - ``u_lane0``
-     - +98.6
-     - +21.2
+     - +136.3
+     - +34.5
    * - ``u_lane1``
-     - +188.0
-     - +58.1
+     - +168.0
+     - +83.7
    * - ``u_lane2``
-     - +184.9
-     - +57.9
+     - +168.0
+     - +43.7
    * - ``u_lane3``
-     - +111.5
-     - +38.4
+     - +133.1
+     - +53.4
    * - ``u_lane4``
-     - +116.1
-     - +27.5
+     - +126.0
+     - +29.4
    * - ``u_lane5``
-     - +191.3
-     - +56.6
+     - +144.4
+     - +85.2
    * - ``u_lane6``
-     - +179.6
-     - +56.7
+     - +143.3
+     - +44.7
    * - ``u_lane7``
-     - +125.0
-     - +52.2
+     - +125.7
+     - +50.9
 
-Over the whole chip flat timing gives +11.8 ps of setup (SS) and +9.1 ps of hold (FF) in ``func``. The ECO lane is not
-yet laid out, so its flat timing has not run.
+Over the whole chip flat timing gives +14.0 ps of setup (SS) and +12.3 ps of hold (FF) in ``func``. The ECO lane is
+laid out but misses setup at SS by 57.9 ps at best (``runs/eco-layout-2.rst``), so flat timing with ECO lanes has not
+run and its views are not a hand-off.
 
 Packets at the DU
 -----------------
@@ -119,7 +120,9 @@ Power
 -----
 
 The top's supply straps are on M8 and M9, and it is fed at 16 um bump pads on a 50 um pitch for each rail. Of the 2.5%
-static drop allowed, 2.0% is the top's and 0.5% the lane's.
+static drop allowed, 2.0% is the top's and 0.5% the lane's. Run C5 gives 728.2 mW for the top with its eight lanes
+(89.3 mW a lane) at the typical corner and the sign-off command's activity, with 0.30% of static drop at the top and
+0.25% inside a lane. The memories count only with what their Liberty views state.
 
 Scan
 ----

@@ -696,6 +696,36 @@ rows time ideal clocks. A dash means the stage did not produce that figure.
      - --
      - 0 router
      - --
+   * - C4
+     - 36d6ede
+     - both
+     - ``make signoff`` from a clean checkout on R19; lane PASS, top stopped by the machine before its DRC
+     - +22.0 lane
+     - 0
+     - +12.3 lane (FF)
+     - --
+     - 0 lane
+     - 7,803 (15,449) lane
+   * - C5
+     - 6beb8f7
+     - both
+     - ``make signoff`` from a clean checkout on R19; SIGNOFF PASS at lane and top, every project check passes, exit 0
+     - +22.0 lane, +16.5 top (CPRI)
+     - 0
+     - +12.3 lane, +12.3 top (FF)
+     - --
+     - 0 in 97 and 855 windows
+     - 7,803 (15,449) lane, 5,402 top
+   * - F4
+     - 6beb8f7
+     - chip
+     - flat timing over the eight placements in C5's ``make checks``
+     - +14.0
+     - 0
+     - +12.3 (FF)
+     - --
+     - --
+     - --
 
 Records
 -------
@@ -732,3 +762,4 @@ Records
   and SL4.
 * ``eco-layout-2.rst``: the layout ECO with registered selects on R19, its scan enable, select places, clock leaves and
   repair, runs L3 to L7 and their sign-off.
+* ``signoff-4.rst``: the clean-checkout sign-off of R19, runs C4, C5 and F4.

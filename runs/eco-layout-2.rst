@@ -1,5 +1,5 @@
 Layout of the noise threshold ECO with registered selects, runs L3 to L7
-=======================================================================
+========================================================================
 
 These runs put the patch with both selects registered (eco-synth-2) onto the rebuilt frozen lane, layout R19, whose
 ``6_final.def`` has the MD5 sum ``1cedc943821a5fa7a90d7c3c3905a401``. Each run is ``make eco-lane THREADS=4`` from

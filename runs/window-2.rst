@@ -125,4 +125,4 @@ R19's lane views):
   on sign-off's parasitics;
 * port skew 26.2 ps (34.6 ps in C3).
 
-The whole sign-off of R19 is run C4 (``signoff-4.rst``).
+The whole sign-off of R19 is run C5 (``signoff-4.rst``). Run C4 was stopped before the top's DRC.
