@@ -199,6 +199,9 @@ Weaknesses and what was not checked:
 * The two-clock jobs of Q4 run with the control rule off and crossings on a best-effort basis, so they do not judge
   glitches or crossings. The top's crossings are unchanged sources.
 * No testbench case runs a link through the end of slot 19 (see Testbenches).
+* The sweep's count of points that differ or stay open reads fields of the checker's JSON report that its help
+  does not describe. In one fault run the report's diagnosis gave 5,059 undecided points while its verdict gave 0,
+  which is not explained.
 
 Size and registers
 ~~~~~~~~~~~~~~~~~~
