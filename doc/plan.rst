@@ -473,37 +473,48 @@ Implementation
 ~~~~~~~~~~~~~~
 
 The new logic is the unit ``noise_gate``, placed in the reserved area east of the window unit beside the pilot store.
-It borrows the peak search's power unit and the window unit's mask, and it takes the pilot store's first port between
-the peak search and the back transform, when nothing else uses that store. Outside it, ``lane_cfg``, the symbol copies
-and the engine sequence carry the field and start the passes.
+It has its own squarers and window marks and takes the pilot store's first port between the peak search and the back
+transform, when nothing else uses that store. The peak search, its squarers, the window unit and the butterflies are
+left as frozen. The change reaches frozen logic only at these points:
 
-The port registers of the west pilot macro sit in the strip between the two macros, which is open wide only at its
-north end. Wires from ``noise_gate`` to them therefore run about 140 um around the east macro. At the platform's
-average signal wire RC (32.3 ohm and 0.173 fF per um) such a wire adds about 55 ps (estimate), on paths that start
-and end at registers. No design change is made for it, and the ECO lane's sign-off timing is the check.
+* the field in ``lane_cfg`` and in the staging, half and pilot-store copies of the symbol;
+* the engine sequence, which starts the passes after the peak search and waits for their end before the back
+  transform;
+* the pilot store's first port, whose address, enables and write data the unit takes during the passes;
+* the registered powers and peaks of the peak search and the registered window fields of the pilot-store copy, which
+  the unit reads and does not change.
 
-1. Total. On the inverse transform's last write-back the unit adds the four powers of each profile word into a 43-bit
-   sum of all 2,048 points. The sum is cleared when the inverse transform starts.
-2. Floor pass. When ``M`` is not 0, after the peak search, the unit reads the pilot-store words that hold window points,
-   one a cycle, for each valid user in turn. A word holds the points ``r``, ``r + 512``, ``r + 1024`` and ``r + 1536``
-   of one residue ``r = n mod 512``, so a window of ``pre + post + 1`` points is that many consecutive residues. The
-   window unit marks the window points of each word, the power unit gives their powers, and the unit subtracts them
-   from the total and counts them. When user 0 is valid, a residue of user 1 that also lies in user 0's window
-   residues is read but not counted, so each point counts once. When user 0 is not valid its fields and search peak
-   mark nothing, and every residue of user 1 is counted. The total less the window powers is ``S``.
+Every wire between the reserved area and frozen logic that is longer than about 30 um runs from a register to a
+register with no logic between. The unit registers what it reads from frozen logic before any of its own logic, and
+its requests to the pilot store pass through a register stage that the layout places beside the store's port
+registers, one copy for each macro's strip. The west macro's port registers sit in the strip between the two macros,
+which is open wide only at its north end, so that register-to-register wire runs about 140 um around the east macro.
+At the platform's average signal wire RC (32.3 ohm and 0.173 fF per um) it adds about 55 ps (estimate).
+
+1. Total. On the inverse transform's last write-back the unit takes the peak search's four registered powers of each
+   profile word and adds them into a 43-bit sum of all 2,048 points. The sum is cleared when the inverse transform
+   starts.
+2. Floor pass. When ``M`` is not 0, after the peak search, the unit reads the pilot-store words that hold window
+   points, one every second cycle, for each valid user in turn. A word holds the points ``r``, ``r + 512``,
+   ``r + 1024`` and ``r + 1536`` of one residue ``r = n mod 512``, so a window of ``pre + post + 1`` points is that
+   many consecutive residues. The unit marks the window points of each word from the peaks and window fields it
+   registered at the start, squares two points a cycle, and subtracts the powers of the window points from the total
+   and counts them. When user 0 is valid, a residue of user 1 that also lies in user 0's window residues is read but
+   not counted, so each point counts once. When user 0 is not valid its fields and search peak mark nothing, and every
+   residue of user 1 is counted. The total less the window powers is ``S``.
 3. Threshold. ``M S`` is formed in eight shift-and-add steps and divided by ``16 C`` in 37 steps of restoring division.
    The quotient is raised by one when the remainder is not 0, which gives ``T``.
-4. Gate pass. The unit reads the same words again, one every two cycles, and writes each back seven cycles after
-   its read, with every point whose power is below ``T`` set to zero. A zeroed point outside ``W`` is zeroed by the
-   window anyway. The residues skipped in the floor pass (user 1's residues in user 0's window residues, when user 0
-   is valid) are read but not written.
+4. Gate pass. The unit reads the same words again, one every second cycle, squares them as in the floor pass and
+   writes each back at an odd number of cycles after its read, with every point whose power is below ``T`` set to
+   zero. A zeroed point outside ``W`` is zeroed by the window anyway. The residues skipped in the floor pass (user 1's
+   residues in user 0's window residues, when user 0 is valid) are read but not written.
 5. The back transform then runs with the frozen window.
 
 Each pilot-store macro has a single port, so the distance from a read to its write-back must be odd. Reads come every
-second cycle, so a write seven cycles after its read falls between two reads. At an even distance it would fall in the
-cycle of a later read, and nearly always in the same macro (at eight cycles, the write of residue ``r`` meets the read
-of ``r + 4`` in 250 of the 254 words of the widest windows). An assertion at the pilot store's inputs fails when a macro
-gets more than one access in a cycle.
+second cycle, so a write an odd number of cycles after its read falls between two reads. At an even distance it would
+fall in the cycle of a later read, and nearly always in the same macro (at eight cycles, the write of residue ``r``
+meets the read of ``r + 4`` in 250 of the 254 words of the widest windows). An assertion at the pilot store's inputs
+fails when a macro gets more than one access in a cycle.
 
 A reset during either pass ends it, and the symbol is lost like any other symbol in flight at a reset. The total and
 the counts start afresh with the next inverse transform, so nothing of the cut symbol reaches the next one.
@@ -517,9 +528,11 @@ Cycles
 ~~~~~~
 
 With ``M = 0`` the DMRS symbol takes exactly the frozen lane's cycles. Otherwise, with ``L`` the sum of
-``pre + post + 1`` over the valid users, the floor pass takes ``L`` cycles and the gate pass ``2 L``, and the pipeline
-drains, the product, the division and the hand-overs add 68, so a DMRS symbol takes ``3 L + 68`` cycles longer. Words
-of user 1 that are skipped still take their cycles.
+``pre + post + 1`` over the valid users, the floor pass and the gate pass take ``2 L`` cycles each, because the unit
+squares two points a cycle. The pipeline drains, the product, the division, the hand-overs and the registers at the
+crossings add a fixed number of cycles, so a DMRS symbol takes ``4 L`` and that number longer. The budget counts 68
+for it, which gives 24,439 + 4 x 254 + 68 = 25,523 cycles for the widest windows, 307 inside the specification's
+bound of 25,830. Words of user 1 that are skipped still take their cycles.
 
 .. list-table:: ``dmrs_cycles`` on the ECO lane bench (sign-off run N5)
    :header-rows: 1
