@@ -411,3 +411,4 @@ include scripts/checks.mk
 include scripts/ci.mk
 include eco/eco.mk
 include eco/eco_lane.mk
+include eco/eco_top.mk

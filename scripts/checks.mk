@@ -16,6 +16,7 @@ LANE_ABSTRACT := $(LANE)/fhgw_lane.lef
 LANE_PLACED := $(LANE)/3_3_place.def
 LANE_SIGNOFF := $(BUILD)/signoff/fhgw_lane
 TOP_SIGNOFF := $(BUILD)/signoff/fhgw_top
+BLOCK_VIEWS := $(BUILD)/views
 CORNERS := SS FF
 MODES := func shift
 
@@ -160,7 +161,7 @@ check-clock-tree:
 		CLOCK_BALANCE_MAX_PS=$(CLOCK_BALANCE_MAX_PS)) || status=1; \
 	$(call layout_check,scripts/check_clock_tree.tcl,$(CHECKS)/clock/top_$$corner.log,CORNER=$$corner \
 		LAYOUT_DEF=$(TOP_LAYOUT) SDC=constraints/fhgw_top.func.sdc SPEF=$(TOP_SIGNOFF)/parasitics/$$corner.spef \
-		BLOCK=fhgw_lane BLOCK_LEF=$(LANE_ABSTRACT) BLOCK_LIBERTY=$(BUILD)/views/fhgw_lane_$$(echo $$corner | tr A-Z a-z).lib \
+		BLOCK=fhgw_lane BLOCK_LEF=$(LANE_ABSTRACT) BLOCK_LIBERTY=$(BLOCK_VIEWS)/fhgw_lane_$$(echo $$corner | tr A-Z a-z).lib \
 		BLOCK_RESULTS=$(CHECKS)/clock/lane_$$corner.txt CLOCK_RESULTS=$(CHECKS)/clock/top_$$corner.txt \
 		CLOCK_SKEW_MAX_PS=$(CLOCK_SKEW_MAX_PS) CLOCK_BALANCE_MAX_PS=$(CLOCK_BALANCE_MAX_PS) \
 		CLOCK_EARLY="$(CPRI_CAPTURE)" CLOCK_EARLY_MAX_PS=$(PORT_SKEW_MAX_PS)) || status=1; \

@@ -1,9 +1,14 @@
 include = "signoff/fhgw_top.limits.toml"
 design = "eco/fhgw_top_eco.json"
 
-# Views of the ECO lane, written by the layout ECO. The top's [files] with ECO lanes come from the same stage.
+# The frozen top's layout and netlist with eight placements of the ECO lane, whose views the layout ECO writes
 [vars]
-lane_views = "build/eco_lane"
+lane_views = "build/eco_views"
+
+[files]
+synth = "build/top/synth.v"
+def = "build/top/6_final.def"
+gds = "build/eco_views/fhgw_top.gds"
 
 [[mode]]
 name = "func"
