@@ -361,13 +361,23 @@ SIGNOFF_JOBS ?= 4
 # After a change that moves the main figures, SIGNOFF_ARGS=--record renews runs/signoff.csv from this run, and the
 # file is then committed.
 SIGNOFF_ARGS ?=
-# The project's own checks follow the command's runs, because flat timing and the clock-tree check read their
-# netlists and parasitics.
+# The frozen lane and the ECO lane are judged side by side, then the two tops, each of which reads its own lane's
+# whole run. The project's own checks follow, because flat timing and the clock-tree check read the runs' netlists
+# and parasitics. Each run's output goes to its log, and the target fails if any run or check failed.
+SIGNOFF_LOGS := $(BUILD)/signoff_logs
+signoff_level = signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/$(1).log 2>&1
+
 signoff: views
-	signoff run signoff/fhgw_lane.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS); lane=$$?; \
-	signoff run signoff/fhgw_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS); top=$$?; \
-	$(MAKE) --no-print-directory checks; own=$$?; \
-	test $$lane -eq 0 && test $$top -eq 0 && test $$own -eq 0
+	mkdir -p $(SIGNOFF_LOGS)
+	status=0; \
+	$(call signoff_level,fhgw_lane) & first=$$!; $(call signoff_level,fhgw_lane_eco) & second=$$!; \
+	wait $$first || status=1; wait $$second || status=1; \
+	$(call signoff_level,fhgw_top) & first=$$!; $(call signoff_level,fhgw_top_eco) & second=$$!; \
+	wait $$first || status=1; wait $$second || status=1; \
+	tail -qn1 $(addprefix $(SIGNOFF_LOGS)/,fhgw_lane.log fhgw_lane_eco.log fhgw_top.log fhgw_top_eco.log); \
+	$(MAKE) --no-print-directory checks || status=1; \
+	$(MAKE) --no-print-directory checks-eco || status=1; \
+	exit $$status
 
 # PICTURES
 # Drawn by the open layout viewer from each level's placed DEF.
