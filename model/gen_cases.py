@@ -1182,11 +1182,52 @@ def top_core_reset():
     return case.write()
 
 
+def top_readout_wait():
+    # The bench holds axis_tready low from word slot 21,000, before the first response beat,
+    # to word slot 40,300, after the last sample of symbol 2. Each lane sends its response
+    # while symbol 2 is in its transform, so the data sections of symbol 1, queued behind the
+    # response, must wait for the end of that pass.
+    rng = np.random.default_rng(208)
+    case = TopCase("top_readout_wait", "both links, eight lanes, DMRS symbol 0 and data "
+                   "symbols 1 and 2 on PRBs 20 to 109, for a run that holds the symbol 0 "
+                   "responses until symbol 2 is in its transform")
+    plan = [(20, 60, 4, "qam16"), (50, 60, -8, "qpsk")]
+    words = table_words(517, 1, [0], [
+        user_word(20, 60, pre=PRE_TAPS, post=POST_TAPS),
+        user_word(50, 60, pre=PRE_TAPS, post=POST_TAPS)])
+    lanes = [lane_word() for _ in range(8)]
+    bfn = 0x1A5
+    case.apb = table_writes(words, lanes) + [("w", 0x008, 0), ("r", 0x004), ("@", 0)]
+    lead = 20
+    symbols = [0, 1, 2]
+    end = symbol_offset(3)
+    basic_frames = (end + SAMPLES_PER_BASIC_FRAME - 1) // SAMPLES_PER_BASIC_FRAME + 1
+    case.streams = []
+    for k in range(2):
+        stream = LinkStream(rng)
+        stream.junk(lead)
+        carriers = []
+        for a in range(4):
+            users, level = lane_signals(rng, 4 * k + a, plan)
+            placed = []
+            for symbol in symbols:
+                kind = "dmrs" if symbol == 0 else "data"
+                placed.append((symbol_offset(symbol),
+                               symbol_samples(rng, kind, users, words, 0, symbol, level)))
+            carriers.append(carrier_samples(rng, 0, basic_frames * SAMPLES_PER_BASIC_FRAME, placed))
+        stream.hyperframes(0, bfn, carriers, basic_frames)
+        case.streams.append(stream)
+    last = lead + basic_frames * BASIC_FRAME_WORDS - 1
+    case.apb += [("@", last), ("r", 0x004), ("r", 0x00C)]
+    case.apb += [("r", 0x010 + 4 * n) for n in range(8)]
+    return case.write()
+
+
 LANE_CASES = [lane_dmrs_basic, lane_dmrs_2_7_11, lane_full_273, lane_power_mix, lane_user_change,
               lane_after_reset, lane_lock_loss, lane_wide_windows]
 ECO_CASES = [lane_noise_threshold, lane_noise_wide, lane_noise_reset, top_eco_workload]
 TOP_CASES = [top_workload, top_commit, top_commit_margin, top_dead_link, top_relock, top_overrun,
-             top_core_reset]
+             top_core_reset, top_readout_wait]
 
 
 def summary(lanes):
