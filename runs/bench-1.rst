@@ -185,8 +185,8 @@ not proofs: the sign-off command's proof of each one was undecided.
        it is taken during the transform of DMRS symbol 11. With the change the section shares the twiddle store and
        butterflies with that pass and its first beat is wrong (``section 2 beat 0: out_data ffebffaf001c0023, expected
        06e202d9fd730718``, 32 errors). It was checked on a copy of the RTL with that one line changed. No top run
-       lets a lane take a data section while one of its own passes runs, so the top's check still lists it, and a
-       run that does would cost about three more symbol periods of the top bench's budget
+       of this record lets a lane take a data section while one of its own passes runs. The top's extra run
+       ``top_readout_wait`` does, and catches it from run B1 on (``bench-2.rst``)
    * - top 3, ``fft_engine``
      - ``inverse_q`` is cleared in ``IDLE`` in place of holding
      - Equivalent. ``inverse_q`` is read only through ``rotate_mode || inverse_q`` into the butterflies, whose clock
@@ -229,5 +229,6 @@ not proofs: the sign-off command's proof of each one was undecided.
        is used
 
 Step B changes only the lane bench's overrun run. The lane bench's twelve runs took 10.5 s (``build/so_lane``), and
-the lane's bench, coverage and mutant checks passed. Top 97 stays a survivor of the top's check for the reason above,
-which is a miss of the top bench. The lane's own draw does not hold that change, so its count is unchanged.
+the lane's bench, coverage and mutant checks passed. Top 97 stayed a survivor of the top's check, as a miss of the
+top bench, until the extra run of ``bench-2.rst``. The lane's own draw does not hold that change, so its count is
+unchanged.

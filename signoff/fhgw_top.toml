@@ -37,6 +37,13 @@ modes = ["func"]
 input_ns = [0.0, 0.09]
 output_ns = [0.0, 0.09]
 
+# A data readout that waits for a transform pass. The main bench's runs are already past their 40 s, so it runs
+# apart, and a release does not count it.
+[[extra_bench]]
+top = "fhgw_top_tb"
+files = ["tb/common/stream_checker.sv", "tb/common/apb_checker.sv", "tb/top/fhgw_top_tb.sv"]
+plusargs = ["+case=top_readout_wait +stall_slot=21000 +stall_cycles=57900"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
