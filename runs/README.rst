@@ -726,6 +726,37 @@ rows time ideal clocks. A dash means the stage did not produce that figure.
      - --
      - --
      - --
+   * - B1
+     - b84520a
+     - top
+     - sign-off bench, coverage and mutants with the extra run ``top_readout_wait``; PASS, 28 of 30 and 18 of 20
+       (survivor 97 caught)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+   * - B2
+     - b84520a
+     - top
+     - sign-off bench one run at a time; PASS, runs 50 s together (8.8 s more for ``top_readout_wait``), over 40 s
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+   * - B3
+     - b84520a
+     - top
+     - B2 repeated at a higher load; PASS, runs 59 s together (7.0 s more for ``top_readout_wait``)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
 
 Records
 -------
@@ -763,3 +794,5 @@ Records
 * ``eco-layout-2.rst``: the layout ECO with registered selects on R19, its scan enable, select places, clock leaves and
   repair, runs L3 to L7 and their sign-off.
 * ``signoff-4.rst``: the clean-checkout sign-off of R19, runs C4, C5 and F4.
+* ``bench-2.rst``: the top's extra run for a data readout behind a transform, and the top bench's run time, runs B1
+  to B3.
