@@ -490,37 +490,40 @@ def lane_noise_wide():
     return case.write()
 
 
-# The reset starts this many cycles after the DMRS symbol's last sample, inside the floor pass of
-# the symbol's 254 window taps (run records of the ECO lane bench).
+# The resets start this many cycles after a DMRS symbol's last sample, inside the floor pass and inside the gate pass
+# of the symbol's 254 window taps (run records of the ECO lane bench).
 FLOOR_PASS_RESET = 18913
+GATE_PASS_RESET = 19600
 
 
 def lane_noise_reset():
     rng = np.random.default_rng(303)
     case = LaneCase("lane_noise_reset",
-                    "reset during the floor measurement, then the threshold on the next DMRS symbol",
-                    eco=True)
+                    "resets during the floor measurement and during the gating, then the threshold on the next "
+                    "DMRS symbol", eco=True)
     users = [UserSignal(0, 5, 160, random_channel(rng, -4, 0.9), "qpsk"),
              UserSignal(1, 100, 173, random_channel(rng, 9, 0.8), "qpsk")]
-    words = table_words(78, 0, [2, 4], [
+    words = table_words(78, 0, [2, 4, 6], [
         user_word(5, 160, continuing=True, pre=63, post=63),
         user_word(100, 173, continuing=True, pre=63, post=63)], lane=threshold_word(200))
     slot, frame = 12, 0x06
     case.lock(1)
     case.wait_ready()
     case.table(words)
-    case.comment("symbol 2 DMRS with M 200, reset while its floor is measured, so it sends nothing")
-    case.symbol(symbol_samples(rng, "dmrs", users, words, slot, 2), 2, slot, frame)
-    before = len(case.lane.sections)
-    case.gap(FLOOR_PASS_RESET - 8)
-    case.reset(16)
-    del case.lane.sections[before - 1:]
-    case.comment("table written in the first cycle after the reset")
-    case.table(words)
-    case.wait_ready()
-    case.comment("symbol 4 DMRS with M 200 from a cleared floor, then symbol 5 data")
-    case.symbol(symbol_samples(rng, "dmrs", users, words, slot, 4), 4, slot, frame)
-    case.symbol(symbol_samples(rng, "data", users, words, slot, 5), 5, slot, frame)
+    for symbol, delay, work in ((2, FLOOR_PASS_RESET, "its floor is measured"),
+                                (4, GATE_PASS_RESET, "its taps are gated")):
+        case.comment("symbol %d DMRS with M 200, reset while %s, so it sends nothing" % (symbol, work))
+        case.symbol(symbol_samples(rng, "dmrs", users, words, slot, symbol), symbol, slot, frame)
+        before = len(case.lane.sections)
+        case.gap(delay - 8)
+        case.reset(16)
+        del case.lane.sections[before - 1:]
+        case.comment("table written in the first cycle after the reset")
+        case.table(words)
+        case.wait_ready()
+    case.comment("symbol 6 DMRS with M 200 from a cleared floor, then symbol 7 data")
+    case.symbol(symbol_samples(rng, "dmrs", users, words, slot, 6), 6, slot, frame)
+    case.symbol(symbol_samples(rng, "data", users, words, slot, 7), 7, slot, frame)
     return case.write()
 
 
