@@ -17,7 +17,9 @@
     "build/eco/rtl/lane/lane_cfg.sv",
     "build/eco/rtl/lane/lane_ingest.sv",
     "build/eco/rtl/lane/lane_out.sv",
+    "build/eco/rtl/lane/noise_capture.sv",
     "build/eco/rtl/lane/noise_gate.sv",
+    "build/eco/rtl/lane/noise_port.sv",
     "build/eco/rtl/lane/peak_search.sv",
     "build/eco/rtl/lane/phase_rotate.sv",
     "build/eco/rtl/lane/store_pair.sv",
@@ -50,13 +52,13 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+case=lane_noise_wide",
-      "+case=lane_noise_threshold",
-      "+case=lane_noise_reset",
-      "+case=lane_dmrs_basic",
-      "+case=lane_wide_windows",
-      "+case=lane_after_reset",
-      "+case=lane_lock_loss",
+      "+case=lane_noise_wide +dmrs_cycles=25529",
+      "+case=lane_noise_threshold +dmrs_cycles=24841",
+      "+case=lane_noise_reset +dmrs_cycles=25528",
+      "+case=lane_dmrs_basic +dmrs_cycles=24439",
+      "+case=lane_wide_windows +dmrs_cycles=24439",
+      "+case=lane_after_reset +dmrs_cycles=24439",
+      "+case=lane_lock_loss +dmrs_cycles=24439",
       "+case=lane_dmrs_2_7_11 +ready_percent=35 +seed=5",
       "+case=lane_user_change +ready_percent=60 +seed=11",
       "+case=lane_full_273 +replay=1 +ready_percent=50 +seed=3",

@@ -17,7 +17,9 @@
     "build/eco/rtl/lane/lane_cfg.sv",
     "build/eco/rtl/lane/lane_ingest.sv",
     "build/eco/rtl/lane/lane_out.sv",
+    "build/eco/rtl/lane/noise_capture.sv",
     "build/eco/rtl/lane/noise_gate.sv",
+    "build/eco/rtl/lane/noise_port.sv",
     "build/eco/rtl/lane/peak_search.sv",
     "build/eco/rtl/lane/phase_rotate.sv",
     "build/eco/rtl/lane/store_pair.sv",
