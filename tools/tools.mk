@@ -67,6 +67,40 @@ define equivalence
 	grep -h Verdict $(2)/equiv/run.log
 endef
 
+# equivalence_synthesis DESIGN, NETLIST, FILES, STAGES, FOLDER
+# Proves a synthesized netlist of one clock equal to its RTL from the reset rst_n, with the stages of synthesis as
+# hints. The netlist has no scan chains yet, so scan_en is held at 0 and scan_out, tied low on both sides, stays.
+# The reference's x values are don't-care, as in the lane's job after layout.
+define equivalence_synthesis
+	rm -rf $(5)
+	mkdir -p $(5)/in
+	cp $(2) $(5)/in/net.v
+	cp -r $(4) $(5)/in/stages
+	$(SYNTHESIS_TOOL) ref --top $(1) $(foreach lib,$(SLOW_LIBERTY),--lib $(lib)) \
+	--findings $(5)/in/ref.findings -o $(5)/in/ref.v $(3) > $(5)/ref.log 2>&1 || (tail -20 $(5)/ref.log; exit 1)
+	{ echo "input_paths:"; \
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: '$(1)'"; \
+	  echo "verilog_design2_top: '$(1)'"; \
+	  echo "liberty_files: [$(subst $(space),$(comma),$(foreach lib,$(SLOW_LIBERTY),'$(lib)'))]"; \
+	  echo "mode: replace"; \
+	  echo "reset: {rst_n: 0}"; \
+	  echo "reset_cycles: 2"; \
+	  echo "golden_x: dont_care"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: ['clk']"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "hints: ['in/stages']"; \
+	  echo "report_json: 'report.json'"; \
+	  echo "log_file: 'equivalence.log'"; \
+	  echo "threads: $(THREADS)"; \
+	  echo "budget_wall_s: $(EQUIVALENCE_WALL)"; } > $(5)/job.yaml
+	cd $$(realpath $(5)) && $(EQUIVALENCE_TOOL) --config job.yaml > run.log 2>&1 \
+	|| (grep -E 'Verdict|diagnosis' run.log | cut -c1-400; exit 1)
+	grep -h Verdict $(5)/run.log
+endef
+
 # equivalence_netlists DESIGN, GOLDEN, CANDIDATE, FOLDER, EXTRA_LIBERTY, CLAIM
 # Proves a synthesized netlist equal to an earlier one of the same level, as an RTL change that keeps the
 # function needs. CLAIM paired compares register by register, which suits a change that keeps every register
