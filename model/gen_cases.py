@@ -380,6 +380,24 @@ def multiple_around(prof_re, prof_im, keep):
     return multiple, fm.noise_threshold(total, count, multiple), total, count
 
 
+def multiple_against_longer_windows(prof_re, prof_im, keep, words):
+    # The middle one of the multiples whose kept taps change when the floor leaves out 16 more points after the
+    # window of user 0, or of user 1
+    peaks, _ = fm.peak_search(prof_re, prof_im)
+    longer = []
+    for user in range(2):
+        table = Table(words)
+        table.users[user].post += 16
+        longer.append(fm.window_mask(table, peaks))
+    found = []
+    for multiple in range(1, 256):
+        gated, _ = fm.noise_gate(prof_re, prof_im, keep, multiple)
+        if all((gated != (fm.noise_gate(prof_re, prof_im, marks, multiple)[0] & keep)).any() for marks in longer):
+            found.append(multiple)
+    assert found, "no multiple tells a window 16 taps longer"
+    return found[len(found) // 2]
+
+
 def lane_noise_threshold():
     rng = np.random.default_rng(301)
     case = LaneCase("lane_noise_threshold",
@@ -403,11 +421,20 @@ def lane_noise_threshold():
                  % (multiple, total, count, threshold, threshold - 1, threshold, threshold + 1))
     case.symbol(samples, 13, 6, frame)
 
-    second = table_words(612, 1, [0], window_users, lane=threshold_word(48))
-    case.comment("second table for slot 7 with M 48, written while symbol 13 is processed")
+    # Windows of 4 and 3 taps leave each user's echoes, 6 and 11 samples after its peak, outside, where they raise
+    # the floor. The multiple puts a window tap between the threshold and the one that the floor would give if
+    # either user's window reached 16 taps further.
+    short_users = [user_word(20, 120, continuing=True, pre=4, post=3),
+                   user_word(60, 150, continuing=True, pre=4, post=3)]
+    second = table_words(612, 1, [0], short_users)
+    samples = symbol_samples(rng, "dmrs", users, second, 7, 0)
+    multiple = multiple_against_longer_windows(*dmrs_profile(samples, second, 7, 0), second)
+    second[5] = threshold_word(multiple)
+    case.comment("second table for slot 7 with M %d and windows of 4 and 3 taps, written while symbol 13 is processed"
+                 % multiple)
     case.table(second, target=7)
-    case.comment("slot 7 symbol 0 DMRS with M 48, three times the floor")
-    case.symbol(symbol_samples(rng, "dmrs", users, second, 7, 0), 0, 7, frame)
+    case.comment("slot 7 symbol 0 DMRS with M %d, the echoes outside the windows" % multiple)
+    case.symbol(samples, 0, 7, frame)
     case.comment("slot 7 symbol 1 data")
     case.symbol(symbol_samples(rng, "data", users, second, 7, 1), 1, 7, frame)
 
@@ -487,6 +514,38 @@ def lane_noise_wide():
     case.symbol(samples, 11, slot, frame)
     case.comment("symbol 12 data")
     case.symbol(symbol_samples(rng, "data", [user1], alone, slot, 12), 12, slot, frame)
+
+    # User 0 alone, with user 1 not valid but its fields left at 63 and 63. A transmitter that the table does not
+    # list sends on user 1's cyclic shift at delay 0, so user 1's search peak is 1,024, and its window would take 17
+    # points of the words read for user 0 (1,020 to 1,036). They are neither counted nor gated, because user 1 is not
+    # valid. The multiple is one whose outcome would change if they were.
+    words0 = table_words(2043, 1, [13], [user_word(12, 110, pre=PRE_TAPS, post=POST_TAPS),
+                                        user_word(60, 150, valid=False, pre=63, post=63)])
+    user0 = UserSignal(0, 12, 110, random_channel(rng, 0, 0.9), "qam16")
+    shift1 = UserSignal(1, 12, 110, random_channel(rng, 0, 0.3), "qpsk")
+    samples = symbol_samples(rng, "dmrs", [user0, shift1], words0, slot, 13)
+    prof_re, prof_im, keep = dmrs_profile(samples, words0, slot, 13)
+    peaks, _ = fm.peak_search(prof_re, prof_im)
+    assert peaks == [0, 1024], peaks
+    assert np.count_nonzero(keep) == 17
+    n = np.arange(2048)
+    marked = keep | ((((n - 1024 + 63) % 2048) <= 126) & np.isin(n % 512, n[keep] % 512))
+    assert list(np.flatnonzero(marked & ~keep)) == list(range(1020, 1037))
+    found = []
+    for multiple in range(1, 256):
+        gated, floor = fm.noise_gate(prof_re, prof_im, keep, multiple)
+        wrong, _ = fm.noise_gate(prof_re, prof_im, marked, multiple)
+        if 0 < np.count_nonzero(gated) < 17 and (gated != (wrong & keep)).any():
+            found.append(multiple)
+    assert found, "no multiple tells the marks of a user that is not valid"
+    multiple = found[len(found) // 2]
+    words0[5] = threshold_word(multiple)
+    gated, floor = fm.noise_gate(prof_re, prof_im, keep, multiple)
+    case.comment("fourth table at once, M %d, user 0 alone with delay 0 and user 1 not valid; a transmitter on user "
+                 "1's shift puts its search peak at 1,024: %d outside, T %d, %d of 17 taps kept"
+                 % (multiple, floor.count, floor.threshold, np.count_nonzero(gated)))
+    case.table(words0)
+    case.symbol(samples, 13, slot, frame)
     return case.write()
 
 

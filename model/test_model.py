@@ -390,6 +390,27 @@ def test_user_one_alone_inside_user_zero_residues():
     assert floor_both.count == 2048 - 127 - 17 and threshold_both == floor_both.threshold
 
 
+def test_user_one_not_valid_marks_nothing():
+    # User 0 valid with peak 0 and 4 and 12 taps, user 1 not valid with its fields at 63 and 63 and its search peak at
+    # 1,024. Its window would take 17 points of the words read for user 0, which must stay outside.
+    table = eco_table(4, 12, 63, 63, 64, valid=(True, False))
+    peaks = [0, 1024]
+    keep = fm.window_mask(table, peaks)
+    assert list(np.flatnonzero(keep)) == list(range(0, 13)) + list(range(2044, 2048))
+    re, im = random_points(47, 2048, 100)
+    re[1024], im[1024] = 2000, 0
+    gated, floor = fm.noise_gate(re, im, keep, 64)
+    assert floor.count == 2031
+    threshold, gated_re, gated_im = gate_schedule(re, im, table, peaks, 64)
+    assert threshold == floor.threshold
+    assert (gated_re == np.where(gated, re, 0)).all() and (gated_im == np.where(gated, im, 0)).all()
+    # marks that followed user 1's fields in user 0's words would count 17 points fewer outside
+    n = np.arange(2048)
+    marked = keep | ((((n - 1024 + 63) % 2048) <= 126) & np.isin(n % 512, n[keep] % 512))
+    _, wrong = fm.noise_gate(re, im, marked, 64)
+    assert wrong.count == 2014 and wrong.threshold != floor.threshold
+
+
 def test_threshold_follows_the_symbol_table():
     from gen_cases import table_words, symbol_samples
     rng = np.random.default_rng(45)
