@@ -67,3 +67,9 @@ eco-synth-frozen: $(ECO)/frozen/synth.v
 
 $(ECO)/noise_gate/synth.v: $(ECO)/patched.stamp eco/noise_gate.sdc tools/synth.tcl tools/tools.mk flow/cells.tcl
 	$(call synthesize,noise_gate,$(ECO)/rtl/lane/noise_gate.sv,eco/noise_gate.sdc,$(ECO)/noise_gate,,)
+
+# EQUIVALENCE OF THE PATCHED LANE
+# The synthesized ECO lane against the patched RTL, before the layout ECO takes its cones.
+.PHONY: eco-equiv
+eco-equiv: $(ECO)/lane/synth.v
+	$(call equivalence_synthesis,fhgw_lane,$(ECO)/lane/synth.v,$(ECO_LANE_FILES),$(ECO)/lane/stages,$(ECO)/lane/equiv)

@@ -29,6 +29,8 @@ step() {
     step model python3 -m pytest -q model
     step lock signoff lock
     step lane-function signoff run signoff/fhgw_lane.toml --only "$CHECKS" -j "$CORES" --out build/signoff/ci_lane
+    # The ECO lane's patched RTL, synthesized, against its netlist
+    step eco-equiv make eco-equiv THREADS="$CORES" EQUIVALENCE_WALL=600
 ) &
 (
     step top-function signoff run signoff/fhgw_top.toml --only "$CHECKS" -j "$TOP_CORES" --out build/signoff/ci_top
@@ -51,7 +53,7 @@ wait
 passed=0
 failed=0
 listed=0
-for name in model lock lane-function top-function lane-place lane-equiv lane-early top-synth top-early floorplan-check; do
+for name in model lock lane-function eco-equiv top-function lane-place lane-equiv lane-early top-synth top-early floorplan-check; do
     if [ -f "$LOGS/$name.pass" ]; then
         passed=$((passed + 1))
         echo "passed  $name  $(cat "$LOGS/$name.pass") s"
