@@ -297,7 +297,9 @@ Noise threshold ECO
 
 The plan of the noise threshold ECO (design plan, "Noise threshold ECO", and the lane word in the interface
 description) had a review of its own in the same way. Cases were worked through the field, the floor and keep rule,
-both passes on the pilot store, the cycle count, the floorplan and scan, and gave E-1 to E-5. The plan now states
+both passes on the pilot store, the cycle count, the floorplan and scan, and gave E-1 to E-5. The ECO's plan was
+later rewritten so that the change stays local, with the unit's own squarers and window marks and a register at every
+long crossing, and the changed plan had a second review in the same way, which gave E-6 to E-12. The plan now states
 each fix. E-4 stays open until the layout ECO has stitched the new flops and the scan shift simulation has run on the
 ECO lane and on the top with ECO lanes.
 
@@ -306,6 +308,13 @@ from the frozen lane's 24,439 (run S6) and 25,561 from the plan's own budget of 
 bound of 25,830. At ``M`` = 255 and full-scale powers ``M S`` stays below 2^50 and ``T`` below 2^35, so the stated
 widths and the 37 division steps hold. For valid users the floor pass counts each point of ``W`` once, also when the
 windows overlap, wrap or share every pilot-store word.
+
+That was the first plan's schedule. In the second review the widest windows gave 24,439 + 4 x 254 + 68 = 25,523
+cycles by the changed plan's budget (25,529 measured in run N8), reads in even cycles and write-backs in odd ones never
+gave a macro two accesses, a register-to-register path over the 140 um wire needed about 300 of the 904 ps at SS,
+and the widths of ``S``, ``M S`` and ``T`` held. The review's estimate of the unit's area, 470 to 560 um2 with 675
+flops, did not hold: synthesis gives 843 um2 with 1,345 flops (run eco-synth-3), 78% of the reserved area, because
+the crossing registers and the words held for the write-back are about twice the flops that the estimate counted.
 
 .. list-table::
    :header-rows: 1
@@ -339,11 +348,13 @@ windows overlap, wrap or share every pilot-store word.
        always in the same macro. That is 250 of the 254 words of the widest windows. Every even distance collides and
        every odd one fits.
      - minor
-     - The plan fixes the write-back at seven cycles after the read, an odd distance, so each write falls between
-       two reads. The patched RTL already wrote back at seven cycles, so no register is added and the cycle count
-       stays. An assertion beside the pilot store fails a run when a macro gets more than one access in a cycle.
-     - every ECO lane and ECO top bench run with the assertion, PASS (runs N3 and N4). A copy with the write-back at
-       eight cycles fails it in all three ECO lane cases.
+     - The plan asks for an odd distance from a read to its write-back, counting every register on the way, so each
+       write falls between two reads. The rewritten patch writes back 11 cycles after the read. An assertion beside
+       the pilot store fails a run when a macro gets more than one access in a cycle, and one in the unit when a read
+       and a write-back would leave in the same cycle.
+     - every ECO lane and ECO top bench run with the assertions, PASS (runs N3, N4, N8 and N9). In the rewritten patch
+       a copy with the write-back at 12 cycles fails the unit's assertion, and one whose back transform does not
+       wait for the passes fails the store's, both on ``lane_noise_wide``.
    * - E-3
      - A residue of user 1 that lies in user 0's range is skipped, but the plan does not ask user 0 to be valid. Take
        user 1 alone (peak 1,029, 4 and 12 taps) with user 0's fields left at 63 and 63 and its search peak at 3. All 17
@@ -361,8 +372,8 @@ windows overlap, wrap or share every pilot-store word.
        lengthen chains 0 to 15 of the top, which the frozen top's scan shift simulation does not cover.
      - minor
      - The plan states that every new flop is a scan flop and joins the lane chain that runs nearest to it in the
-       layout ECO, with ``scan_in`` and ``scan_out`` where they are. Synthesis of the patched lane counts 730 new
-       registers (run eco-synth-2), not about 200. The scan shift simulation runs on the ECO lane and on the top with
+       layout ECO, with ``scan_in`` and ``scan_out`` where they are. Synthesis of the rewritten patch counts 1,798 new
+       registers (run eco-synth-3), not about 200. The scan shift simulation runs on the ECO lane and on the top with
        ECO lanes.
      - open, the layout ECO's scan shift runs (to be named)
    * - E-5
@@ -376,3 +387,65 @@ windows overlap, wrap or share every pilot-store word.
        um (1,080 um2). At the platform's average signal wire RC (32.3 ohm and 0.173 fF per um) a 140 um wire adds
        about 55 ps (estimate) on register-to-register paths. No design change is made.
      - sign-off timing of the ECO lane, in the layout ECO (not yet run)
+   * - E-6
+     - "Cycles" counted ``4 L`` plus 68 cycles, but its table (run N5) and the figures after it followed ``3 L`` plus
+       68: 830 cycles added and 25,269 for the widest windows, where ``4 L`` gives 1,084 and 25,523. The interface
+       gave a response "by at most 830 cycles" later, so a bench written from it fails a lane built to the plan by
+       254 cycles.
+     - serious
+     - One schedule: the passes take ``4 L + 75`` cycles up to the back transform, derived item by item in "Cycles",
+       and the lane's phase takes one back, so a DMRS symbol takes ``4 L + 74`` longer (measured). The table and the
+       figures after it, and the interface's bound, follow it.
+     - ECO lane bench, each noise case checking its exact ``dmrs_cycles`` (24,841, 25,529 and 25,528), PASS (run N8)
+   * - E-7
+     - The 730 new registers of run eco-synth-2 cannot hold the crossing stages: the two request copies (276), the
+       registered inputs (310) and the total and product (94) already pass 675 in ``noise_gate``.
+     - minor
+     - The rewritten patch was synthesized with every crossing stage: 1,798 new registers, of which 1,345 are in
+       ``noise_gate``, 138 in each of ``u_noise_port_west`` and ``u_noise_port_east`` and 128 in
+       ``u_noise_capture``. The plan names the copies and places each beside its macro's port registers. They join
+       the nearest lane chain, as every new flop does.
+     - run eco-synth-3; the chain lengths stay open with E-4
+   * - E-8
+     - ``lane_noise_reset`` measured one cycle less than ``lane_noise_wide`` with the same windows, and the plan did
+       not say why, nor whether ``M`` = 0 keeps the frozen count after such a reset.
+     - minor
+     - The cycle lies in frozen logic before the passes: after the resets the peak search ends 18,781 cycles after the
+       last sample, against 18,782. The frozen lane and the ECO lane with ``M`` = 0 both give 24,438 on the same
+       inputs with the field at 0, so ``M`` = 0 keeps the frozen count. The plan says both.
+     - ``lane_noise_reset`` checking 25,528, PASS (run N8); the comparison with ``M`` = 0 was a probe on both lanes,
+       not a bench case
+   * - E-9
+     - Only an invalid user 0 was said to mark nothing. With user 0 valid (peak 0, 4 and 12 taps) and user 1 not
+       valid (63 and 63, search peak 1,024), marks that followed user 1's fields in user 0's words would take points
+       1,020 to 1,036 off the floor, giving ``C`` = 2,014 instead of 2,031.
+     - minor
+     - The plan states that only valid users mark, for user 1 as for user 0. The unit already marked only valid
+       users. The model tests this case, and ``lane_noise_wide`` has a symbol with it, whose ``M`` (174) changes
+       the kept taps if user 1's fields mark.
+     - model tests; ECO lane bench ``lane_noise_wide``, PASS (run N8). An RTL copy that lets user 1 mark while not
+       valid fails that symbol.
+   * - E-10
+     - "Scan" counted four registered selects of the power unit's input in the peak search, a change to frozen
+       logic that "Implementation" did not list.
+     - minor
+     - The rewritten patch has no select there. The peak search only brings out its registered powers and their
+       valid bit as ports, which the plan lists among the signals that the unit reads.
+     - the patch's change to ``peak_search.sv`` (two ports, two assignments); ``make eco-equiv``, EQUIVALENT (run
+       E10)
+   * - E-11
+     - The end of the passes had no register on the engine sequence's side, and the plan gave no distance from the
+       reserve to the sequencer. ``M`` and the two valid bits were missing from the list of registered reads.
+     - note
+     - The end signal leaves a register of the unit, and the sequence's state register lies 9 um east of the
+       reserved area in the frozen layout, within its height, so the wire needs no second register. The plan lists
+       ``M`` and the valid bits, which the unit registers with the other fields.
+     - frozen layout R19; sign-off timing of the ECO lane, in the layout ECO (not yet run)
+   * - E-12
+     - The plan's cycle budget totals about 24,750 for the frozen symbol, and adding the ECO's count passes 25,830,
+       while the margin rested on the measured 24,439 without saying that it holds in every case.
+     - note
+     - The budget has a row for the passes (``4 L + 74``, at most 1,090), and the plan states that the frozen lane
+       measures 24,439 in every frozen lane case (one less after the resets of ``lane_noise_reset``), on which the
+       ECO's margin rests.
+     - ECO lane bench, four frozen cases checking 24,439, PASS (run N8)

@@ -202,7 +202,8 @@ The floor is the mean power of the profile points outside the windows of the val
 threshold is kept.
 The exact rule is given in the design plan ("Noise threshold ECO"). The field takes effect per slot like the rest of
 the word. A commit carries it to the lanes, and a DMRS symbol uses the value of the table that was active at its own
-symbol start. With ``M`` not 0 a DMRS response leaves later, by at most 830 cycles for the widest windows.
+symbol start. With ``M`` not 0 a DMRS response leaves later, by exactly ``4 L + 74`` cycles, with ``L`` the sum of
+``pre + post + 1`` over the valid users, which is 1,090 cycles for the widest windows.
 
 Commits
 ~~~~~~~

@@ -229,8 +229,13 @@ Cycle budget
      - about 20
    * - Total, last sample to first response beat (``dmrs_cycles``)
      - about 24,750
+   * - Noise threshold passes of the ECO lane with ``M`` not 0 (see "Noise threshold ECO")
+     - ``4 L + 74``, at most 1,090
 
-The specification's bound on ``dmrs_cycles`` is 25,830. A data symbol takes the 12,288-cycle transform and its
+The specification's bound on ``dmrs_cycles`` is 25,830. The frozen lane measures 24,439 in every frozen lane case of
+the bench (run S6), and one cycle less after the resets of the ECO case ``lane_noise_reset``. The ECO lane adds at
+most 1,090 to that (25,529). Added to the budget's estimate of about 24,750 the ECO would pass the bound by 10
+cycles, so the ECO's margin rests on the measured count. A data symbol takes the 12,288-cycle transform and its
 readout. At the top the compressor takes two REs a cycle, so 273 PRBs in all eight lanes take 13,104 cycles, and
 26,208 when two users share every PRB of a data symbol. A data symbol's longest path is then 12,288 + 26,208 = 38,496
 cycles and a DMRS symbol's about 24,750 + 13,104 = 37,854, both inside the 39,456-cycle symbol period. A DMRS response readout uses only the pilot store, so it can overlap the next symbol's
@@ -475,21 +480,30 @@ Implementation
 The new logic is the unit ``noise_gate``, placed in the reserved area east of the window unit beside the pilot store.
 It has its own squarers and window marks and takes the pilot store's first port between the peak search and the back
 transform, when nothing else uses that store. The peak search, its squarers, the window unit and the butterflies are
-left as frozen. The change reaches frozen logic only at these points:
+left as frozen. Synthesis builds the unit in 843 um2 of cells (run eco-synth-3), 78% of the reserved area before its
+flops become scan flops, so the reserve is fuller than the lane's 54%. The change reaches frozen logic only at these
+points:
 
 * the field in ``lane_cfg`` and in the staging, half and pilot-store copies of the symbol;
 * the engine sequence, which starts the passes after the peak search and waits for their end before the back
   transform;
-* the pilot store's first port, whose address, enables and write data the unit takes during the passes;
-* the registered powers and peaks of the peak search and the registered window fields of the pilot-store copy, which
-  the unit reads and does not change.
+* the pilot store's first port, whose address, enables and write data the unit takes for each macro during the
+  passes, and whose read data it takes through a register;
+* the registered powers, their valid bit and the peaks of the peak search, and the registered window fields, valid
+  bits and ``M`` of the pilot-store copy, which the unit reads and does not change.
 
 Every wire between the reserved area and frozen logic that is longer than about 30 um runs from a register to a
 register with no logic between. The unit registers what it reads from frozen logic before any of its own logic, and
 its requests to the pilot store pass through a register stage that the layout places beside the store's port
-registers, one copy for each macro's strip. The west macro's port registers sit in the strip between the two macros,
-which is open wide only at its north end, so that register-to-register wire runs about 140 um around the east macro.
-At the platform's average signal wire RC (32.3 ohm and 0.173 fF per um) it adds about 55 ps (estimate).
+registers, one copy for each macro's strip (``u_noise_port_west`` for the west macro, bank 0, and
+``u_noise_port_east`` for the east one). The store's bank routing gives each macro the request of its own copy in
+place of both ports, so no wire runs from one strip's copy to the other macro. The west macro's port registers sit in
+the strip between the two macros, which is open wide only at its north end, so that register-to-register wire runs
+about 140 um around the east macro. At the platform's average signal wire RC (32.3 ohm and 0.173 fF per um) it adds
+about 55 ps (estimate). A word read for the unit returns on the first read port, where ``u_noise_capture`` takes it
+at the store's output and an input register of the unit carries it on. The end of the passes leaves a register of
+the unit for the engine sequence, whose state register the frozen layout places 9 um east of the reserved area
+(x = 114 um, y = 45 um, within the area's height), so that wire is short and needs no register on its far side.
 
 1. Total. On the inverse transform's last write-back the unit takes the peak search's four registered powers of each
    profile word and adds them into a 43-bit sum of all 2,048 points. The sum is cleared when the inverse transform
@@ -499,13 +513,15 @@ At the platform's average signal wire RC (32.3 ohm and 0.173 fF per um) it adds 
    ``r + 1024`` and ``r + 1536`` of one residue ``r = n mod 512``, so a window of ``pre + post + 1`` points is that
    many consecutive residues. The unit marks the window points of each word from the peaks and window fields it
    registered at the start, squares two points a cycle, and subtracts the powers of the window points from the total
-   and counts them. When user 0 is valid, a residue of user 1 that also lies in user 0's window residues is read but
-   not counted, so each point counts once. When user 0 is not valid its fields and search peak mark nothing, and every
-   residue of user 1 is counted. The total less the window powers is ``S``.
+   and counts them. Only valid users' fields and search peaks mark window points. When user 0 is valid, a residue of
+   user 1 that also lies in user 0's window residues is read but not counted, so each point counts once. When user 0
+   is not valid its fields and search peak mark nothing, and every residue of user 1 is counted. When user 1 is not
+   valid its fields and search peak mark nothing in the words read for user 0. The total less the window powers is
+   ``S``.
 3. Threshold. ``M S`` is formed in eight shift-and-add steps and divided by ``16 C`` in 37 steps of restoring division.
    The quotient is raised by one when the remainder is not 0, which gives ``T``.
 4. Gate pass. The unit reads the same words again, one every second cycle, squares them as in the floor pass and
-   writes each back at an odd number of cycles after its read, with every point whose power is below ``T`` set to
+   writes each back 11 cycles after its read, with every point whose power is below ``T`` set to
    zero. A zeroed point outside ``W`` is zeroed by the window anyway. The residues skipped in the floor pass (user 1's
    residues in user 0's window residues, when user 0 is valid) are read but not written.
 5. The back transform then runs with the frozen window.
@@ -513,11 +529,17 @@ At the platform's average signal wire RC (32.3 ohm and 0.173 fF per um) it adds 
 Each pilot-store macro has a single port, so the distance from a read to its write-back must be odd. Reads come every
 second cycle, so a write an odd number of cycles after its read falls between two reads. At an even distance it would
 fall in the cycle of a later read, and nearly always in the same macro (at eight cycles, the write of residue ``r``
-meets the read of ``r + 4`` in 250 of the 254 words of the widest windows). An assertion at the pilot store's inputs
-fails when a macro gets more than one access in a cycle.
+meets the read of ``r + 4`` in 250 of the 254 words of the widest windows). The distance counts every register on
+the way. A read leaves the unit's request register and passes the copy in the strip, the store's port and read
+registers and ``u_noise_capture``, and reaches the unit's input register six cycles later. The squarers and the
+compare with ``T`` take four more cycles, and the write-back leaves the request register in the next one, 11 cycles
+after the read. Reads and writes take the same path to the macro. An assertion at the pilot store's inputs fails
+when a macro gets more than one access in a cycle, and one in the unit when a read and a write-back would leave in
+the same cycle.
 
-A reset during either pass ends it, and the symbol is lost like any other symbol in flight at a reset. The total and
-the counts start afresh with the next inverse transform, so nothing of the cut symbol reaches the next one.
+A reset during either pass ends it, and the symbol is lost like any other symbol in flight at a reset. The total
+starts afresh with the next inverse transform and the count with the next floor pass, so nothing of the cut symbol
+reaches the next one.
 
 Because the lane word reaches every lane over ``cfg_data`` (all 32 bits), the change needs no new pin and no change at
 the top. We saw this in a simulation of the frozen top that writes a distinct value into bits 31 to 24 of each of
@@ -530,11 +552,23 @@ Cycles
 With ``M = 0`` the DMRS symbol takes exactly the frozen lane's cycles. Otherwise, with ``L`` the sum of
 ``pre + post + 1`` over the valid users, the floor pass and the gate pass take ``2 L`` cycles each, because the unit
 squares two points a cycle. The pipeline drains, the product, the division, the hand-overs and the registers at the
-crossings add a fixed number of cycles, so a DMRS symbol takes ``4 L`` and that number longer. The budget counts 68
-for it, which gives 24,439 + 4 x 254 + 68 = 25,523 cycles for the widest windows, 307 inside the specification's
-bound of 25,830. Words of user 1 that are skipped still take their cycles.
+crossings add a fixed number of cycles, so a DMRS symbol takes ``4 L`` and that number longer. Counted from the end
+of the peak search, the passes take ``4 L + 75`` cycles:
 
-.. list-table:: ``dmrs_cycles`` on the ECO lane bench (sign-off run N5)
+* 4 to hand the start to the unit and send the first read, and ``2 L - 2`` for the floor pass's other reads;
+* 13 from its last read to the product, 10 until the word's last powers and 3 to take them off the total and change
+  state;
+* 47 for the product, the division and the rounding;
+* 2 to start the gate pass, and ``2 L - 2`` for its other reads;
+* 11 from its last read to its last write-back, and 2 to hand the end back to the engine sequence.
+
+The back transform starts only in an even cycle of the lane's read and write phase, which takes one of these cycles
+back, so a DMRS symbol takes ``4 L + 74`` cycles longer. When the floor pass's last word is skipped the passes take
+one cycle less, and the phase then costs nothing, so the figure stays. The bench measures 74 (run N8), which gives
+24,439 + 4 x 254 + 74 = 25,529 cycles for the widest windows, 301 inside the specification's bound of 25,830. Words of
+user 1 that are skipped still take their cycles.
+
+.. list-table:: ``dmrs_cycles`` on the ECO lane bench (sign-off run N8)
    :header-rows: 1
 
    * - Windows of two valid users
@@ -547,28 +581,33 @@ bound of 25,830. Words of user 1 that are skipped still take their cycles.
      - 24,439
    * - 16 before and 24 after the peak (``lane_noise_threshold``)
      - 82
-     - 314
-     - 24,753
+     - 402
+     - 24,841
    * - 63 before and 63 after, the widest (``lane_noise_wide``)
      - 254
-     - 830
-     - 25,269
-   * - the widest, on the symbol after a reset in the floor pass (``lane_noise_reset``)
+     - 1,090
+     - 25,529
+   * - the widest, on the symbol after resets in the floor pass and in the gate pass (``lane_noise_reset``)
      - 254
-     - 830
-     - 25,268
+     - 1,090
+     - 25,528
 
-The bench measures ``lane_noise_reset`` one cycle shorter than the count gives. The widest windows stay 561 cycles inside the specification's bound of 25,830, and a DMRS symbol's longest path at the
-top becomes 25,269 + 13,104 = 38,373 cycles, inside the 39,456-cycle symbol period. By the same count the test cases'
-usual windows of 4 and 12 taps (``L = 34``) add 170 cycles, 24,609 in all, which is the specification's figure of
-about 24,600. The widest windows exceed that figure by 2.7%.
+The bench measures ``lane_noise_reset`` one cycle shorter than the count gives. The difference lies in frozen logic
+before the passes: after the resets the peak search ends 18,781 cycles after the symbol's last sample, against
+18,782 in ``lane_noise_wide``. The frozen lane, and the ECO lane with ``M = 0``, give 24,438 on the same inputs with
+the field at 0 from the first reset on, so ``M = 0`` keeps the frozen cycles there too.
+The widest windows stay 301 cycles inside the specification's bound of 25,830, and a DMRS symbol's longest path at the
+top becomes 25,529 + 13,104 = 38,633 cycles, inside the 39,456-cycle symbol period. By the same count the test cases'
+usual windows of 4 and 12 taps (``L = 34``) add 210 cycles, 24,649 in all, near the specification's figure of about
+24,600. The widest windows exceed that figure by 3.8%. Each of these runs checks its figure, and every frozen case
+that the ECO bench runs with ready always high checks 24,439.
 
 Scan
 ~~~~
 
-The ECO adds 730 registers (run eco-synth-2): 675 in ``noise_gate``, the next and active field in ``lane_cfg``, eight
-bits in each of the four symbol copies, ``gate_start``, and the registered selects of the gate pass (two copies) and
-of the power unit's input (four copies in the peak search). Every one of them is a scan flop. The layout ECO swaps them
+The ECO adds 1,798 registers (run eco-synth-3): 1,345 in ``noise_gate``, 138 in each of the two request copies beside
+the pilot macros, 128 in ``u_noise_capture``, the next and active field in ``lane_cfg``, eight bits in each of the four
+symbol copies, and ``gate_start``. Every one of them is a scan flop. The layout ECO swaps them
 and stitches each into the lane chain that runs nearest to it, so ``scan_in[7:0]`` and ``scan_out[7:0]`` stay where
 they are and no pin is added. Chains keep one clock and never end on a synchronizer. The chains of the ECO lane are
 longer than the frozen ones, and so are chains 0 to 15 of the top, which thread the lanes. The scan shift simulation
