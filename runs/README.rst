@@ -726,6 +726,69 @@ rows time ideal clocks. A dash means the stage did not produce that figure.
      - --
      - --
      - --
+   * - eco-synth-3
+     - f4eccfc
+     - ECO lane
+     - synthesis of the local patch; ``noise_gate`` alone 5,570 cells, 1,345 registers, 843.0 um2, 78% of the
+       reserved area
+     - -327.4 (estimate, frozen arithmetic); ECO logic +105.0 with no wire load
+     - -63,314
+     - --
+     - --
+     - --
+     - 6,875 (15,450)
+   * - N7
+     - f4eccfc
+     - ECO lane
+     - sign-off lock, design, bench, coverage and mutants; PASS, ``bench_dmrs_cycles`` 25,529, 28 of 30 and 16 of
+       20, one ECO survivor
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+   * - N8
+     - 6c628b8
+     - ECO lane
+     - as N7 with the cases that catch that survivor and E-9; PASS, ``bench_dmrs_cycles`` 25,529, 28 of 30 and 16
+       of 20
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+   * - N9
+     - 6c628b8
+     - top with ECO lanes
+     - sign-off design and bench; PASS, ``bench_symbol_cycles`` 38,440
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+   * - E10
+     - f4eccfc
+     - ECO lane
+     - ``make eco-equiv``, synthesized lane against the patched RTL; EQUIVALENT in 58 s on 4 threads
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+   * - E11
+     - f4eccfc with a fault
+     - ECO lane
+     - E10's proof with the request copies' enables swapped; no verdict at the 900 s budget, exit 2
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
 
 Records
 -------
@@ -763,3 +826,4 @@ Records
 * ``eco-layout-2.rst``: the layout ECO with registered selects on R19, its scan enable, select places, clock leaves and
   repair, runs L3 to L7 and their sign-off.
 * ``signoff-4.rst``: the clean-checkout sign-off of R19, runs C4, C5 and F4.
+* ``eco-rtl-3.rst``: the ECO patch rewritten as a local change, runs eco-synth-3, N7 to N9, E10 and E11.
