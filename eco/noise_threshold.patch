@@ -1,6 +1,6 @@
 diff -ruN a/rtl/lane/fhgw_lane.sv b/rtl/lane/fhgw_lane.sv
---- a/rtl/lane/fhgw_lane.sv	2026-12-21 18:10:34.202707494 +0000
-+++ b/rtl/lane/fhgw_lane.sv	2026-12-21 18:17:15.987891133 +0000
+--- a/rtl/lane/fhgw_lane.sv
++++ b/rtl/lane/fhgw_lane.sv
 @@ -112,6 +112,7 @@
      logic [11:0] active_scale_fft;
      logic [21:0] active_scale_cir;
@@ -80,7 +80,24 @@ diff -ruN a/rtl/lane/fhgw_lane.sv b/rtl/lane/fhgw_lane.sv
                      end
                  end
                  JOB_DIT_WAIT: begin
-@@ -598,8 +616,10 @@
+@@ -502,12 +520,13 @@
+         if (!reset_n) begin
+             pilot_context <= '0;
+         end else begin
+-            pilot_context <= job_context[$bits(symbol_context_t)-2:0];
++            pilot_context <= {job_context.threshold, job_context[$bits(symbol_context_t)-10:0]};
+         end
+     end
+ 
+-    // Pilot sections are never rotated, so the copy leaves out rotate, the record's top bit.
+-    assign pilot_symbol = {1'b0, pilot_context};
++    // Pilot sections are never rotated, so the copy leaves out rotate. The threshold sits on top of the record,
++    // so every other bit keeps its place and only the threshold's registers are new.
++    assign pilot_symbol = {pilot_context[$bits(symbol_context_t)-2 -: 8], 1'b0, pilot_context[$bits(symbol_context_t)-10:0]};
+ 
+     // ENGINE
+     logic         engine_read;
+@@ -598,8 +617,10 @@
      );
  
      // PEAK SEARCH AND WINDOW
@@ -93,7 +110,7 @@ diff -ruN a/rtl/lane/fhgw_lane.sv b/rtl/lane/fhgw_lane.sv
  
      peak_search u_peak (
          .clk           (clk),
-@@ -609,7 +629,9 @@
+@@ -609,7 +630,9 @@
          .profile_word  (profile_word),
          .profile_data  (profile_data),
          .busy          (peak_busy),
@@ -104,7 +121,7 @@ diff -ruN a/rtl/lane/fhgw_lane.sv b/rtl/lane/fhgw_lane.sv
      );
  
      assign window_pre[0]  = pilot_symbol.user0.pre;
-@@ -775,6 +797,71 @@
+@@ -775,6 +798,71 @@
          .write_data    (data_write_data)
      );
  
@@ -176,7 +193,7 @@ diff -ruN a/rtl/lane/fhgw_lane.sv b/rtl/lane/fhgw_lane.sv
      // PILOT STORE
      logic [1:0]   pilot_read_enable;
      logic [8:0]   pilot_read_address [2];
-@@ -804,15 +891,52 @@
+@@ -804,15 +892,52 @@
          end
      end
  
@@ -237,7 +254,7 @@ diff -ruN a/rtl/lane/fhgw_lane.sv b/rtl/lane/fhgw_lane.sv
      );
  
      assign engine_read_data[0] = engine_on_pilot ? pilot_read_data[0] : data_read_data[0];
-@@ -842,15 +966,28 @@
+@@ -842,15 +967,28 @@
          twiddle_write_data[1]    = table_write_data;
      end
  
@@ -275,8 +292,8 @@ diff -ruN a/rtl/lane/fhgw_lane.sv b/rtl/lane/fhgw_lane.sv
  
  endmodule
 diff -ruN a/rtl/lane/lane_cfg.sv b/rtl/lane/lane_cfg.sv
---- a/rtl/lane/lane_cfg.sv	2026-12-21 18:10:34.202774819 +0000
-+++ b/rtl/lane/lane_cfg.sv	2026-12-21 18:17:15.987351875 +0000
+--- a/rtl/lane/lane_cfg.sv
++++ b/rtl/lane/lane_cfg.sv
 @@ -20,6 +20,7 @@
      output logic [11:0] active_scale_fft,
      output logic [21:0] active_scale_cir,
@@ -324,8 +341,8 @@ diff -ruN a/rtl/lane/lane_cfg.sv b/rtl/lane/lane_cfg.sv
      end
  
 diff -ruN a/rtl/lane/lane_ingest.sv b/rtl/lane/lane_ingest.sv
---- a/rtl/lane/lane_ingest.sv	2026-12-21 18:10:34.202815105 +0000
-+++ b/rtl/lane/lane_ingest.sv	2026-12-21 18:17:15.987404330 +0000
+--- a/rtl/lane/lane_ingest.sv
++++ b/rtl/lane/lane_ingest.sv
 @@ -23,6 +23,7 @@
      input  logic [11:0]     active_scale_fft,
      input  logic [21:0]     active_scale_cir,
@@ -343,19 +360,19 @@ diff -ruN a/rtl/lane/lane_ingest.sv b/rtl/lane/lane_ingest.sv
      end
  
 diff -ruN a/rtl/lane/lane_types.sv b/rtl/lane/lane_types.sv
---- a/rtl/lane/lane_types.sv	2026-12-21 18:10:34.202914741 +0000
-+++ b/rtl/lane/lane_types.sv	2026-12-21 18:17:15.987461117 +0000
-@@ -14,6 +14,7 @@
+--- a/rtl/lane/lane_types.sv
++++ b/rtl/lane/lane_types.sv
+@@ -13,6 +13,7 @@
+ 
      // Everything that a symbol carries from its start to its last beat.
      typedef struct packed {
-         logic        rotate;
 +        logic [7:0]  threshold;
+         logic        rotate;
          logic [21:0] scale_cir;
          logic [11:0] scale_fft;
-         user_t       user1;
 diff -ruN a/rtl/lane/noise_capture.sv b/rtl/lane/noise_capture.sv
---- a/rtl/lane/noise_capture.sv	1970-01-01 00:00:00.000000000 +0000
-+++ b/rtl/lane/noise_capture.sv	2026-12-21 18:17:15.987587671 +0000
+--- a/rtl/lane/noise_capture.sv
++++ b/rtl/lane/noise_capture.sv
 @@ -0,0 +1,12 @@
 +// Register at the pilot store's first read port that takes the words read for the noise unit.
 +module noise_capture (
@@ -370,8 +387,8 @@ diff -ruN a/rtl/lane/noise_capture.sv b/rtl/lane/noise_capture.sv
 +
 +endmodule
 diff -ruN a/rtl/lane/noise_gate.sv b/rtl/lane/noise_gate.sv
---- a/rtl/lane/noise_gate.sv	1970-01-01 00:00:00.000000000 +0000
-+++ b/rtl/lane/noise_gate.sv	2026-12-21 18:18:32.740041843 +0000
+--- a/rtl/lane/noise_gate.sv
++++ b/rtl/lane/noise_gate.sv
 @@ -0,0 +1,471 @@
 +// Noise floor outside both windows and zeroing of the taps below its threshold, on the pilot store.
 +module noise_gate (
@@ -845,8 +862,8 @@ diff -ruN a/rtl/lane/noise_gate.sv b/rtl/lane/noise_gate.sv
 +
 +endmodule
 diff -ruN a/rtl/lane/noise_port.sv b/rtl/lane/noise_port.sv
---- a/rtl/lane/noise_port.sv	1970-01-01 00:00:00.000000000 +0000
-+++ b/rtl/lane/noise_port.sv	2026-12-21 18:17:15.988043747 +0000
+--- a/rtl/lane/noise_port.sv
++++ b/rtl/lane/noise_port.sv
 @@ -0,0 +1,34 @@
 +// Request register of the noise unit beside the port registers of one pilot-store macro.
 +module noise_port (
@@ -883,8 +900,8 @@ diff -ruN a/rtl/lane/noise_port.sv b/rtl/lane/noise_port.sv
 +
 +endmodule
 diff -ruN a/rtl/lane/peak_search.sv b/rtl/lane/peak_search.sv
---- a/rtl/lane/peak_search.sv	2026-12-21 18:10:34.202956543 +0000
-+++ b/rtl/lane/peak_search.sv	2026-12-21 18:17:15.988092456 +0000
+--- a/rtl/lane/peak_search.sv
++++ b/rtl/lane/peak_search.sv
 @@ -11,7 +11,11 @@
  
      // Peaks
@@ -907,8 +924,8 @@ diff -ruN a/rtl/lane/peak_search.sv b/rtl/lane/peak_search.sv
 +
  endmodule
 diff -ruN a/rtl/lane/two_bank_store.sv b/rtl/lane/two_bank_store.sv
---- a/rtl/lane/two_bank_store.sv	2026-12-21 18:10:34.203289240 +0000
-+++ b/rtl/lane/two_bank_store.sv	2026-12-21 18:17:15.987635117 +0000
+--- a/rtl/lane/two_bank_store.sv
++++ b/rtl/lane/two_bank_store.sv
 @@ -13,7 +13,13 @@
      // Write ports
      input  logic [1:0]       write_enable,
@@ -959,8 +976,8 @@ diff -ruN a/rtl/lane/two_bank_store.sv b/rtl/lane/two_bank_store.sv
  
      always_comb begin
 diff -ruN a/tb/lane/fhgw_lane_tb.sv b/tb/lane/fhgw_lane_tb.sv
---- a/tb/lane/fhgw_lane_tb.sv	2026-12-21 18:10:34.204755895 +0000
-+++ b/tb/lane/fhgw_lane_tb.sv	2026-12-21 18:17:15.989754666 +0000
+--- a/tb/lane/fhgw_lane_tb.sv
++++ b/tb/lane/fhgw_lane_tb.sv
 @@ -89,6 +89,7 @@
    int    drain_cycles;
    int    seed;
