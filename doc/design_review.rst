@@ -310,7 +310,7 @@ widths and the 37 division steps hold. For valid users the floor pass counts eac
 windows overlap, wrap or share every pilot-store word.
 
 That was the first plan's schedule. In the second review the widest windows gave 24,439 + 4 x 254 + 68 = 25,523
-cycles by the changed plan's budget (25,529 measured in run N8), reads in even cycles and write-backs in odd ones never
+cycles by the changed plan's budget (25,529 measured in run N10), reads in even cycles and write-backs in odd ones never
 gave a macro two accesses, a register-to-register path over the 140 um wire needed about 300 of the 904 ps at SS,
 and the widths of ``S``, ``M S`` and ``T`` held. The review's estimate of the unit's area, 470 to 560 um2 with 675
 flops, did not hold: synthesis gives 843 um2 with 1,345 flops (run eco-synth-3), 78% of the reserved area, because
@@ -352,7 +352,7 @@ the crossing registers and the words held for the write-back are about twice the
        write falls between two reads. The rewritten patch writes back 11 cycles after the read. An assertion beside
        the pilot store fails a run when a macro gets more than one access in a cycle, and one in the unit when a read
        and a write-back would leave in the same cycle.
-     - every ECO lane and ECO top bench run with the assertions, PASS (runs N3, N4, N8 and N9). In the rewritten patch
+     - every ECO lane and ECO top bench run with the assertions, PASS (runs N3, N4 and N8 to N11). In the rewritten patch
        a copy with the write-back at 12 cycles fails the unit's assertion, and one whose back transform does not
        wait for the passes fails the store's, both on ``lane_noise_wide``.
    * - E-3
@@ -396,7 +396,7 @@ the crossing registers and the words held for the write-back are about twice the
      - One schedule: the passes take ``4 L + 75`` cycles up to the back transform, derived item by item in "Cycles",
        and the lane's phase takes one back, so a DMRS symbol takes ``4 L + 74`` longer (measured). The table and the
        figures after it, and the interface's bound, follow it.
-     - ECO lane bench, each noise case checking its exact ``dmrs_cycles`` (24,841, 25,529 and 25,528), PASS (run N8)
+     - ECO lane bench, each noise case checking its exact ``dmrs_cycles`` (24,841, 25,529 and 25,528), PASS (run N10)
    * - E-7
      - The 730 new registers of run eco-synth-2 cannot hold the crossing stages: the two request copies (276), the
        registered inputs (310) and the total and product (94) already pass 675 in ``noise_gate``.
@@ -413,7 +413,7 @@ the crossing registers and the words held for the write-back are about twice the
      - The cycle lies in frozen logic before the passes: after the resets the peak search ends 18,781 cycles after the
        last sample, against 18,782. The frozen lane and the ECO lane with ``M`` = 0 both give 24,438 on the same
        inputs with the field at 0, so ``M`` = 0 keeps the frozen count. The plan says both.
-     - ``lane_noise_reset`` checking 25,528, PASS (run N8); the comparison with ``M`` = 0 was a probe on both lanes,
+     - ``lane_noise_reset`` checking 25,528, PASS (run N10); the comparison with ``M`` = 0 was a probe on both lanes,
        not a bench case
    * - E-9
      - Only an invalid user 0 was said to mark nothing. With user 0 valid (peak 0, 4 and 12 taps) and user 1 not
@@ -423,7 +423,7 @@ the crossing registers and the words held for the write-back are about twice the
      - The plan states that only valid users mark, for user 1 as for user 0. The unit already marked only valid
        users. The model tests this case, and ``lane_noise_wide`` has a symbol with it, whose ``M`` (174) changes
        the kept taps if user 1's fields mark.
-     - model tests; ECO lane bench ``lane_noise_wide``, PASS (run N8). An RTL copy that lets user 1 mark while not
+     - model tests; ECO lane bench ``lane_noise_wide``, PASS (run N10). An RTL copy that lets user 1 mark while not
        valid fails that symbol.
    * - E-10
      - "Scan" counted four registered selects of the power unit's input in the peak search, a change to frozen
@@ -432,7 +432,7 @@ the crossing registers and the words held for the write-back are about twice the
      - The rewritten patch has no select there. The peak search only brings out its registered powers and their
        valid bit as ports, which the plan lists among the signals that the unit reads.
      - the patch's change to ``peak_search.sv`` (two ports, two assignments); ``make eco-equiv``, EQUIVALENT (run
-       E10)
+       E10 and E12)
    * - E-11
      - The end of the passes had no register on the engine sequence's side, and the plan gave no distance from the
        reserve to the sequencer. ``M`` and the two valid bits were missing from the list of registered reads.
@@ -448,4 +448,4 @@ the crossing registers and the words held for the write-back are about twice the
      - The budget has a row for the passes (``4 L + 74``, at most 1,090), and the plan states that the frozen lane
        measures 24,439 in every frozen lane case (one less after the resets of ``lane_noise_reset``), on which the
        ECO's margin rests.
-     - ECO lane bench, four frozen cases checking 24,439, PASS (run N8)
+     - ECO lane bench, four frozen cases checking 24,439, PASS (run N10)

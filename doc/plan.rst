@@ -564,11 +564,11 @@ of the peak search, the passes take ``4 L + 75`` cycles:
 
 The back transform starts only in an even cycle of the lane's read and write phase, which takes one of these cycles
 back, so a DMRS symbol takes ``4 L + 74`` cycles longer. When the floor pass's last word is skipped the passes take
-one cycle less, and the phase then costs nothing, so the figure stays. The bench measures 74 (run N8), which gives
+one cycle less, and the phase then costs nothing, so the figure stays. The bench measures 74 (run N10), which gives
 24,439 + 4 x 254 + 74 = 25,529 cycles for the widest windows, 301 inside the specification's bound of 25,830. Words of
 user 1 that are skipped still take their cycles.
 
-.. list-table:: ``dmrs_cycles`` on the ECO lane bench (sign-off run N8)
+.. list-table:: ``dmrs_cycles`` on the ECO lane bench (sign-off run N10)
    :header-rows: 1
 
    * - Windows of two valid users

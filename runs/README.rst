@@ -727,16 +727,16 @@ rows time ideal clocks. A dash means the stage did not produce that figure.
      - --
      - --
    * - eco-synth-3
-     - f4eccfc
+     - 3db16d2 (first at f4eccfc)
      - ECO lane
      - synthesis of the local patch; ``noise_gate`` alone 5,570 cells, 1,345 registers, 843.0 um2, 78% of the
-       reserved area
-     - -327.4 (estimate, frozen arithmetic); ECO logic +105.0 with no wire load
-     - -63,314
+       reserved area; 284 frozen endpoints change
+     - -196.8 (estimate, frozen readout); ECO logic +99.4 with no wire load
+     - -48,038
      - --
      - --
      - --
-     - 6,875 (15,450)
+     - 6,853 (15,450)
    * - N7
      - f4eccfc
      - ECO lane
@@ -789,6 +789,37 @@ rows time ideal clocks. A dash means the stage did not produce that figure.
      - --
      - --
      - --
+   * - N10
+     - 3db16d2
+     - ECO lane
+     - N8 repeated with the threshold field on top of the symbol record; PASS, ``bench_dmrs_cycles`` 25,529, 28 of 30
+       and 16 of 20
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+   * - N11
+     - 3db16d2
+     - top with ECO lanes
+     - sign-off design and bench; PASS, ``bench_symbol_cycles`` 38,440
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+   * - E12
+     - 3db16d2
+     - ECO lane
+     - ``make eco-equiv`` on eco-synth-3's final netlist; EQUIVALENT in 54 s on 4 threads
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
 
 Records
 -------
@@ -826,4 +857,4 @@ Records
 * ``eco-layout-2.rst``: the layout ECO with registered selects on R19, its scan enable, select places, clock leaves and
   repair, runs L3 to L7 and their sign-off.
 * ``signoff-4.rst``: the clean-checkout sign-off of R19, runs C4, C5 and F4.
-* ``eco-rtl-3.rst``: the ECO patch rewritten as a local change, runs eco-synth-3, N7 to N9, E10 and E11.
+* ``eco-rtl-3.rst``: the ECO patch rewritten as a local change, runs eco-synth-3, N7 to N11 and E10 to E12.

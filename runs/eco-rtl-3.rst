@@ -5,7 +5,7 @@ The layout ECO of the previous patch (runs L3 to L7) missed setup by 57.9 ps at 
 words into the peak search's squarers through a multiplexer (``measure_select``) and borrowed the window unit's mask
 (``mask_word``), so the fan-in cone of every square register changed. The netlist edit copied 5,514 gates and removed
 3,270 frozen cells, and the layout ECO disturbed the whole lane. The plan now keeps the change local, and we rewrote
-``eco/noise_threshold.patch`` to it (f4eccfc).
+``eco/noise_threshold.patch`` to it (f4eccfc, with the field moved in 3db16d2).
 
 Change
 ------
@@ -28,12 +28,17 @@ Change
   window (see "Mutants").
 * ``make eco-equiv`` proves the synthesized lane equal to the patched RTL, and CI runs it after the lane's function
   checks.
+* The threshold field now sits on top of the symbol record (3db16d2). In f4eccfc it sat below ``rotate``, which
+  moved ``rotate`` and so changed the cones of the rotator's and the readout's twiddle requests as well. The
+  pilot-store copy takes the threshold and the bits below ``rotate``, so every frozen bit of the four copies keeps its
+  place.
 
 Synthesis
 ---------
 
-Run eco-synth-3 is ``make eco-synth THREADS=4`` and ``make eco-synth-unit`` at f4eccfc. Its netlist is the one that
-the layout ECO takes (``build/eco/lane/synth.v``).
+Run eco-synth-3 is ``make eco-synth THREADS=4`` and ``make eco-synth-unit`` at 3db16d2. Its netlist is the one that
+the layout ECO takes (``build/eco/lane/synth.v``). The same run at f4eccfc gave 49,792 cells with the same 9,487
+registers, and was handed to the layout first.
 
 .. list-table::
    :header-rows: 1
@@ -41,15 +46,15 @@ the layout ECO takes (``build/eco/lane/synth.v``).
    * - Figure
      - Frozen lane
      - eco-synth-2 (7de1e2e)
-     - eco-synth-3 (f4eccfc)
+     - eco-synth-3 (3db16d2)
    * - lane cells, registers
      - 42,561, 7,689
      - 46,975, 8,419
-     - 49,792, 9,487
+     - 49,513, 9,487
    * - lane area (um2)
      - 21,233.2
      - 21,810.5
-     - 22,325.0
+     - 22,303.3
    * - registers added
      - --
      - 730
@@ -67,12 +72,25 @@ every register::
     u_noise_port_east.data[5]  kept  u_noise_port_east.data[5]$_DFF_P_  QN  inverted
     u_noise_port_west.data[5]  kept  u_noise_port_west.data[5]$_DFF_P_  QN  inverted
 
-The lane's worst path at synthesis is in a frozen butterfly (-327.4 ps by ideal clocks and wires by fan-out). Its
-estimate of the layout meets the clock with 9 ps to spare. The static timer on the lane netlist, with ideal clocks
-and no wire load, puts the worst ECO endpoint at +105.0 ps (``u_noise.pair_power[1][30]``), the paths from the copies
-into the store's port registers at +358.3 ps and ``read_bank[0][0]`` at +335.4 ps, against -70.7 ps in the frozen
-butterflies. The unit alone misses by 60.5 ps at its squares by fan-out wires and meets by 5 ps by the estimate of the
-layout.
+The lane's worst path at synthesis is in the frozen readout (-196.8 ps by ideal clocks and wires by fan-out, into
+``u_out.u_descriptors``; -327.4 ps in a butterfly at f4eccfc). Its estimate of the layout meets the clock with 15 ps
+to spare. The static timer on the lane netlist, with ideal clocks and no wire load, puts the worst ECO endpoint at
++99.4 ps (``u_noise.square_real[0][26]``), the paths from the copies into the store's port registers at +298.5 ps,
+the worst path into those registers at +108.8 ps (from the engine) and ``read_bank[0][0]`` at +298.0 ps, against
++9.3 ps in the frozen readout. The unit alone misses by 60.5 ps at its squares by fan-out wires and meets by 5 ps by
+the estimate of the layout.
+
+The netlist edit of the layout ECO (``eco/eco_cones.py`` against the frozen routed lane of layout R19) finds only the
+touch points of the plan among the frozen endpoints that change, and removes no frozen register::
+
+    registers, clock gates and memories: 7715 frozen, 9513 new, 1798 added, 0 removed
+    endpoints: 11146, 284 of the frozen ones changed
+    copied gates: 5525, new nets: 7712, new flops: 1798
+
+The 284 are the engine sequence's ``job`` (4), ``token_push``, ``token_pilot`` and ``engine_on_pilot``, and the pilot
+store's port registers (``address_q`` 16, ``enable_q`` 2, ``write_q`` 2, ``write_data_q`` 256). Most of the copied
+gates are the new unit's own 4,225 cells. At f4eccfc, with the field below ``rotate``, 290 changed, among them
+``u_rotate.rotate_q`` and three port registers of the twiddle store, and 5,596 gates were copied.
 
 We first wrote each square as the peak search does, in halves of eight bits, which gave 948.5 um2 and 6,561 cells.
 Squaring the 16-bit parts directly and loading the write data register in every cycle took it to 843.0 um2. The unit
@@ -85,24 +103,24 @@ Function checks
 
 Run N7 is ``signoff run signoff/fhgw_lane_eco.toml --only lock,design,bench,coverage,mutants -j 4`` at f4eccfc, and
 run N8 the same at 6c628b8 with the cases of this record. Run N9 is ``--only design,bench`` on
-``signoff/fhgw_top_eco.toml`` at 6c628b8. Each gave SIGNOFF PARTIAL with every check that ran passing. The lock check
-had nothing to compare in the work tree (N/A)::
+``signoff/fhgw_top_eco.toml`` at 6c628b8. Runs N10 and N11 repeat N8 and N9 at 3db16d2, with the field on top. Each
+gave SIGNOFF PARTIAL with every check that ran passing. The lock check had nothing to compare in the work tree (N/A)::
 
-    N8  PASS  design       14 of 14 items passed, 23 s
-    N8  PASS  coverage     3 of 3 items passed, 88 s
-    N8  PASS  bench        15 of 15 items passed, 90 s
-    N8  PASS  mutants      2 of 2 items passed, 694 s
-    N8  figures: bench_dmrs_cycles=25529
-    N9  PASS  design       14 of 14 items passed, 11 s
-    N9  PASS  bench        9 of 9 items passed, 62 s
-    N9  figures: bench_symbol_cycles=38440
+    N10  PASS  design       14 of 14 items passed, 21 s
+    N10  PASS  bench        15 of 15 items passed, 74 s
+    N10  PASS  coverage     3 of 3 items passed, 81 s
+    N10  PASS  mutants      2 of 2 items passed, 631 s
+    N10  figures: bench_dmrs_cycles=25529
+    N11  PASS  design       14 of 14 items passed, 9 s
+    N11  PASS  bench        9 of 9 items passed, 57 s
+    N11  figures: bench_symbol_cycles=38440
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Run N5
-     - Run N8
+     - Runs N8 and N10
    * - ``lane_noise_threshold``, ``lane_noise_wide``, ``lane_noise_reset`` (``dmrs_cycles``)
      - 24,753, 25,269, 25,268
      - 24,841, 25,529, 25,528
@@ -117,7 +135,7 @@ had nothing to compare in the work tree (N/A)::
      - 28 of 30, 16 of 20
    * - the bench's runs together
      - --
-     - 15.9 s of the 40 s budget
+     - 15.9 s and 15.5 s of the 40 s budget
 
 Every uncovered line and branch is in frozen logic. The top bench with ECO lanes took 48 s, over its 40 s budget, as
 the frozen top bench did in run C5 (66 s).
@@ -126,20 +144,21 @@ Mutants
 -------
 
 Eight of the 50 mutants fall in the change (``noise_gate``, both port modules, the capture register and the store's
-bank routing), and N8 catches all of them. In N7 one survived: ``u_noise.post_q[4]`` stuck at 1, which lengthens a
-window of fewer than 16 taps after its peak by 16 taps in the unit's marks. It moved the floor too little to change a
-tap in any case, and a window of 4 and 12 taps keeps its echoes inside. ``lane_noise_threshold``'s slot 7 table now
+bank routing), and N8 and N10 catch all of them. In N7 one survived: ``u_noise.post_q[4]`` stuck at 1, which lengthens
+a window of fewer than 16 taps after its peak by 16 taps in the unit's marks. It moved the floor too little to change
+a tap in any case, and a window of 4 and 12 taps keeps its echoes inside. ``lane_noise_threshold``'s slot 7 table now
 has windows of 4 and 3 taps, so the echoes lie outside, and the generator picks the multiple (139) at which a window
 16 taps longer on either user changes the kept taps. Copies of the RTL with that bit stuck for user 0 and for user 1
-each fail the case in its slot 7 response (``ERROR cycle 120560: section 1 beat 0``), and N8 catches the mutant
-there.
+each fail the case in its slot 7 response (``ERROR cycle 120560: section 1 beat 0``), and N8 catches the mutant there.
 
-The six survivors are frozen lane mutants, the same as in N5 (``butterfly.sv:131``, ``store_pair.sv:87``,
-``fft_engine.sv:168`` twice, ``addr_gen.sv:102`` and ``dmrs_corr.sv:299``), for which the record "Commit timing runs,
-shorter top cases and surviving lane mutants" gives the reason why none changes an output.
+The six survivors of N8 and N10 are frozen lane mutants, the same as in N5 (``butterfly.sv:131``,
+``store_pair.sv:87``, ``fft_engine.sv:168`` twice, ``addr_gen.sv:102`` and ``dmrs_corr.sv:299``), for which the record
+"Commit timing runs, shorter top cases and surviving lane mutants" gives the reason why none changes an output.
 
 Checks seen to fail
 -------------------
+
+These copies were made of the RTL of f4eccfc.
 
 * A copy with the write-back 12 cycles after the read fails the unit's assertion in ``lane_noise_wide``
   (``%Error: noise_gate.sv:412: Assertion failed in fhgw_lane_tb.dut.u_noise``).
@@ -151,9 +170,9 @@ Checks seen to fail
 Equivalence
 -----------
 
-``make eco-equiv`` proves the synthesized lane of f4eccfc equal to the patched RTL from ``rst_n``, with ``scan_en`` at
-0, the reference's x values as don't-care and the synthesis stages as hints. Run E10 took 58 s on 4 threads (and
-2.9 minutes on one)::
+``make eco-equiv`` proves the synthesized lane equal to the patched RTL from ``rst_n``, with ``scan_en`` at 0, the
+reference's x values as don't-care and the synthesis stages as hints. Run E10 on the netlist of f4eccfc took 58 s on
+4 threads (and 2.9 minutes on one), and run E12 on that of 3db16d2 took 54 s::
 
     Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace, with registers free
 
@@ -170,7 +189,14 @@ Not run
 * The layout ECO and every layout and timing check of the ECO lane. The routed slack, the crossings' wire delays and
   whether the unit fits its reserved area stay open.
 * Gate-level simulation of the ECO lane, and the scan shift simulation with the new flops.
-* The mutants of the ECO lane with another draw. Only 8 of the 50 fall in the change.
+* The mutants of one draw only count for the bars. A probe with another draw (``--seed 2``, at 3db16d2) caught 25 of
+  30 over all modules, below the bar of 26, and 20 of 20 in control logic. Six of its mutants fall in the change
+  and five of them are caught. The sixth, ``two_bank_store.sv:82`` (``u_noise_port_west.write`` stuck at 0 in
+  ``~bank_request_write``), lets a write-back of the west macro set port 0's read bank. The read data of that cycle
+  is taken by nothing (the unit takes it only after its own reads, and the readout and the engine do not use the
+  store during the passes), so no test can show it. Its other four survivors are frozen logic (``sync_fifo.sv:43``,
+  ``lane_cfg.sv:95``, ``lane_out.sv:143`` and ``fft_engine.sv:126``), among them ``next_scale_fft[1]`` stuck at 1,
+  which every case sets.
 * The ``dmrs_cycles`` check in the lane bench was added with this patch by the RTL's author, and the bench still takes
   only the largest latency of a run.
 * The figure of 24,438 with ``M`` = 0 after ``lane_noise_reset``'s resets comes from a probe case on both lanes that
