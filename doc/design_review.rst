@@ -432,7 +432,7 @@ the crossing registers and the words held for the write-back are about twice the
      - The rewritten patch has no select there. The peak search only brings out its registered powers and their
        valid bit as ports, which the plan lists among the signals that the unit reads.
      - the patch's change to ``peak_search.sv`` (two ports, two assignments); ``make eco-equiv``, EQUIVALENT (run
-       E10 and E12)
+       E13 and E15)
    * - E-11
      - The end of the passes had no register on the engine sequence's side, and the plan gave no distance from the
        reserve to the sequencer. ``M`` and the two valid bits were missing from the list of registered reads.

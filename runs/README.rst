@@ -769,7 +769,7 @@ rows time ideal clocks. A dash means the stage did not produce that figure.
      - --
      - --
      - --
-   * - E10
+   * - E13
      - f4eccfc
      - ECO lane
      - ``make eco-equiv``, synthesized lane against the patched RTL; EQUIVALENT in 58 s on 4 threads
@@ -779,10 +779,10 @@ rows time ideal clocks. A dash means the stage did not produce that figure.
      - --
      - --
      - --
-   * - E11
+   * - E14
      - f4eccfc with a fault
      - ECO lane
-     - E10's proof with the request copies' enables swapped; no verdict at the 900 s budget, exit 2
+     - E13's proof with the request copies' enables swapped; no verdict at the 900 s budget, exit 2
      - --
      - --
      - --
@@ -810,7 +810,7 @@ rows time ideal clocks. A dash means the stage did not produce that figure.
      - --
      - --
      - --
-   * - E12
+   * - E15
      - 3db16d2
      - ECO lane
      - ``make eco-equiv`` on eco-synth-3's final netlist; EQUIVALENT in 54 s on 4 threads
@@ -857,4 +857,4 @@ Records
 * ``eco-layout-2.rst``: the layout ECO with registered selects on R19, its scan enable, select places, clock leaves and
   repair, runs L3 to L7 and their sign-off.
 * ``signoff-4.rst``: the clean-checkout sign-off of R19, runs C4, C5 and F4.
-* ``eco-rtl-3.rst``: the ECO patch rewritten as a local change, runs eco-synth-3, N7 to N11 and E10 to E12.
+* ``eco-rtl-3.rst``: the ECO patch rewritten as a local change, runs eco-synth-3, N7 to N11 and E13 to E15.

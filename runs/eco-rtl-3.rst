@@ -67,10 +67,7 @@ registers, and was handed to the layout first.
 The 1,798 registers are 1,345 in ``u_noise``, 138 in each request copy (enable, write, 8 address and 128 data bits),
 128 in ``u_noise_capture``, the next and active field in ``lane_cfg``, eight bits in each of the four symbol copies
 and ``gate_start``. Synthesis keeps both copies, whose address and data registers are equal, because the script keeps
-every register::
-
-    u_noise_port_east.data[5]  kept  u_noise_port_east.data[5]$_DFF_P_  QN  inverted
-    u_noise_port_west.data[5]  kept  u_noise_port_west.data[5]$_DFF_P_  QN  inverted
+every register: the register record lists all 138 registers of each copy as kept.
 
 The lane's worst path at synthesis is in the frozen readout (-196.8 ps by ideal clocks and wires by fan-out, into
 ``u_out.u_descriptors``; -327.4 ps in a butterfly at f4eccfc). Its estimate of the layout meets the clock with 15 ps
@@ -171,17 +168,14 @@ Equivalence
 -----------
 
 ``make eco-equiv`` proves the synthesized lane equal to the patched RTL from ``rst_n``, with ``scan_en`` at 0, the
-reference's x values as don't-care and the synthesis stages as hints. Run E10 on the netlist of f4eccfc took 58 s on
-4 threads (and 2.9 minutes on one), and run E12 on that of 3db16d2 took 54 s::
+reference's x values as don't-care and the synthesis stages as hints. Run E13 on the netlist of f4eccfc took 58 s on
+4 threads (and 2.9 minutes on one), and run E15 on that of 3db16d2 took 54 s. Both proved the netlist equivalent,
+with the registers matched freely rather than paired one to one. From a clean clone at c20649f the CI step (patch,
+synthesis and proof) took 1.2 minutes on 4 threads and wrote the same netlist, byte for byte.
 
-    Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace, with registers free
-
-Run E11 swapped the enable inputs of the two request copies in a copy of the netlist. It ended without a verdict when
-its 900 s budget ran out (exit 2), which the target takes as a failure::
-
-    Verdict: INCONCLUSIVE (exit 2): budget-exhausted the search for a relation used up its share at 873 s
-
-A faulty netlist therefore costs CI the whole budget (600 s) of the step.
+Run E14 swapped the enable inputs of the two request copies in a copy of the netlist. The checker found no relation
+between the registers before its 900 s budget ran out and ended without a verdict (exit 2), which the target takes as
+a failure. A faulty netlist therefore costs CI the whole budget (600 s) of the step.
 
 Not run
 -------
