@@ -35,26 +35,24 @@ diff -ruN a/rtl/lane/fhgw_lane.sv b/rtl/lane/fhgw_lane.sv
      } job_state_t;
  
      job_state_t      job;
-@@ -356,6 +360,9 @@
+@@ -356,6 +360,8 @@
      logic            corr_prepare;
      logic            peak_clear;
      logic            peak_busy;
 +    logic            gate_start;
 +    logic            gate_done;
-+    logic [1:0]      gate_job;  // job is JOB_GATE, one copy for the pilot store and one for the window
      logic            grant_request;
      logic            grant;
      logic            pass_active;
-@@ -384,6 +391,8 @@
+@@ -384,6 +390,7 @@
              corr_start     <= 1'b0;
              corr_prepare   <= 1'b0;
              peak_clear     <= 1'b0;
 +            gate_start     <= 1'b0;
-+            gate_job       <= '0;
              delay_update   <= 1'b0;
              pilot_busy     <= 1'b0;
              token_push     <= 1'b0;
-@@ -395,6 +404,7 @@
+@@ -395,6 +402,7 @@
              corr_start   <= 1'b0;
              corr_prepare <= 1'b0;
              peak_clear   <= 1'b0;
@@ -62,7 +60,7 @@ diff -ruN a/rtl/lane/fhgw_lane.sv b/rtl/lane/fhgw_lane.sv
              delay_update <= 1'b0;
              token_push   <= 1'b0;
              if (release_valid && release_pilot) begin
-@@ -460,8 +470,20 @@
+@@ -460,8 +468,18 @@
                  end
                  JOB_PEAK: begin
                      if (!peak_busy) begin
@@ -70,7 +68,6 @@ diff -ruN a/rtl/lane/fhgw_lane.sv b/rtl/lane/fhgw_lane.sv
                          delay_update <= 1'b1;
 +                        if (pilot_symbol.threshold != 8'd0) begin
 +                            job        <= JOB_GATE;
-+                            gate_job   <= '1;
 +                            gate_start <= 1'b1;
 +                        end else begin
 +                            job <= JOB_DIT_WAIT;
@@ -79,129 +76,124 @@ diff -ruN a/rtl/lane/fhgw_lane.sv b/rtl/lane/fhgw_lane.sv
 +                end
 +                JOB_GATE: begin
 +                    if (gate_done) begin
-+                        job      <= JOB_DIT_WAIT;
-+                        gate_job <= '0;
++                        job <= JOB_DIT_WAIT;
                      end
                  end
                  JOB_DIT_WAIT: begin
-@@ -598,18 +620,26 @@
+@@ -502,12 +520,13 @@
+         if (!reset_n) begin
+             pilot_context <= '0;
+         end else begin
+-            pilot_context <= job_context[$bits(symbol_context_t)-2:0];
++            pilot_context <= {job_context.threshold, job_context[$bits(symbol_context_t)-10:0]};
+         end
+     end
+ 
+-    // Pilot sections are never rotated, so the copy leaves out rotate, the record's top bit.
+-    assign pilot_symbol = {1'b0, pilot_context};
++    // Pilot sections are never rotated, so the copy leaves out rotate. The threshold sits on top of the record,
++    // so every other bit keeps its place and only the threshold's registers are new.
++    assign pilot_symbol = {pilot_context[$bits(symbol_context_t)-2 -: 8], 1'b0, pilot_context[$bits(symbol_context_t)-10:0]};
+ 
+     // ENGINE
+     logic         engine_read;
+@@ -598,8 +617,10 @@
      );
  
      // PEAK SEARCH AND WINDOW
 -    logic [5:0] window_pre [2];
 -    logic [5:0] window_post [2];
-+    logic [5:0]   window_pre [2];
-+    logic [5:0]   window_post [2];
-+    logic         measure_next;
-+    logic [127:0] measure_data;
-+    logic         power_valid;
-+    logic [31:0]  point_power [4];
++    logic [5:0]  window_pre [2];
++    logic [5:0]  window_post [2];
++    logic        power_valid;
++    logic [31:0] point_power [4];
  
      peak_search u_peak (
--        .clk           (clk),
--        .rst_n         (reset_n),
--        .clear         (peak_clear),
--        .profile_valid (profile_valid),
--        .profile_word  (profile_word),
--        .profile_data  (profile_data),
--        .busy          (peak_busy),
+         .clk           (clk),
+@@ -609,7 +630,9 @@
+         .profile_word  (profile_word),
+         .profile_data  (profile_data),
+         .busy          (peak_busy),
 -        .peak          (peak)
-+        .clk            (clk),
-+        .rst_n          (reset_n),
-+        .clear          (peak_clear),
-+        .profile_valid  (profile_valid),
-+        .profile_word   (profile_word),
-+        .profile_data   (profile_data),
-+        .measure_next   (measure_next),
-+        .measure_data   (measure_data),
-+        .busy           (peak_busy),
-+        .peak           (peak),
-+        .power_valid    (power_valid),
-+        .point_power    (point_power)
++        .peak          (peak),
++        .power_valid   (power_valid),
++        .point_power   (point_power)
      );
  
      assign window_pre[0]  = pilot_symbol.user0.pre;
-@@ -617,6 +647,13 @@
-     assign window_post[0] = pilot_symbol.user0.post;
-     assign window_post[1] = pilot_symbol.user1.post;
- 
-+    // The noise passes borrow the window's mask of the first word of a pair.
-+    logic [9:0] mask_word [2];
-+    logic [9:0] gate_word;
-+
-+    assign mask_word[0] = gate_job[1] ? gate_word : window_word[0];
-+    assign mask_word[1] = window_word[1];
-+
-     cir_window u_window (
-         .clk        (clk),
-         .rst_n      (reset_n),
-@@ -624,10 +661,43 @@
-         .peak       (peak),
-         .pre        (window_pre),
-         .post       (window_post),
--        .word       (window_word),
-+        .word       (mask_word),
-         .keep       (window_keep)
+@@ -775,6 +798,71 @@
+         .write_data    (data_write_data)
      );
  
 +    // NOISE THRESHOLD
-+    logic         gate_read;
-+    logic [8:0]   gate_read_address;
-+    logic         gate_write;
-+    logic [8:0]   gate_write_address;
-+    logic [127:0] gate_write_data;
-+    logic [127:0] pilot_read_data [2];
++    // The unit sits in the reserved area. Its requests reach each pilot macro through a register beside that
++    // macro's port registers, and its read data leaves the store's first read port through a register.
++    logic         noise_request_write;
++    logic [1:0]   noise_request_enable;
++    logic [7:0]   noise_request_address;
++    logic [127:0] noise_request_data;
++    logic [1:0]   noise_bank_enable;
++    logic [1:0]   noise_bank_write;
++    logic [7:0]   noise_bank_address [2];
++    logic [127:0] noise_bank_data [2];
++    logic [127:0] noise_read_data;
 +
 +    noise_gate u_noise (
-+        .clk            (clk),
-+        .rst_n          (reset_n),
-+        .clear          (peak_clear),
-+        .power_valid    (power_valid),
-+        .power          (point_power),
-+        .start          (gate_start),
-+        .multiple       (pilot_symbol.threshold),
-+        .user_valid     ({pilot_symbol.user1.valid, pilot_symbol.user0.valid}),
-+        .peak           (peak),
-+        .pre            (window_pre),
-+        .post           (window_post),
-+        .done           (gate_done),
-+        .read_enable    (gate_read),
-+        .read_address   (gate_read_address),
-+        .read_data      (pilot_read_data[0]),
-+        .write_enable   (gate_write),
-+        .write_address  (gate_write_address),
-+        .write_data     (gate_write_data),
-+        .window_word    (gate_word),
-+        .window_keep    (window_keep[3:0]),
-+        .measure_next   (measure_next),
-+        .measure_data   (measure_data)
++        .clk             (clk),
++        .rst_n           (reset_n),
++        .clear           (peak_clear),
++        .power_valid     (power_valid),
++        .power           (point_power),
++        .start           (gate_start),
++        .multiple        (pilot_symbol.threshold),
++        .user_valid      ({pilot_symbol.user1.valid, pilot_symbol.user0.valid}),
++        .peak            (peak),
++        .pre             (window_pre),
++        .post            (window_post),
++        .done            (gate_done),
++        .request_enable  (noise_request_enable),
++        .request_write   (noise_request_write),
++        .request_address (noise_request_address),
++        .request_data    (noise_request_data),
++        .read_data       (noise_read_data)
 +    );
 +
-     // READOUT
-     logic         out_read;
-     logic         out_read_half;
-@@ -650,7 +720,6 @@
-     logic         beat_valid;
-     logic [63:0]  beat_data;
-     logic [2:0]   beat_tag;
--    logic [127:0] pilot_read_data [2];
- 
-     lane_out u_out (
-         .clk                  (clk),
-@@ -801,9 +870,41 @@
-             pilot_write_address[1] = corr_write_address;
-             pilot_write_data[0]    = corr_write_data;
-             pilot_write_data[1]    = corr_write_data;
++    noise_port u_noise_port_west (
++        .clk        (clk),
++        .rst_n      (reset_n),
++        .enable_in  (noise_request_enable[0]),
++        .write_in   (noise_request_write),
++        .address_in (noise_request_address),
++        .data_in    (noise_request_data),
++        .enable     (noise_bank_enable[0]),
++        .write      (noise_bank_write[0]),
++        .address    (noise_bank_address[0]),
++        .data       (noise_bank_data[0])
++    );
 +
-+            // The gate pass takes port 0 alone. Port 1 keeps the readout's and the correlation's address and
-+            // data, which its low enables leave unused.
-+            if (gate_job[0]) begin
-+                pilot_read_enable[0]   = gate_read;
-+                pilot_read_address[0]  = gate_read_address;
-+                pilot_write_enable[0]  = gate_write;
-+                pilot_write_address[0] = gate_write_address;
-+                pilot_write_data[0]    = gate_write_data;
-+            end
++    noise_port u_noise_port_east (
++        .clk        (clk),
++        .rst_n      (reset_n),
++        .enable_in  (noise_request_enable[1]),
++        .write_in   (noise_request_write),
++        .address_in (noise_request_address),
++        .data_in    (noise_request_data),
++        .enable     (noise_bank_enable[1]),
++        .write      (noise_bank_write[1]),
++        .address    (noise_bank_address[1]),
++        .data       (noise_bank_data[1])
++    );
++
++    noise_capture u_noise_capture (
++        .clk       (clk),
++        .read_data (pilot_read_data[0]),
++        .captured  (noise_read_data)
++    );
++
+     // PILOT STORE
+     logic [1:0]   pilot_read_enable;
+     logic [8:0]   pilot_read_address [2];
+@@ -804,15 +892,52 @@
          end
      end
  
@@ -209,6 +201,7 @@ diff -ruN a/rtl/lane/fhgw_lane.sv b/rtl/lane/fhgw_lane.sv
 +    // routing without a trace, so it is caught here. Two reads of one word are one access.
 +    logic [1:0] pilot_read_bank;
 +    logic [1:0] pilot_write_bank;
++    logic [1:0] pilot_port_access;
 +    logic       pilot_collision;
 +
 +    assign pilot_read_bank[0]  = ^pilot_read_address[0];
@@ -216,20 +209,88 @@ diff -ruN a/rtl/lane/fhgw_lane.sv b/rtl/lane/fhgw_lane.sv
 +    assign pilot_write_bank[0] = ^pilot_write_address[0];
 +    assign pilot_write_bank[1] = ^pilot_write_address[1];
 +
++    always_comb begin
++        for (int bank = 0; bank < 2; bank++) begin
++            pilot_port_access[bank] = (pilot_read_enable[0] && pilot_read_bank[0] == bank[0])
++                                   || (pilot_read_enable[1] && pilot_read_bank[1] == bank[0])
++                                   || (pilot_write_enable[0] && pilot_write_bank[0] == bank[0])
++                                   || (pilot_write_enable[1] && pilot_write_bank[1] == bank[0]);
++        end
++    end
++
 +    assign pilot_collision = (pilot_read_enable[0] && pilot_read_enable[1] && pilot_read_bank[0] == pilot_read_bank[1]
 +                              && pilot_read_address[0] != pilot_read_address[1])
 +                          || (pilot_write_enable[0] && pilot_write_enable[1] && pilot_write_bank[0] == pilot_write_bank[1])
 +                          || (pilot_read_enable[0] && pilot_write_enable[0] && pilot_read_bank[0] == pilot_write_bank[0])
 +                          || (pilot_read_enable[0] && pilot_write_enable[1] && pilot_read_bank[0] == pilot_write_bank[1])
 +                          || (pilot_read_enable[1] && pilot_write_enable[0] && pilot_read_bank[1] == pilot_write_bank[0])
-+                          || (pilot_read_enable[1] && pilot_write_enable[1] && pilot_read_bank[1] == pilot_write_bank[1]);
++                          || (pilot_read_enable[1] && pilot_write_enable[1] && pilot_read_bank[1] == pilot_write_bank[1])
++                          || |(noise_bank_enable & pilot_port_access);
 +
 +    // Random power-up can show a clock edge at time zero, before the reset has acted.
 +    assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || $time == 0) !pilot_collision);
 +
      two_bank_store #(.WIDTH(128)) u_pilot_store (
-         .clk           (clk),
-         .rst_n         (reset_n),
+-        .clk           (clk),
+-        .rst_n         (reset_n),
+-        .read_enable   (pilot_read_enable),
+-        .read_address  (pilot_read_address),
+-        .read_data     (pilot_read_data),
+-        .write_enable  (pilot_write_enable),
+-        .write_address (pilot_write_address),
+-        .write_data    (pilot_write_data)
++        .clk                  (clk),
++        .rst_n                (reset_n),
++        .read_enable          (pilot_read_enable),
++        .read_address         (pilot_read_address),
++        .read_data            (pilot_read_data),
++        .write_enable         (pilot_write_enable),
++        .write_address        (pilot_write_address),
++        .write_data           (pilot_write_data),
++        .bank_request         (noise_bank_enable),
++        .bank_request_write   (noise_bank_write),
++        .bank_request_address (noise_bank_address),
++        .bank_request_data    (noise_bank_data)
+     );
+ 
+     assign engine_read_data[0] = engine_on_pilot ? pilot_read_data[0] : data_read_data[0];
+@@ -842,15 +967,28 @@
+         twiddle_write_data[1]    = table_write_data;
+     end
+ 
++    // The twiddle store takes no bank requests.
++    logic [7:0]  twiddle_bank_address [2];
++    logic [63:0] twiddle_bank_data [2];
++
++    assign twiddle_bank_address[0] = '0;
++    assign twiddle_bank_address[1] = '0;
++    assign twiddle_bank_data[0]    = '0;
++    assign twiddle_bank_data[1]    = '0;
++
+     two_bank_store #(.WIDTH(64)) u_twiddle_store (
+-        .clk           (clk),
+-        .rst_n         (reset_n),
+-        .read_enable   (twiddle_read_enable),
+-        .read_address  (twiddle_read_address),
+-        .read_data     (twiddle_read_data),
+-        .write_enable  (twiddle_write_enable),
+-        .write_address (twiddle_write_address),
+-        .write_data    (twiddle_write_data)
++        .clk                  (clk),
++        .rst_n                (reset_n),
++        .read_enable          (twiddle_read_enable),
++        .read_address         (twiddle_read_address),
++        .read_data            (twiddle_read_data),
++        .write_enable         (twiddle_write_enable),
++        .write_address        (twiddle_write_address),
++        .write_data           (twiddle_write_data),
++        .bank_request         (2'b00),
++        .bank_request_write   (2'b00),
++        .bank_request_address (twiddle_bank_address),
++        .bank_request_data    (twiddle_bank_data)
+     );
+ 
+ endmodule
 diff -ruN a/rtl/lane/lane_cfg.sv b/rtl/lane/lane_cfg.sv
 --- a/rtl/lane/lane_cfg.sv
 +++ b/rtl/lane/lane_cfg.sv
@@ -301,19 +362,35 @@ diff -ruN a/rtl/lane/lane_ingest.sv b/rtl/lane/lane_ingest.sv
 diff -ruN a/rtl/lane/lane_types.sv b/rtl/lane/lane_types.sv
 --- a/rtl/lane/lane_types.sv
 +++ b/rtl/lane/lane_types.sv
-@@ -14,6 +14,7 @@
+@@ -13,6 +13,7 @@
+ 
      // Everything that a symbol carries from its start to its last beat.
      typedef struct packed {
-         logic        rotate;
 +        logic [7:0]  threshold;
+         logic        rotate;
          logic [21:0] scale_cir;
          logic [11:0] scale_fft;
-         user_t       user1;
+diff -ruN a/rtl/lane/noise_capture.sv b/rtl/lane/noise_capture.sv
+--- a/rtl/lane/noise_capture.sv
++++ b/rtl/lane/noise_capture.sv
+@@ -0,0 +1,12 @@
++// Register at the pilot store's first read port that takes the words read for the noise unit.
++module noise_capture (
++    input  logic         clk,
++    input  logic [127:0] read_data,
++    output logic [127:0] captured
++);
++
++    always_ff @(posedge clk) begin
++        captured <= read_data;
++    end
++
++endmodule
 diff -ruN a/rtl/lane/noise_gate.sv b/rtl/lane/noise_gate.sv
 --- a/rtl/lane/noise_gate.sv
 +++ b/rtl/lane/noise_gate.sv
-@@ -0,0 +1,389 @@
-+// Noise floor outside both windows and zeroing of the window taps below its threshold, on the pilot store.
+@@ -0,0 +1,471 @@
++// Noise floor outside both windows and zeroing of the taps below its threshold, on the pilot store.
 +module noise_gate (
 +    input  logic         clk,
 +    input  logic         rst_n,
@@ -332,27 +409,34 @@ diff -ruN a/rtl/lane/noise_gate.sv b/rtl/lane/noise_gate.sv
 +    input  logic [5:0]   post [2],
 +    output logic         done,
 +
-+    // Pilot store, first port
-+    output logic         read_enable,
-+    output logic [8:0]   read_address,
-+    input  logic [127:0] read_data,
-+    output logic         write_enable,
-+    output logic [8:0]   write_address,
-+    output logic [127:0] write_data,
++    // Pilot store requests, with one enable for each macro
++    output logic [1:0]   request_enable,
++    output logic         request_write,
++    output logic [7:0]   request_address,
++    output logic [127:0] request_data,
 +
-+    // Window marks of the word requested three cycles earlier
-+    output logic [9:0]   window_word,
-+    input  logic [3:0]   window_keep,
-+
-+    // Words lent to the peak search's power unit, which takes them in the cycle after measure_next
-+    output logic         measure_next,
-+    output logic [127:0] measure_data
++    // Words read, from the register at the store's first read port
++    input  logic [127:0] read_data
 +);
 +
-+    // Read request to the powers of its word, and to its write-back. The gate pass reads every second cycle on
-+    // single-port macros, so the write-back distance must stay odd to land between two reads.
-+    localparam int POWER_DELAY = 6;
-+    localparam int WRITE_DELAY = 7;
++    // A word requested in flight stage 0 reaches read_q at stage ARRIVE, through the port and capture registers
++    // outside the unit, and the powers of its points leave the squarers at stages LAST - 1 and LAST. Its
++    // write-back is in the request registers one stage after LAST, eleven cycles after its read. Reads leave
++    // every second cycle for single-port macros, so that distance must stay odd.
++    localparam int ARRIVE = 6;
++    localparam int LAST   = ARRIVE + 4;
++
++    function automatic logic [8:0] reverse9(input logic [8:0] value);
++        for (int bit_index = 0; bit_index < 9; bit_index++) begin
++            reverse9[bit_index] = value[8-bit_index];
++        end
++    endfunction
++
++    function automatic logic [10:0] reverse11(input logic [10:0] value);
++        for (int bit_index = 0; bit_index < 11; bit_index++) begin
++            reverse11[bit_index] = value[10-bit_index];
++        end
++    endfunction
 +
 +    typedef enum logic [2:0] {
 +        IDLE,
@@ -364,186 +448,257 @@ diff -ruN a/rtl/lane/noise_gate.sv b/rtl/lane/noise_gate.sv
 +    } gate_state_t;
 +
 +    gate_state_t state;
-+    gate_state_t next_state;
-+    logic [5:0]  step;
-+    logic [7:0]  multiplier;
++
++    // INPUT REGISTERS
++    // Every signal from the lane is registered here before any logic of the unit reads it.
++    logic         clear_q;
++    logic         power_valid_q;
++    logic [31:0]  power_q [4];
++    logic         start_q;
++    logic [7:0]   multiple_q;
++    logic [1:0]   user_valid_q;
++    logic [10:0]  peak_q [2];
++    logic [5:0]   pre_q [2];
++    logic [5:0]   post_q [2];
++    logic [127:0] read_q;
++
++    always_ff @(posedge clk) begin
++        if (!rst_n) begin
++            clear_q       <= 1'b0;
++            power_valid_q <= 1'b0;
++            start_q       <= 1'b0;
++        end else begin
++            clear_q       <= clear;
++            power_valid_q <= power_valid;
++            start_q       <= start;
++        end
++    end
++
++    always_ff @(posedge clk) begin
++        power_q      <= power;
++        multiple_q   <= multiple;
++        user_valid_q <= user_valid;
++        peak_q       <= peak;
++        pre_q        <= pre;
++        post_q       <= post;
++        read_q       <= read_data;
++    end
++
++    // WINDOWS
++    // A word holds the points r, r + 512, r + 1024 and r + 1536 of one residue r, so a window is a run of
++    // consecutive residues. Point n is in a window when (n - peak + pre) mod 2048 is at most pre + post.
 +    logic [1:0]  users;
 +    logic [8:0]  first_residue [2];
 +    logic [6:0]  width [2];
-+
-+    // SCAN
-+    // A word holds the points r, r + 512, r + 1024 and r + 1536 of one residue r, so a window is a run of
-+    // consecutive residues. User 1's residues inside user 0's run are read but neither counted nor written.
-+    logic        scanning;
-+    logic        scan_start;
-+    logic        slow;
-+    logic        wait_turn;
-+    logic        scan_user;
-+    logic [6:0]  scan_count;
-+    logic [8:0]  residue;
-+    logic        issue;
-+    logic        issue_skip;
-+    logic [8:0]  inside_first;
-+
-+    function automatic logic [8:0] reverse9(input logic [8:0] value);
-+        for (int bit_index = 0; bit_index < 9; bit_index++) begin
-+            reverse9[bit_index] = value[8-bit_index];
-+        end
-+    endfunction
-+
-+    assign issue        = scanning && !wait_turn;
-+    assign inside_first = residue - first_residue[0];
-+    assign issue_skip   = scan_user && users[0] && inside_first <= {2'd0, width[0]};
++    logic [10:0] offset [2];
 +
 +    always_ff @(posedge clk) begin
-+        if (start) begin
-+            users <= user_valid;
++        if (start_q) begin
++            users <= user_valid_q;
 +            for (int user = 0; user < 2; user++) begin
-+                first_residue[user] <= peak[user][8:0] - {3'd0, pre[user]};
-+                width[user]         <= {1'b0, pre[user]} + {1'b0, post[user]};
++                first_residue[user] <= peak_q[user][8:0] - {3'd0, pre_q[user]};
++                width[user]         <= {1'b0, pre_q[user]} + {1'b0, post_q[user]};
++                offset[user]        <= {5'd0, pre_q[user]} - peak_q[user];
++            end
++        end
++    end
++
++    // WALKS
++    // Both passes visit user 0's residues and then user 1's. Walk 0 issues the reads and walk 1 follows the
++    // words as they leave the squarers. User 1's residues inside user 0's run are read but neither counted
++    // nor written, so each point counts once.
++    logic       walk_start;
++    logic       walk_step [2];
++    logic       walk_active [2];
++    logic       walk_user [2];
++    logic [6:0] walk_count [2];
++    logic [8:0] walk_residue [2];
++    logic       issue;
++    logic       issued;
++    logic [8:0] issue_word;
++
++    logic       walk_last [2];
++    logic       walk_next_user [2];
++
++    always_comb begin
++        for (int walk = 0; walk < 2; walk++) begin
++            walk_last[walk]      = walk_count[walk] == width[walk_user[walk]];
++            walk_next_user[walk] = !walk_user[walk] && users[1];
++        end
++    end
++
++    always_ff @(posedge clk) begin
++        for (int walk = 0; walk < 2; walk++) begin
++            if (!rst_n) begin
++                walk_active[walk] <= 1'b0;
++            end else if (walk_start) begin
++                walk_active[walk] <= users != 2'b00;
++            end else if (walk_step[walk] && walk_last[walk] && !walk_next_user[walk]) begin
++                walk_active[walk] <= 1'b0;
 +            end
 +        end
 +    end
 +
 +    always_ff @(posedge clk) begin
-+        if (!rst_n) begin
-+            scanning   <= 1'b0;
-+            wait_turn  <= 1'b0;
-+            scan_user  <= 1'b0;
-+            scan_count <= '0;
-+            residue    <= '0;
-+        end else if (scan_start) begin
-+            scanning   <= 1'b1;
-+            wait_turn  <= 1'b0;
-+            scan_user  <= !users[0];
-+            scan_count <= '0;
-+            residue    <= users[0] ? first_residue[0] : first_residue[1];
-+        end else if (scanning) begin
-+            wait_turn <= slow && !wait_turn;
-+            if (issue) begin
-+                if (scan_count != width[scan_user]) begin
-+                    scan_count <= scan_count + 7'd1;
-+                    residue    <= residue + 9'd1;
-+                end else if (!scan_user && users[1]) begin
-+                    scan_user  <= 1'b1;
-+                    scan_count <= '0;
-+                    residue    <= first_residue[1];
-+                end else begin
-+                    scanning <= 1'b0;
++        for (int walk = 0; walk < 2; walk++) begin
++            if (walk_start) begin
++                walk_user[walk]    <= !users[0];
++                walk_count[walk]   <= '0;
++                walk_residue[walk] <= users[0] ? first_residue[0] : first_residue[1];
++            end else if (walk_step[walk]) begin
++                if (!walk_last[walk]) begin
++                    walk_count[walk]   <= walk_count[walk] + 7'd1;
++                    walk_residue[walk] <= walk_residue[walk] + 9'd1;
++                end else if (walk_next_user[walk]) begin
++                    walk_user[walk]    <= 1'b1;
++                    walk_count[walk]   <= '0;
++                    walk_residue[walk] <= first_residue[1];
 +                end
 +            end
 +        end
 +    end
 +
-+    // REQUESTS
-+    logic       request_valid [0:WRITE_DELAY];
-+    logic       request_skip [0:WRITE_DELAY];
-+    logic [8:0] request_word [0:WRITE_DELAY];
++    always_ff @(posedge clk) begin
++        if (!rst_n) begin
++            issued <= 1'b0;
++        end else begin
++            issued <= issue;
++        end
++    end
++
++    assign issue      = walk_active[0] && !issued;
++    assign issue_word = reverse9(walk_residue[0]);
++
++    // FLIGHT
++    logic [LAST:0] flight;
 +
 +    always_ff @(posedge clk) begin
 +        if (!rst_n) begin
-+            for (int stage = 0; stage <= WRITE_DELAY; stage++) begin
-+                request_valid[stage] <= 1'b0;
-+            end
++            flight <= '0;
 +        end else begin
-+            request_valid[0] <= issue;
-+            for (int stage = 1; stage <= WRITE_DELAY; stage++) begin
-+                request_valid[stage] <= request_valid[stage-1];
-+            end
++            flight <= {flight[LAST-1:0], issue};
 +        end
 +    end
 +
-+    always_ff @(posedge clk) begin
-+        request_skip[0] <= issue_skip;
-+        request_word[0] <= reverse9(residue);
-+        for (int stage = 1; stage <= WRITE_DELAY; stage++) begin
-+            request_skip[stage] <= request_skip[stage-1];
-+            request_word[stage] <= request_word[stage-1];
-+        end
-+    end
-+
-+    assign read_enable  = request_valid[0];
-+    assign read_address = request_word[0];
-+    assign window_word  = {1'b0, request_word[0]};
++    assign walk_step[0] = issue;
++    assign walk_step[1] = flight[LAST];
 +
 +    // WORDS
-+    // Read data and window marks arrive three cycles after the request. The floor pass zeroes the points
-+    // outside the windows as it takes a word, so their powers add nothing. The gate pass reads every other
-+    // cycle, so a word stays two cycles in each of its registers and is written back in an odd cycle, when
-+    // the store takes no read.
++    // The squarers take points 0 and 1 of a word in the cycle after it arrives and points 2 and 3 in the next.
++    // A word is held until its write-back leaves, which is after the next word has arrived.
 +    logic [127:0] word_q;
 +    logic [127:0] word_hold;
-+    logic [3:0]   keep_q [3];
++    logic [63:0]  pair_q;
 +
 +    always_ff @(posedge clk) begin
-+        if (request_valid[3]) begin
-+            for (int slot = 0; slot < 4; slot++) begin
-+                word_q[32*slot +: 32] <= (state == GATE || window_keep[slot]) ? read_data[32*slot +: 32] : 32'd0;
-+            end
++        if (flight[ARRIVE]) begin
++            word_q <= read_q;
 +        end
-+        if (request_valid[5]) begin
++        if (flight[ARRIVE+2]) begin
 +            word_hold <= word_q;
 +        end
-+        keep_q[0] <= window_keep;
-+        keep_q[1] <= keep_q[0];
-+        keep_q[2] <= keep_q[1];
++        pair_q <= flight[ARRIVE] ? read_q[63:0] : word_q[127:64];
 +    end
 +
-+    // The peak search registers its select from the next state, so no state decode reaches its multiplexers.
-+    assign measure_next = next_state == FLOOR || next_state == GATE;
-+    assign measure_data = word_q;
++    // SQUARES
++    logic signed [15:0] part_real [2];
++    logic signed [15:0] part_imag [2];
++    logic [30:0]        square_real [2];
++    logic [30:0]        square_imag [2];
++    logic [31:0]        pair_power [2];
 +
-+    // SUMS
-+    // One adder tree serves both sums: the write-back's powers are added into the total, and the window
-+    // powers of the floor pass are taken off it, which leaves the sum outside the windows.
-+    logic        counted;
-+    logic        sum_valid [2];
-+    logic        sum_inside [2];
-+    logic [32:0] pair_sum [2];
-+    logic [33:0] word_sum;
-+    logic [2:0]  word_count;
-+    logic [42:0] floor_sum;
-+    logic [8:0]  inside_count;
-+
-+    assign counted = state == FLOOR && request_valid[POWER_DELAY] && !request_skip[POWER_DELAY];
-+
-+    always_ff @(posedge clk) begin
-+        if (!rst_n) begin
-+            sum_valid[0] <= 1'b0;
-+            sum_valid[1] <= 1'b0;
-+        end else begin
-+            sum_valid[0] <= power_valid || counted;
-+            sum_valid[1] <= sum_valid[0];
++    always_comb begin
++        for (int slot = 0; slot < 2; slot++) begin
++            part_real[slot] = pair_q[32*slot +: 16];
++            part_imag[slot] = pair_q[32*slot+16 +: 16];
 +        end
 +    end
 +
 +    always_ff @(posedge clk) begin
-+        pair_sum[0]   <= {1'b0, power[0]} + {1'b0, power[1]};
-+        pair_sum[1]   <= {1'b0, power[2]} + {1'b0, power[3]};
-+        word_count    <= 3'(keep_q[2][0]) + 3'(keep_q[2][1]) + 3'(keep_q[2][2]) + 3'(keep_q[2][3]);
-+        sum_inside[0] <= counted;
-+        word_sum      <= {1'b0, pair_sum[0]} + {1'b0, pair_sum[1]};
-+        sum_inside[1] <= sum_inside[0];
++        for (int slot = 0; slot < 2; slot++) begin
++            square_real[slot] <= 31'(part_real[slot] * part_real[slot]);
++            square_imag[slot] <= 31'(part_imag[slot] * part_imag[slot]);
++            pair_power[slot]  <= {1'b0, square_real[slot]} + {1'b0, square_imag[slot]};
++        end
 +    end
++
++    // MARKS
++    // Walk 1 names the word whose powers leave the squarers: points 0 and 1 at stage LAST - 1 and points 2 and
++    // 3 at stage LAST.
++    logic [8:0] finish_word;
++    logic [3:0] mark;
++    logic [1:0] pair_mark;
++    logic       skip;
++
++    assign finish_word = reverse9(walk_residue[1]);
++    assign skip        = walk_user[1] && users[0] && 9'(walk_residue[1] - first_residue[0]) <= {2'd0, width[0]};
++    assign pair_mark   = flight[LAST] ? mark[3:2] : mark[1:0];
++
++    always_comb begin
++        for (int slot = 0; slot < 4; slot++) begin
++            logic [10:0] point;
++            logic [10:0] distance;
++            point = reverse11({finish_word, 2'(slot)});
++            mark[slot] = 1'b0;
++            for (int user = 0; user < 2; user++) begin
++                distance = point + offset[user];
++                if (users[user] && distance <= {4'd0, width[user]}) begin
++                    mark[slot] = 1'b1;
++                end
++            end
++        end
++    end
++
++    // SUMS
++    // floor_sum takes the total of every point on the inverse transform's write-back, and the floor pass takes
++    // the window points off it, which leaves the sum outside the windows.
++    logic        total_valid [2];
++    logic [32:0] total_pair [2];
++    logic [33:0] total_word;
++    logic        counted;
++    logic        inside_valid;
++    logic [32:0] inside_sum;
++    logic [11:0] outside_count;
++    logic [42:0] floor_sum;
++
++    assign counted = state == FLOOR && (flight[LAST-1] || flight[LAST]) && !skip;
 +
 +    always_ff @(posedge clk) begin
 +        if (!rst_n) begin
-+            floor_sum    <= '0;
-+            inside_count <= '0;
-+        end else if (clear) begin
-+            floor_sum    <= '0;
-+            inside_count <= '0;
++            total_valid[0] <= 1'b0;
++            total_valid[1] <= 1'b0;
++            inside_valid   <= 1'b0;
 +        end else begin
-+            if (sum_valid[1]) begin
-+                if (sum_inside[1]) begin
-+                    floor_sum <= floor_sum - {9'd0, word_sum};
-+                end else begin
-+                    floor_sum <= floor_sum + {9'd0, word_sum};
-+                end
-+            end
-+            if (sum_inside[0]) begin
-+                inside_count <= inside_count + {6'd0, word_count};
-+            end
++            total_valid[0] <= power_valid_q;
++            total_valid[1] <= total_valid[0];
++            inside_valid   <= counted;
++        end
++    end
++
++    always_ff @(posedge clk) begin
++        total_pair[0] <= {1'b0, power_q[0]} + {1'b0, power_q[1]};
++        total_pair[1] <= {1'b0, power_q[2]} + {1'b0, power_q[3]};
++        total_word    <= {1'b0, total_pair[0]} + {1'b0, total_pair[1]};
++        inside_sum    <= (pair_mark[0] ? {1'b0, pair_power[0]} : 33'd0) + (pair_mark[1] ? {1'b0, pair_power[1]} : 33'd0);
++    end
++
++    // The sum and the count start afresh with every inverse transform and every floor pass, so a symbol cut by a
++    // reset leaves nothing in them for the next one.
++    always_ff @(posedge clk) begin
++        if (start_q) begin
++            outside_count <= 12'd2048;
++        end else if (counted) begin
++            outside_count <= outside_count - 12'(pair_mark[0]) - 12'(pair_mark[1]);
++        end
++    end
++
++    always_ff @(posedge clk) begin
++        if (clear_q) begin
++            floor_sum <= '0;
++        end else if (total_valid[1]) begin
++            floor_sum <= floor_sum + {9'd0, total_word};
++        end else if (inside_valid) begin
++            floor_sum <= floor_sum - {10'd0, inside_sum};
 +        end
 +    end
 +
@@ -551,6 +706,8 @@ diff -ruN a/rtl/lane/noise_gate.sv b/rtl/lane/noise_gate.sv
 +    // T = ceil(M S / 16 C): the product by shift and add, then a restoring division by 16 C. The first 14
 +    // bits of the product are below 16 C, because C is at least 1,794, so 37 quotient bits are enough. The
 +    // quotient, rounded up, stays in the product's low bits as the threshold.
++    logic [5:0]  step;
++    logic [7:0]  multiplier;
 +    logic [50:0] product;
 +    logic [15:0] divisor;
 +    logic [15:0] remainder;
@@ -558,12 +715,13 @@ diff -ruN a/rtl/lane/noise_gate.sv b/rtl/lane/noise_gate.sv
 +    logic [37:0] threshold;
 +
 +    assign trial     = {remainder, product[36]};
++    assign divisor   = {outside_count, 4'd0};
 +    assign threshold = product[37:0];
 +
 +    always_ff @(posedge clk) begin
 +        case (state)
 +            IDLE: begin
-+                multiplier <= multiple;
++                multiplier <= multiple_q;
 +            end
 +            FLOOR: begin
 +                product <= '0;
@@ -571,7 +729,6 @@ diff -ruN a/rtl/lane/noise_gate.sv b/rtl/lane/noise_gate.sv
 +            PRODUCT: begin
 +                product    <= {product[49:0], 1'b0} + (multiplier[7] ? {8'd0, floor_sum} : 51'd0);
 +                multiplier <= {multiplier[6:0], 1'b0};
-+                divisor    <= {12'd2048 - {3'd0, inside_count}, 4'd0};
 +            end
 +            DIVIDE: begin
 +                if (step == 6'd0) begin
@@ -593,108 +750,110 @@ diff -ruN a/rtl/lane/noise_gate.sv b/rtl/lane/noise_gate.sv
 +    end
 +
 +    // GATE
-+    // Every point of the word below the threshold is zeroed. One outside the windows is zeroed by the
-+    // window in any case.
-+    logic [3:0] below;
++    // Every point of the word below the threshold is zeroed, and the word is written back unless it was
++    // skipped. A zeroed point outside the windows is zeroed by the window in any case.
++    logic [1:0] below;
++    logic [1:0] below_first;
++    logic       write_now;
++
++    assign write_now = state == GATE && flight[LAST] && !skip;
++
++    always_comb begin
++        for (int slot = 0; slot < 2; slot++) begin
++            below[slot] = {6'd0, pair_power[slot]} < threshold;
++        end
++    end
 +
 +    always_ff @(posedge clk) begin
-+        for (int slot = 0; slot < 4; slot++) begin
-+            below[slot] <= {6'd0, power[slot]} < threshold;
++        below_first <= below;
++    end
++
++    // REQUESTS
++    always_ff @(posedge clk) begin
++        if (!rst_n) begin
++            request_enable <= '0;
++            request_write  <= 1'b0;
++        end else begin
++            request_enable <= '0;
++            request_write  <= 1'b0;
++            if (issue) begin
++                request_enable[^issue_word] <= 1'b1;
++            end
++            if (write_now) begin
++                request_enable[^finish_word] <= 1'b1;
++                request_write                <= 1'b1;
++            end
 +        end
 +    end
 +
-+    always_comb begin
-+        for (int slot = 0; slot < 4; slot++) begin
-+            write_data[32*slot +: 32] = below[slot] ? 32'd0 : word_hold[32*slot +: 32];
++    // The data register is loaded in every cycle, because the macros take it only with a write.
++    always_ff @(posedge clk) begin
++        if (issue) begin
++            request_address <= issue_word[8:1];
++        end
++        if (write_now) begin
++            request_address <= finish_word[8:1];
++        end
++        for (int slot = 0; slot < 2; slot++) begin
++            request_data[32*slot +: 32]    <= below_first[slot] ? 32'd0 : word_hold[32*slot +: 32];
++            request_data[32*slot+64 +: 32] <= below[slot] ? 32'd0 : word_hold[32*slot+64 +: 32];
 +        end
 +    end
 +
-+    assign write_enable  = state == GATE && request_valid[WRITE_DELAY] && !request_skip[WRITE_DELAY];
-+    assign write_address = request_word[WRITE_DELAY];
++    // A read and a write-back never leave in one cycle, because reads leave at even distances from the first.
++    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $time == 0) !(issue && write_now));
 +
 +    // SEQUENCE
-+    logic pipeline_busy;
++    logic walking;
 +
-+    always_comb begin
-+        pipeline_busy = scanning || scan_start || sum_valid[0] || sum_valid[1];
-+        for (int stage = 0; stage <= WRITE_DELAY; stage++) begin
-+            pipeline_busy = pipeline_busy || request_valid[stage];
++    assign walking = walk_start || walk_active[0] || walk_active[1];
++
++    always_ff @(posedge clk) begin
++        if ((state == PRODUCT && step == 6'd7) || (state != PRODUCT && state != DIVIDE)) begin
++            step <= '0;
++        end else begin
++            step <= step + 6'd1;
 +        end
-+    end
-+
-+    always_comb begin
-+        next_state = state;
-+        case (state)
-+            IDLE: begin
-+                if (start) begin
-+                    next_state = FLOOR;
-+                end
-+            end
-+            FLOOR: begin
-+                if (!pipeline_busy) begin
-+                    next_state = PRODUCT;
-+                end
-+            end
-+            PRODUCT: begin
-+                if (step == 6'd7) begin
-+                    next_state = DIVIDE;
-+                end
-+            end
-+            DIVIDE: begin
-+                if (step == 6'd37) begin
-+                    next_state = ROUND;
-+                end
-+            end
-+            ROUND: begin
-+                next_state = GATE;
-+            end
-+            default: begin
-+                if (!pipeline_busy) begin
-+                    next_state = IDLE;
-+                end
-+            end
-+        endcase
 +    end
 +
 +    always_ff @(posedge clk) begin
 +        if (!rst_n) begin
 +            state      <= IDLE;
-+            step       <= '0;
-+            scan_start <= 1'b0;
-+            slow       <= 1'b0;
++            walk_start <= 1'b0;
 +            done       <= 1'b0;
 +        end else begin
-+            state      <= next_state;
-+            scan_start <= 1'b0;
++            walk_start <= 1'b0;
 +            done       <= 1'b0;
 +            case (state)
 +                IDLE: begin
-+                    if (start) begin
-+                        scan_start <= 1'b1;
-+                        slow       <= 1'b0;
++                    if (start_q) begin
++                        state      <= FLOOR;
++                        walk_start <= 1'b1;
 +                    end
 +                end
 +                FLOOR: begin
-+                    if (!pipeline_busy) begin
-+                        step <= '0;
++                    if (!walking && !inside_valid) begin
++                        state <= PRODUCT;
 +                    end
 +                end
 +                PRODUCT: begin
-+                    step <= step + 6'd1;
 +                    if (step == 6'd7) begin
-+                        step <= '0;
++                        state <= DIVIDE;
 +                    end
 +                end
 +                DIVIDE: begin
-+                    step <= step + 6'd1;
++                    if (step == 6'd37) begin
++                        state <= ROUND;
++                    end
 +                end
 +                ROUND: begin
-+                    scan_start <= 1'b1;
-+                    slow       <= 1'b1;
++                    state      <= GATE;
++                    walk_start <= 1'b1;
 +                end
 +                default: begin
-+                    if (!pipeline_busy) begin
-+                        done <= 1'b1;
++                    if (!walking) begin
++                        state <= IDLE;
++                        done  <= 1'b1;
 +                    end
 +                end
 +            endcase
@@ -702,62 +861,61 @@ diff -ruN a/rtl/lane/noise_gate.sv b/rtl/lane/noise_gate.sv
 +    end
 +
 +endmodule
+diff -ruN a/rtl/lane/noise_port.sv b/rtl/lane/noise_port.sv
+--- a/rtl/lane/noise_port.sv
++++ b/rtl/lane/noise_port.sv
+@@ -0,0 +1,34 @@
++// Request register of the noise unit beside the port registers of one pilot-store macro.
++module noise_port (
++    input  logic         clk,
++    input  logic         rst_n,
++
++    // From the noise unit's request registers
++    input  logic         enable_in,
++    input  logic         write_in,
++    input  logic [7:0]   address_in,
++    input  logic [127:0] data_in,
++
++    // To the macro's bank routing
++    output logic         enable,
++    output logic         write,
++    output logic [7:0]   address,
++    output logic [127:0] data
++);
++
++    always_ff @(posedge clk) begin
++        if (!rst_n) begin
++            enable <= 1'b0;
++            write  <= 1'b0;
++        end else begin
++            enable <= enable_in;
++            write  <= write_in;
++        end
++    end
++
++    always_ff @(posedge clk) begin
++        address <= address_in;
++        data    <= data_in;
++    end
++
++endmodule
 diff -ruN a/rtl/lane/peak_search.sv b/rtl/lane/peak_search.sv
 --- a/rtl/lane/peak_search.sv
 +++ b/rtl/lane/peak_search.sv
-@@ -9,9 +9,17 @@
-     input  logic [8:0]   profile_word,
-     input  logic [127:0] profile_data,
+@@ -11,7 +11,11 @@
  
-+    // Words of the noise passes, taken in the cycle after measure_next, whose powers leave two cycles later
-+    input  logic         measure_next,
-+    input  logic [127:0] measure_data,
-+
      // Peaks
      output logic         busy,
 -    output logic [10:0]  peak [2]
 +    output logic [10:0]  peak [2],
 +
-+    // Powers of the word taken two cycles earlier
++    // Powers of each profile word, two cycles after it
 +    output logic         power_valid,
 +    output logic [31:0]  point_power [4]
  );
  
      function automatic logic [10:0] reverse11(input logic [10:0] value);
-@@ -37,12 +45,30 @@
-     logic [10:0]        pair_point [2];
-     logic [31:0]        best_power [2];
-     logic [1:0]         best_valid;
-+    logic [3:0]         measure_select;  // one copy for each point of the word
-+    logic [127:0]       word_data;
-+
-+    // The select is registered here, next to the squarers, because they hold the lane's closest paths. No state
-+    // decode of the noise unit lies in front of the multiplexers.
-+    always_ff @(posedge clk) begin
-+        if (!rst_n) begin
-+            measure_select <= '0;
-+        end else begin
-+            measure_select <= {4{measure_next}};
-+        end
-+    end
-+
-+    always_comb begin
-+        for (int slot = 0; slot < 4; slot++) begin
-+            word_data[32*slot +: 32] = measure_select[slot] ? measure_data[32*slot +: 32] : profile_data[32*slot +: 32];
-+        end
-+    end
- 
-     // Profile point n sits at position bitrev(n), so positions 0 and 3 of a word belong to user 0.
-     always_comb begin
-         for (int slot = 0; slot < 4; slot++) begin
--            part_real[slot] = profile_data[32*slot +: 16];
--            part_imag[slot] = profile_data[32*slot+16 +: 16];
-+            part_real[slot] = word_data[32*slot +: 16];
-+            part_imag[slot] = word_data[32*slot+16 +: 16];
-         end
-     end
- 
-@@ -106,4 +132,7 @@
+@@ -106,4 +110,7 @@
  
      assign busy = |valid_q[2:0];
  
@@ -765,3 +923,88 @@ diff -ruN a/rtl/lane/peak_search.sv b/rtl/lane/peak_search.sv
 +    assign point_power = power;
 +
  endmodule
+diff -ruN a/rtl/lane/two_bank_store.sv b/rtl/lane/two_bank_store.sv
+--- a/rtl/lane/two_bank_store.sv
++++ b/rtl/lane/two_bank_store.sv
+@@ -13,7 +13,13 @@
+     // Write ports
+     input  logic [1:0]       write_enable,
+     input  logic [8:0]       write_address [2],
+-    input  logic [WIDTH-1:0] write_data [2]
++    input  logic [WIDTH-1:0] write_data [2],
++
++    // Requests of port 0 that name their bank, one register for each macro
++    input  logic [1:0]       bank_request,
++    input  logic [1:0]       bank_request_write,
++    input  logic [7:0]       bank_request_address [2],
++    input  logic [WIDTH-1:0] bank_request_data [2]
+ );
+ 
+     logic [1:0]       bank_enable;
+@@ -46,6 +52,12 @@
+                     bank_write_data[bank] = write_data[port];
+                 end
+             end
++            if (bank_request[bank]) begin
++                bank_enable[bank]     = 1'b1;
++                bank_write[bank]      = bank_request_write[bank];
++                bank_address[bank]    = bank_request_address[bank];
++                bank_write_data[bank] = bank_request_data[bank];
++            end
+         end
+     end
+ 
+@@ -64,12 +76,20 @@
+     );
+ 
+     // RETURN ROUTING
++    // A bank request's read returns on port 0.
++    logic [1:0] bank_request_read;
++
++    assign bank_request_read = bank_request & ~bank_request_write;
++
+     always_ff @(posedge clk) begin
+         for (int port = 0; port < 2; port++) begin
+             read_bank[port][0] <= ^read_address[port];
+             read_bank[port][1] <= read_bank[port][0];
+             read_bank[port][2] <= read_bank[port][1];
+         end
++        if (bank_request_read != 2'b00) begin
++            read_bank[0][0] <= bank_request_read[1];
++        end
+     end
+ 
+     always_comb begin
+diff -ruN a/tb/lane/fhgw_lane_tb.sv b/tb/lane/fhgw_lane_tb.sv
+--- a/tb/lane/fhgw_lane_tb.sv
++++ b/tb/lane/fhgw_lane_tb.sv
+@@ -89,6 +89,7 @@
+   int    drain_cycles;
+   int    seed;
+   int    replay;
++  int    dmrs_cycles_expected;
+ 
+   initial begin
+     if (!$value$plusargs("case=%s", case_name))
+@@ -112,6 +113,8 @@
+       drain_cycles = 120000;
+     if (!$value$plusargs("replay=%d", replay))
+       replay = 0;
++    if (!$value$plusargs("dmrs_cycles=%d", dmrs_cycles_expected))
++      dmrs_cycles_expected = -1;
+     if (!$value$plusargs("seed=%d", seed))
+       seed = 1;
+     void'($urandom(seed));
+@@ -638,6 +641,12 @@
+ 
+     if (ready_always_high() && dmrs_measured > 0)
+       $display("FIGURE dmrs_cycles %0d", dmrs_cycles_max);
++
++    // a run that names its DMRS latency must measure exactly that
++    if (dmrs_cycles_expected >= 0 && !(ready_always_high() && dmrs_measured > 0))
++      fail("dmrs_cycles was given, but no DMRS response was timed");
++    else if (dmrs_cycles_expected >= 0 && dmrs_cycles_max != dmrs_cycles_expected)
++      fail($sformatf("dmrs_cycles %0d, expected %0d", dmrs_cycles_max, dmrs_cycles_expected));
+   endtask
+ 
+   initial begin

@@ -757,6 +757,100 @@ rows time ideal clocks. A dash means the stage did not produce that figure.
      - --
      - --
      - --
+   * - eco-synth-3
+     - 3db16d2 (first at f4eccfc)
+     - ECO lane
+     - synthesis of the local patch; ``noise_gate`` alone 5,570 cells, 1,345 registers, 843.0 um2, 78% of the
+       reserved area; 284 frozen endpoints change
+     - -196.8 (estimate, frozen readout); ECO logic +99.4 with no wire load
+     - -48,038
+     - --
+     - --
+     - --
+     - 6,853 (15,450)
+   * - N7
+     - f4eccfc
+     - ECO lane
+     - sign-off lock, design, bench, coverage and mutants; PASS, ``bench_dmrs_cycles`` 25,529, 28 of 30 and 16 of
+       20, one ECO survivor
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+   * - N8
+     - 6c628b8
+     - ECO lane
+     - as N7 with the cases that catch that survivor and E-9; PASS, ``bench_dmrs_cycles`` 25,529, 28 of 30 and 16
+       of 20
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+   * - N9
+     - 6c628b8
+     - top with ECO lanes
+     - sign-off design and bench; PASS, ``bench_symbol_cycles`` 38,440
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+   * - E13
+     - f4eccfc
+     - ECO lane
+     - ``make eco-equiv``, synthesized lane against the patched RTL; EQUIVALENT in 58 s on 4 threads
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+   * - E14
+     - f4eccfc with a fault
+     - ECO lane
+     - E13's proof with the request copies' enables swapped; no verdict at the 900 s budget, exit 2
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+   * - N10
+     - 3db16d2
+     - ECO lane
+     - N8 repeated with the threshold field on top of the symbol record; PASS, ``bench_dmrs_cycles`` 25,529, 28 of 30
+       and 16 of 20
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+   * - N11
+     - 3db16d2
+     - top with ECO lanes
+     - sign-off design and bench; PASS, ``bench_symbol_cycles`` 38,440
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+   * - E15
+     - 3db16d2
+     - ECO lane
+     - ``make eco-equiv`` on eco-synth-3's final netlist; EQUIVALENT in 54 s on 4 threads
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
 
 Records
 -------
@@ -782,6 +876,8 @@ Records
 * ``eco-synth-1.rst``: synthesis of the noise threshold ECO, its cell count and the reserved area.
 * ``eco-signoff-1.rst``: bench, coverage and mutants of the ECO lane, runs N1 and N2.
 * ``bench-1.rst``: the top bench's commit timing runs and shorter cases, and the lane mutants that survive.
+* ``bench-2.rst``: the top's extra run for a data readout behind a transform, and the top bench's run time, runs B1
+  to B3.
 * ``window-1.rst``: the CPRI window and the clock trees' insertion, layouts R15 and R16, run SL1.
 * ``signoff-3.rst``: the clean-checkout sign-off of R16, runs C2, C3 and F3.
 * ``eco-signoff-2.rst``: the ECO review's fixes, the ECO lane's function checks and the first bench of the top with
@@ -794,5 +890,4 @@ Records
 * ``eco-layout-2.rst``: the layout ECO with registered selects on R19, its scan enable, select places, clock leaves and
   repair, runs L3 to L7 and their sign-off.
 * ``signoff-4.rst``: the clean-checkout sign-off of R19, runs C4, C5 and F4.
-* ``bench-2.rst``: the top's extra run for a data readout behind a transform, and the top bench's run time, runs B1
-  to B3.
+* ``eco-rtl-3.rst``: the ECO patch rewritten as a local change, runs eco-synth-3, N7 to N11 and E13 to E15.
