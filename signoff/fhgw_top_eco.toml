@@ -37,6 +37,12 @@ modes = ["func"]
 input_ns = [0.0, 0.09]
 output_ns = [0.0, 0.09]
 
+# A data readout that waits for a transform pass, as in the frozen top's sign-off
+[[extra_bench]]
+top = "fhgw_top_tb"
+files = ["build/eco/tb/common/stream_checker.sv", "build/eco/tb/common/apb_checker.sv", "build/eco/tb/top/fhgw_top_tb.sv"]
+plusargs = ["+case=top_readout_wait +stall_slot=21000 +stall_cycles=57900"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
