@@ -635,10 +635,25 @@ def main():
             if pin.split("[")[0] not in SCAN_PINS and pin != "QN":
                 stack.append(net)
 
+    # An input port and its buffered copies are read at the port buffer, ahead of any frozen tree behind it, and its
+    # inverted copies are copied: the unit's registers took the synchronous reset from deep in the frozen reset tree
+    # in run L8, whose frozen registers then missed by up to 47 ps.
+    port_words = {}
+    for port in new.inputs:
+        value = new_sim.value(port)
+        if distinct(value):
+            port_words[value] = port
+
     def reuse(net):
         if net in ("0", "1", "x"):
             return None
+        if net in new.inputs:
+            return net
         value = new_sim.value(net)
+        if value in port_words:
+            return port_words[value]
+        if (mask ^ value) in port_words and net in new.driver:
+            return None
         if value in moved_words:
             return moved_words[value]
         if net in new.driver:
