@@ -3,8 +3,13 @@
 ECO_LANE := $(BUILD)/eco_lane
 ECO_VIEWS := $(BUILD)/eco_views
 ECO_LIBERTY := $(SLOW_LIBERTY) $(LIBRARY_DIR)/asap7sc7p5t_INVBUF_SLVT_SS_nldm_220122.lib.gz
-ECO_LAYOUT_TCL := eco/lane_eco.tcl flow/read_corners.tcl flow/layers.tcl flow/cells.tcl flow/checks.tcl \
-	flow/extraction.tcl tools/hooks/lane_eco.tcl tools/hooks/detail_route.tcl constraints/fhgw_lane.func.sdc
+ECO_LAYOUT_TCL := eco/lane_eco.tcl eco/lane_eco_splice.tcl eco/lane_eco_spliced.tcl eco/splice_def.py \
+	flow/read_corners.tcl flow/read_lefs.tcl flow/layers.tcl flow/cells.tcl flow/checks.tcl flow/extraction.tcl \
+	constraints/fhgw_lane.func.sdc
+
+# The changed nets are routed in the ECO's session (session), where the router may move frozen wires to make way,
+# or in one of their own against the frozen wires held as special wires and spliced into the patched DEF (splice).
+ECO_ROUTE ?= splice
 
 .PHONY: eco-lane eco-lane-edits eco-lane-final eco-lane-views eco-lane-check eco-lane-check-fault eco-lane-scan
 
@@ -16,10 +21,17 @@ $(ECO_LANE)/edits.tcl $(ECO_LANE)/cones.rpt &: $(ECO_LANE)/edits.stamp
 		--edits $(ECO_LANE)/edits.tcl --report $(ECO_LANE)/cones.rpt
 
 # The frozen database that the stage starts from is named by its DEF's checksum in frozen.md5.
-$(eval $(call stamp,$(ECO_LANE)/layout.stamp,$(LANE)/6_final.odb $(ECO_LANE)/edits.tcl $(ECO_LAYOUT_TCL)))
+$(eval $(call stamp,$(ECO_LANE)/layout.stamp,$(LANE)/6_final.odb $(ECO_LANE)/edits.tcl $(ECO_LAYOUT_TCL),$(ECO_ROUTE)))
 $(ECO_LANE)/6_final.odb $(ECO_LANE)/6_final.def $(ECO_LANE)/6_final.v &: $(ECO_LANE)/layout.stamp
 	md5sum $(LANE)/6_final.def > $(ECO_LANE)/frozen.md5
-	FROZEN=$(LANE) $(call layout,fhgw_lane,$(ECO_LANE),eco/lane_eco.tcl,eco)
+	rm -f $(ECO_LANE)/6_final.odb $(ECO_LANE)/6_final.def $(ECO_LANE)/6_final.v
+	ECO_ROUTE=$(ECO_ROUTE) FROZEN=$(LANE) $(call layout,fhgw_lane,$(ECO_LANE),eco/lane_eco.tcl,eco)
+ifeq ($(ECO_ROUTE),splice)
+	$(call layout,fhgw_lane,$(ECO_LANE),eco/lane_eco_splice.tcl,eco_splice)
+	python3 eco/splice_def.py --patched $(ECO_LANE)/eco_patched.def --routed $(ECO_LANE)/eco_splice.def \
+		--frozen $(LANE)/6_final.def --output $(ECO_LANE)/6_final.def --report $(ECO_LANE)/eco_splice.rpt
+	$(call layout,fhgw_lane,$(ECO_LANE),eco/lane_eco_spliced.tcl,eco_spliced)
+endif
 
 $(eval $(call stamp,$(ECO_LANE)/final.stamp,$(ECO_LANE)/6_final.odb flow/final_report.tcl flow/extraction.tcl \
 	constraints/fhgw_lane.func.sdc))
