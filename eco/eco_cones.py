@@ -374,8 +374,23 @@ def main():
     new_state = state_cells(new)
     added = sorted(new_state - frozen_state)
     removed = sorted(frozen_state - new_state)
+
+    # A clock gate of the first netlist alone whose inputs are those of a gate that both share is a copy of it: the
+    # layout ECO copies a gate that drives new flops directly. Its flops count as clocked by the original.
+    def gate_inputs(level, instance):
+        return tuple(sorted((pin, net) for pin, net in instance.bits.items()
+                            if cells[instance.cell]["pins"][pin.split("[")[0]].get("direction") != "output"))
+
+    shared_gates = {gate_inputs(frozen, frozen.instances[name]): name for name in sorted(frozen_state & new_state)
+                    if storage_kind(cells, frozen.instances[name]) == "gate"}
+    copies = {}
+    for name in removed:
+        instance = frozen.instances[name]
+        if storage_kind(cells, instance) == "gate" and gate_inputs(frozen, instance) in shared_gates:
+            copies[name] = shared_gates[gate_inputs(frozen, instance)]
+    removed = [name for name in removed if name not in copies]
     print(f"registers, clock gates and memories: {len(frozen_state)} frozen, {len(new_state)} new, "
-          f"{len(added)} added, {len(removed)} removed", file=report)
+          f"{len(added)} added, {len(removed)} removed, {len(copies)} clock gate copies", file=report)
     for name in added:
         if storage_kind(cells, new.instances[name]) != "storage":
             sys.exit(f"eco_cones: {name} is a new {new.instances[name].cell}; only new flops are handled")
@@ -384,6 +399,7 @@ def main():
         if storage_kind(cells, new.instances[name]) == "macro":
             continue
         before = clock_source(frozen, cells, frozen.instances[name])
+        before = copies.get(before, before)
         after = clock_source(new, cells, new.instances[name])
         if before != after:
             clock_changes.append((name, before, after))
@@ -393,7 +409,7 @@ def main():
     # CHANGED ENDPOINTS
     frozen_ends = endpoints(frozen, cells, {"scan_out"})
     new_ends = endpoints(new, cells, {"scan_out"})
-    missing = [key for key in frozen_ends if key not in new_ends and key[0] not in removed]
+    missing = [key for key in frozen_ends if key not in new_ends and key[0] not in removed and key[0] not in copies]
     missing += [key for key in new_ends if key not in frozen_ends and key[0] not in added]
     for key in missing[:20]:
         print(f"endpoint in one netlist only: {key[0]}/{key[1]}", file=report)
