@@ -696,6 +696,120 @@ rows time ideal clocks. A dash means the stage did not produce that figure.
      - --
      - 0 router
      - --
+   * - L8
+     - stage of 51e60db before its last fixes, not committed
+     - ECO lane
+     - local ECO on the rewritten patch's netlist: frozen cells locked and held, changed nets routed against held frozen
+       wires and spliced; repair on the global route
+     - -70.9 (global route, repaired)
+     - -1,316
+     - +5.8
+     - 2,227 gcell edges over the adjusted capacity by 2,370 tracks, all with free tracks
+     - 0 router
+     - --
+   * - L8s
+     - as L8
+     - ECO lane
+     - sign-off slack and electrical on L8; FAIL, 29 endpoints (reset paths, a frozen square), 13 slew pins
+     - -63.6
+     - -909
+     - -6.2 (FF)
+     - --
+     - --
+     - --
+   * - L8f
+     - as L8
+     - ECO lane
+     - sign-off frozen on L8 with placement and clock tree kept; placement 856 removed cells, clock tree 1,935 added
+       cells and sinks, none moved or resized
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+   * - L9
+     - not committed
+     - ECO lane
+     - L8 with blockages beside the clock trunk, frozen clock nets kept where they only gained pins; stopped in the
+       scratch route
+     - -76.9 (global route, repaired)
+     - -1,481
+     - +5.8
+     - --
+     - 1,299 router, first round
+     - --
+   * - L10
+     - not committed
+     - ECO lane
+     - port stages and captures held at their frozen registers during global placement; stopped in the scratch route
+     - -263.9 (global route, repaired)
+     - -17,992
+     - +9.1
+     - --
+     - 6,724 router, first round
+     - --
+   * - L11
+     - stage of 51e60db without the growing reach, not committed
+     - ECO lane
+     - L8 with 7e77bef and held clock nets; three scratch rounds
+     - -36.6 (global route, repaired)
+     - -504
+     - +4.6
+     - 1,790 gcell edges by 1,895 tracks, all with free tracks
+     - 24 router
+     - --
+   * - L11s
+     - as L11
+     - ECO lane
+     - sign-off slack and electrical on L11; FAIL, 10 endpoints, 6 slew pins
+     - -18.7
+     - -65
+     - +6.0 (FF)
+     - --
+     - --
+     - --
+   * - L12
+     - 51e60db
+     - ECO lane
+     - the committed stage; three scratch rounds
+     - -36.6 (global route, repaired)
+     - -504
+     - +4.6
+     - 1,790 gcell edges by 1,895 tracks, all with free tracks
+     - 3 router (M2 shorts)
+     - 9,106 (15,450), by L12l
+   * - L12s
+     - 51e60db
+     - ECO lane
+     - sign-off slack and electrical on L12; FAIL, 10 endpoints, 6 slew pins
+     - -18.6
+     - -66
+     - +6.0 (FF)
+     - --
+     - --
+     - --
+   * - L12l
+     - 51e60db
+     - ECO lane
+     - sign-off placement, routing and frozen on L12; placement PASS, routing FAIL on three M2 shorts, frozen FAIL
+       on 48 names of the except list written with ``?`` for brackets
+     - --
+     - --
+     - --
+     - --
+     - 3 shorts
+     - 9,106 (15,450)
+   * - L12f
+     - 11b0fac
+     - ECO lane
+     - sign-off frozen on L12 with placement and clock tree kept; PASS, 7 items, none moved or resized
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
    * - C4
      - 36d6ede
      - both
