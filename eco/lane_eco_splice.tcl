@@ -45,9 +45,9 @@ foreach net [$block getNets] {
 puts "Held: $held nets as special wires, $open changed nets to route"
 
 # ROUTING OF THE CHANGED NETS
-# Where the router stops with markers, the held signal nets with wire near a marker are routed again too (ECO
-# remedy 1), up to twice. Clock nets stay held: run L8 routed 87 frozen clock nets anew, four trunk nets whose pins
-# had not changed among them.
+# Where the router stops with markers, the held signal nets with wire near a marker are routed again too, up to
+# twice. Clock nets stay held: run L8 routed 87 frozen clock nets anew, four trunk nets whose pins had not changed
+# among them.
 proc markers {file} {
     set boxes {}
     foreach line [split [read [open $file]] \n] {
