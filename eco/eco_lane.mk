@@ -90,3 +90,8 @@ $(CHECKS)/eco_lane/netlist.v: $(ECO_LANE)/6_final.def scripts/write_netlist.tcl 
 eco-lane-scan: $(CHECKS)/eco_lane/netlist.v
 	@echo "== scan shift, ECO lane"
 	@$(call scan_check,$(CHECKS)/scan/eco_lane,fhgw_lane,8,$<,,)
+
+# The [frozen] table's except list follows the layout ECO's removed cells and added flops, and is committed.
+.PHONY: eco-frozen-table
+eco-frozen-table: $(ECO_LANE)/6_final.def
+	python3 eco/frozen_except.py --frozen $(LANE)/6_final.def --eco $(ECO_LANE)/6_final.def --config signoff/fhgw_lane_eco.toml
