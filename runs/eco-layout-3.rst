@@ -1,4 +1,4 @@
-Layout of the noise threshold ECO as a local change, runs L8 to L12
+Layout of the noise threshold ECO as a local change, runs L8 to L13
 ===================================================================
 
 Runs L3 to L7 rerouted every net of the lane and repaired it whole on the estimate of the global route. Frozen paths
@@ -305,6 +305,41 @@ Before and after
      - 0
      - 3 shorts on M2
 
+
+Run L13: the final patch
+------------------------
+
+L8 to L12 laid out the netlist of the rewritten patch in its first form (f4eccfc). The patch that was merged puts the
+threshold field on top of the symbol record (3db16d2), so L13 lays out that netlist (synthesis eco-synth-3, the same
+file byte for byte) with the stage of 9aceebe, which differs from the committed stage only in comments. It is
+``make eco-lane THREADS=6`` from an empty ECO folder on a copy of the frozen lane, and took 16.3 minutes.
+
+* Edit: 1,798 new flops, 5,527 gates copied, 284 frozen endpoints changed (283 with the moved pins), 160 frozen pins
+  moved, 836 frozen cells removed.
+* Repair on the global route ended at -26.3 ps setup and +3.3 ps hold on its own estimate, with every frozen cell in
+  place and with its master.
+* The scratch route ended with 0 markers after 13.0 minutes, with 980 held nets routed again near the markers of its
+  first rounds.
+
+Sign-off on L13, run L13s (``--only slack,electrical,frozen,placement,routing -j 4``, with the ``[frozen]`` table of
+the frozen lane's ports, pins, pin order and outline)::
+
+    PASS  placement    4 of 4 items passed, 120 s
+    PASS  frozen       4 of 4 items passed, 336 s
+    FAIL  electrical   11 of 13 items passed, 842 s
+            fail slew/func/SS: 2 pins over; worst u_peak.square_high[0][4]$_DFF_P_/D 0.4096 ns (at most 0.32),
+            rebuffer3562/Y 0.3781 ns (at most 0.32)
+    OPEN  slack        35 of 36 items passed, 844 s
+            fail setup/func/SS: -0.037341 ns (at least 0), u_engine.profile_data[29]$_DFF_P_/QN to
+            u_peak.square_high[0][23]$_DFF_P_/D; 5 of 20504 endpoints miss, by 0.152 ns in all
+    PASS  routing      6 of 6 items passed, 1039 s
+    figures: cell_area_um2=9114.2 setup_slack_ns=-0.037341 hold_slack_ns=0.006601
+
+Every failing endpoint is a frozen square of the peak search fed from ``u_engine.profile_data``. In the flow's own
+report of L13 the worst path spends 105 ps in one frozen ``AO21x1`` whose output net was among the held nets routed
+again at the east strip's mouth, where the frozen lane has about 30 ps for that stage. L13 is the only layout of the
+final patch and the only one since L8 whose route is clean, so it is the ECO lane that the whole sign-off and the top
+with ECO lanes take. No further layout attempt was made.
 
 Stage times
 -----------
