@@ -300,8 +300,7 @@ description) had a review of its own in the same way. Cases were worked through 
 both passes on the pilot store, the cycle count, the floorplan and scan, and gave E-1 to E-5. The ECO's plan was
 later rewritten so that the change stays local, with the unit's own squarers and window marks and a register at every
 long crossing, and the changed plan had a second review in the same way, which gave E-6 to E-12. The plan now states
-each fix. E-4 stays open until the layout ECO has stitched the new flops and the scan shift simulation has run on the
-ECO lane and on the top with ECO lanes.
+each fix. E-4 is closed by the scan shift runs on the layout ECO.
 
 What held is summarized here rather than listed. The widest windows add 3 x 254 + 65 = 827 cycles, which gives 25,266
 from the frozen lane's 24,439 (run S6) and 25,561 from the plan's own budget of 24,734, both under the specification's
@@ -375,7 +374,8 @@ the crossing registers and the words held for the write-back are about twice the
        layout ECO, with ``scan_in`` and ``scan_out`` where they are. Synthesis of the rewritten patch counts 1,798 new
        registers (run eco-synth-3), not about 200. The scan shift simulation runs on the ECO lane and on the top with
        ECO lanes.
-     - open, the layout ECO's scan shift runs (to be named)
+     - scan shift on layout L13 (``make eco-lane-scan``): all 8 lane chains of 961 to 1,628 flops, and all 18
+       chains of the top with eight ECO lanes (``check-scan`` of ``make checks-eco``), PASS
    * - E-5
      - The plan calls the pilot store a facing pair and gives only the reserved area's width. The floorplan places
        both pilot macros with their pins east, and the reserved area is 20 by 54 um (1,080 um2), from 30 um above the
