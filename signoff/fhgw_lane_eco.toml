@@ -41,6 +41,11 @@ modes = ["shift"]
 input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
 
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
 # The ECO keeps the frozen lane's ports, the shapes and order of their pins and the outline, so that the eight
 # placements in the frozen top take it unchanged, and every frozen cell where it stands. Frozen wires are kept too
 # but for the changed nets and those over new pins, which are not held here (see runs/eco-layout-3.rst).
