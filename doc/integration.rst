@@ -7,7 +7,8 @@ lists what chip integration needs beyond the interface description.
 Views
 -----
 
-``make views`` writes the hand-off views into ``build/views/``:
+``make views`` writes the hand-off views of the frozen design into ``build/views/`` and those of the ECO into
+``build/eco_views/``, under the same names:
 
 .. list-table::
    :header-rows: 1
@@ -36,6 +37,11 @@ Views
 
 Each Liberty view is written in a session with only its own corner loaded, from an SDC without ``set_driving_cell``,
 so the fast view carries fast clock-to-output delays and the clock port's driver is not counted into every arc.
+
+The ECO lane has the frozen lane's outline, pins, pin order and port budgets, so the top with ECO lanes keeps the
+frozen top's layout, netlist, parasitics and constraints, and only its GDS (with the ECO lane merged) and its Liberty
+views (read through the ECO lane's) differ. The ECO views are not a hand-off while the ECO lane misses setup
+(``runs/eco-layout-3.rst``).
 
 Clocks and resets
 -----------------

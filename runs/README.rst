@@ -965,6 +965,56 @@ rows time ideal clocks. A dash means the stage did not produce that figure.
      - --
      - --
      - --
+   * - L13
+     - bac31e0 (stage of 9aceebe, patch of 3db16d2)
+     - ECO lane
+     - the local layout ECO on the final patch; scratch route clean after 980 held nets routed again
+     - -26.3 (global route, repaired)
+     - -151
+     - +3.3
+     - --
+     - 0
+     - 9,114 (15,449), by L13s
+   * - L13s
+     - bac31e0
+     - ECO lane
+     - sign-off placement, frozen, routing, slack and electrical on L13; routing PASS, slack 5 endpoints, 2 slew pins
+     - -37.3
+     - -152
+     - +6.6 (FF)
+     - --
+     - 0
+     - 9,114 (15,449)
+   * - RL1
+     - a78f723
+     - lane
+     - ``signoff run --release`` on C5's build; SIGNOFF PASS, 29 checks
+     - +22.0
+     - 0
+     - +12.3 (FF)
+     - --
+     - 0
+     - 7,803 (15,449)
+   * - EW1
+     - 92e0e29
+     - ECO lane
+     - whole sign-off on L13, stopped after 50 minutes on two configuration faults (sdc, a stale pending row)
+     - -37.3
+     - -152
+     - +6.6 (FF)
+     - --
+     - --
+     - 9,114 (15,449)
+   * - ET1
+     - 80c1db1
+     - top with ECO lanes
+     - whole sign-off, stopped by the kernel for want of memory after 36 minutes, 11 checks passed by then
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
 
 Records
 -------
@@ -1005,3 +1055,6 @@ Records
   repair, runs L3 to L7 and their sign-off.
 * ``signoff-4.rst``: the clean-checkout sign-off of R19, runs C4, C5 and F4.
 * ``eco-rtl-3.rst``: the ECO patch rewritten as a local change, runs eco-synth-3, N7 to N11 and E13 to E15.
+* ``eco-layout-3.rst``: the layout ECO as a local change on the frozen lane, runs L8 to L13.
+* ``release-1.rst``: the release bars on the frozen design and the whole sign-off of the ECO, runs RL1, RL2, EW1, EW2,
+  ET1 and ET2.
