@@ -106,9 +106,11 @@ layout R19 with the sign-off command's extraction). Every path inside each place
      - +125.7
      - +50.9
 
-Over the whole chip flat timing gives +14.0 ps of setup (SS) and +12.3 ps of hold (FF) in ``func``. The ECO lane is
-laid out but misses setup at SS by 57.9 ps at best (``runs/eco-layout-2.rst``), so flat timing with ECO lanes has not
-run and its views are not a hand-off.
+Over the whole chip flat timing gives +14.0 ps of setup (SS) and +12.3 ps of hold (FF) in ``func``. The ECO lane
+(layout L13) misses setup at SS by 37.3 ps inside the lane, and its Liberty view carries that as a minimum period
+at the clock pin. With eight ECO lanes every path of the top and across each placement's ports meets at SS and FF
+(run ET2, hold +3.2 ps at FF from ``scan_in[0]`` into ``u_lane0``), but flat timing with ECO lanes has not run and
+the ECO views are not a hand-off (``runs/release-1.rst``).
 
 Packets at the DU
 -----------------

@@ -1015,6 +1015,36 @@ rows time ideal clocks. A dash means the stage did not produce that figure.
      - --
      - --
      - --
+   * - RL2
+     - 487ba46
+     - top
+     - ``signoff run --release`` on C5's build; SIGNOFF PASS, 30 checks
+     - +16.5
+     - 0
+     - +12.3 (FF)
+     - --
+     - 0
+     - 5,402 (top's own cells)
+   * - EW2
+     - 352e308
+     - ECO lane
+     - whole sign-off on L13; FAIL on equiv (53 undecided multiplier bits), slack and electrical open, 25 checks pass
+     - -37.3
+     - -152
+     - +6.6 (FF)
+     - --
+     - 0
+     - 9,114 (15,449)
+   * - ET2
+     - 80c1db1
+     - top with ECO lanes
+     - sign-off timing only; every top path passes, the lanes' minimum period misses by 49.9 ps
+     - -49.9 (lane minimum period)
+     - -400
+     - +3.2 (FF)
+     - --
+     - --
+     - --
 
 Records
 -------
