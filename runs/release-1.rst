@@ -122,14 +122,16 @@ configuration, into a folder of its own::
             in all
             note: timed by the project's Liberty views as given, not flat: fhgw_lane
     PASS  corners      11 of 11 items passed, 1670 s
+    PASS  clocks       16 of 16 items passed, 2430 s
+    figures: period_ns=0.904 setup_slack_ns=0.0165 hold_slack_ns=0.003165
 
 Every setup and hold check at the top passes with ECO lanes. The one failure is the ECO lane's own setup miss, which
 its Liberty view carries as a minimum clock period at its clock pin (about 50 ps over 904 ps at SS), so each of the
 eight placements shows it. The worst hold at FF is +3.2 ps from ``scan_in[0]`` into ``u_lane0`` in ``func``, against
 +12.3 ps with frozen lanes. The lane's side of that path changed with the layout ECO's scan stitching, which was not
-traced further. The ``clocks`` check
-had not ended when the runs stopped for the hand-in, and flat timing with ECO lanes (``make checks-eco``) was not
-run, since it reads a whole run's netlists and parasitics of both levels.
+traced further. Setup at the top is
++16.5 ps at SS, as with frozen lanes, and the ``clocks`` check passes. Flat timing with ECO lanes (``make
+checks-eco``) was not run, since it reads a whole run's netlists and parasitics of both levels.
 
 What failed or was not checked
 ------------------------------
