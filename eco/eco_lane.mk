@@ -3,9 +3,12 @@
 ECO_LANE := $(BUILD)/eco_lane
 ECO_VIEWS := $(BUILD)/eco_views
 ECO_LIBERTY := $(SLOW_LIBERTY) $(LIBRARY_DIR)/asap7sc7p5t_INVBUF_SLVT_SS_nldm_220122.lib.gz
-ECO_LAYOUT_TCL := eco/lane_eco.tcl eco/lane_eco_splice.tcl eco/lane_eco_spliced.tcl eco/splice_def.py \
-	flow/read_corners.tcl flow/read_lefs.tcl flow/layers.tcl flow/cells.tcl flow/checks.tcl flow/extraction.tcl \
-	constraints/fhgw_lane.func.sdc
+ECO_FLOW_TCL := flow/read_corners.tcl flow/read_lefs.tcl flow/layers.tcl flow/cells.tcl flow/checks.tcl \
+	flow/extraction.tcl constraints/fhgw_lane.func.sdc
+ECO_LAYOUT_TCL := eco/lane_eco.tcl eco/lane_eco_edits.tcl eco/lane_eco_splice.tcl eco/splice_def.py $(ECO_FLOW_TCL)
+ECO_TIMING_TCL := eco/lane_eco_parasitics.tcl eco/lane_eco_timing.tcl eco/lane_eco_splice.tcl \
+	eco/lane_eco_spliced.tcl eco/splice_def.py $(ECO_FLOW_TCL)
+ECO_TIMING := $(ECO_LANE)/timing
 
 # The changed nets are routed in the ECO's session (session), where the router may move frozen wires to make way,
 # or in one of their own against the frozen wires held as special wires and spliced into the patched DEF (splice).
@@ -20,18 +23,39 @@ $(ECO_LANE)/edits.tcl $(ECO_LANE)/cones.rpt &: $(ECO_LANE)/edits.stamp
 	python3 eco/eco_cones.py --frozen $(LANE)/6_final.v --new $(ECO)/lane/synth.v --liberty $(ECO_LIBERTY) \
 		--edits $(ECO_LANE)/edits.tcl --report $(ECO_LANE)/cones.rpt
 
+# The edited netlist, which sign-off takes as the synthesized one, is written in a session of its own, because the
+# layout stage's incremental global route would route again every net that the write's clock pins touch.
+$(eval $(call stamp,$(ECO_LANE)/netlist.stamp,$(LANE)/6_final.odb $(ECO_LANE)/edits.tcl eco/lane_eco_edits.tcl \
+	eco/lane_eco_netlist.tcl flow/read_corners.tcl))
+$(ECO_LANE)/eco_edit.v: $(ECO_LANE)/netlist.stamp
+	FROZEN=$(LANE) $(call layout,fhgw_lane,$(ECO_LANE),eco/lane_eco_netlist.tcl,eco_netlist)
+
 # The frozen database that the stage starts from is named by its DEF's checksum in frozen.md5.
 $(eval $(call stamp,$(ECO_LANE)/layout.stamp,$(LANE)/6_final.odb $(ECO_LANE)/edits.tcl $(ECO_LAYOUT_TCL),$(ECO_ROUTE)))
-$(ECO_LANE)/6_final.odb $(ECO_LANE)/6_final.def $(ECO_LANE)/6_final.v &: $(ECO_LANE)/layout.stamp
+$(ECO_LANE)/eco_routed.def: $(ECO_LANE)/layout.stamp
 	md5sum $(LANE)/6_final.def > $(ECO_LANE)/frozen.md5
-	rm -f $(ECO_LANE)/6_final.odb $(ECO_LANE)/6_final.def $(ECO_LANE)/6_final.v
+	rm -f $(ECO_LANE)/eco_routed.def
 	ECO_ROUTE=$(ECO_ROUTE) FROZEN=$(LANE) $(call layout,fhgw_lane,$(ECO_LANE),eco/lane_eco.tcl,eco)
 ifeq ($(ECO_ROUTE),splice)
 	$(call layout,fhgw_lane,$(ECO_LANE),eco/lane_eco_splice.tcl,eco_splice)
 	python3 eco/splice_def.py --patched $(ECO_LANE)/eco_patched.def --routed $(ECO_LANE)/eco_splice.def \
-		--frozen $(LANE)/6_final.def --output $(ECO_LANE)/6_final.def --report $(ECO_LANE)/eco_splice.rpt
-	$(call layout,fhgw_lane,$(ECO_LANE),eco/lane_eco_spliced.tcl,eco_spliced)
+		--frozen $(LANE)/6_final.def --output $(ECO_LANE)/eco_routed.def --report $(ECO_LANE)/eco_splice.rpt
 endif
+
+# TIMING ECO
+# The routed change is timed on sign-off's own extraction, which the router's extraction missed by 12.6 ps of setup
+# on layout L13, and mended where it fails. Nets whose pins or cells moved are routed against every other wire held
+# and spliced in, as in the first route.
+$(eval $(call stamp,$(ECO_TIMING)/timing.stamp,$(ECO_LANE)/eco_routed.def $(ECO_TIMING_TCL)))
+$(ECO_LANE)/6_final.odb $(ECO_LANE)/6_final.def $(ECO_LANE)/6_final.v &: $(ECO_TIMING)/timing.stamp
+	rm -f $(ECO_LANE)/6_final.odb $(ECO_LANE)/6_final.def $(ECO_LANE)/6_final.v
+	DESIGN=fhgw_lane BUILD=$(ECO_TIMING) ROUTED=$(ECO_LANE) openroad -threads $(THREADS) -no_init -no_splash -exit \
+		eco/lane_eco_parasitics.tcl > $(ECO_TIMING)/parasitics.log 2>&1 || (tail -20 $(ECO_TIMING)/parasitics.log; exit 1)
+	ROUTED=$(ECO_LANE) $(call layout,fhgw_lane,$(ECO_TIMING),eco/lane_eco_timing.tcl,timing)
+	SPLICE_RELEASE=named $(call layout,fhgw_lane,$(ECO_TIMING),eco/lane_eco_splice.tcl,eco_splice)
+	python3 eco/splice_def.py --patched $(ECO_TIMING)/eco_patched.def --routed $(ECO_TIMING)/eco_splice.def \
+		--frozen $(LANE)/6_final.def --output $(ECO_LANE)/6_final.def --report $(ECO_TIMING)/eco_splice.rpt
+	$(call layout,fhgw_lane,$(ECO_LANE),eco/lane_eco_spliced.tcl,eco_spliced)
 
 $(eval $(call stamp,$(ECO_LANE)/final.stamp,$(ECO_LANE)/6_final.odb flow/final_report.tcl flow/extraction.tcl \
 	constraints/fhgw_lane.func.sdc))
@@ -65,7 +89,7 @@ ECO_LANE_HANDOFF := $(addprefix $(ECO_VIEWS)/fhgw_lane,.gds .lef _ss.lib _tt.lib
 	.shift.sdc)
 
 eco-lane-edits: $(ECO_LANE)/edits.tcl
-eco-lane: $(ECO_LANE)/6_final_summary.rpt
+eco-lane: $(ECO_LANE)/6_final_summary.rpt $(ECO_LANE)/eco_edit.v
 eco-lane-final: $(ECO_LANE)/6_final_summary.rpt
 eco-lane-views: $(ECO_LANE_HANDOFF)
 

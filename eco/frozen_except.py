@@ -55,12 +55,20 @@ def main():
     removed = sorted(name for name, master in frozen.items() if name not in eco and not PHYSICAL.match(master))
     added_flops = sorted(name for name, master in eco.items()
                          if name not in frozen and SEQUENTIAL.match(master) and not covered(name))
+    resized = sorted(name for name, master in frozen.items()
+                     if name in eco and eco[name] != master and not PHYSICAL.match(master))
 
-    names = PATTERNS + added_flops + removed
-    items = ", ".join('"' + name.replace('"', '\\"') + '"' for name in names)
-    table = HEADER + "except = [\n" + textwrap.fill(items, 116, initial_indent="    ",
-                                                     subsequent_indent="    ", break_long_words=False,
-                                                     break_on_hyphens=False) + ",\n]\n"
+    groups = [("cells of the change, by pattern", PATTERNS), ("flops added by name", added_flops),
+              ("frozen cells removed with the replaced cones", removed),
+              ("frozen cells of the timing ECO: SLVT on failing paths, a larger driver where slew failed", resized)]
+    table = HEADER + "except = [\n"
+    for title, names in groups:
+        if not names:
+            continue
+        items = ", ".join('"' + name.replace('"', '\\"') + '"' for name in names)
+        table += f"    # {title}\n" + textwrap.fill(items, 116, initial_indent="    ", subsequent_indent="    ",
+                                                     break_long_words=False, break_on_hyphens=False) + ",\n"
+    table += "]\n"
 
     with open(arguments.config) as config:
         text = config.read()
@@ -72,7 +80,7 @@ def main():
     with open(arguments.config, "w") as config:
         config.write(text[:start] + table)
     print(f"frozen table: {len(removed)} frozen cells removed, {len(added_flops)} added flops by name, "
-          f"{len(PATTERNS)} patterns")
+          f"{len(resized)} frozen cells resized, {len(PATTERNS)} patterns")
 
 
 if __name__ == "__main__":

@@ -43,6 +43,10 @@ foreach net [$block getNets] {
     incr held
 }
 puts "Held: $held nets as special wires, $open changed nets to route"
+if {!$open} {
+    write_def $build/eco_splice.def
+    exit
+}
 
 # ROUTING OF THE CHANGED NETS
 # Where the router stops with markers, the held signal nets with wire near a marker are routed again too, up to
@@ -57,6 +61,18 @@ proc markers {file} {
     }
     return $boxes
 }
+# The timing ECO routes a few nets among wires so dense that a micron's reach takes over a thousand held nets (run
+# T1: 1,244 nets, then 4,953 markers), so there the held nets that the markers name go first.
+proc marker_nets {file} {
+    set names {}
+    foreach line [split [read [open $file]] \n] {
+        if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+            foreach word $sources { if {[regexp {^net:(.+)$} $word -> name]} { dict set names $name 1 } }
+        }
+    }
+    return [dict keys $names]
+}
+set named [expr {[info exists ::env(SPLICE_RELEASE)] && $::env(SPLICE_RELEASE) eq "named"}]
 set dbu [$block getDefUnits]
 set released 0
 for {set round 0} {1} {incr round} {
@@ -69,7 +85,13 @@ for {set round 0} {1} {incr round} {
     # The reach grows from one micron to three and nine while it finds no held net: in run L11 the last 25 markers
     # lay at the corner of the east pilot macro among changed nets alone.
     set again {}
-    foreach reach {1 3 9} {
+    if {$named} {
+        foreach name [marker_nets $build/eco_splice_drc.rpt] {
+            set net [$block findNet $name]
+            if {$net ne "NULL" && [$net isSpecial] && [$net getSigType] ni {POWER GROUND CLOCK}} { lappend again $net }
+        }
+    }
+    foreach reach [expr {[llength $again] ? {} : {1 3 9}}] {
         set windows [lmap box $boxes {
             lassign $box x0 y0 x1 y1
             list [expr {round(($x0 - $reach) * $dbu)}] [expr {round(($y0 - $reach) * $dbu)}] \

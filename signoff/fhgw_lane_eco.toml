@@ -1,10 +1,10 @@
 include = "signoff/fhgw_lane.limits.toml"
 design = "eco/fhgw_lane_eco.json"
 
-# The layout ECO's outputs (make eco-lane, eco-lane-views); synth is the netlist of the patched RTL, whose cones
-# the ECO copied into the frozen database.
+# The layout ECO's outputs (make eco-lane, eco-lane-views); synth is its edited netlist, the frozen netlist with
+# the patched RTL's cones copied in and the dead gates swept, as written before placement.
 [files]
-synth = "build/eco/lane/synth.v"
+synth = "build/eco_lane/eco_edit.v"
 def = "build/eco_lane/6_final.def"
 gds = "build/eco_views/fhgw_lane.gds"
 
