@@ -272,6 +272,61 @@ foreach inst $eco_cells {
     $inst setPlacementStatus PLACED
 }
 puts "Placement: [llength $eco_cells] new cells, $fenced of them fenced"
+# New cells keep off the free sites under frozen M1 and M2 wires while they are placed, because a new cell under
+# such a wire sends its net to be routed again (2,692 frozen nets in run L13). The unit's fence is left open, or it
+# does not fit.
+set height [[[lindex [$block getRows] 0] getSite] getHeight]
+lassign $fence_box fence_x0 fence_y0 fence_x1 fence_y1
+set spans {}
+dict for {name shapes} $frozen_wires {
+    foreach shape $shapes {
+        lassign $shape layer x0 y0 x1 y1
+        if {$layer ni {M1 M2}} continue
+        if {$x0 < $fence_x1 && $x1 > $fence_x0 && $y0 < $fence_y1 && $y1 > $fence_y0} continue
+        for {set row [expr {$y0 / $height}]} {$row * $height < $y1} {incr row} { dict lappend spans $row [list $x0 $x1] }
+    }
+}
+set taken {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    for {set row [expr {[$box yMin] / $height}]} {$row * $height < [$box yMax]} {incr row} {
+        dict lappend taken $row [list [$box xMin] [$box xMax]]
+    }
+}
+proc free_spans {spans cells} {
+    set merged {}
+    foreach span [lsort -integer -index 0 $spans] {
+        lassign $span x0 x1
+        if {[llength $merged] && $x0 <= [lindex $merged end 1]} {
+            lset merged end 1 [expr {max([lindex $merged end 1], $x1)}]
+        } else {
+            lappend merged $span
+        }
+    }
+    foreach cell $cells {
+        lassign $cell c0 c1
+        set left {}
+        foreach span $merged {
+            lassign $span s0 s1
+            if {$c1 <= $s0 || $c0 >= $s1} { lappend left $span; continue }
+            if {$s0 < $c0} { lappend left [list $s0 $c0] }
+            if {$c1 < $s1} { lappend left [list $c1 $s1] }
+        }
+        set merged $left
+    }
+    return $merged
+}
+set wire_blockages {}
+dict for {row list} $spans {
+    set cells [expr {[dict exists $taken $row] ? [dict get $taken $row] : {}}]
+    foreach span [free_spans $list $cells] {
+        lassign $span x0 x1
+        lappend wire_blockages [odb::dbBlockage_create $block $x0 [expr {$row * $height}] $x1 \
+            [expr {($row + 1) * $height}]]
+    }
+}
+puts "Placement: [llength $wire_blockages] blockages over free sites under frozen M1 and M2 wires"
 global_placement -density 0.75 -pad_left 1 -pad_right 1
 
 # PORT STAGES AND CAPTURES
@@ -926,6 +981,8 @@ report_checks -path_delay min -group_path_count 20 -format full_clock_expanded >
 report_check_types -max_slew -max_capacitance -violators > $build/eco_grt_electrical.rpt
 write_db $build/eco_grt.odb
 elapsed "repair on the global route"
+
+foreach blockage $wire_blockages { odb::dbBlockage_destroy $blockage }
 
 # FILL
 # The frozen fillers go back by name wherever no new cell stands, and the gaps left are filled afresh.
