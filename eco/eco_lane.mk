@@ -45,16 +45,26 @@ endif
 # TIMING ECO
 # The routed change is timed on sign-off's own extraction, which the router's extraction missed by 12.6 ps of setup
 # on layout L13, and mended where it fails. Nets whose pins or cells moved are routed against every other wire held
-# and spliced in, as in the first route.
-$(eval $(call stamp,$(ECO_TIMING)/timing.stamp,$(ECO_LANE)/eco_routed.def $(ECO_TIMING_TCL)))
+# and spliced in, as in the first route. Those routes can break a slew limit elsewhere (four pins in run L14s), so
+# the stage runs again on its own result until it finds nothing to mend, at most three times.
+ECO_TIMING_ROUNDS := 1 2 3
+$(eval $(call stamp,$(ECO_TIMING)/timing.stamp,$(ECO_LANE)/eco_routed.def $(ECO_TIMING_TCL),$(ECO_TIMING_ROUNDS)))
 $(ECO_LANE)/6_final.odb $(ECO_LANE)/6_final.def $(ECO_LANE)/6_final.v &: $(ECO_TIMING)/timing.stamp
-	rm -f $(ECO_LANE)/6_final.odb $(ECO_LANE)/6_final.def $(ECO_LANE)/6_final.v
-	DESIGN=fhgw_lane BUILD=$(ECO_TIMING) ROUTED=$(ECO_LANE) openroad -threads $(THREADS) -no_init -no_splash -exit \
-		eco/lane_eco_parasitics.tcl > $(ECO_TIMING)/parasitics.log 2>&1 || (tail -20 $(ECO_TIMING)/parasitics.log; exit 1)
-	ROUTED=$(ECO_LANE) $(call layout,fhgw_lane,$(ECO_TIMING),eco/lane_eco_timing.tcl,timing)
-	SPLICE_RELEASE=named $(call layout,fhgw_lane,$(ECO_TIMING),eco/lane_eco_splice.tcl,eco_splice)
-	python3 eco/splice_def.py --patched $(ECO_TIMING)/eco_patched.def --routed $(ECO_TIMING)/eco_splice.def \
-		--frozen $(LANE)/6_final.def --output $(ECO_LANE)/6_final.def --report $(ECO_TIMING)/eco_splice.rpt
+	rm -rf $(ECO_LANE)/6_final.odb $(ECO_LANE)/6_final.def $(ECO_LANE)/6_final.v $(ECO_TIMING)/round*
+	routed=$(ECO_LANE)/eco_routed.def; \
+	for round in $(ECO_TIMING_ROUNDS); do \
+		folder=$(ECO_TIMING)/round$$round; \
+		mkdir -p $$folder; \
+		DESIGN=fhgw_lane BUILD=$$folder ROUTED_DEF=$$routed openroad -threads $(THREADS) -no_init -no_splash -exit \
+			eco/lane_eco_parasitics.tcl > $$folder/parasitics.log 2>&1 || { tail -20 $$folder/parasitics.log; exit 1; }; \
+		ROUND=$$round ROUTED_DEF=$$routed $(call layout,fhgw_lane,$$folder,eco/lane_eco_timing.tcl,timing) || exit 1; \
+		if grep -q "^changes none" $$folder/eco_timing.rpt; then break; fi; \
+		SPLICE_RELEASE=named $(call layout,fhgw_lane,$$folder,eco/lane_eco_splice.tcl,eco_splice) || exit 1; \
+		python3 eco/splice_def.py --patched $$folder/eco_patched.def --routed $$folder/eco_splice.def \
+			--frozen $(LANE)/6_final.def --output $$folder/eco_timed.def --report $$folder/eco_splice.rpt || exit 1; \
+		routed=$$folder/eco_timed.def; \
+	done; \
+	cp $$routed $(ECO_LANE)/6_final.def
 	$(call layout,fhgw_lane,$(ECO_LANE),eco/lane_eco_spliced.tcl,eco_spliced)
 
 $(eval $(call stamp,$(ECO_LANE)/final.stamp,$(ECO_LANE)/6_final.odb flow/final_report.tcl flow/extraction.tcl \
@@ -119,3 +129,11 @@ eco-lane-scan: $(CHECKS)/eco_lane/netlist.v
 .PHONY: eco-frozen-table
 eco-frozen-table: $(ECO_LANE)/6_final.def
 	python3 eco/frozen_except.py --frozen $(LANE)/6_final.def --eco $(ECO_LANE)/6_final.def --config signoff/fhgw_lane_eco.toml
+
+# The routed ECO lane, with its new cells and the frozen cells that took another master marked
+.PHONY: eco-picture
+eco-picture: doc/fhgw_lane_eco_routed.png
+doc/fhgw_lane_eco_routed.png: $(ECO_LANE)/6_final.def $(LANE)/6_final.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_ROUTED=1 PICTURE_FROZEN_DEF=$(LANE)/6_final.def PICTURE_DEF=$(ECO_LANE)/6_final.def \
+	PICTURE_PNG=$@ PICTURE_WIDTH=480 openroad -threads $(THREADS) -no_init -no_splash -exit flow/picture.tcl \
+	> $(ECO_LANE)/picture.log 2>&1 || (tail -20 $(ECO_LANE)/picture.log; exit 1)

@@ -17,7 +17,9 @@ start = "build/lane/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 reason = "The ECO removes the frozen cells that drive nothing once the changed cones are replaced, and adds flops \
 and clock cells to the tree: the noise unit, its request stages and read captures (u_noise*), the new bits of the \
-lane word and its copies, and its own clock leaves, middle buffers and the copy of one clock gate (eco_clock_*)."
+lane word and its copies, and its own clock leaves, middle buffers and the copy of one clock gate (eco_clock_*). \
+Its timing ECO gives frozen cells on failing paths the SLVT flavour of their own master and a driver over the slew \
+limit a larger size in place, which keeps their placement, and adds buffers ahead of hold ends (eco_hold_*)."
 """
 
 
@@ -58,9 +60,10 @@ def main():
     resized = sorted(name for name, master in frozen.items()
                      if name in eco and eco[name] != master and not PHYSICAL.match(master))
 
+    # A frozen cell that only took another master in place is no change to placement or the clock tree, and an
+    # except name that matches no change fails, so the timing ECO's resized cells are counted but not listed.
     groups = [("cells of the change, by pattern", PATTERNS), ("flops added by name", added_flops),
-              ("frozen cells removed with the replaced cones", removed),
-              ("frozen cells of the timing ECO: SLVT on failing paths, a larger driver where slew failed", resized)]
+              ("frozen cells removed with the replaced cones", removed)]
     table = HEADER + "except = [\n"
     for title, names in groups:
         if not names:

@@ -1,6 +1,6 @@
 set build $::env(BUILD)
 source flow/read_lefs.tcl
-read_def $::env(ROUTED)/eco_routed.def
+read_def $::env(ROUTED_DEF)
 source flow/extraction.tcl
 
 # EXTRACTION

@@ -122,7 +122,8 @@ for {set round 0} {1} {incr round} {
         $net clearSpecial
     }
     incr released [llength $again]
-    puts "Splice routing: [llength $again] held nets within $reach um of the markers are routed again"
+    set where [expr {$named && [llength $again] ? "named by" : "within $reach um of"}]
+    puts "Splice routing: [llength $again] held nets $where the markers are routed again"
 }
 puts "Splice routing: $released held nets routed again in all"
 write_def $build/eco_splice.def

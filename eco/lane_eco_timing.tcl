@@ -1,5 +1,5 @@
 set build $::env(BUILD)
-set routed $::env(ROUTED)
+set round $::env(ROUND)
 source flow/read_corners.tcl
 
 # The failing paths may take the SLVT flavour of their own cells, whose layout differs only in its implant layers.
@@ -9,7 +9,7 @@ foreach corner {slow fast} code {SS FF} {
     }
 }
 source flow/read_lefs.tcl
-read_def $routed/eco_routed.def
+read_def $::env(ROUTED_DEF)
 set ::clock_tree_built 1
 read_sdc constraints/fhgw_lane.func.sdc
 set_propagated_clock [all_clocks]
@@ -171,10 +171,11 @@ puts "Slew: [llength $resized] drivers resized: [worst]"
 
 # HOLD
 # Each end under the hold margin at either corner gets a buffer ahead of its pin, as the frozen flow's hold cells, if
-# its setup slack can pay for it.
+# its setup slack can pay for it. Ends within half a picosecond of the margin are left, so that a later round does
+# not chase the route's last tenths.
 set added {}
 foreach corner {fast slow} {
-    foreach end [failing min $corner $hold_margin] {
+    foreach end [failing min $corner [expr {$hold_margin - 0.5}]] {
         set pin [[$end vertex] pin]
         set name [get_full_name $pin]
         set setup [get_property $pin slack_max]
@@ -184,8 +185,8 @@ foreach corner {fast slow} {
         }
         set index [llength $added]
         lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
-        set buffer [insert_buffer -buffer_cell $hold_cell -load_pins $pin -buffer_name eco_hold_$index \
-            -net_name eco_hold_net_$index -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]]
+        set buffer [insert_buffer -buffer_cell $hold_cell -load_pins $pin -buffer_name eco_hold_${round}_$index \
+            -net_name eco_hold_net_${round}_$index -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]]
         lappend added [sta::sta_to_db_inst $buffer]
         puts $report "hold: buffer before $name, [format %.1f [expr {[$end slack] * 1e12}]] ps at [string toupper $corner]"
     }
@@ -208,6 +209,8 @@ foreach inst [$block getInsts] {
 set fillers {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL \
     FILLERxp5_ASAP7_75t_SL}
 filler_placement $fillers
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 check_placement -verbose
 
@@ -268,6 +271,11 @@ foreach net $touched {
 }
 puts "Changed nets: [llength $touched], $covering of them over the new or larger cells, $wires lose their wires"
 
+if {![llength $swapped] && ![llength $resized] && ![llength $added]} {
+    puts $report "changes none"
+    close $report
+    exit
+}
 puts $report "unrouted: [worst]"
 puts $report "cells to SLVT [llength $swapped], drivers resized [llength $resized], hold buffers [llength $added]"
 puts $report "nets changed [llength $touched], $covering of them over the new or larger cells, with wires destroyed $wires"

@@ -8,6 +8,29 @@ read_def $::env(PICTURE_DEF)
 # and leaves out the fillers that cover every free site, so that the macros, the strips' cells and the empty
 # reserved area stay visible.
 set routed [expr {[info exists ::env(PICTURE_ROUTED)] && $::env(PICTURE_ROUTED)}]
+
+# An ECO's picture marks the cells that it added and the frozen cells that took another master.
+set added {}
+set changed {}
+if {[info exists ::env(PICTURE_FROZEN_DEF)]} {
+    set text [read [open $::env(PICTURE_FROZEN_DEF)]]
+    set text [string range $text [string first "\nCOMPONENTS " $text] [string first "\nEND COMPONENTS" $text]]
+    set masters {}
+    foreach {- name master} [regexp -all -inline -line {^\s*- (\S+) (\S+)} $text] {
+        dict set masters [string map {\\ ""} $name] $master
+    }
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isFiller]} continue
+        set master [[$inst getMaster] getName]
+        set name [$inst getName]
+        set key [string map {\\ ""} $name]
+        if {![dict exists $masters $key]} {
+            lappend added $name
+        } elseif {[dict get $masters $key] ne $master} {
+            lappend changed $name
+        }
+    }
+}
 set view {
     gui::fit
     gui::set_display_controls "*" visible false
@@ -22,6 +45,8 @@ set view {
         gui::set_display_controls "Nets/Clock" visible true
         gui::set_display_controls "Shape Types/Routing/*" visible true
     }
+    foreach name $added { gui::highlight_inst $name 0 }
+    foreach name $changed { gui::highlight_inst $name 1 }
     save_image -width $::env(PICTURE_WIDTH) $::env(PICTURE_PNG)
 }
 gui::show $view false
