@@ -67,10 +67,17 @@ $(ECO_LANE)/6_final.odb $(ECO_LANE)/6_final.def $(ECO_LANE)/6_final.v &: $(ECO_T
 	cp $$routed $(ECO_LANE)/6_final.def
 	$(call layout,fhgw_lane,$(ECO_LANE),eco/lane_eco_spliced.tcl,eco_spliced)
 
+# The hand-off SPEF, which the views are timed on, is sign-off's extraction: on the router's own, layout L15 read
+# setup -11.6 ps where sign-off read +5.4, and the Liberty view would carry that as a minimum period.
 $(eval $(call stamp,$(ECO_LANE)/final.stamp,$(ECO_LANE)/6_final.odb flow/final_report.tcl flow/extraction.tcl \
-	constraints/fhgw_lane.func.sdc))
+	eco/lane_eco_parasitics.tcl constraints/fhgw_lane.func.sdc))
 $(ECO_LANE)/6_final.spef $(ECO_LANE)/6_final_summary.rpt &: $(ECO_LANE)/final.stamp
 	$(call layout,fhgw_lane,$(ECO_LANE),flow/final_report.tcl,6_final)
+	mkdir -p $(ECO_LANE)/extraction
+	DESIGN=fhgw_lane BUILD=$(ECO_LANE)/extraction ROUTED_DEF=$(ECO_LANE)/6_final.def openroad -threads $(THREADS) \
+		-no_init -no_splash -exit eco/lane_eco_parasitics.tcl > $(ECO_LANE)/extraction/parasitics.log 2>&1 \
+		|| (tail -20 $(ECO_LANE)/extraction/parasitics.log; exit 1)
+	cp $(ECO_LANE)/extraction/eco_routed.spef $(ECO_LANE)/6_final.spef
 
 # HAND-OFF VIEWS OF THE ECO LANE
 # Written as the frozen lane's are, one session for each corner
