@@ -149,30 +149,34 @@ except = [
     "_81565_", "_81566_", "_81567_", "_81568_", "_81569_", "_81570_", "_81571_", "_81685_", "_81819_", "_81820_",
     "_81825_", "_81947_", "_81948_", "_81949_", "_81950_", "_81951_", "_81952_", "_81953_", "_81954_", "fanout6859",
     "fanout6861", "fanout6885", "fanout6886", "fanout6888", "fanout6938", "fanout6939", "fanout6988", "fanout6989",
-    "hold17208", "hold17290", "hold17524", "hold17581", "hold17605", "hold17654", "hold17864", "hold21545",
-    "hold21546", "hold21586", "hold21675", "hold22047", "hold22481", "hold22485", "load_slew17898",
-    "load_slew18017", "load_slew18018", "load_slew18024", "load_slew18025", "load_slew18027", "load_slew18028",
-    "load_slew18029", "load_slew18030", "load_slew18031", "load_slew18032", "load_slew18033", "load_slew18034",
-    "load_slew18035", "load_slew18036", "load_slew18037", "load_slew18038", "load_slew18046", "load_slew18048",
-    "load_slew18059", "load_slew18080", "load_slew6266", "load_slew6803", "rebuffer10087", "rebuffer10269",
-    "rebuffer10386", "rebuffer11819", "rebuffer11820", "rebuffer12579", "rebuffer12802", "rebuffer14376",
-    "rebuffer18613", "rebuffer18978", "rebuffer18981", "rebuffer18982", "rebuffer18983", "rebuffer18989",
-    "rebuffer18995", "rebuffer19074", "rebuffer19075", "rebuffer19076", "rebuffer19077", "rebuffer19083",
-    "rebuffer19086", "rebuffer19087", "rebuffer19090", "rebuffer19093", "rebuffer19094", "rebuffer19104",
-    "rebuffer19106", "rebuffer19111", "rebuffer19113", "rebuffer19129", "rebuffer19149", "rebuffer19154",
-    "rebuffer19173", "rebuffer19174", "rebuffer19176", "rebuffer19178", "rebuffer19180", "rebuffer19181",
-    "rebuffer19182", "rebuffer19183", "rebuffer19288", "rebuffer19289", "rebuffer19290", "rebuffer19291",
-    "rebuffer19292", "rebuffer19323", "rebuffer19324", "rebuffer19325", "rebuffer19326", "rebuffer19327",
-    "rebuffer19328", "rebuffer19329", "rebuffer19466", "rebuffer19495", "rebuffer19496", "rebuffer19497",
-    "rebuffer19498", "rebuffer19499", "rebuffer19500", "rebuffer19501", "rebuffer19502", "rebuffer20791",
-    "rebuffer20799", "rebuffer20812", "rebuffer20843", "rebuffer20893", "rebuffer21124", "rebuffer21162",
-    "rebuffer3055", "rebuffer3069", "rebuffer3095", "rebuffer3100", "rebuffer3129", "rebuffer3131", "rebuffer3142",
-    "rebuffer3154", "rebuffer3372", "rebuffer3505", "rebuffer3507", "rebuffer4114", "rebuffer4115", "rebuffer4116",
-    "rebuffer4117", "rebuffer4118", "rebuffer4119", "rebuffer4120", "rebuffer4121", "rebuffer4126", "rebuffer4127",
-    "rebuffer4128", "rebuffer4131", "rebuffer4132", "rebuffer4701", "rebuffer5387", "rebuffer5401", "rebuffer5409",
-    "rebuffer5480", "rebuffer5625", "rebuffer5859", "rebuffer5865", "rebuffer5871", "rebuffer7184", "rebuffer7186",
-    "rebuffer7389", "rebuffer7390", "rebuffer7662", "rebuffer8120", "rebuffer8210", "rebuffer8211", "rebuffer8336",
-    "rebuffer8337", "rebuffer8338", "rebuffer8339", "rebuffer8340", "rebuffer8341", "rebuffer8424", "rebuffer8476",
-    "rebuffer8733", "rebuffer8736", "rebuffer8737", "rebuffer8738", "rebuffer8739", "rebuffer8740", "rebuffer8741",
-    "rebuffer8742", "rebuffer8743", "rebuffer8744", "remap12115", "remap12116", "remap12179", "remap9191",
+    "hold17184", "hold17192", "hold17207", "hold17208", "hold17214", "hold17227", "hold17230", "hold17310",
+    "hold17317", "hold17368", "hold17470", "hold17504", "hold17524", "hold17654", "hold17659", "hold17767",
+    "hold17864", "hold21536", "hold21537", "hold21539", "hold21541", "hold21542", "hold21545", "hold21546",
+    "hold21586", "hold21688", "hold21701", "hold21931", "hold21951", "hold21957", "hold22022", "hold22331",
+    "hold22362", "hold22385", "hold22503", "load_slew17898", "load_slew18017", "load_slew18018", "load_slew18024",
+    "load_slew18025", "load_slew18027", "load_slew18028", "load_slew18029", "load_slew18030", "load_slew18031",
+    "load_slew18032", "load_slew18033", "load_slew18034", "load_slew18035", "load_slew18036", "load_slew18037",
+    "load_slew18038", "load_slew18046", "load_slew18048", "load_slew18059", "load_slew18080", "load_slew6266",
+    "load_slew6803", "rebuffer10058", "rebuffer10087", "rebuffer10269", "rebuffer10386", "rebuffer11554",
+    "rebuffer11819", "rebuffer11820", "rebuffer12579", "rebuffer12802", "rebuffer14376", "rebuffer14500",
+    "rebuffer18978", "rebuffer18981", "rebuffer18982", "rebuffer18983", "rebuffer18989", "rebuffer18995",
+    "rebuffer19074", "rebuffer19075", "rebuffer19076", "rebuffer19077", "rebuffer19083", "rebuffer19086",
+    "rebuffer19087", "rebuffer19090", "rebuffer19093", "rebuffer19094", "rebuffer19104", "rebuffer19106",
+    "rebuffer19111", "rebuffer19113", "rebuffer19129", "rebuffer19149", "rebuffer19154", "rebuffer19173",
+    "rebuffer19174", "rebuffer19176", "rebuffer19178", "rebuffer19180", "rebuffer19181", "rebuffer19182",
+    "rebuffer19183", "rebuffer19288", "rebuffer19289", "rebuffer19290", "rebuffer19291", "rebuffer19292",
+    "rebuffer19323", "rebuffer19324", "rebuffer19325", "rebuffer19326", "rebuffer19327", "rebuffer19328",
+    "rebuffer19329", "rebuffer19466", "rebuffer19495", "rebuffer19496", "rebuffer19497", "rebuffer19498",
+    "rebuffer19499", "rebuffer19500", "rebuffer19501", "rebuffer19502", "rebuffer20791", "rebuffer20799",
+    "rebuffer20812", "rebuffer20843", "rebuffer20893", "rebuffer21124", "rebuffer21162", "rebuffer3055",
+    "rebuffer3069", "rebuffer3095", "rebuffer3100", "rebuffer3129", "rebuffer3131", "rebuffer3142", "rebuffer3154",
+    "rebuffer3372", "rebuffer3505", "rebuffer3507", "rebuffer4114", "rebuffer4115", "rebuffer4116", "rebuffer4117",
+    "rebuffer4118", "rebuffer4119", "rebuffer4120", "rebuffer4121", "rebuffer4126", "rebuffer4127", "rebuffer4128",
+    "rebuffer4131", "rebuffer4132", "rebuffer4701", "rebuffer5387", "rebuffer5401", "rebuffer5409", "rebuffer5480",
+    "rebuffer5625", "rebuffer5859", "rebuffer5865", "rebuffer5871", "rebuffer7067", "rebuffer7072", "rebuffer7082",
+    "rebuffer7121", "rebuffer7389", "rebuffer7390", "rebuffer7662", "rebuffer8120", "rebuffer8210", "rebuffer8211",
+    "rebuffer8336", "rebuffer8337", "rebuffer8338", "rebuffer8339", "rebuffer8340", "rebuffer8341", "rebuffer8424",
+    "rebuffer8476", "rebuffer8733", "rebuffer8736", "rebuffer8737", "rebuffer8738", "rebuffer8739", "rebuffer8740",
+    "rebuffer8741", "rebuffer8742", "rebuffer8743", "rebuffer8744", "remap12115", "remap12116", "remap12179",
+    "remap9191",
 ]
