@@ -169,6 +169,48 @@ foreach name [slew_pins] {
 }
 puts "Slew: [llength $resized] drivers resized: [worst]"
 
+# CLOCK LEAVES OF THE CHANGE
+# A leaf buffer of the change (eco_clock_*) takes the next clock buffer size while its flops' clock slew exceeds the
+# worst of the frozen leaves'. In run EW3 one leaf of the west request stages, whose flops the placement that keeps
+# off frozen wires had spread, reached 73.8 ps at TT (limit 60) and clocked a port register 70 ps after the mean.
+set clock_sizes {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+proc sink_slew {net} {
+    set worst 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] || ![[[$iterm getInst] getMaster] isSequential]} continue
+        set slew [get_property [sta::db_to_sta_pin $iterm] slew_max]
+        if {$slew > $worst} { set worst $slew }
+    }
+    return $worst
+}
+set frozen_clock_slew 0
+set change_leaves {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver ""
+    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
+    if {$driver eq "" || [[$driver getMaster] getName] ni $clock_sizes} continue
+    if {[string match eco_clock_* [$driver getName]]} {
+        lappend change_leaves [list $driver $net]
+    } else {
+        set frozen_clock_slew [expr {max($frozen_clock_slew, [sink_slew $net])}]
+    }
+}
+foreach leaf $change_leaves {
+    lassign $leaf driver net
+    if {[sink_slew $net] <= $frozen_clock_slew} continue
+    set before [sink_slew $net]
+    set index [lsearch -exact $clock_sizes [[$driver getMaster] getName]]
+    foreach size [lrange $clock_sizes [expr {$index + 1}] end] {
+        replace_cell [$driver getName] $size
+        if {[sink_slew $net] <= $frozen_clock_slew} break
+    }
+    lappend resized $driver
+    puts $report [format "clock: %s to %s, flops' clock slew %.1f to %.1f ps at SS (frozen leaves at most %.1f)" \
+        [$driver getName] [[$driver getMaster] getName] $before [sink_slew $net] $frozen_clock_slew]
+}
+puts "Clock leaves: [worst]"
+
 # HOLD
 # Each end under the hold margin at either corner gets a buffer ahead of its pin, as the frozen flow's hold cells, if
 # its setup slack can pay for it. Ends within half a picosecond of the margin are left, so that a later round does
