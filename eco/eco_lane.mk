@@ -2,7 +2,9 @@
 # The change is made on a copy of the frozen routed lane in $(LANE), whatever that holds when the stage runs.
 ECO_LANE := $(BUILD)/eco_lane
 ECO_VIEWS := $(BUILD)/eco_views
-ECO_LIBERTY := $(SLOW_LIBERTY) $(LIBRARY_DIR)/asap7sc7p5t_INVBUF_SLVT_SS_nldm_220122.lib.gz
+# The timing ECO gives some cells the SLVT flavour, so the comparison reads those views too.
+ECO_LIBERTY := $(SLOW_LIBERTY) $(foreach group,AO_SLVT_SS_nldm_211120 INVBUF_SLVT_SS_nldm_220122 OA_SLVT_SS_nldm_211120 \
+	SIMPLE_SLVT_SS_nldm_211120,$(LIBRARY_DIR)/asap7sc7p5t_$(group).lib.gz)
 ECO_FLOW_TCL := flow/read_corners.tcl flow/read_lefs.tcl flow/layers.tcl flow/cells.tcl flow/checks.tcl \
 	flow/extraction.tcl constraints/fhgw_lane.func.sdc
 ECO_LAYOUT_TCL := eco/lane_eco.tcl eco/lane_eco_edits.tcl eco/lane_eco_splice.tcl eco/splice_def.py $(ECO_FLOW_TCL)

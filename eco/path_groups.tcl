@@ -1,4 +1,7 @@
 source flow/read_corners.tcl
+foreach group {AO OA SIMPLE} {
+    read_liberty -corner slow $library_dir/asap7sc7p5t_${group}_SLVT_SS_nldm_211120.lib.gz
+}
 source flow/read_lefs.tcl
 read_def $::env(LAYOUT_DEF)
 set ::clock_tree_built 1
