@@ -39,3 +39,16 @@ fhgw_top,setup_slack_ns,0.0165
 fhgw_top,synth_cells,22356
 fhgw_top,timed_endpoints,30292
 fhgw_top,wire_length_um,729742
+fhgw_top_eco,bench_symbol_cycles,38440
+fhgw_top_eco,cell_area_um2,5402.04
+fhgw_top_eco,core_area_um2,420700
+fhgw_top_eco,die_area_um2,423645
+fhgw_top_eco,excepted_endpoints,3300
+fhgw_top_eco,exceptions,14
+fhgw_top_eco,hold_slack_ns,0.012338
+fhgw_top_eco,max_delays_ns,0.904
+fhgw_top_eco,period_ns,0.904
+fhgw_top_eco,setup_slack_ns,0.0165
+fhgw_top_eco,synth_cells,22356
+fhgw_top_eco,timed_endpoints,30292
+fhgw_top_eco,wire_length_um,729742
