@@ -40,8 +40,10 @@ so the fast view carries fast clock-to-output delays and the clock port's driver
 
 The ECO lane has the frozen lane's outline, pins, pin order and port budgets, so the top with ECO lanes keeps the
 frozen top's layout, netlist, parasitics and constraints, and only its GDS (with the ECO lane merged) and its Liberty
-views (read through the ECO lane's) differ. The ECO views are not a hand-off while the ECO lane misses setup
-(``runs/eco-layout-3.rst``).
+views (read through the ECO lane's) differ. The ECO lane's SPEF is sign-off's extraction, on which its Liberty views
+are timed, because the router's own extraction reads its worst path about 12 ps late. The ECO views come from layout
+L17; they are not a signed-off hand-off while the rows of ``fhgw_lane_eco`` and ``eco_*`` in ``signoff/pending``
+stand (``runs/eco-timing-1.rst``, ``runs/eco-signoff-3.rst``).
 
 Clocks and resets
 -----------------
@@ -106,11 +108,17 @@ layout R19 with the sign-off command's extraction). Every path inside each place
      - +125.7
      - +50.9
 
-Over the whole chip flat timing gives +14.0 ps of setup (SS) and +12.3 ps of hold (FF) in ``func``. The ECO lane
-(layout L13) misses setup at SS by 37.3 ps inside the lane, and its Liberty view carries that as a minimum period
-at the clock pin. With eight ECO lanes every path of the top and across each placement's ports meets at SS and FF
-(run ET2, hold +3.2 ps at FF from ``scan_in[0]`` into ``u_lane0``), but flat timing with ECO lanes has not run and
-the ECO views are not a hand-off (``runs/release-1.rst``).
+Over the whole chip flat timing gives +14.0 ps of setup (SS) and +12.3 ps of hold (FF) in ``func``.
+
+With eight ECO lanes (layout L17, run F5) every path inside and across the placements meets: setup inside each lane
++5.9 ps at SS, across its ports at least +120.9 ps, hold +9.6 ps at FF and +37.9 ps at SS, and shift mode passes.
+Flat setup misses by 10.7 ps at the CPRI inputs of links 0 and 1. In the flat netlist the SDC takes the CPRI inputs'
+reference from the mean clock arrival of all registers, the lanes' among them, and the ECO lane's registers come 24
+ps later on average than the frozen lane's (318.2 against 293.7 ps at SS), so the reference moves later. The top's
+own sign-off with the lanes' views takes the reference from the top's registers and meets the CPRI inputs by +16.5
+ps at SS (runs ET3 and ET5). Integration that takes the reference from the chip's registers must allow for this.
+Each ECO lane's registers also spread over 116.6 ps at SS against the project's 45 ps (``eco_lane_clock_skew``),
+and each placement's registers stand up to 42.8 ps after the top's mean (limit 45 ps).
 
 Packets at the DU
 -----------------
@@ -130,7 +138,8 @@ Power
 The top's supply straps are on M8 and M9, and it is fed at 16 um bump pads on a 50 um pitch for each rail. Of the 2.5%
 static drop allowed, 2.0% is the top's and 0.5% the lane's. Run C5 gives 728.2 mW for the top with its eight lanes
 (89.3 mW a lane) at the typical corner and the sign-off command's activity, with 0.30% of static drop at the top and
-0.25% inside a lane. The memories count only with what their Liberty views state.
+0.25% inside a lane. With eight ECO lanes (layout L13, run ET3) the top draws 776.6 mW (95.3 mW a lane) with 0.31%
+of static drop at the top. The memories count only with what their Liberty views state.
 
 Scan
 ----

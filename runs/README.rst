@@ -1045,6 +1045,126 @@ rows time ideal clocks. A dash means the stage did not produce that figure.
      - --
      - --
      - --
+   * - L14
+     - c5442c3
+     - ECO lane
+     - timing ECO on L13's route: 31 cells to SLVT, one driver sized up, 6 hold buffers, 40 nets routed again
+     - +5.3 (stage, before its route)
+     - --
+     - +10.0 (FF, stage)
+     - --
+     - 0
+     - --
+   * - L14s
+     - c5442c3
+     - ECO lane
+     - sign-off slack, electrical and frozen on L14; 4 slew pins, frozen FAIL on except names
+     - +5.1
+     - 0
+     - +9.9 (FF)
+     - --
+     - --
+     - --
+   * - L15
+     - f202819
+     - ECO lane
+     - new cells kept off frozen M1 and M2 wires, then one round of the timing ECO; 3,614 frozen nets routed again by the first route (4,754 in L13)
+     - -33.9 (global route, repaired)
+     - -861
+     - +6.9
+     - --
+     - 0
+     - --
+   * - L15s
+     - f202819
+     - ECO lane
+     - sign-off slack, electrical and frozen on L15; slack and electrical pass
+     - +5.5
+     - 0
+     - +9.3 (FF)
+     - --
+     - --
+     - --
+   * - L16
+     - 41d8a32
+     - ECO lane
+     - L15's route with the timing ECO in rounds; round 2 finds nothing to mend
+     - +5.4 (stage)
+     - --
+     - +9.7 (FF, stage)
+     - --
+     - 0
+     - --
+   * - EW3
+     - 41d8a32
+     - ECO lane
+     - whole sign-off on L16, stopped after clocks failed (clock slew 73.8 ps at TT, port skew 70 ps)
+     - +5.4 by the stage
+     - --
+     - --
+     - --
+     - --
+     - --
+   * - ET3
+     - 16f255a
+     - top with ECO lanes
+     - whole sign-off with L13 lanes, 2 h 3 min, 19.9 GB; FAIL on levels and record, slack open on L13's minimum period, 26 checks pass
+     - +16.5 (top), -49.9 (lane minimum period)
+     - -400
+     - +3.2 (FF)
+     - --
+     - 0
+     - 5,402 (top's own cells)
+   * - ET4
+     - 41d8a32
+     - top with ECO lanes
+     - whole sign-off with L16 lanes, stopped with EW3
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+   * - L17
+     - 950b926
+     - ECO lane
+     - the timing ECO with the change's clock leaves sized up, three rounds; every route clean
+     - +4.7 (stage, round 3)
+     - --
+     - +9.7 (FF, stage)
+     - --
+     - 0
+     - 9,138 (15,449), by check-utilization
+   * - EW4
+     - 950b926
+     - ECO lane
+     - whole sign-off on L17, 1 h 25 min, 11.1 GB; FAIL on clocks alone (slew 71.8 ps at TT on one leaf), 27 checks pass
+     - +6.8
+     - 0
+     - +9.2 (FF)
+     - --
+     - 0
+     - 9,138 (15,449)
+   * - ET5
+     - 950b926
+     - top with ECO lanes
+     - whole sign-off with L17 lanes, 2 h 1 min, 19.3 GB; FAIL on levels alone, started before the lane's run wrote its report
+     - +16.5
+     - 0
+     - +12.3 (FF)
+     - --
+     - 0
+     - 5,402 (top's own cells)
+   * - F5
+     - 950b926
+     - chip with ECO lanes
+     - flat timing with eight L17 lanes on EW4's and ET3's parasitics; setup misses at the CPRI inputs, all else passes
+     - -10.7 (CPRI inputs)
+     - -208
+     - +9.6 (FF)
+     - --
+     - --
+     - --
 
 Records
 -------
@@ -1088,3 +1208,7 @@ Records
 * ``eco-layout-3.rst``: the layout ECO as a local change on the frozen lane, runs L8 to L13.
 * ``release-1.rst``: the release bars on the frozen design and the whole sign-off of the ECO, runs RL1, RL2, EW1, EW2,
   ET1 and ET2.
+* ``eco-timing-1.rst``: the timing ECO on the routed ECO lane and the placement that keeps new cells off frozen wires,
+  runs L14 to L17.
+* ``eco-signoff-3.rst``: the whole sign-off of the ECO lane and of the top with ECO lanes, and flat timing with ECO
+  lanes, runs ET3, EW4, ET5 and F5.
