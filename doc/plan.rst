@@ -613,6 +613,17 @@ they are and no pin is added. Chains keep one clock and never end on a synchroni
 longer than the frozen ones, and so are chains 0 to 15 of the top, which thread the lanes. The scan shift simulation
 therefore runs on the ECO lane and again on the top with ECO lanes, with the chain lengths that the layout ECO gives.
 
+Timing of the routed change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The change is placed with new cells kept off the free sites under frozen M1 and M2 wires, so that fewer frozen nets
+lose their wires. Frozen nets routed again can still grow, so a timing ECO follows the route, timed on sign-off's own
+extraction with the frozen flow's margins (5 ps setup, 10 ps hold). It gives cells on failing paths the SLVT flavour
+of their own master, which keeps every pin and wire, sizes up drivers over the slew limit and the change's own clock
+leaves, and buffers hold ends. Only the nets that it touches are routed again, against the rest held, and it runs
+again on its result until it finds nothing to mend, at most three times. A frozen cell that only changes flavour or
+size in place keeps its placement.
+
 Top with ECO lanes
 ~~~~~~~~~~~~~~~~~~
 
