@@ -1145,6 +1145,16 @@ rows time ideal clocks. A dash means the stage did not produce that figure.
      - --
      - 0
      - 9,138 (15,449)
+   * - EW5
+     - 950b926
+     - ECO lane
+     - EW4 again with the clock slew row listed; clocks OPEN, 23 checks passed, stopped after 71 minutes before DRC and mutants ended
+     - +6.8
+     - 0
+     - +9.2 (FF)
+     - --
+     - --
+     - 9,138 (15,449)
    * - ET5
      - 950b926
      - top with ECO lanes
@@ -1211,4 +1221,4 @@ Records
 * ``eco-timing-1.rst``: the timing ECO on the routed ECO lane and the placement that keeps new cells off frozen wires,
   runs L14 to L17.
 * ``eco-signoff-3.rst``: the whole sign-off of the ECO lane and of the top with ECO lanes, and flat timing with ECO
-  lanes, runs ET3, EW4, ET5 and F5.
+  lanes, runs ET3, EW4, EW5, ET5 and F5.

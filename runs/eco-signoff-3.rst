@@ -1,78 +1,5 @@
-Whole sign-off of the ECO lane and of the top with ECO lanes, runs ET3, EW4, ET5 and ``make checks-eco TOP_SIGNOFF=...`` at 950b926 on the build of L17, with the lane's layout and parasitics from EW4 and
-the top's from ET3 (the same top layout, netlist and parasitics as ET5's). Flat timing links the top with the lane's
-netlist in all eight placements, each with the lane's SPEF:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Check
-     - frozen lanes (F4)
-     - ECO lanes (F5)
-   * - setup, func, SS
-     - +14.0 ps
-     - -10.7 ps at ``cpri1_data[35]``, 5 endpoints, -207.6 ps in all
-   * - hold, func, FF
-     - +12.3 ps
-     - +9.6 ps (inside each lane)
-   * - hold, func, SS
-     - --
-     - +37.9 ps
-   * - setup inside each lane, SS
-     - --
-     - +5.9 ps
-   * - setup across each lane's ports, SS
-     - --
-     - +120.9 ps at the least (``u_lane6``, ``u_lane7``)
-   * - shift mode, SS and FF
-     - pass
-     - pass (hold +9.6 ps at FF)
-
-The five failing endpoints are the deframers' capture flops of links 0 and 1. Their paths are the top's own and did
-not change; the SDC takes the CPRI inputs' reference from the registers' mean clock arrival, and in the flat netlist
-those are mostly the lanes' (75,896 of 83,011), whose registers come 24 ps later on average with ECO lanes (318.2
-against 293.7 ps at SS). The reference chosen was
-``u_lane4/u_out.exponent_step[1][6]`` at 563.5 ps, against the top's mean of 536.9 ps. The top's own sign-off meets
-these inputs by +16.5 ps (ET3). The row ``eco_flat_timing`` lists the miss.
-
-The other checks of ``make checks-eco``: scan shift through all 8 chains of the ECO lane and all 18 of the top with ECO
-lanes, four-state reset at both levels, outline, pin sides, channels and SLVT share (1.5% lane, 1.5% over the chip)
-pass. Utilization (57.18%) and the ECO lane's clock spread (116.6 ps at SS and 82.5 ps at FF over all 9,487
-registers, limit 45 ps) fail and stand as ``eco_lane_utilization`` and ``eco_lane_clock_skew``. The spread comes from
-the change's own clock: the noise unit's leaves clock at 270 ps and the request stages and captures at up to 386.6
-ps, against 279 to 313 ps for the frozen registers. Each placement's registers stand 23.6 to 42.8 ps after the top's
-mean (limit 45 ps).
-
-Memory
-------
-
-.. list-table:: Largest process of each whole run
-   :header-rows: 1
-
-   * - Run
-     - Configuration
-     - Cores
-     - Time
-     - Peak resident
-   * - ET3
-     - ``fhgw_top_eco``
-     - 11
-     - 2 h 3 min
-     - 19.9 GB
-   * - EW4
-     - ``fhgw_lane_eco``
-     - 4
-     - 1 h 25 min
-     - 11.1 GB
-   * - ET5
-     - ``fhgw_top_eco``
-     - 10
-     - 2 h 1 min
-     - 19.3 GB
-
-The figure is the largest single process, the sign-off command's own, as ``/usr/bin/time -v`` gives it; the DRC
-windows and simulations beside it add to the machine's use. With ET5 and EW4 side by side the machine used 25 to 28
-GB in all.
-=======================================================================================
+Whole sign-off of the ECO lane and of the top with ECO lanes, runs ET3, EW4, EW5, ET5 and F5
+============================================================================================
 
 Each run is a whole ``signoff run`` under ``/usr/bin/time -v``, with the peak resident size of its largest process.
 The top with ECO lanes keeps the frozen top's layout, netlist and parasitics; only its GDS and the lanes' views
@@ -125,8 +52,16 @@ as ``fhgw_lane_eco:clocks``; EW4 started before that row, so it reads FAIL. The 
 ``runs/signoff.csv``.
 
 EW5 is the same configuration at the same commit with the row in ``signoff/pending``, into a folder of its own, so
-that the top's run (which reads the lane's default folder in ``levels``) was not disturbed. It had not ended at this
-commit.
+that the top's run (which reads the lane's default folder in ``levels``) was not disturbed. With three cores beside
+ET5 it had passed 23 checks and read ``clocks`` as OPEN after 50 minutes::
+
+    OPEN  clocks       8 of 10 items passed, 2868 s
+            fail slew/func/TT: 71.822 ps (at most 60), u_noise_port_east.data[25]$_DFF_P_/CLK; 12 of 9487 pins over
+            [open: clock slew at TT 71.8 ps against 60 ps at 12 flops of the change's request stages ...]
+
+It was stopped after 71 minutes, with DRC at window 40 of 97 and mutants not begun, because it would not have ended
+before this hand-in. No whole run of the ECO lane with an OPEN verdict has ended: EW4 is the whole run, and its one
+failed check is now a listed row.
 
 ET5: the top with L17 lanes
 ---------------------------
@@ -190,7 +125,7 @@ not change; the SDC takes the CPRI inputs' reference from the registers' mean cl
 those are mostly the lanes' (75,896 of 83,011), whose registers come 24 ps later on average with ECO lanes (318.2
 against 293.7 ps at SS). The reference chosen was
 ``u_lane4/u_out.exponent_step[1][6]`` at 563.5 ps, against the top's mean of 536.9 ps. The top's own sign-off meets
-these inputs by +16.5 ps (ET3). The row ``eco_flat_timing`` lists the miss.
+these inputs by +16.5 ps (ET3 and ET5). The row ``eco_flat_timing`` lists the miss.
 
 The other checks of ``make checks-eco``: scan shift through all 8 chains of the ECO lane and all 18 of the top with ECO
 lanes, four-state reset at both levels, outline, pin sides, channels and SLVT share (1.5% lane, 1.5% over the chip)
