@@ -31,7 +31,7 @@ PLACE_TCL := flow/layers.tcl flow/cells.tcl
 .PHONY: all lane-synth lane-floorplan lane-ir lane-scan lane-clock-gates lane-place-global lane-stitch lane-constraints lane-place \
 	lane-cts lane-grt lane-route lane-final lane-equiv lane-equiv-frozen top-equiv-frozen link-sources link-equiv-frozen \
 	link-wrap-proof top-equiv-timer lane-early lane-handoff top-early top-cts top-grt top-route top-final \
-	views signoff \
+	views frozen-views signoff \
 	lane-views top-synth top-floorplan top-ir top-scan top-clock-gates top-place-global top-stitch top-constraints top-place \
 	pictures check-floorplan clean FORCE
 
@@ -355,28 +355,43 @@ top-early: $(TOP)/synth.v
 	signoff run signoff/fhgw_top.toml --early $(TOP)/synth.v -D lane_views=$(LANE) --out $(BUILD)/signoff/fhgw_top.early
 
 # SIGN-OFF
-# Each level is built to its GDS and hand-off views, then each configuration runs whole, the lane first, and the
-# target fails if either does. The configurations name files under build/, so this runs with BUILD=build.
-SIGNOFF_JOBS ?= 4
-# After a change that moves the main figures, SIGNOFF_ARGS=--record renews runs/signoff.csv from this run, and the
-# file is then committed.
-SIGNOFF_ARGS ?=
-# The frozen lane and the ECO lane are judged side by side, then the two tops, each of which reads its own lane's
-# whole run. The project's own checks follow, because flat timing and the clock-tree check read the runs' netlists
-# and parasitics. Each run's output goes to its log, and the target fails if any run or check failed.
+# Each level is built to its GDS and hand-off views, then each configuration runs whole, each lane before its top,
+# and the target fails if any run or check fails. The configurations name files under build/, so this runs with
+# BUILD=build.
+# The frozen design runs against the release bars (--release), since nothing of it may be open. The ECO runs as
+# whole runs, and SIGNOFF_ECO_ARGS=--record renews its rows of runs/signoff.csv after a change that moves its
+# figures; the file is then committed.
+SIGNOFF_FROZEN_ARGS ?= --release
+SIGNOFF_ECO_ARGS ?=
+# Cores of each run, pinned so that runs repeat. The ECO's build, lane and top lie on the longest chain and get
+# more cores; at most 14 are busy at once.
+SIGNOFF_JOBS_fhgw_lane ?= 6
+SIGNOFF_JOBS_fhgw_top ?= 6
+SIGNOFF_JOBS_fhgw_lane_eco ?= 8
+SIGNOFF_JOBS_fhgw_top_eco ?= 8
+# Two chains run side by side once the frozen design is built: the frozen lane, the frozen top and the project's
+# checks on them; and the ECO's build, the ECO lane and the top with ECO lanes. A top starts only when its lane's
+# run has ended, because it counts that run's power and its levels check reads that run's verdict. The checks on
+# the build with ECO lanes follow both chains, so that no two makes share the build at once. Each run's output goes
+# to its log, with its time and peak memory beside it.
 SIGNOFF_LOGS := $(BUILD)/signoff_logs
-signoff_level = signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/$(1).log 2>&1
+signoff_level = /usr/bin/time -v -o $(SIGNOFF_LOGS)/$(1).time \
+	signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS_$(1)) $(2) > $(SIGNOFF_LOGS)/$(1).log 2>&1
+frozen-views: $(LANE_HANDOFF) $(TOP_HANDOFF)
 
-signoff: views
+signoff: frozen-views
 	mkdir -p $(SIGNOFF_LOGS)
 	status=0; \
-	$(call signoff_level,fhgw_lane) & first=$$!; $(call signoff_level,fhgw_lane_eco) & second=$$!; \
-	wait $$first || status=1; wait $$second || status=1; \
-	$(call signoff_level,fhgw_top) & first=$$!; $(call signoff_level,fhgw_top_eco) & second=$$!; \
-	wait $$first || status=1; wait $$second || status=1; \
+	( s=0; $(call signoff_level,fhgw_lane,$(SIGNOFF_FROZEN_ARGS)) || s=1; \
+	  $(call signoff_level,fhgw_top,$(SIGNOFF_FROZEN_ARGS)) || s=1; \
+	  $(MAKE) --no-print-directory checks > $(SIGNOFF_LOGS)/checks.log 2>&1 || s=1; exit $$s ) & frozen=$$!; \
+	( s=0; $(MAKE) --no-print-directory eco-views > $(SIGNOFF_LOGS)/eco_build.log 2>&1 || exit 1; \
+	  $(call signoff_level,fhgw_lane_eco,$(SIGNOFF_ECO_ARGS)) || s=1; \
+	  $(call signoff_level,fhgw_top_eco,$(SIGNOFF_ECO_ARGS)) || s=1; exit $$s ) & eco=$$!; \
+	wait $$frozen || status=1; wait $$eco || status=1; \
+	$(MAKE) --no-print-directory checks-eco > $(SIGNOFF_LOGS)/checks_eco.log 2>&1 || status=1; \
 	tail -qn1 $(addprefix $(SIGNOFF_LOGS)/,fhgw_lane.log fhgw_lane_eco.log fhgw_top.log fhgw_top_eco.log); \
-	$(MAKE) --no-print-directory checks || status=1; \
-	$(MAKE) --no-print-directory checks-eco || status=1; \
+	grep -hE '^(ok|FAIL)' $(SIGNOFF_LOGS)/checks.log $(SIGNOFF_LOGS)/checks_eco.log; \
 	exit $$status
 
 # PICTURES
