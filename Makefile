@@ -363,17 +363,17 @@ top-early: $(TOP)/synth.v
 # figures; the file is then committed.
 SIGNOFF_FROZEN_ARGS ?= --release
 SIGNOFF_ECO_ARGS ?=
-# Cores of each run, pinned so that runs repeat. The ECO's build, lane and top lie on the longest chain and get
-# more cores; at most 14 are busy at once.
+# Cores of each run, pinned so that runs repeat. The frozen top starts first and runs longest, so it gets the most;
+# at most 15 are busy at once, 14 once both tops run.
 SIGNOFF_JOBS_fhgw_lane ?= 6
-SIGNOFF_JOBS_fhgw_top ?= 6
-SIGNOFF_JOBS_fhgw_lane_eco ?= 8
-SIGNOFF_JOBS_fhgw_top_eco ?= 8
+SIGNOFF_JOBS_fhgw_top ?= 8
+SIGNOFF_JOBS_fhgw_lane_eco ?= 7
+SIGNOFF_JOBS_fhgw_top_eco ?= 6
 # Two chains run side by side once the frozen design is built: the frozen lane, the frozen top and the project's
-# checks on them; and the ECO's build, the ECO lane and the top with ECO lanes. A top starts only when its lane's
-# run has ended, because it counts that run's power and its levels check reads that run's verdict. The checks on
-# the build with ECO lanes follow both chains, so that no two makes share the build at once. Each run's output goes
-# to its log, with its time and peak memory beside it.
+# checks on them; and the ECO's build (with the edited netlist that its sign-off compares), the ECO lane and the top
+# with ECO lanes. A top starts only when its lane's run has ended, because it counts that run's power and its levels
+# check reads that run's verdict. The checks on the build with ECO lanes follow both chains, so that no two makes
+# share the build at once. Each run's output goes to its log, with its time and peak memory beside it.
 SIGNOFF_LOGS := $(BUILD)/signoff_logs
 signoff_level = /usr/bin/time -v -o $(SIGNOFF_LOGS)/$(1).time \
 	signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS_$(1)) $(2) > $(SIGNOFF_LOGS)/$(1).log 2>&1
@@ -385,7 +385,7 @@ signoff: frozen-views
 	( s=0; $(call signoff_level,fhgw_lane,$(SIGNOFF_FROZEN_ARGS)) || s=1; \
 	  $(call signoff_level,fhgw_top,$(SIGNOFF_FROZEN_ARGS)) || s=1; \
 	  $(MAKE) --no-print-directory checks > $(SIGNOFF_LOGS)/checks.log 2>&1 || s=1; exit $$s ) & frozen=$$!; \
-	( s=0; $(MAKE) --no-print-directory eco-views > $(SIGNOFF_LOGS)/eco_build.log 2>&1 || exit 1; \
+	( s=0; $(MAKE) --no-print-directory eco-lane eco-views > $(SIGNOFF_LOGS)/eco_build.log 2>&1 || exit 1; \
 	  $(call signoff_level,fhgw_lane_eco,$(SIGNOFF_ECO_ARGS)) || s=1; \
 	  $(call signoff_level,fhgw_top_eco,$(SIGNOFF_ECO_ARGS)) || s=1; exit $$s ) & eco=$$!; \
 	wait $$frozen || status=1; wait $$eco || status=1; \
