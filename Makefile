@@ -159,14 +159,14 @@ $(VIEWS)/fhgw_lane.gds: $(LANE)/6_final.def flow/stream_gds.py
 
 $(VIEWS)/fhgw_lane.v: $(LANE)/6_final.v
 	cp $< $@
-# The kit has one set of extraction rules, so the two corners' parasitics are the same file.
-$(VIEWS)/fhgw_lane_ss.spef $(VIEWS)/fhgw_lane_ff.spef: $(LANE)/6_final.spef
+# The kit has one set of extraction rules, so each corner's parasitics are the same file.
+$(VIEWS)/fhgw_lane_ss.spef $(VIEWS)/fhgw_lane_tt.spef $(VIEWS)/fhgw_lane_ff.spef: $(LANE)/6_final.spef
 	cp $< $@
 $(VIEWS)/fhgw_lane.%.sdc: constraints/fhgw_lane.%.sdc
 	mkdir -p $(VIEWS)
 	cp $< $@
 
-LANE_HANDOFF := $(addprefix $(VIEWS)/fhgw_lane,.gds .lef _ss.lib _tt.lib _ff.lib .v _ss.spef _ff.spef .func.sdc .shift.sdc)
+LANE_HANDOFF := $(addprefix $(VIEWS)/fhgw_lane,.gds .lef _ss.lib _tt.lib _ff.lib .v _ss.spef _tt.spef _ff.spef .func.sdc .shift.sdc)
 lane-handoff: $(LANE_HANDOFF)
 
 
@@ -257,13 +257,13 @@ $(VIEWS)/fhgw_top.gds: $(TOP)/6_final.def $(VIEWS)/fhgw_lane.gds $(LANE_LEF) flo
 
 $(VIEWS)/fhgw_top.v: $(TOP)/6_final.v
 	cp $< $@
-$(VIEWS)/fhgw_top_ss.spef $(VIEWS)/fhgw_top_ff.spef: $(TOP)/6_final.spef
+$(VIEWS)/fhgw_top_ss.spef $(VIEWS)/fhgw_top_tt.spef $(VIEWS)/fhgw_top_ff.spef: $(TOP)/6_final.spef
 	cp $< $@
 $(VIEWS)/fhgw_top.%.sdc: constraints/fhgw_top.%.sdc
 	mkdir -p $(VIEWS)
 	cp $< $@
 
-TOP_HANDOFF := $(addprefix $(VIEWS)/fhgw_top,.gds .lef _ss.lib _tt.lib _ff.lib .v _ss.spef _ff.spef .func.sdc .shift.sdc)
+TOP_HANDOFF := $(addprefix $(VIEWS)/fhgw_top,.gds .lef _ss.lib _tt.lib _ff.lib .v _ss.spef _tt.spef _ff.spef .func.sdc .shift.sdc)
 views: $(LANE_HANDOFF) $(TOP_HANDOFF)
 
 top-synth: $(TOP)/synth.v

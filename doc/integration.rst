@@ -29,8 +29,8 @@ Views
      - ``fhgw_lane.v``
      - ``fhgw_top.v``
    * - Parasitics
-     - ``fhgw_lane_{ss,ff}.spef``
-     - ``fhgw_top_{ss,ff}.spef``
+     - ``fhgw_lane_{ss,tt,ff}.spef``
+     - ``fhgw_top_{ss,tt,ff}.spef``
    * - Constraints
      - ``fhgw_lane.{func,shift}.sdc``
      - ``fhgw_top.{func,shift}.sdc``

@@ -98,13 +98,13 @@ $(ECO_VIEWS)/fhgw_lane.gds: $(ECO_LANE)/6_final.def flow/stream_gds.py
 
 $(ECO_VIEWS)/fhgw_lane.v: $(ECO_LANE)/6_final.v
 	cp $< $@
-$(ECO_VIEWS)/fhgw_lane_ss.spef $(ECO_VIEWS)/fhgw_lane_ff.spef: $(ECO_LANE)/6_final.spef
+$(ECO_VIEWS)/fhgw_lane_ss.spef $(ECO_VIEWS)/fhgw_lane_tt.spef $(ECO_VIEWS)/fhgw_lane_ff.spef: $(ECO_LANE)/6_final.spef
 	cp $< $@
 $(ECO_VIEWS)/fhgw_lane.%.sdc: constraints/fhgw_lane.%.sdc
 	mkdir -p $(ECO_VIEWS)
 	cp $< $@
 
-ECO_LANE_HANDOFF := $(addprefix $(ECO_VIEWS)/fhgw_lane,.gds .lef _ss.lib _tt.lib _ff.lib .v _ss.spef _ff.spef .func.sdc \
+ECO_LANE_HANDOFF := $(addprefix $(ECO_VIEWS)/fhgw_lane,.gds .lef _ss.lib _tt.lib _ff.lib .v _ss.spef _tt.spef _ff.spef .func.sdc \
 	.shift.sdc)
 
 eco-lane-edits: $(ECO_LANE)/edits.tcl

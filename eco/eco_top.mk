@@ -16,13 +16,13 @@ $(ECO_VIEWS)/fhgw_top.gds: $(TOP)/6_final.def $(ECO_VIEWS)/fhgw_lane.gds $(ECO_V
 
 $(ECO_VIEWS)/fhgw_top.v: $(TOP)/6_final.v
 	cp $< $@
-$(ECO_VIEWS)/fhgw_top_ss.spef $(ECO_VIEWS)/fhgw_top_ff.spef: $(TOP)/6_final.spef
+$(ECO_VIEWS)/fhgw_top_ss.spef $(ECO_VIEWS)/fhgw_top_tt.spef $(ECO_VIEWS)/fhgw_top_ff.spef: $(TOP)/6_final.spef
 	cp $< $@
 $(ECO_VIEWS)/fhgw_top.%.sdc: constraints/fhgw_top.%.sdc
 	mkdir -p $(ECO_VIEWS)
 	cp $< $@
 
-ECO_TOP_HANDOFF := $(addprefix $(ECO_VIEWS)/fhgw_top,.gds .lef _ss.lib _tt.lib _ff.lib .v _ss.spef _ff.spef .func.sdc \
+ECO_TOP_HANDOFF := $(addprefix $(ECO_VIEWS)/fhgw_top,.gds .lef _ss.lib _tt.lib _ff.lib .v _ss.spef _tt.spef _ff.spef .func.sdc \
 	.shift.sdc)
 
 .PHONY: eco-views eco-top-views checks-eco
