@@ -45,6 +45,45 @@ are timed, because the router's own extraction reads its worst path about 12 ps 
 L17; they are not a signed-off hand-off while the rows of ``fhgw_lane_eco`` and ``eco_*`` in ``signoff/pending``
 stand (``runs/eco-timing-1.rst``, ``runs/eco-signoff-3.rst``).
 
+Rebuilding the views
+--------------------
+
+Each view is rebuilt from committed files by one target, which first builds what it reads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Views
+     - Target
+     - What it runs
+   * - frozen lane
+     - ``make lane-handoff``
+     - synthesis of the lane RTL, the lane's layout flow to the routed ``6_final`` (layout R19), then the views
+   * - frozen lane and top
+     - ``make frozen-views``
+     - the above, then the top's synthesis against the lane's slow Liberty, its layout with eight lane placements, and
+       its views
+   * - ECO lane
+     - ``make eco-lane-views``
+     - the frozen lane, the patched lane's synthesis, the layout ECO on a copy of the routed frozen lane and its timing
+       ECO in up to three rounds (layout L17), its extraction, then the views
+   * - top with ECO lanes
+     - ``make eco-top-views``
+     - the frozen top and the ECO lane, then the top's GDS with the ECO lane merged and its Liberty through the ECO
+       lane's
+   * - all four
+     - ``make views``
+     - all of the above
+
+The GDS is streamed by KLayout from the routed DEF with the cell libraries' GDS, and the top's merges the lane's; the
+memories have no layout in the kit and stay empty cells, black boxes for the integrator's own views.
+The LEF abstract is OpenROAD's, written with the slow view. Each Liberty view is OpenROAD's timing model of the routed
+block on its extracted wires, written in a session of its own corner as said above. The netlist is the routed block's,
+without fill and tap cells. The SPEF is the routed block's extraction (the router's for the frozen levels, OpenROAD's
+for the ECO lane, as said above), and the SDC files are the committed constraints of each mode, copied. Stages are
+redone when the content of their inputs changes, and a rebuild from an empty build folder gave the same routed DEFs of
+the lane, the ECO lane and the top, byte for byte, as the runs before it (run RL3, ``runs/release-2.rst``).
+
 Clocks and resets
 -----------------
 
