@@ -48,6 +48,7 @@ fhgw_top_eco,exceptions,14
 fhgw_top_eco,hold_slack_ns,0.012338
 fhgw_top_eco,max_delays_ns,0.904
 fhgw_top_eco,period_ns,0.904
+fhgw_top_eco,power_mw,777.843
 fhgw_top_eco,setup_slack_ns,0.0165
 fhgw_top_eco,synth_cells,22356
 fhgw_top_eco,timed_endpoints,30292
