@@ -1175,6 +1175,86 @@ rows time ideal clocks. A dash means the stage did not produce that figure.
      - --
      - --
      - --
+   * - RL3
+     - d446269
+     - all four
+     - ``make signoff`` in a fresh clone; lanes PASS (release bars) and OPEN (clock slew), cut off by the machine's shutdown while both tops were in DRC
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+   * - RL4
+     - d75425d
+     - lane
+     - ``make signoff`` in a fresh clone: ``fhgw_lane --release``, SIGNOFF PASS, 29 checks, 21 min, 10.1 GiB
+     - +22.0
+     - 0
+     - +12.3 (FF)
+     - --
+     - 0
+     - 7,803 (15,449)
+   * - RL4
+     - d75425d
+     - ECO lane
+     - ``make signoff``: ``fhgw_lane_eco --record``, SIGNOFF OPEN on the listed clock slew, 28 checks pass, 22 min, 11.5 GiB
+     - +6.8
+     - 0
+     - +9.2 (FF)
+     - --
+     - 0
+     - 9,138 (15,449)
+   * - RL4
+     - d75425d
+     - top
+     - ``make signoff``: ``fhgw_top --release``, SIGNOFF PASS, 30 checks, 56 min, 19.0 GiB; bench 25.2 s
+     - +16.5
+     - 0
+     - +12.3 (FF)
+     - --
+     - 0
+     - 5,402 (top's own cells)
+   * - RL4
+     - d75425d
+     - top with ECO lanes
+     - ``make signoff``: ``fhgw_top_eco --record``, SIGNOFF OPEN on levels (its lane), 28 checks pass, 77 min, 15.2 GiB
+     - +16.5
+     - 0
+     - +12.3 (FF)
+     - --
+     - 0
+     - 5,402 (top's own cells)
+   * - RL4
+     - d75425d
+     - chip, frozen and ECO
+     - ``make checks`` all pass (flat +14.0 / +12.3 ps); ``make checks-eco`` fails on the three listed rows (flat -10.7 ps at the CPRI inputs)
+     - +14.0 (frozen), -10.7 (ECO)
+     - 0, -208
+     - +12.3, +9.6 (FF)
+     - --
+     - --
+     - --
+   * - RL5
+     - d75425d
+     - ECO lane
+     - ``signoff run --release`` on RL4's build; SIGNOFF FAIL on clocks (slew 71.8 ps at TT), 29 checks pass
+     - +6.8
+     - 0
+     - +9.2 (FF)
+     - --
+     - 0
+     - 9,138 (15,449)
+   * - RL6
+     - d75425d
+     - top with ECO lanes
+     - ``signoff run --release`` on RL4's build; SIGNOFF FAIL on levels (RL5), 29 checks pass
+     - +16.5
+     - 0
+     - +12.3 (FF)
+     - --
+     - 0
+     - 5,402 (top's own cells)
 
 Records
 -------
@@ -1222,3 +1302,5 @@ Records
   runs L14 to L17.
 * ``eco-signoff-3.rst``: the whole sign-off of the ECO lane and of the top with ECO lanes, and flat timing with ECO
   lanes, runs ET3, EW4, EW5, ET5 and F5.
+* ``release-2.rst``: release 1.0, its plan and the clean-checkout ``make signoff`` of the frozen design and the ECO,
+  runs RL3 to RL6.
