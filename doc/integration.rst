@@ -82,7 +82,8 @@ block on its extracted wires, written in a session of its own corner as said abo
 without fill and tap cells. The SPEF is the routed block's extraction (the router's for the frozen levels, OpenROAD's
 for the ECO lane, as said above), and the SDC files are the committed constraints of each mode, copied. Stages are
 redone when the content of their inputs changes, and a rebuild from an empty build folder gave the same routed DEFs of
-the lane, the ECO lane and the top, byte for byte, as the runs before it (run RL3, ``runs/release-2.rst``).
+the lane, the ECO lane and the top, byte for byte, as the runs before it (release run RL4, ``runs/release-2.rst``),
+and ``make views`` after it ran no stage.
 
 Clocks and resets
 -----------------
@@ -112,8 +113,8 @@ against the registers' mean clock arrival. The lane's own side of each port path
 uncertainty and the derates, and the top's side is timed against the lane's Liberty views. Every lane input enters a
 flop and every output leaves one, so each budget covers the top's flop, its wire across the spine and the lane pin.
 
-Flat timing reads the top's netlist with each placement's own parasitics (run F4, the project's check in run C5, on
-layout R19 with the sign-off command's extraction). Every path inside each placement has +21.7 ps of setup at SS and
+Flat timing reads the top's netlist with each placement's own parasitics (run F4, and the project's check in runs C5
+and RL4 with the same figures, on layout R19 with the sign-off command's extraction). Every path inside each placement has +21.7 ps of setup at SS and
 +12.3 ps of hold at FF, and the paths across each placement's ports have:
 
 .. list-table::
@@ -149,7 +150,7 @@ layout R19 with the sign-off command's extraction). Every path inside each place
 
 Over the whole chip flat timing gives +14.0 ps of setup (SS) and +12.3 ps of hold (FF) in ``func``.
 
-With eight ECO lanes (layout L17, run F5) every path inside and across the placements meets: setup inside each lane
+With eight ECO lanes (layout L17, run F5, and again in RL4's ``make checks-eco``) every path inside and across the placements meets: setup inside each lane
 +5.9 ps at SS, across its ports at least +120.9 ps, hold +9.6 ps at FF and +37.9 ps at SS, and shift mode passes.
 Flat setup misses by 10.7 ps at the CPRI inputs of links 0 and 1. In the flat netlist the SDC takes the CPRI inputs'
 reference from the mean clock arrival of all registers, the lanes' among them, and the ECO lane's registers come 24
@@ -175,10 +176,10 @@ Power
 -----
 
 The top's supply straps are on M8 and M9, and it is fed at 16 um bump pads on a 50 um pitch for each rail. Of the 2.5%
-static drop allowed, 2.0% is the top's and 0.5% the lane's. Run C5 gives 728.2 mW for the top with its eight lanes
+static drop allowed, 2.0% is the top's and 0.5% the lane's. Runs C5 and RL4 give 728.2 mW for the top with its eight lanes
 (89.3 mW a lane) at the typical corner and the sign-off command's activity, with 0.30% of static drop at the top and
-0.25% inside a lane. With eight ECO lanes (layout L13, run ET3) the top draws 776.6 mW (95.3 mW a lane) with 0.31%
-of static drop at the top. The memories count only with what their Liberty views state.
+0.25% inside a lane. With eight ECO lanes (layout L17, run RL4) the top draws 777.8 mW (95.5 mW a lane) with 0.31%
+of static drop at the top and 0.36% inside a lane. The memories count only with what their Liberty views state.
 
 Scan
 ----
