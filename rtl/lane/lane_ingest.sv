@@ -52,6 +52,8 @@ module lane_ingest
     logic        taken;
     logic        promoted;
     logic        promoted_late;
+    logic        abandon;
+    logic        mark_back;
     logic [15:0] dmrs_mask;
     logic [11:0] point;
     logic        first_kept;
@@ -78,6 +80,11 @@ module lane_ingest
     assign first_kept = receiving && in_valid && !in_sym_start && count == prefix;
     assign kept       = receiving && in_valid && !in_sym_start && count >= prefix && (accepted || first_kept);
 
+    // A symbol already in a half is abandoned by the next start or by lock loss. Its half is freed and taken by
+    // the next stored symbol, and a promotion mark that it carried passes on to that symbol.
+    assign abandon   = receiving && accepted && ((in_valid && in_sym_start) || !in_lock);
+    assign mark_back = abandon && context_out.first_after_promotion;
+
     // STAGING CONTEXT
     clock_gate u_staging_gate (
         .clk     (clk),
@@ -95,7 +102,7 @@ module lane_ingest
             context_out.slot                  <= in_slot;
             context_out.symbol                <= in_symbol;
             context_out.dmrs                  <= dmrs;
-            context_out.first_after_promotion <= promoted;
+            context_out.first_after_promotion <= promoted || mark_back;
             context_out.n_id                  <= active_slot[15:0];
             context_out.n_scid                <= active_slot[16];
             context_out.comb                  <= active_slot[17];
@@ -122,14 +129,11 @@ module lane_ingest
             promoted_late <= 1'b0;
         end else begin
             fill_start   <= 1'b0;
-            fill_abandon <= 1'b0;
             overrun      <= 1'b0;
+            fill_abandon <= abandon;
 
             if (in_valid && in_sym_start) begin
                 // A new start ends a symbol that is still arriving.
-                if (receiving && accepted) begin
-                    fill_abandon <= 1'b1;
-                end
                 receiving <= taken;
                 accepted  <= 1'b0;
                 count     <= 13'd1;
@@ -137,9 +141,6 @@ module lane_ingest
             end else if (receiving && !in_lock) begin
                 receiving <= 1'b0;
                 accepted  <= 1'b0;
-                if (accepted) begin
-                    fill_abandon <= 1'b1;
-                end
             end else if (receiving && in_valid) begin
                 count <= count + 13'd1;
                 if (first_kept) begin
@@ -157,19 +158,21 @@ module lane_ingest
                 end
             end
 
-            // The promotion mark stays until a symbol that carries it is accepted into a half.
+            // The promotion mark stays until a symbol that carries it is accepted into a half, and comes back
+            // when that symbol is abandoned.
             if (in_valid && in_sym_start) begin
                 promoted_late <= 1'b0;
             end else if (promote) begin
                 promoted_late <= 1'b1;
             end
             if (fill_start) begin
-                promoted <= promoted_late || promote;
-            end else if (promote) begin
+                promoted <= promoted_late || promote || mark_back;
+            end else if (promote || mark_back) begin
                 promoted <= 1'b1;
             end
 
-            if (fill_done || fill_abandon) begin
+            // Only a stored symbol moves filling to the other half.
+            if (fill_done) begin
                 fill_half <= !fill_half;
             end
         end
