@@ -8,6 +8,14 @@ set_clock_uncertainty -hold 8 [get_clocks {clk pclk}]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
+# The memories have a typical view only, read at every corner, so their own delays carry 10% here as in the
+# lane's constraints. They are linked only where the lanes are read from their netlists (flat timing).
+set memories [get_lib_cells -quiet */fakeram_*]
+if {[llength $memories]} {
+    set_timing_derate -early -cell_delay 0.90 $memories
+    set_timing_derate -late -cell_delay 1.10 $memories
+}
+
 # MODE
 # Scan shift is off in the functional mode.
 set_case_analysis 0 [get_ports scan_en]
