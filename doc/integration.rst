@@ -113,6 +113,12 @@ against the registers' mean clock arrival. The lane's own side of each port path
 uncertainty and the derates, and the top's side is timed against the lane's Liberty views. Every lane input enters a
 flop and every output leaves one, so each budget covers the top's flop, its wire across the spine and the lane pin.
 
+Setup and hold on paths through the lane memories are estimates. The memories' Liberty views have one typical
+operating condition, and both levels read them at SS and FF with their own delays scaled by 1.10 late and 0.90 early.
+That 10% is the least the sign-off command takes for a view without corners, not a figure derived from the memory,
+and the kit's own flops change far more (clock to output 43 to 51% slower at SS than at TT, 27 to 30% faster at FF).
+Integration must time those paths again with the memory compiler's corner views.
+
 Flat timing reads the top's netlist with each placement's own parasitics (run F4, and the project's check in runs C5
 and RL4 with the same figures, on layout R19 with the sign-off command's extraction). Every path inside each placement has +21.7 ps of setup at SS and
 +12.3 ps of hold at FF, and the paths across each placement's ports have:

@@ -109,13 +109,14 @@ basic frames, and ``cpriN_hfs`` marks its first word.
   eight bits of the BFN.
 
 While a link is unlocked its lanes receive no samples. After lock they receive samples at once, but a lane starts
-work only at the next symbol boundary.
+work only at the next symbol boundary, which is the ``hfs`` word's own when a slot starts there.
 
 APB registers
 -------------
 
 APB3 with wait states. Addresses are bytes, and every register is 32 bits wide at a multiple of 4. An address not
-listed answers at once with ``apb_pslverr`` and does nothing. Shadow registers answer at once. Core registers cross to
+listed answers at once with ``apb_pslverr`` and does nothing. A write to ``ID``, ``STATUS``, ``REFUSED`` or ``OVERRUNn``
+answers at once with ``apb_pslverr`` and changes nothing. Shadow registers answer at once. Core registers cross to
 the core and answer when the core has acted, within 16 ``pclk`` cycles while the core runs.
 
 .. list-table::
@@ -135,12 +136,13 @@ the core and answer when the core has acted, within 16 ``pclk`` cycles while the
      - ``STATUS``
      - RO
      - core
-     - [1:0] link lock, [3:2] link alarm, [11:4] lane ready, [12] a commit is pending
+     - [1:0] link lock, [3:2] link alarm, [11:4] lane ready, [12] a locked link waits for the pending table, so a
+       commit would be refused
    * - 0x008
      - ``COMMIT``
      - RW
      - core
-     - write: [4:0] target slot. Read: [4:0] the last accepted target slot, [8] a commit is pending
+     - write: [4:0] target slot, other bits ignored. Read: [4:0] the last accepted target slot, [8] as ``STATUS[12]``
    * - 0x00C
      - ``REFUSED``
      - RO
@@ -423,7 +425,8 @@ Lane ports
    * - ``in_valid``, ``in_iq``
      - in
      - 1, 30
-     - one sample, I in bits 14 to 0 and Q in bits 29 to 15
+     - one sample, I in bits 14 to 0 and Q in bits 29 to 15. At most one sample a cycle, in any pattern, averaging
+       one in nine cycles as the deframers deliver them
    * - ``in_sym_start``
      - in
      - 1
