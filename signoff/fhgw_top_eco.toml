@@ -53,7 +53,7 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_apb_bridge.request", "u_apb_bridge.acknowledge"]
-reason = "APB access handshake, each level taken by a two-flop synchronizer in the other domain"
+reason = "APB access handshake, each level taken by a two-flop synchronizer in the other domain. An APB reset drops the request, and the core then finishes a started access without acknowledging it and starts none until it has seen the request low. A core reset drops the acknowledge, which the APB side may take or miss, and either ends the access with the core's answer or with an error"
 
 [[crossing]]
 scheme = "reset"
@@ -72,15 +72,15 @@ reason = "APB reset, asserted asynchronously and released by a synchronizer in e
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb_bridge.held_*"]
-reason = "the held access stays still from the request until the acknowledgement, and the core reads it only after the synchronized request"
+reason = "the held access changes only at a pclk edge that raises the request or at an APB reset, and the core takes it when it starts the access, within three clk cycles of the edge that raised the request and so before the next pclk edge"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb_bridge.core_rdata", "u_apb_bridge.core_error"]
-reason = "the core's response stays still until the next request, and the APB side takes it only after the synchronized acknowledgement"
+reason = "the core's answer has no reset and changes only at the clk edge at which an access ends in the core, and no access ends while an earlier acknowledge is up or still in the APB side's synchronizer. The APB side takes the answer only after the synchronized acknowledgement, so it gets the core's own answer even when a core reset drops that acknowledge"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb_slave.shadow_*", "u_apb_slave.g_lane_word[*].word"]
-to = ["u_slot_table.copy_*"]
-reason = "the shadow table stays still while a commit write waits, and the copy's clock gate opens only on the commit that the synchronized request brings"
+to = ["u_apb_bridge.commit_*"]
+reason = "the shadow table changes only at the pclk edge that ends a shadow write or at an APB reset, and the core takes it when it starts an access, within three clk cycles of the edge that raised the request, while APB runs no other access and before the next pclk edge. An accepted commit copies this taken table, not the shadow registers"

@@ -270,36 +270,55 @@ module fhgw_top (
     );
 
     // CROSSING
-    logic        access_valid;
-    logic        access_write;
-    logic [3:0]  access_index;
-    logic [4:0]  access_target;
-    logic        access_done;
-    logic [31:0] access_rdata;
-    logic        access_error;
+    logic             access_valid;
+    logic             access_write;
+    logic [3:0]       access_index;
+    logic [4:0]       access_target;
+    logic             access_done;
+    logic [31:0]      access_rdata;
+    logic             access_error;
+    logic [31:0]      commit_slot;
+    logic [31:0]      commit_user0;
+    logic [31:0]      commit_user1;
+    logic [11:0]      commit_scale_fft;
+    logic [21:0]      commit_scale_cir;
+    logic [7:0][31:0] commit_lane;
 
     apb_bridge u_apb_bridge (
-        .pclk           (pclk),
-        .apb_rst_n      (apb_rst_n),
-        .core_running   (core_running),
-        .request_valid  (request_valid),
-        .request_write  (request_write),
-        .request_index  (request_index),
-        .request_target (request_target),
-        .request_idle   (request_idle),
-        .response_valid (response_valid),
-        .response_rdata (response_rdata),
-        .response_error (response_error),
-        .clk            (clk),
-        .core_rst_n     (core_rst_n),
-        .apb_running    (apb_running),
-        .access_valid   (access_valid),
-        .access_write   (access_write),
-        .access_index   (access_index),
-        .access_target  (access_target),
-        .access_done    (access_done),
-        .access_rdata   (access_rdata),
-        .access_error   (access_error)
+        .pclk             (pclk),
+        .apb_rst_n        (apb_rst_n),
+        .core_running     (core_running),
+        .request_valid    (request_valid),
+        .request_write    (request_write),
+        .request_index    (request_index),
+        .request_target   (request_target),
+        .request_idle     (request_idle),
+        .response_valid   (response_valid),
+        .response_rdata   (response_rdata),
+        .response_error   (response_error),
+        .shadow_slot      (shadow_slot),
+        .shadow_user0     (shadow_user0),
+        .shadow_user1     (shadow_user1),
+        .shadow_scale_fft (shadow_scale_fft),
+        .shadow_scale_cir (shadow_scale_cir),
+        .shadow_lane      (shadow_lane),
+        .clk              (clk),
+        .core_rst_n       (core_rst_n),
+        .scan_en          (scan_en),
+        .apb_running      (apb_running),
+        .access_valid     (access_valid),
+        .access_write     (access_write),
+        .access_index     (access_index),
+        .access_target    (access_target),
+        .access_done      (access_done),
+        .access_rdata     (access_rdata),
+        .access_error     (access_error),
+        .commit_slot      (commit_slot),
+        .commit_user0     (commit_user0),
+        .commit_user1     (commit_user1),
+        .commit_scale_fft (commit_scale_fft),
+        .commit_scale_cir (commit_scale_cir),
+        .commit_lane      (commit_lane)
     );
 
     // SLOT TABLE
@@ -320,12 +339,12 @@ module fhgw_top (
         .access_done       (access_done),
         .access_rdata      (access_rdata),
         .access_error      (access_error),
-        .shadow_slot       (shadow_slot),
-        .shadow_user0      (shadow_user0),
-        .shadow_user1      (shadow_user1),
-        .shadow_scale_fft  (shadow_scale_fft),
-        .shadow_scale_cir  (shadow_scale_cir),
-        .shadow_lane       (shadow_lane),
+        .commit_slot       (commit_slot),
+        .commit_user0      (commit_user0),
+        .commit_user1      (commit_user1),
+        .commit_scale_fft  (commit_scale_fft),
+        .commit_scale_cir  (commit_scale_cir),
+        .commit_lane       (commit_lane),
         .link_lock         (link_lock),
         .link_alarm        (link_alarm),
         .link_slot         (link_slot),

@@ -13,13 +13,13 @@ module slot_table (
     output logic [31:0]      access_rdata,
     output logic             access_error,
 
-    // SHADOW REGISTERS
-    input  logic [31:0]      shadow_slot,
-    input  logic [31:0]      shadow_user0,
-    input  logic [31:0]      shadow_user1,
-    input  logic [11:0]      shadow_scale_fft,
-    input  logic [21:0]      shadow_scale_cir,
-    input  logic [7:0][31:0] shadow_lane,
+    // TABLE TAKEN WITH THE COMMIT
+    input  logic [31:0]      commit_slot,
+    input  logic [31:0]      commit_user0,
+    input  logic [31:0]      commit_user1,
+    input  logic [11:0]      commit_scale_fft,
+    input  logic [21:0]      commit_scale_cir,
+    input  logic [7:0][31:0] commit_lane,
 
     // LINKS
     input  logic [1:0]       link_lock,
@@ -212,7 +212,6 @@ module slot_table (
         .gclk    (copy_clk)
     );
 
-    // The shadow registers sit in the APB domain and hold still while the commit write waits.
     // An accepted commit fills the bank that is not active.
     always_ff @(posedge copy_clk) begin
         if (!rst_n) begin
@@ -223,12 +222,12 @@ module slot_table (
             copy_scale_cir <= '0;
             copy_lane      <= '0;
         end else begin
-            copy_slot[~active_bank]      <= shadow_slot;
-            copy_user0[~active_bank]     <= shadow_user0;
-            copy_user1[~active_bank]     <= shadow_user1;
-            copy_scale_fft[~active_bank] <= shadow_scale_fft;
-            copy_scale_cir[~active_bank] <= shadow_scale_cir;
-            copy_lane[~active_bank]      <= shadow_lane;
+            copy_slot[~active_bank]      <= commit_slot;
+            copy_user0[~active_bank]     <= commit_user0;
+            copy_user1[~active_bank]     <= commit_user1;
+            copy_scale_fft[~active_bank] <= commit_scale_fft;
+            copy_scale_cir[~active_bank] <= commit_scale_cir;
+            copy_lane[~active_bank]      <= commit_lane;
         end
     end
 
