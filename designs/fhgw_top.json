@@ -78,6 +78,8 @@
       "+case=top_relock",
       "+case=top_overrun +stall_slot=17600 +stall_cycles=20000 +drops=1 +lane_drops=1",
       "+case=top_core_reset +core_reset_slot=22500 +core_reset_packet=1 +core_reset_apb=1 +core_reset_on_hfs=0",
+      "+case=top_answer_reset +answer_reset=1",
+      "+case=top_apb_reset_commit",
       "+case=top_commit_margin +early_stream=1",
       "+case=top_dead_link +flap_link=0 +early_stream=1"
     ]

@@ -693,7 +693,7 @@ class TopCase:
         # A timed commit's outcome is judged by the bench, and each one is placed so that
         # either outcome leaves the same tables. The model takes a series that ends in an
         # acceptance as one commit at the slot of its 'm' entry.
-        if op[0] == "t":
+        if op[0] in ("t", "x"):
             return None
         if op[0] == "m":
             result = "W" if top.apb_write(0x008, op[2]) else "w"
@@ -729,6 +729,8 @@ class TopCase:
                     f.write("%s %03x %08x\n" % (result, op[1], op[2]))
                 elif op[0] == "t":
                     f.write("t %s %d %d %s %d %d %s %s %d %d %d\n" % op[1:])
+                elif op[0] == "x":
+                    f.write("x %d %d %s %d %d %d %d %d\n" % op[1:])
                 elif op[0] == "m":
                     f.write("# the model takes series %s as a commit for slot %d in word slot %d\n"
                             % (op[4], op[2], op[1]))
@@ -1285,11 +1287,71 @@ def top_readout_wait():
     return case.write()
 
 
+def top_answer_reset():
+    # Both links are silent. Before it plays this script, the bench cuts a COMMIT write of 27
+    # and a STATUS read with a core reset while the core's answer crosses to the APB side.
+    case = TopCase("top_answer_reset", "links silent, for a run that cuts core register accesses "
+                   "with a core reset while their answers cross to the APB side")
+    case.streams = []
+    for _ in range(2):
+        stream = LinkStream(np.random.default_rng(208))
+        stream.idle(10)
+        case.streams.append(stream)
+    case.apb = [("r", 0x004), ("r", 0x008), ("r", 0x00C)]
+    return case.write()
+
+
+def top_apb_reset_commit():
+    # Table A is committed for slot 5 while no link is locked. Link 0 locks at HFN 44, in slot 5,
+    # so its relock rewrite makes A active. A commit of table B for slot 6 has its setup edge 3 to
+    # 8 cycles after that hfs word and waits for the rewrite, while presetn falls 6 cycles after
+    # the setup edge and clears the shadow registers. Lanes 0 to 3 send slot 5 symbol 13 (data)
+    # with A and slot 6 symbol 0 (DMRS) with B.
+    rng = np.random.default_rng(209)
+    case = TopCase("top_apb_reset_commit", "a commit for slot 6 that waits for link 0's relock "
+                   "rewrite at HFN 44 while an APB reset clears the shadow registers")
+    first = table_words(500, 0, [2], [
+        user_word(10, 20, pre=PRE_TAPS, post=POST_TAPS),
+        user_word(40, 20, pre=PRE_TAPS, post=POST_TAPS)])
+    second = table_words(600, 1, [0], [
+        user_word(100, 30, pre=PRE_TAPS, post=POST_TAPS),
+        user_word(150, 30, pre=PRE_TAPS, post=POST_TAPS)])
+    lanes = [lane_word() for _ in range(8)]
+    lead = 103
+    hfn = 44
+    base = hfn * HYPERFRAME_SAMPLES
+    end = 6 * SLOT_SAMPLES + symbol_offset(1)
+    basic_frames = (end - base) // SAMPLES_PER_BASIC_FRAME + 1
+    symbols = [(5, 13, "data", first), (6, 0, "dmrs", second)]
+    link0 = LinkStream(rng)
+    link0.idle(lead)
+    carriers = []
+    for a in range(4):
+        placed = []
+        for slot, symbol, kind, words in symbols:
+            users = table_users(words, lane_channels(rng, a, [3, -6]))
+            position = slot * SLOT_SAMPLES + symbol_offset(symbol)
+            placed.append((position, symbol_samples(rng, kind, users, words, slot, symbol,
+                                                    LANE_LEVELS[a])))
+        carriers.append(carrier_samples(rng, base, basic_frames * SAMPLES_PER_BASIC_FRAME, placed))
+    link0.hyperframes(hfn, 0x0C3, carriers, basic_frames)
+    link1 = LinkStream(rng)
+    link1.idle(len(link0.slots))
+    case.streams = [link0, link1]
+    case.apb = table_writes(first, lanes) + [("w", 0x008, 5), ("r", 0x008)]
+    case.apb += table_writes(second, lanes) + [
+        ("x", 6, 0, "l", lead, 3, 3, 8, 6), ("m", lead + 2, 6, "w", "x"),
+        ("@", lead + 200), ("r", 0x004), ("r", 0x008), ("r", 0x00C)]
+    last = len(link0.slots) - 1
+    case.apb += [("@", last), ("r", 0x004), ("r", 0x008)]
+    return case.write()
+
+
 LANE_CASES = [lane_dmrs_basic, lane_dmrs_2_7_11, lane_full_273, lane_power_mix, lane_user_change,
               lane_after_reset, lane_lock_loss, lane_wide_windows]
 ECO_CASES = [lane_noise_threshold, lane_noise_wide, lane_noise_reset, top_eco_workload]
 TOP_CASES = [top_workload, top_commit, top_commit_margin, top_dead_link, top_relock, top_overrun,
-             top_core_reset, top_readout_wait]
+             top_core_reset, top_readout_wait, top_answer_reset, top_apb_reset_commit]
 
 
 def summary(lanes):

@@ -143,6 +143,7 @@ module fhgw_top_tb;
   int     seed;
   int     flap_link;
   int     flap_commits = 0;
+  int     answer_reset;
   int     early_stream;
   bit     ready_unseen = 0;
 
@@ -184,6 +185,8 @@ module fhgw_top_tb;
       early_stream = 0;
     if (!$value$plusargs("flap_link=%d", flap_link))
       flap_link = -1;
+    if (!$value$plusargs("answer_reset=%d", answer_reset))
+      answer_reset = 0;
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     void'($urandom(seed));
@@ -233,7 +236,7 @@ module fhgw_top_tb;
 
   function automatic bit undisturbed();
     return tready_percent >= 100 && stall_slot < 0 && core_reset_slot < 0 && apb_reset_commit < 0
-           && drops_allowed == 0;
+           && drops_allowed == 0 && answer_reset == 0 && apb_resets == 0;
   endfunction
 
   task automatic finish_run();
@@ -1222,6 +1225,79 @@ module fhgw_top_tb;
     note($sformatf("table committed again for slot %0d", target));
   endtask
 
+  // CORE RESET AGAINST AN ANSWER
+  // rst_n falls while the core's answer to a core access is on its way to the APB side. A
+  // reference access gives the edge at which the access ends, and the same access 113 pclk
+  // periods later meets the core clock at the same phase, with rst_n falling a set time before
+  // that edge. It must end by the fifth pclk edge after the fall, with pslverr or with the
+  // core's own answer.
+  task automatic answer_reset_trial(input bit write, input logic [11:0] address, input logic [31:0] wdata,
+                                    input logic [31:0] expected_value, input real before_ns, input string name);
+    logic [31:0] rdata;
+    logic        error;
+    int          waits;
+    bit          aborted;
+    realtime     setup_edge;
+    realtime     end_edge;
+    realtime     fall_time;
+    int          edges;
+
+    @(negedge pclk);
+    setup_edge = $realtime + pclk_ns / 2.0;
+    apb_transfer(write, address, wdata, 1, rdata, error, waits, aborted);
+    end_edge = setup_edge + (waits + 1) * pclk_ns;
+    if (error !== write || (!write && rdata !== expected_value))
+      fail($sformatf("%s before the core reset: pslverr %b data %h", name, error, rdata));
+
+    // clear of both clocks' edges
+    fall_time = end_edge + 113.0 * pclk_ns - before_ns;
+    while (fall_time - period_ns / 2.0 * $floor(fall_time / (period_ns / 2.0)) < 0.1
+           || fall_time - period_ns / 2.0 * $floor(fall_time / (period_ns / 2.0)) > period_ns / 2.0 - 0.1)
+      fall_time += 0.05;
+    while ($realtime + pclk_ns / 2.0 < setup_edge + 113.0 * pclk_ns - 0.01)
+      @(negedge pclk);
+    fork
+      begin
+        #(fall_time - $realtime);
+        rst_n = 1'b0;
+        core_reset_active = 1;
+        core_reset_start = cycle;
+        core_resets++;
+      end
+    join_none
+    apb_transfer(write, address, wdata, 1, rdata, error, waits, aborted);
+    end_edge = $realtime - pclk_ns / 2.0;
+    edges = int'($ceil((end_edge - fall_time) / pclk_ns));
+    note($sformatf("%s with rst_n falling %.1f ns before the reference's end: pslverr %b data %h at pclk edge %0d after the fall",
+                   name, before_ns, error, rdata, edges));
+    if (rst_n !== 1'b0)
+      fail($sformatf("%s ended before rst_n fell", name));
+    if (edges > 5)
+      fail($sformatf("%s ended at pclk edge %0d after rst_n fell, later than the fifth", name, edges));
+    if (write && error !== 1'b1)
+      fail($sformatf("%s cut by a core reset: pslverr %b, expected 1", name, error));
+    if (!write && error !== 1'b1 && (error !== 1'b0 || rdata !== expected_value))
+      fail($sformatf("%s cut by a core reset: pslverr %b data %h, expected pslverr or the core's answer %h", name,
+                     error, rdata, expected_value));
+
+    repeat (4)
+      @(negedge pclk);
+    @(negedge clk);
+    release_core_reset();
+    wait_core_reset_edges(5);
+  endtask
+
+  task automatic answer_reset_test();
+    note("core reset against answers in flight");
+    answer_reset_trial(1, 12'h008, 32'd27, '0, 33.3, "COMMIT 27");
+    answer_reset_trial(1, 12'h008, 32'd27, '0, 23.3, "COMMIT 27");
+    wait_lanes_ready();
+    answer_reset_trial(0, 12'h004, '0, 32'h0000_0FF0, 33.3, "STATUS");
+    wait_lanes_ready();
+    answer_reset_trial(0, 12'h004, '0, 32'h0000_0FF0, 23.3, "STATUS");
+    wait_lanes_ready();
+  endtask
+
   // APB RESET
   // The reset falls while the core copies the table of a commit. The core finishes the copy,
   // the shadow registers clear, and the bench writes them again from its own record.
@@ -1284,6 +1360,81 @@ module fhgw_top_tb;
 
     foreach (saved[a])
       apb_write(a, saved[a], 0, "shadow register written again");
+  endtask
+
+  // APB RESET AGAINST A WAITING COMMIT
+  // A line 'x TARGET LINK KIND SLOT OFFSET EARLIEST LATEST DELAY' writes COMMIT with its setup edge placed
+  // as for a timed commit, and that edge must fall EARLIEST to LATEST cycles after the reference word.
+  // presetn falls DELAY clk cycles after the setup edge and is held for four pclk cycles, so the
+  // write gets no answer. The shadow registers then read 0, and the packets show which table
+  // the core took.
+  task automatic reset_commit(input string line, input int line_number);
+    int          target;
+    int          link;
+    byte         kind;
+    int          slot;
+    int          offset;
+    int          earliest;
+    int          latest;
+    int          delay;
+    realtime     reference_time;
+    realtime     wanted;
+    realtime     setup_edge;
+    real         position;
+    logic [31:0] rdata;
+    logic [31:0] saved [logic [11:0]];
+
+    if ($sscanf(line, "x %d %d %c %d %d %d %d %d", target, link, kind, slot, offset, earliest, latest, delay) != 8) begin
+      fail($sformatf("apb.txt line %0d: unparsed", line_number));
+      return;
+    end
+    if (!cpri_go)
+      start_stream();
+    if (reference_waiting)
+      fail($sformatf("link %0d word slot %0d of a timed commit never came", reference_link, reference_slot));
+    reference_link = link;
+    reference_slot = slot;
+    reference_kind = kind;
+    reference_seen = 0;
+    reference_waiting = 1;
+    while (first_slot_time < 0)
+      @(negedge pclk);
+    reference_time = first_slot_time + 3.0 * period_ns * slot + period_ns / 2.0;
+    wanted = reference_time + offset * period_ns;
+    if ($realtime + pclk_ns / 2.0 > wanted)
+      fail($sformatf("apb.txt line %0d: commit against an APB reset starts late", line_number));
+    while ($realtime + pclk_ns / 2.0 < wanted)
+      @(negedge pclk);
+
+    setup_edge = $realtime + pclk_ns / 2.0;
+    position = (setup_edge - reference_time) / period_ns;
+    note($sformatf("commit for slot %0d with its setup edge %.1f cycles after the %c word, presetn falls %0d cycles later",
+                   target, position, kind, delay));
+    if (position < earliest || position > latest)
+      fail($sformatf("apb.txt line %0d: setup edge %.1f cycles after the word, outside %0d to %0d", line_number,
+                     position, earliest, latest));
+    saved = shadow;
+    apb_psel    = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite  = 1'b1;
+    apb_paddr   = 12'h008;
+    apb_pwdata  = 32'(target);
+    commit_writes++;
+    @(negedge pclk);
+    apb_penable = 1'b1;
+    #(setup_edge + delay * period_ns - $realtime);
+    presetn = 1'b0;
+    apb_resets++;
+    apb_psel    = 1'b0;
+    apb_penable = 1'b0;
+    #(4.0 * pclk_ns);
+    @(negedge pclk);
+    release_apb_reset();
+
+    apb_check(0, 12'h100, '0, 0, 1, '0, 1, "SLOT read in the first cycle after the APB reset", rdata);
+    foreach (saved[a])
+      apb_read(a, '0, "shadow register after the APB reset");
+    shadow.delete();
   endtask
 
   // TIMED COMMITS
@@ -1486,6 +1637,7 @@ module fhgw_top_tb;
           apb_read(address, data, $sformatf("apb.txt line %0d", line_number));
         end
         "t": timed_commit(line, line_number);
+        "x": reset_commit(line, line_number);
         "e": ended = 1;
         default: fail($sformatf("apb.txt line %0d: unknown line '%s'", line_number, line));
       endcase
@@ -1627,6 +1779,8 @@ module fhgw_top_tb;
     end
     else
       wait_lanes_ready();
+    if (answer_reset != 0)
+      answer_reset_test();
     play_script();
     drain_output();
     final_checks();
