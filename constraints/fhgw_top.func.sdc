@@ -74,12 +74,13 @@ set_max_delay 904 -ignore_clock_latency -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]
 
 # APB BRIDGE
-# The held address and data and the request cross from pclk to clk, and are read only after the request has
-# passed two synchronizer stages, so their paths are bounded to one core period.
+# The held address and data, the shadow table and the request cross from pclk to clk, and are read only after the
+# request has passed two synchronizer stages, so their paths are bounded to one core period.
 set_max_delay 904 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 # The two clocks are asynchronous, so the crossing has no hold relation.
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
-# The acknowledge and the reset flags cross back from clk to pclk through two synchronizer stages.
+# The acknowledge and the reset flags cross back from clk to pclk through two synchronizer stages, and the core's
+# answer is read only after the acknowledge has passed them.
 set_max_delay 904 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
 # The two clocks are asynchronous, so the crossing has no hold relation.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]

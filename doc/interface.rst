@@ -278,8 +278,9 @@ with a commit word that promotes at once and disarms that target.
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
 
-* Shadow writes against a commit: APB runs one access at a time, and a commit holds the bus until the core has copied the
-  shadow registers, so a shadow write lands wholly before or wholly after the copy.
+* Shadow writes against a commit: APB runs one access at a time, and the core takes the whole shadow table with the
+  commit's request, so the commit carries every shadow write that ended before its setup phase and none that comes after.
+  An APB reset while the commit waits in the core clears the shadow registers but not the table that the commit carries.
 * A commit against promotion in a lane: the refusal rule keeps every copy at least 512 samples (4,608 cycles) ahead of
   the target slot's first symbol, and the copy into the lanes takes under 20 cycles, so a lane never promotes a table that
   is partly written.
@@ -318,11 +319,14 @@ Resets
 
 * Core reset alone (``rst_n`` low, ``presetn`` high): the core clears every table, counter, lock and lane. CPRI words are
   ignored, and ``axis_tvalid``, ``cpriN_lock`` and ``cpriN_alarm`` are low from the first ``clk`` edge of the reset.
-  The APB side keeps its shadow registers and answers core addresses at once with ``apb_pslverr``, and an access to a
-  core address that was waiting ends at once with ``apb_pslverr``. A commit answered this way has no effect.
+  The APB side keeps its shadow registers and answers core addresses at once with ``apb_pslverr``. An access to a core
+  address that was waiting ends with ``apb_pslverr`` by the fifth ``pclk`` edge after ``rst_n`` falls, unless the core's
+  own answer, decided before the reset, arrives first. A commit that ends with ``apb_pslverr`` has no effect.
 * APB reset alone (``presetn`` low, ``rst_n`` high): the shadow registers return to 0, and ``apb_pready`` and
   ``apb_pslverr`` are low. The core keeps its tables, its counters and its traffic. A request that the core has taken is
-  finished in the core but not answered on APB.
+  finished in the core but not answered on APB, and no later access gets its answer. The core takes a request, and with
+  it the shadow table, within three ``clk`` cycles of the setup edge, unless the reset reaches the core first. A commit
+  cut by an APB reset therefore has no effect or is decided with the shadow table as it stood at its setup phase.
 * The core acts only on a request that it has seen low since its own reset ended, so neither reset creates or repeats an
   access.
 * No port accepts a transfer while the logic behind it is in reset. A reset must be held for at least three cycles of

@@ -245,12 +245,12 @@ Slot table
 ----------
 
 The slot table at the top keeps two banks of the core table (slot, users, scales and the eight lane words, 386 bits
-each) and a pointer to the active bank. An accepted commit fills the other bank from the shadow registers and marks it
-held. A promotion sets the pointer to the held bank and clears the mark. With no bank held a promotion does nothing, so
-one commit never moves the pointer twice, however many links and rewrites promote it. A lane write in progress latches
-its bank when it starts and never reads a table that changes under it. Each link has its own writer on its own
-``cfg_*`` path, and a table takes 10 cycles: five shared words, the four lane words one lane at a time, and the commit
-word to all four lanes.
+each) and a pointer to the active bank. An accepted commit fills the other bank from the copy of the shadow registers
+that the APB bridge took with the commit's request, and marks it held. A promotion sets the pointer to the held bank and
+clears the mark. With no bank held a promotion does nothing, so one commit never moves the pointer twice, however many
+links and rewrites promote it. A lane write in progress latches its bank when it starts and never reads a table that
+changes under it. Each link has its own writer on its own ``cfg_*`` path, and a table takes 10 cycles: five shared
+words, the four lane words one lane at a time, and the commit word to all four lanes.
 
 * A commit is judged only when both writers are idle and no link is between its lock and the start of its relock
   rewrite. The writers of the locked links then write the held bank with its target slot.
@@ -328,16 +328,23 @@ Clocks, resets and modes
      - 10 ns
      - APB slave and its shadow registers
 
-The clocks are asynchronous. The crossings are the APB bridge, a four-phase request and acknowledge whose held address
-and data are captured under the synchronized request, and the reset flags.
+The clocks are asynchronous. The crossings are the APB bridge, a four-phase request and acknowledge, and the reset
+flags. The core starts an access under the synchronized request, within three ``clk`` cycles of the request's ``pclk``
+edge, and then takes the held address and data and a copy of the whole shadow table. Nothing on the APB side can change
+them before the next ``pclk`` edge, and a commit decided later, an APB reset in between included, uses that copy. The
+APB side takes the core's answer under the synchronized acknowledge.
 
 * ``rst_n`` resets the core domain and ``presetn`` the APB domain. Each drives two-stage synchronizers of
   ``DFFASRHQNx1_ASAP7_75t_R``, one in its own domain and one in the other domain. These are left out of the scan chains.
 * A synchronizer that sits in the other domain clears asynchronously, so its output passes two further ordinary flops of
   the receiving domain before any logic reads it. The flag falls and rises on that domain's clock, and a reset held for
   at least three cycles of the slower clock is always seen.
-* Every other flop resets synchronously from its domain's synchronized reset. The ``clock_gate`` wrapper ORs that reset
-  into the enable, so gated flops take the reset too.
+* Every other flop of the top, the bridge's answer register aside, resets synchronously from its domain's synchronized
+  reset. The ``clock_gate`` wrapper ORs that reset into the enable, so gated flops take the reset too.
+* The answer register in the core has no reset. A core reset clears the acknowledge, but one that has already entered
+  the APB side's synchronizer still ends the access there, and it must carry the core's answer.
+* An APB reset drops the request. The core finishes an access that it has started and does not acknowledge it, because
+  the APB side may already wait for the answer to its next access.
 * The top drives each lane's ``rst_n`` from a flop, so a lane has no asynchronous input.
 * Modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` is 1 and both clocks run at 100 MHz. There is no separate
   capture mode.
