@@ -464,8 +464,15 @@ class Lane:
     def set_lock(self, level):
         if not level:
             self.held_valid = [False, False]
-            self.receiving = None
+            self.abandon()
         self.lock = bool(level)
+
+    # A symbol abandoned by lock loss or by the next start is dropped, and a promotion mark that it
+    # carried passes on to the next stored symbol.
+    def abandon(self):
+        if self.receiving is not None and self.receiving.first_after_promotion:
+            self.promoted = True
+        self.receiving = None
 
     def promote(self):
         self.active = Table(self.next_words)
@@ -484,12 +491,7 @@ class Lane:
     def sample(self, iq, start=None):
         if start is not None:
             symbol, slot, frame, long_cp = start
-            if self.receiving is not None:
-                # A start cuts the symbol still arriving: it is dropped without an overrun pulse,
-                # and a promotion mark that it carried passes on to the next stored symbol.
-                if self.receiving.first_after_promotion:
-                    self.promoted = True
-                self.receiving = None
+            self.abandon()
             if self.target is not None and slot == self.target:
                 self.promote()
             table = self.active

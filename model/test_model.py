@@ -533,6 +533,39 @@ def test_cut_symbol_sends_nothing():
     assert all((s.desc >> 19) & 1 for s in lane.sections if not s.dmrs)
 
 
+# ABANDONED SYMBOLS
+
+def promoted_then_abandoned(cause, count):
+    from gen_cases import LaneCase, table_words, symbol_samples
+    rng = np.random.default_rng(12)
+    users = [UserSignal(0, 10, 30, Channel([(3, 0.8)]), "qpsk"),
+             UserSignal(1, 50, 30, Channel([(-4, 0.7)]), "qpsk")]
+    continuing = table_words(5, 0, [2], [user_word(10, 30, continuing=True, pre=3, post=8),
+                                          user_word(50, 30, continuing=True, pre=3, post=8)])
+    replaced = table_words(5, 0, [2], [user_word(10, 30, continuing=True, pre=3, post=8),
+                                        user_word(50, 30, pre=3, post=8)])
+    case = LaneCase("unwritten", "")
+    case.lock(1)
+    case.wait_ready()
+    case.table(continuing)
+    case.symbol(symbol_samples(rng, "dmrs", users, continuing, 1, 2), 2, 1, 0)
+    case.table(replaced)
+    case.symbol(symbol_samples(rng, "data", users, replaced, 1, 3), 3, 1, 0, count=count)
+    if cause == "lock":
+        case.lock(0)
+        case.lock(1)
+    case.symbol(symbol_samples(rng, "data", users, replaced, 1, 4), 4, 1, 0, count=1)
+    return case.lane
+
+
+# The symbol is abandoned inside its CP (100 samples) or after its first kept sample (1,000).
+@pytest.mark.parametrize("cause,count", [("start", 1000), ("lock", 100), ("lock", 1000)])
+def test_abandoned_symbol_passes_the_promotion_mark(cause, count):
+    lane = promoted_then_abandoned(cause, count)
+    assert lane.receiving.symbol == 4 and lane.receiving.first_after_promotion
+    assert not lane.promoted
+
+
 # SECTIONS AND PACKETS
 
 def test_prb_cut_and_empty_user():
