@@ -351,7 +351,7 @@ diff -ruN a/rtl/lane/lane_ingest.sv b/rtl/lane/lane_ingest.sv
      input  logic            promote,
      input  logic            ready,
  
-@@ -104,6 +105,7 @@
+@@ -111,6 +112,7 @@
              context_out.scale_fft             <= active_scale_fft;
              context_out.scale_cir             <= active_scale_cir;
              context_out.rotate                <= active_lane[1];
@@ -978,7 +978,7 @@ diff -ruN a/rtl/lane/two_bank_store.sv b/rtl/lane/two_bank_store.sv
 diff -ruN a/tb/lane/fhgw_lane_tb.sv b/tb/lane/fhgw_lane_tb.sv
 --- a/tb/lane/fhgw_lane_tb.sv
 +++ b/tb/lane/fhgw_lane_tb.sv
-@@ -89,6 +89,7 @@
+@@ -90,6 +90,7 @@
    int    drain_cycles;
    int    seed;
    int    replay;
@@ -986,7 +986,7 @@ diff -ruN a/tb/lane/fhgw_lane_tb.sv b/tb/lane/fhgw_lane_tb.sv
  
    initial begin
      if (!$value$plusargs("case=%s", case_name))
-@@ -112,6 +113,8 @@
+@@ -115,6 +116,8 @@
        drain_cycles = 120000;
      if (!$value$plusargs("replay=%d", replay))
        replay = 0;
@@ -995,7 +995,7 @@ diff -ruN a/tb/lane/fhgw_lane_tb.sv b/tb/lane/fhgw_lane_tb.sv
      if (!$value$plusargs("seed=%d", seed))
        seed = 1;
      void'($urandom(seed));
-@@ -638,6 +641,12 @@
+@@ -648,6 +651,12 @@
  
      if (ready_always_high() && dmrs_measured > 0)
        $display("FIGURE dmrs_cycles %0d", dmrs_cycles_max);

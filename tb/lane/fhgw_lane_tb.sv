@@ -81,6 +81,7 @@ module fhgw_lane_tb;
   string case_name;
   string case_dir;
   int    pace;
+  int    burst;
   int    ready_percent;
   longint ready_low_at;
   int    ready_low_cycles;
@@ -98,6 +99,8 @@ module fhgw_lane_tb;
     case_dir = {case_dir, "/", case_name};
     if (!$value$plusargs("pace=%d", pace))
       pace = 9;
+    if (!$value$plusargs("burst=%d", burst))
+      burst = 1;
     if (!$value$plusargs("ready_percent=%d", ready_percent))
       ready_percent = 100;
     if (!$value$plusargs("ready_low_at=%d", ready_low_at))
@@ -252,6 +255,7 @@ module fhgw_lane_tb;
   logic [7:0]  start_frame;
   logic        start_long_cp;
   longint      stimulus_end_cycle;
+  int          burst_fill = 0;
 
   task automatic next_cycle();
     @(negedge clk);
@@ -358,8 +362,14 @@ module fhgw_lane_tb;
             in_long_cp   = start_long_cp;
             start_pending = 0;
           end
-          repeat (pace - 1)
-            next_cycle();
+
+          // bursts of samples on consecutive cycles, pace cycles per sample on average
+          burst_fill++;
+          if (burst_fill == burst) begin
+            burst_fill = 0;
+            repeat (burst * (pace - 1))
+              next_cycle();
+          end
         end
         "g": begin
           if ($sscanf(line, "g %d", count) != 1)
@@ -642,7 +652,8 @@ module fhgw_lane_tb;
 
   initial begin
     #0;
-    $display("lane bench: case %s, pace %0d, ready %0d%%, seed %0d", case_name, pace, ready_percent, seed);
+    $display("lane bench: case %s, pace %0d, bursts of %0d, ready %0d%%, seed %0d", case_name, pace, burst,
+             ready_percent, seed);
     load_expected();
     repeat (40)
       reset_cycle();
