@@ -55,7 +55,7 @@
       "+case=lane_power_mix",
       "+case=lane_wide_windows",
       "+case=lane_after_reset",
-      "+case=lane_lock_loss",
+      "+case=lane_abandon +burst=32",
       "+case=lane_dmrs_2_7_11 +ready_percent=35 +seed=5",
       "+case=lane_user_change +ready_percent=60 +seed=11",
       "+case=lane_full_273 +replay=1 +ready_percent=50 +seed=3",

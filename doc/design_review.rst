@@ -80,7 +80,7 @@ to R4-10 is open.
        stayed valid across reset and lock loss.
      - serious
      - Held delays have valid bits, cleared by reset and lock loss, and are kept across a slot only for continuing users.
-     - lane bench, cases ``lane_user_change``, ``lane_after_reset`` and ``lane_lock_loss``
+     - lane bench, cases ``lane_user_change``, ``lane_after_reset`` and ``lane_abandon``
    * - DR-11
      - A core reset in mid-packet dropped ``axis_tvalid`` without ``axis_tlast``.
      - minor
@@ -177,7 +177,7 @@ to R4-10 is open.
        them again after the loss.
      - minor
      - Specified as built: a symbol already received when lock falls keeps its effect.
-     - lane bench, case ``lane_lock_loss``
+     - lane bench, case ``lane_abandon``
    * - R3-6
      - When the first symbol after a promotion was dropped, the clearing of non-continuing users' delays was lost.
      - minor

@@ -58,7 +58,7 @@
       "+case=lane_dmrs_basic +dmrs_cycles=24439",
       "+case=lane_wide_windows +dmrs_cycles=24439",
       "+case=lane_after_reset +dmrs_cycles=24439",
-      "+case=lane_lock_loss +dmrs_cycles=24439",
+      "+case=lane_abandon +burst=32 +dmrs_cycles=24439",
       "+case=lane_dmrs_2_7_11 +ready_percent=35 +seed=5",
       "+case=lane_user_change +ready_percent=60 +seed=11",
       "+case=lane_full_273 +replay=1 +ready_percent=50 +seed=3",

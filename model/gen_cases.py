@@ -266,10 +266,11 @@ def lane_after_reset():
     return case.write()
 
 
-def lane_lock_loss():
+def lane_abandon():
     rng = np.random.default_rng(107)
-    case = LaneCase("lane_lock_loss",
-                    "in_lock low abandons the symbol being received and clears held delays")
+    case = LaneCase("lane_abandon",
+                    "symbols abandoned by in_lock low and by the next symbol start, run with samples in "
+                    "bursts of 32")
     users = [UserSignal(0, 100, 50, random_channel(rng, 1, 0.9), "qam16"),
              UserSignal(1, 100, 50, random_channel(rng, -2, 0.8), "qpsk")]
     words = table_words(4000, 1, [2], [
@@ -290,6 +291,41 @@ def lane_lock_loss():
     case.lock(1)
     case.comment("symbol 5 data, not rotated although the users are continuing")
     case.symbol(symbol_samples(rng, "data", users, words, slot, 5), 5, slot, frame)
+
+    # User 1 has 3 PRBs, so that a wrong rotation of its section leaves the bench's error count room to
+    # show the second part too.
+    users = [UserSignal(0, 20, 120, random_channel(rng, 6, 0.9), "qpsk"),
+             UserSignal(1, 180, 3, random_channel(rng, -9, 0.8), "qpsk")]
+    continuing = table_words(4001, 0, [2], [
+        user_word(20, 120, continuing=True, pre=PRE_TAPS, post=POST_TAPS),
+        user_word(180, 3, continuing=True, pre=PRE_TAPS, post=POST_TAPS)])
+    replaced = table_words(4001, 0, [2], [
+        user_word(20, 120, continuing=True, pre=PRE_TAPS, post=POST_TAPS),
+        user_word(180, 3, pre=PRE_TAPS, post=POST_TAPS)])
+    slot = 0
+    frame = 0xC5
+    case.comment("table with both users continuing")
+    case.table(continuing)
+    case.comment("slot 0 symbol 2 DMRS")
+    case.symbol(symbol_samples(rng, "dmrs", users, continuing, slot, 2), 2, slot, frame)
+    case.comment("slot 0 symbol 3 data, both users rotated")
+    case.symbol(symbol_samples(rng, "data", users, continuing, slot, 3), 3, slot, frame)
+    case.gap(20000)
+    case.comment("the same table with user 1 not continuing, promoted at once while the lane is idle")
+    case.table(replaced)
+    case.comment("slot 0 symbol 4 data, stored and cut after 1,000 samples by the start of symbol 5")
+    case.symbol(symbol_samples(rng, "data", users, replaced, slot, 4), 4, slot, frame, count=1000)
+    case.comment("slot 0 symbol 5 data takes the promotion mark: user 0 rotated, user 1 sent unrotated")
+    case.symbol(symbol_samples(rng, "data", users, replaced, slot, 5), 5, slot, frame)
+
+    slot = 1
+    case.comment("slot 1 symbol 2 DMRS, whose half stays busy for its transform and correlation")
+    case.symbol(symbol_samples(rng, "dmrs", users, replaced, slot, 2), 2, slot, frame)
+    case.comment("slot 1 symbol 3 data, stored in the other half and cut after 400 samples by the start of "
+                 "symbol 4")
+    case.symbol(symbol_samples(rng, "data", users, replaced, slot, 3), 3, slot, frame, count=400)
+    case.comment("slot 1 symbol 4 data, stored in the half that symbol 3 left, both users rotated")
+    case.symbol(symbol_samples(rng, "data", users, replaced, slot, 4), 4, slot, frame)
     return case.write()
 
 
@@ -1286,7 +1322,7 @@ def top_readout_wait():
 
 
 LANE_CASES = [lane_dmrs_basic, lane_dmrs_2_7_11, lane_full_273, lane_power_mix, lane_user_change,
-              lane_after_reset, lane_lock_loss, lane_wide_windows]
+              lane_after_reset, lane_abandon, lane_wide_windows]
 ECO_CASES = [lane_noise_threshold, lane_noise_wide, lane_noise_reset, top_eco_workload]
 TOP_CASES = [top_workload, top_commit, top_commit_margin, top_dead_link, top_relock, top_overrun,
              top_core_reset, top_readout_wait]

@@ -477,7 +477,7 @@ def same_sections(first, second):
         a.desc == b.desc and (a.re == b.re).all() and (a.im == b.im).all() for a, b in zip(first, second))
 
 
-@pytest.mark.parametrize("name", ["lane_dmrs_basic", "lane_wide_windows", "lane_user_change"])
+@pytest.mark.parametrize("name", ["lane_dmrs_basic", "lane_wide_windows", "lane_user_change", "lane_abandon"])
 def test_frozen_cases_unchanged_on_the_eco_lane(name):
     assert same_sections(replay_lane_case(name, True).sections, replay_lane_case(name, False).sections)
 
@@ -564,6 +564,16 @@ def test_abandoned_symbol_passes_the_promotion_mark(cause, count):
     lane = promoted_then_abandoned(cause, count)
     assert lane.receiving.symbol == 4 and lane.receiving.first_after_promotion
     assert not lane.promoted
+
+
+def test_abandon_case():
+    lane = replay_lane_case("lane_abandon", False)
+    rotation = [(s.slot, s.symbol, s.user, s.dmrs, s.rotated) for s in lane.sections]
+    assert rotation == [(19, 2, 0, 1, 0), (19, 3, 0, 0, 1), (19, 3, 1, 0, 1), (19, 5, 0, 0, 0), (19, 5, 1, 0, 0),
+                        (0, 2, 0, 1, 0), (0, 3, 0, 0, 1), (0, 3, 1, 0, 1), (0, 5, 0, 0, 1), (0, 5, 1, 0, 0),
+                        (1, 2, 0, 1, 0), (1, 4, 0, 0, 1), (1, 4, 1, 0, 1)]
+    assert all(s.delay == 0 for s in lane.sections if not s.rotated)
+    assert lane.held_delay[1] != 0
 
 
 # SECTIONS AND PACKETS
