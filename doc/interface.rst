@@ -435,7 +435,7 @@ Lane ports
    * - ``in_lock``
      - in
      - 1
-     - the link is locked; low clears held delays and abandons a symbol being received
+     - the link is locked; low clears held delays and keeps them clear, and abandons a symbol being received
    * - ``cfg_valid``, ``cfg_addr``, ``cfg_data``
      - in
      - 1, 3, 32

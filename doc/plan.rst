@@ -123,11 +123,12 @@ reaches a symbol in flight, and a dropped symbol never touches another symbol's 
 Data store halves
 ~~~~~~~~~~~~~~~~~
 
-The data store has two halves of four macros. Consecutive taken symbols go to alternate halves. A half is free, filling,
-waiting for the engine, in the engine, or waiting for or in readout. When the first kept sample of a symbol arrives and
-its half is not free, the lane drops the whole symbol, pulses ``status_overrun`` once, and the next taken symbol goes to
-the same half again. A symbol whose ``in_lock`` falls before its last kept sample is abandoned and its half is freed. So is a symbol cut
-short by the next symbol start, without an overrun pulse.
+The data store has two halves of four macros. Consecutive stored symbols go to alternate halves. A half is free,
+filling, waiting for the engine, in the engine, or waiting for or in readout. When the first kept sample of a symbol
+arrives and its half is not free, the lane drops the whole symbol, pulses ``status_overrun`` once, and the next taken
+symbol goes to the same half again. A symbol is abandoned when ``in_lock`` falls or the next symbol starts before its
+last kept sample. It then behaves like a dropped symbol without the overrun pulse: its half is freed, and the next taken
+symbol goes to that same half.
 
 The engine takes full halves in the order they were filled.
 
@@ -168,14 +169,15 @@ DMRS symbol
 Held delays
 ~~~~~~~~~~~
 
-Each user position has a held delay and a valid bit. Reset clears the valid bits, and so does ``in_lock`` low, at
-once. A promotion marks the next symbol that is stored in a half, and a dropped symbol passes the mark on to the next
-one. When the engine starts the marked symbol, it clears the valid bit of each user that the new table does not mark as
-continuing. A DMRS symbol sets the delays of its valid users at its peak search, including a user whose PRBs are all
-cut. Because these happen in the engine's order, a data symbol sees the delays of the most recent DMRS symbol that came
-before it on air. There are two exceptions. A DMRS symbol already received when ``in_lock`` falls still sets its
-delays afterwards, and a data symbol already received but not yet started is sent unrotated. A DMRS symbol dropped by
-an overrun sets no delays, so the data symbols after it keep the delays of the last DMRS symbol that was processed.
+Each user position has a held delay and a valid bit. Reset clears the valid bits, and ``in_lock`` low clears them and
+keeps them clear until it rises. A promotion marks the next symbol that is stored, and a dropped or abandoned symbol
+passes the mark on to the next one. When the engine starts the marked symbol, it clears the valid bit of each user that
+the new table does not mark as continuing. A DMRS symbol sets the delays of its valid users at its peak search,
+including a user whose PRBs are all cut. Because these happen in the engine's order, a data symbol sees the delays of
+the most recent DMRS symbol that came before it on air. There are two exceptions. A DMRS symbol already received when
+``in_lock`` falls sets its delays at its peak search if ``in_lock`` is high again by then, and a data symbol already
+received but not yet started is sent unrotated. A DMRS symbol dropped by an overrun sets no delays, so the data symbols
+after it keep the delays of the last DMRS symbol that was processed.
 
 Readout
 ~~~~~~~
