@@ -176,13 +176,14 @@ to R4-10 is open.
      - A lock loss cleared the held delays at once, out of the engine's order, so a DMRS symbol in flight could set
        them again after the loss.
      - minor
-     - Specified as built: a symbol already received when lock falls keeps its effect.
+     - Specified as built: a symbol already received when lock falls sets its delays at its peak search if ``in_lock``
+       is high again by then, and the valid bits stay clear while ``in_lock`` is low.
      - lane bench, case ``lane_abandon``
    * - R3-6
      - When the first symbol after a promotion was dropped, the clearing of non-continuing users' delays was lost.
      - minor
-     - A dropped symbol passes the promotion mark to the next stored symbol.
-     - no directed run yet
+     - A dropped or abandoned symbol passes the promotion mark to the next stored symbol.
+     - lane bench, case ``lane_abandon`` for an abandoned symbol; no directed run for one dropped by an overrun
    * - R3-7
      - If the APB domain's copy of the core reset flag reset to "core in reset", an APB reset alone would make core
        addresses answer with ``apb_pslverr``.
