@@ -79,7 +79,7 @@
       "+case=top_eco_workload",
       "+case=top_commit +apb_reset_commit=5 +tready_percent=70 +seed=4",
       "+case=top_relock",
-      "+case=top_overrun +stall_slot=17600 +stall_cycles=20000 +drops=1 +lane_drops=1",
+      "+case=top_overrun +stall_slot=17600 +stall_cycles=20000 +drops=1 +lane_drops=11110000",
       "+case=top_core_reset +core_reset_slot=22500 +core_reset_packet=1 +core_reset_apb=1 +core_reset_on_hfs=0",
       "+case=top_answer_reset +answer_reset=1",
       "+case=top_apb_reset_commit"

@@ -1192,12 +1192,12 @@ def four_symbol_case(case, seed_rng, words, plan, dmrs_symbols, lanes, levels=No
 
 def top_overrun():
     # The bench holds axis_tready low from word slot 17,600, just after symbol 0's readout
-    # starts, so symbol 2 finds its half still in readout. The OVERRUN registers are read by
+    # starts, so symbol 2 finds its half still in readout in lanes 0 to 3. The OVERRUN registers are read by
     # the bench, which counts the symbols left out.
     rng = np.random.default_rng(206)
     case = TopCase("top_overrun", "four data symbols, both users on all 273 PRBs, for a run "
-                   "that holds axis_tready low and drops symbol 2 in every lane, with link 1 "
-                   "losing lock during symbol 1")
+                   "that holds axis_tready low and drops symbol 2 in lanes 0 to 3, with link 1 "
+                   "losing lock during symbol 1, whose free half takes symbol 2 in lanes 4 to 7")
     plan = [(0, 273, 3, "qam16"), (0, 273, -7, "qpsk")]
 
     # The DMRS mask names only symbols that the stream does not carry, so every bit of the

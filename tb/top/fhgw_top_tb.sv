@@ -130,7 +130,7 @@ module fhgw_top_tb;
   int     stall_slot;
   int     stall_cycles;
   int     drops_allowed;
-  int     lane_drops;
+  string  lane_drops;
   int     core_reset_slot;
   int     core_reset_packet;
   int     core_reset_apb;
@@ -161,8 +161,9 @@ module fhgw_top_tb;
       stall_cycles = 20000;
     if (!$value$plusargs("drops=%d", drops_allowed))
       drops_allowed = 0;
-    if (!$value$plusargs("lane_drops=%d", lane_drops))
-      lane_drops = -1;
+    // one digit a lane, lane 0 first
+    if (!$value$plusargs("lane_drops=%s", lane_drops))
+      lane_drops = "";
     if (!$value$plusargs("core_reset_slot=%d", core_reset_slot))
       core_reset_slot = -1;
     if (!$value$plusargs("core_reset_packet=%d", core_reset_packet))
@@ -1702,9 +1703,11 @@ module fhgw_top_tb;
     if (drops_allowed != 0) begin
       if (total_dropped() == 0)
         fail("the run meant to drop a symbol, and none was dropped");
-      for (int lane = 0; lane < 8; lane++)
-        if (lane_drops >= 0 && dropped[lane] != lane_drops)
-          fail($sformatf("lane %0d dropped %0d symbols, expected %0d", lane, dropped[lane], lane_drops));
+      if (lane_drops != "" && lane_drops.len() != 8)
+        fail($sformatf("+lane_drops=%s names %0d lanes, expected 8", lane_drops, lane_drops.len()));
+      for (int lane = 0; lane < 8 && lane < lane_drops.len(); lane++)
+        if (dropped[lane] != lane_drops[lane] - "0")
+          fail($sformatf("lane %0d dropped %0d symbols, expected %0d", lane, dropped[lane], lane_drops[lane] - "0"));
       if (stall_slot >= 0 && packets_after_stall == 0)
         fail("no packet came out after the stall");
       if (packets_after_drop == 0)
