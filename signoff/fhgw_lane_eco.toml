@@ -82,101 +82,115 @@ except = [
     "u_ingest.context_out[141]$_SDFF_PP0_", "u_ingest.context_out[142]$_SDFF_PP0_",
     "u_ingest.context_out[143]$_SDFF_PP0_",
     # frozen cells removed with the replaced cones
-    "_51120_", "_51122_", "_58168_", "_58180_", "_58182_", "_58183_", "_58187_", "_58190_", "_58191_", "_58192_",
-    "_58193_", "_58194_", "_58198_", "_58199_", "_58200_", "_58201_", "_58202_", "_58203_", "_58204_", "_58205_",
-    "_58206_", "_58207_", "_58208_", "_58209_", "_58210_", "_58211_", "_58212_", "_58213_", "_58234_", "_58235_",
-    "_58241_", "_58242_", "_58248_", "_58249_", "_58255_", "_58256_", "_58261_", "_58262_", "_58268_", "_58269_",
-    "_58275_", "_58276_", "_58282_", "_58283_", "_58288_", "_58289_", "_58295_", "_58296_", "_58302_", "_58303_",
-    "_58309_", "_58310_", "_58316_", "_58317_", "_58323_", "_58324_", "_58330_", "_58331_", "_58337_", "_58338_",
-    "_58344_", "_58345_", "_58351_", "_58352_", "_58358_", "_58359_", "_58365_", "_58366_", "_58372_", "_58373_",
-    "_58378_", "_58379_", "_58384_", "_58385_", "_58390_", "_58391_", "_58397_", "_58398_", "_58404_", "_58405_",
-    "_58410_", "_58411_", "_58416_", "_58417_", "_58423_", "_58424_", "_58429_", "_58430_", "_58435_", "_58436_",
-    "_58441_", "_58442_", "_58449_", "_58450_", "_58456_", "_58457_", "_58462_", "_58467_", "_58468_", "_58473_",
-    "_58475_", "_58476_", "_58480_", "_58485_", "_58486_", "_58490_", "_58495_", "_58496_", "_58501_", "_58506_",
-    "_58507_", "_58512_", "_58517_", "_58518_", "_58523_", "_58528_", "_58529_", "_58533_", "_58538_", "_58539_",
-    "_58543_", "_58548_", "_58549_", "_58554_", "_58559_", "_58560_", "_58565_", "_58570_", "_58571_", "_58575_",
-    "_58580_", "_58581_", "_58585_", "_58590_", "_58591_", "_58596_", "_58601_", "_58602_", "_58607_", "_58612_",
-    "_58613_", "_58617_", "_58622_", "_58623_", "_58627_", "_58632_", "_58633_", "_58638_", "_58643_", "_58644_",
-    "_58649_", "_58654_", "_58655_", "_58659_", "_58664_", "_58665_", "_58670_", "_58675_", "_58676_", "_58680_",
-    "_58685_", "_58686_", "_58690_", "_58695_", "_58696_", "_58700_", "_58705_", "_58706_", "_58710_", "_58715_",
-    "_58716_", "_58720_", "_58725_", "_58726_", "_58730_", "_58735_", "_58736_", "_58741_", "_58746_", "_58747_",
-    "_58752_", "_58757_", "_58758_", "_58763_", "_58767_", "_58768_", "_58769_", "_58773_", "_58778_", "_58779_",
-    "_58781_", "_58784_", "_58785_", "_58787_", "_58789_", "_58790_", "_58791_", "_58793_", "_58796_", "_58797_",
-    "_58799_", "_58801_", "_58802_", "_58804_", "_58806_", "_58807_", "_58809_", "_58811_", "_58812_", "_58814_",
-    "_58816_", "_58817_", "_58821_", "_58822_", "_58824_", "_58826_", "_58827_", "_58829_", "_58831_", "_58832_",
-    "_58834_", "_58836_", "_58837_", "_58839_", "_58841_", "_58842_", "_58844_", "_58846_", "_58847_", "_58849_",
-    "_58851_", "_58852_", "_58854_", "_58856_", "_58857_", "_58859_", "_58860_", "_58862_", "_58863_", "_58865_",
-    "_58867_", "_58868_", "_58870_", "_58872_", "_58873_", "_58875_", "_58877_", "_58878_", "_58880_", "_58882_",
-    "_58883_", "_58885_", "_58887_", "_58888_", "_58890_", "_58892_", "_58893_", "_58895_", "_58897_", "_58898_",
-    "_58902_", "_58903_", "_58905_", "_58907_", "_58908_", "_58910_", "_58912_", "_58913_", "_58915_", "_58917_",
-    "_58918_", "_58922_", "_58923_", "_58925_", "_58927_", "_58928_", "_58930_", "_58934_", "_58935_", "_58937_",
-    "_58939_", "_58940_", "_58941_", "_58943_", "_58947_", "_58948_", "_58953_", "_58954_", "_58960_", "_58961_",
-    "_58968_", "_58969_", "_58974_", "_58975_", "_58980_", "_58981_", "_58986_", "_58987_", "_58992_", "_58993_",
-    "_58998_", "_58999_", "_59004_", "_59005_", "_59010_", "_59011_", "_59016_", "_59017_", "_59022_", "_59023_",
-    "_59028_", "_59029_", "_59034_", "_59035_", "_59040_", "_59041_", "_59046_", "_59047_", "_59052_", "_59053_",
-    "_59058_", "_59059_", "_59064_", "_59065_", "_59070_", "_59071_", "_59076_", "_59077_", "_59082_", "_59083_",
-    "_59088_", "_59089_", "_59094_", "_59095_", "_59100_", "_59101_", "_59106_", "_59107_", "_59112_", "_59113_",
-    "_59118_", "_59119_", "_59124_", "_59125_", "_59130_", "_59131_", "_59137_", "_59138_", "_59143_", "_59144_",
-    "_59145_", "_59146_", "_59147_", "_59148_", "_59154_", "_59155_", "_59156_", "_59157_", "_59158_", "_59159_",
-    "_59160_", "_59161_", "_59162_", "_59163_", "_59164_", "_59165_", "_59166_", "_59167_", "_59168_", "_59169_",
-    "_59170_", "_59171_", "_59172_", "_59173_", "_59174_", "_59175_", "_59176_", "_59177_", "_59178_", "_59179_",
-    "_59180_", "_59181_", "_59182_", "_59183_", "_59184_", "_59185_", "_59186_", "_59187_", "_59188_", "_59189_",
-    "_59190_", "_59191_", "_59192_", "_59193_", "_59194_", "_59195_", "_59196_", "_59197_", "_59198_", "_59199_",
-    "_59200_", "_59201_", "_59202_", "_59203_", "_59204_", "_59205_", "_59206_", "_59207_", "_59208_", "_59209_",
-    "_59210_", "_59211_", "_59214_", "_59215_", "_59216_", "_59217_", "_59218_", "_59219_", "_59220_", "_59221_",
-    "_59222_", "_59223_", "_59224_", "_59225_", "_59226_", "_59227_", "_59228_", "_59229_", "_59230_", "_59231_",
-    "_59232_", "_59233_", "_59234_", "_59235_", "_59236_", "_59237_", "_59238_", "_59239_", "_59240_", "_59241_",
-    "_59242_", "_59243_", "_59244_", "_59245_", "_59246_", "_59247_", "_59248_", "_59249_", "_59250_", "_59251_",
-    "_59252_", "_59253_", "_59254_", "_59255_", "_59256_", "_59257_", "_59259_", "_59260_", "_59261_", "_59262_",
-    "_59263_", "_59264_", "_59265_", "_59266_", "_59267_", "_59268_", "_59269_", "_59270_", "_59271_", "_59272_",
-    "_59273_", "_59274_", "_59275_", "_59276_", "_59277_", "_59278_", "_59279_", "_59280_", "_59281_", "_59282_",
-    "_59283_", "_59284_", "_59285_", "_59286_", "_59287_", "_59288_", "_59289_", "_59290_", "_59291_", "_59292_",
-    "_59293_", "_59294_", "_59295_", "_59296_", "_59297_", "_59298_", "_59299_", "_59300_", "_59301_", "_59302_",
-    "_59303_", "_59304_", "_59305_", "_59306_", "_59307_", "_59308_", "_59309_", "_59310_", "_59311_", "_59312_",
-    "_59313_", "_59314_", "_59315_", "_59316_", "_59317_", "_59318_", "_59319_", "_59320_", "_59321_", "_59322_",
-    "_59323_", "_59324_", "_59325_", "_59326_", "_59327_", "_59328_", "_59329_", "_59330_", "_59331_", "_59332_",
-    "_59333_", "_59334_", "_59335_", "_59336_", "_59337_", "_59338_", "_59339_", "_59340_", "_59341_", "_59342_",
-    "_59343_", "_59344_", "_59345_", "_59346_", "_59347_", "_59348_", "_59349_", "_59350_", "_59351_", "_59352_",
-    "_59353_", "_59354_", "_59355_", "_59356_", "_59357_", "_59358_", "_59359_", "_59360_", "_59361_", "_59362_",
-    "_59363_", "_59364_", "_59365_", "_59366_", "_59367_", "_59368_", "_59369_", "_59370_", "_59371_", "_59372_",
-    "_59373_", "_59374_", "_59375_", "_59376_", "_59377_", "_59378_", "_59379_", "_59380_", "_59381_", "_59382_",
-    "_59383_", "_59384_", "_59385_", "_59386_", "_59387_", "_59388_", "_59389_", "_59390_", "_59391_", "_59392_",
-    "_59393_", "_59394_", "_59395_", "_59396_", "_59397_", "_59398_", "_59399_", "_59400_", "_59401_", "_59402_",
-    "_59403_", "_59404_", "_59405_", "_59406_", "_59407_", "_59408_", "_59409_", "_59410_", "_59411_", "_59412_",
-    "_59413_", "_59414_", "_59415_", "_59416_", "_59417_", "_59418_", "_59419_", "_59420_", "_59421_", "_59422_",
-    "_59423_", "_59424_", "_59425_", "_59426_", "_59427_", "_71672_", "_71673_", "_71674_", "_71679_", "_71680_",
-    "_71681_", "_71682_", "_72013_", "_72105_", "_72165_", "_72191_", "_72194_", "_74592_", "_81563_", "_81564_",
-    "_81565_", "_81566_", "_81567_", "_81568_", "_81569_", "_81570_", "_81571_", "_81685_", "_81819_", "_81820_",
-    "_81825_", "_81947_", "_81948_", "_81949_", "_81950_", "_81951_", "_81952_", "_81953_", "_81954_", "fanout6859",
-    "fanout6861", "fanout6885", "fanout6886", "fanout6888", "fanout6938", "fanout6939", "fanout6988", "fanout6989",
-    "hold17184", "hold17192", "hold17207", "hold17208", "hold17214", "hold17227", "hold17230", "hold17310",
-    "hold17317", "hold17368", "hold17470", "hold17504", "hold17524", "hold17654", "hold17659", "hold17767",
-    "hold17864", "hold21536", "hold21537", "hold21539", "hold21541", "hold21542", "hold21545", "hold21546",
-    "hold21586", "hold21688", "hold21701", "hold21931", "hold21951", "hold21957", "hold22022", "hold22331",
-    "hold22362", "hold22385", "hold22503", "load_slew17898", "load_slew18017", "load_slew18018", "load_slew18024",
-    "load_slew18025", "load_slew18027", "load_slew18028", "load_slew18029", "load_slew18030", "load_slew18031",
-    "load_slew18032", "load_slew18033", "load_slew18034", "load_slew18035", "load_slew18036", "load_slew18037",
-    "load_slew18038", "load_slew18046", "load_slew18048", "load_slew18059", "load_slew18080", "load_slew6266",
-    "load_slew6803", "rebuffer10058", "rebuffer10087", "rebuffer10269", "rebuffer10386", "rebuffer11554",
-    "rebuffer11819", "rebuffer11820", "rebuffer12579", "rebuffer12802", "rebuffer14376", "rebuffer14500",
-    "rebuffer18978", "rebuffer18981", "rebuffer18982", "rebuffer18983", "rebuffer18989", "rebuffer18995",
-    "rebuffer19074", "rebuffer19075", "rebuffer19076", "rebuffer19077", "rebuffer19083", "rebuffer19086",
-    "rebuffer19087", "rebuffer19090", "rebuffer19093", "rebuffer19094", "rebuffer19104", "rebuffer19106",
-    "rebuffer19111", "rebuffer19113", "rebuffer19129", "rebuffer19149", "rebuffer19154", "rebuffer19173",
-    "rebuffer19174", "rebuffer19176", "rebuffer19178", "rebuffer19180", "rebuffer19181", "rebuffer19182",
-    "rebuffer19183", "rebuffer19288", "rebuffer19289", "rebuffer19290", "rebuffer19291", "rebuffer19292",
-    "rebuffer19323", "rebuffer19324", "rebuffer19325", "rebuffer19326", "rebuffer19327", "rebuffer19328",
-    "rebuffer19329", "rebuffer19466", "rebuffer19495", "rebuffer19496", "rebuffer19497", "rebuffer19498",
-    "rebuffer19499", "rebuffer19500", "rebuffer19501", "rebuffer19502", "rebuffer20791", "rebuffer20799",
-    "rebuffer20812", "rebuffer20843", "rebuffer20893", "rebuffer21124", "rebuffer21162", "rebuffer3055",
-    "rebuffer3069", "rebuffer3095", "rebuffer3100", "rebuffer3129", "rebuffer3131", "rebuffer3142", "rebuffer3154",
-    "rebuffer3372", "rebuffer3505", "rebuffer3507", "rebuffer4114", "rebuffer4115", "rebuffer4116", "rebuffer4117",
-    "rebuffer4118", "rebuffer4119", "rebuffer4120", "rebuffer4121", "rebuffer4126", "rebuffer4127", "rebuffer4128",
-    "rebuffer4131", "rebuffer4132", "rebuffer4701", "rebuffer5387", "rebuffer5401", "rebuffer5409", "rebuffer5480",
-    "rebuffer5625", "rebuffer5859", "rebuffer5865", "rebuffer5871", "rebuffer7067", "rebuffer7072", "rebuffer7082",
-    "rebuffer7121", "rebuffer7389", "rebuffer7390", "rebuffer7662", "rebuffer8120", "rebuffer8210", "rebuffer8211",
-    "rebuffer8336", "rebuffer8337", "rebuffer8338", "rebuffer8339", "rebuffer8340", "rebuffer8341", "rebuffer8424",
-    "rebuffer8476", "rebuffer8733", "rebuffer8736", "rebuffer8737", "rebuffer8738", "rebuffer8739", "rebuffer8740",
-    "rebuffer8741", "rebuffer8742", "rebuffer8743", "rebuffer8744", "remap12115", "remap12116", "remap12179",
-    "remap9191",
+    "_57452_", "_57476_", "_57487_", "_57495_", "_57503_", "_57514_", "_57515_", "_57517_", "_57518_", "_57542_",
+    "_57543_", "_57544_", "_57547_", "_57548_", "_57549_", "_57551_", "_57552_", "_57553_", "_57554_", "_57555_",
+    "_57556_", "_57557_", "_57558_", "_57559_", "_57560_", "_57561_", "_57562_", "_57563_", "_57564_", "_57565_",
+    "_57566_", "_57567_", "_57568_", "_57569_", "_57570_", "_57571_", "_57580_", "_57581_", "_57586_", "_57587_",
+    "_57593_", "_57594_", "_57599_", "_57600_", "_57605_", "_57606_", "_57611_", "_57612_", "_57618_", "_57619_",
+    "_57625_", "_57626_", "_57633_", "_57639_", "_57640_", "_57646_", "_57647_", "_57653_", "_57654_", "_57660_",
+    "_57661_", "_57667_", "_57668_", "_57674_", "_57675_", "_57681_", "_57682_", "_57687_", "_57688_", "_57693_",
+    "_57694_", "_57699_", "_57700_", "_57705_", "_57706_", "_57711_", "_57712_", "_57717_", "_57718_", "_57724_",
+    "_57725_", "_57730_", "_57731_", "_57737_", "_57738_", "_57743_", "_57744_", "_57749_", "_57750_", "_57756_",
+    "_57757_", "_57763_", "_57764_", "_57770_", "_57771_", "_57777_", "_57778_", "_57784_", "_57785_", "_57795_",
+    "_57802_", "_57803_", "_57808_", "_57813_", "_57814_", "_57818_", "_57823_", "_57824_", "_57829_", "_57834_",
+    "_57835_", "_57839_", "_57844_", "_57845_", "_57849_", "_57854_", "_57855_", "_57859_", "_57864_", "_57865_",
+    "_57869_", "_57874_", "_57875_", "_57880_", "_57885_", "_57886_", "_57890_", "_57895_", "_57896_", "_57900_",
+    "_57905_", "_57906_", "_57910_", "_57915_", "_57916_", "_57920_", "_57925_", "_57926_", "_57930_", "_57935_",
+    "_57936_", "_57941_", "_57946_", "_57947_", "_57952_", "_57957_", "_57958_", "_57962_", "_57967_", "_57968_",
+    "_57972_", "_57977_", "_57978_", "_57983_", "_57988_", "_57989_", "_57994_", "_57999_", "_58000_", "_58004_",
+    "_58009_", "_58010_", "_58014_", "_58019_", "_58020_", "_58024_", "_58029_", "_58030_", "_58034_", "_58039_",
+    "_58040_", "_58044_", "_58049_", "_58050_", "_58053_", "_58058_", "_58059_", "_58064_", "_58069_", "_58070_",
+    "_58075_", "_58080_", "_58081_", "_58086_", "_58091_", "_58092_", "_58096_", "_58101_", "_58102_", "_58105_",
+    "_58110_", "_58111_", "_58115_", "_58120_", "_58121_", "_58123_", "_58124_", "_58127_", "_58128_", "_58130_",
+    "_58134_", "_58135_", "_58138_", "_58142_", "_58143_", "_58145_", "_58149_", "_58150_", "_58152_", "_58156_",
+    "_58157_", "_58159_", "_58163_", "_58164_", "_58166_", "_58169_", "_58170_", "_58172_", "_58176_", "_58177_",
+    "_58179_", "_58180_", "_58184_", "_58185_", "_58191_", "_58192_", "_58194_", "_58198_", "_58199_", "_58201_",
+    "_58205_", "_58206_", "_58208_", "_58211_", "_58212_", "_58213_", "_58217_", "_58218_", "_58220_", "_58221_",
+    "_58225_", "_58226_", "_58228_", "_58229_", "_58233_", "_58234_", "_58236_", "_58240_", "_58243_", "_58247_",
+    "_58248_", "_58250_", "_58251_", "_58255_", "_58256_", "_58262_", "_58263_", "_58264_", "_58266_", "_58270_",
+    "_58271_", "_58273_", "_58277_", "_58278_", "_58280_", "_58282_", "_58283_", "_58285_", "_58288_", "_58289_",
+    "_58290_", "_58292_", "_58295_", "_58296_", "_58297_", "_58299_", "_58302_", "_58303_", "_58304_", "_58306_",
+    "_58310_", "_58311_", "_58313_", "_58314_", "_58318_", "_58319_", "_58321_", "_58322_", "_58326_", "_58327_",
+    "_58329_", "_58333_", "_58334_", "_58336_", "_58340_", "_58341_", "_58347_", "_58348_", "_58354_", "_58355_",
+    "_58360_", "_58361_", "_58366_", "_58367_", "_58372_", "_58373_", "_58378_", "_58379_", "_58384_", "_58385_",
+    "_58390_", "_58391_", "_58396_", "_58397_", "_58402_", "_58403_", "_58408_", "_58409_", "_58414_", "_58415_",
+    "_58420_", "_58421_", "_58426_", "_58427_", "_58432_", "_58433_", "_58438_", "_58439_", "_58444_", "_58445_",
+    "_58450_", "_58451_", "_58456_", "_58457_", "_58462_", "_58463_", "_58468_", "_58469_", "_58474_", "_58475_",
+    "_58480_", "_58481_", "_58486_", "_58487_", "_58492_", "_58493_", "_58498_", "_58499_", "_58504_", "_58505_",
+    "_58510_", "_58511_", "_58516_", "_58517_", "_58522_", "_58523_", "_58528_", "_58529_", "_58534_", "_58535_",
+    "_58540_", "_58541_", "_58543_", "_58544_", "_58545_", "_58546_", "_58547_", "_58548_", "_58549_", "_58550_",
+    "_58551_", "_58552_", "_58553_", "_58554_", "_58555_", "_58556_", "_58557_", "_58558_", "_58559_", "_58560_",
+    "_58561_", "_58562_", "_58563_", "_58564_", "_58565_", "_58566_", "_58567_", "_58569_", "_58570_", "_58571_",
+    "_58572_", "_58573_", "_58574_", "_58576_", "_58577_", "_58578_", "_58579_", "_58580_", "_58581_", "_58582_",
+    "_58583_", "_58584_", "_58585_", "_58586_", "_58587_", "_58588_", "_58589_", "_58590_", "_58591_", "_58592_",
+    "_58593_", "_58594_", "_58595_", "_58596_", "_58597_", "_58598_", "_58599_", "_58600_", "_58601_", "_58602_",
+    "_58603_", "_58604_", "_58605_", "_58606_", "_58607_", "_58608_", "_58609_", "_58610_", "_58611_", "_58612_",
+    "_58613_", "_58614_", "_58615_", "_58616_", "_58617_", "_58618_", "_58619_", "_58620_", "_58621_", "_58622_",
+    "_58623_", "_58624_", "_58625_", "_58626_", "_58627_", "_58628_", "_58629_", "_58630_", "_58631_", "_58632_",
+    "_58633_", "_58634_", "_58635_", "_58636_", "_58637_", "_58638_", "_58639_", "_58640_", "_58641_", "_58642_",
+    "_58643_", "_58644_", "_58645_", "_58646_", "_58647_", "_58648_", "_58649_", "_58650_", "_58651_", "_58652_",
+    "_58653_", "_58654_", "_58655_", "_58656_", "_58657_", "_58658_", "_58659_", "_58660_", "_58661_", "_58662_",
+    "_58663_", "_58664_", "_58665_", "_58666_", "_58667_", "_58668_", "_58669_", "_58670_", "_58671_", "_58672_",
+    "_58673_", "_58674_", "_58675_", "_58676_", "_58677_", "_58678_", "_58679_", "_58680_", "_58681_", "_58682_",
+    "_58683_", "_58684_", "_58685_", "_58686_", "_58687_", "_58688_", "_58689_", "_58690_", "_58691_", "_58692_",
+    "_58693_", "_58694_", "_58695_", "_58696_", "_58697_", "_58698_", "_58699_", "_58700_", "_58701_", "_58702_",
+    "_58703_", "_58704_", "_58705_", "_58706_", "_58707_", "_58708_", "_58709_", "_58710_", "_58711_", "_58712_",
+    "_58713_", "_58714_", "_58715_", "_58716_", "_58717_", "_58718_", "_58719_", "_58720_", "_58721_", "_58722_",
+    "_58723_", "_58724_", "_58725_", "_58726_", "_58727_", "_58728_", "_58729_", "_58730_", "_58731_", "_58732_",
+    "_58733_", "_58734_", "_58735_", "_58736_", "_58737_", "_58738_", "_58739_", "_58740_", "_58741_", "_58742_",
+    "_58743_", "_58744_", "_58745_", "_58746_", "_58747_", "_58748_", "_58749_", "_58750_", "_58751_", "_58752_",
+    "_58753_", "_58754_", "_58755_", "_58756_", "_58757_", "_58758_", "_58759_", "_58760_", "_58761_", "_58762_",
+    "_58763_", "_58764_", "_58765_", "_58766_", "_58767_", "_58768_", "_58769_", "_58770_", "_58771_", "_58772_",
+    "_58773_", "_58774_", "_58775_", "_58776_", "_58777_", "_58778_", "_58779_", "_58780_", "_58781_", "_58782_",
+    "_58783_", "_58784_", "_58785_", "_58786_", "_58787_", "_58788_", "_58789_", "_58790_", "_58791_", "_58792_",
+    "_58793_", "_58794_", "_58795_", "_58796_", "_58797_", "_58798_", "_58799_", "_58800_", "_58801_", "_58802_",
+    "_58803_", "_58804_", "_58805_", "_58806_", "_58807_", "_58808_", "_58809_", "_58810_", "_58811_", "_58812_",
+    "_58813_", "_58814_", "_58815_", "_58816_", "_58817_", "_58818_", "_58819_", "_58820_", "_58821_", "_58822_",
+    "_58823_", "_70395_", "_71230_", "_71243_", "_71264_", "_79370_", "_81238_", "_81239_", "_81240_", "_81241_",
+    "_81242_", "_81243_", "_81245_", "_81249_", "_81250_", "_81251_", "_81252_", "_81253_", "_81254_", "_81256_",
+    "_81257_", "_81258_", "_81259_", "_81260_", "_81261_", "_81372_", "_81373_", "_81484_", "_81485_", "_81489_",
+    "_81618_", "_81619_", "_81620_", "_81621_", "_81622_", "_81623_", "_81624_", "_81625_", "fanout7501",
+    "fanout7536", "fanout7537", "fanout7538", "fanout7545", "fanout7674", "fanout7676", "hold16824", "hold16859",
+    "hold16864", "hold17072", "hold17130", "hold17136", "hold17181", "hold17254", "hold17301", "hold17306",
+    "hold17374", "hold17437", "hold17463", "hold17476", "hold29169", "hold29182", "hold29210", "hold29263",
+    "hold29473", "hold29961", "hold29971", "hold30020", "hold30098", "hold30159", "hold30199", "hold30201",
+    "hold30203", "hold30280", "hold30397", "load_slew17595", "load_slew17652", "load_slew17653", "load_slew17654",
+    "load_slew17663", "load_slew17665", "load_slew17681", "load_slew17684", "load_slew17686", "load_slew17693",
+    "load_slew17705", "load_slew17709", "load_slew6811", "load_slew7391", "load_slew7394", "load_slew7425",
+    "rebuffer11103", "rebuffer11263", "rebuffer11493", "rebuffer11529", "rebuffer11545", "rebuffer11554",
+    "rebuffer11565", "rebuffer11566", "rebuffer11567", "rebuffer11568", "rebuffer11569", "rebuffer11570",
+    "rebuffer11573", "rebuffer11574", "rebuffer11581", "rebuffer11586", "rebuffer11588", "rebuffer11589",
+    "rebuffer11607", "rebuffer1690", "rebuffer18517", "rebuffer18518", "rebuffer18526", "rebuffer18536",
+    "rebuffer18539", "rebuffer18542", "rebuffer18544", "rebuffer18553", "rebuffer18558", "rebuffer18617",
+    "rebuffer18622", "rebuffer18627", "rebuffer18629", "rebuffer18634", "rebuffer18635", "rebuffer18636",
+    "rebuffer18641", "rebuffer18661", "rebuffer18662", "rebuffer18663", "rebuffer18664", "rebuffer18673",
+    "rebuffer18683", "rebuffer18696", "rebuffer18697", "rebuffer18711", "rebuffer18712", "rebuffer18714",
+    "rebuffer18715", "rebuffer18717", "rebuffer18719", "rebuffer18768", "rebuffer18769", "rebuffer18770",
+    "rebuffer18771", "rebuffer18772", "rebuffer18773", "rebuffer18774", "rebuffer18776", "rebuffer18812",
+    "rebuffer18813", "rebuffer18814", "rebuffer18815", "rebuffer18832", "rebuffer18833", "rebuffer18834",
+    "rebuffer18836", "rebuffer18986", "rebuffer18987", "rebuffer18988", "rebuffer18989", "rebuffer18990",
+    "rebuffer19041", "rebuffer19042", "rebuffer19043", "rebuffer19044", "rebuffer19045", "rebuffer19046",
+    "rebuffer19047", "rebuffer19048", "rebuffer19049", "rebuffer19050", "rebuffer19078", "rebuffer19079",
+    "rebuffer19080", "rebuffer19081", "rebuffer19082", "rebuffer19083", "rebuffer2761", "rebuffer2762",
+    "rebuffer3066", "rebuffer3088", "rebuffer3091", "rebuffer3096", "rebuffer3131", "rebuffer3144", "rebuffer3419",
+    "rebuffer3426", "rebuffer3427", "rebuffer3430", "rebuffer3437", "rebuffer3451", "rebuffer3453", "rebuffer3565",
+    "rebuffer3586", "rebuffer3590", "rebuffer3592", "rebuffer3593", "rebuffer3594", "rebuffer3595", "rebuffer3596",
+    "rebuffer3641", "rebuffer3643", "rebuffer3644", "rebuffer3645", "rebuffer3649", "rebuffer3650", "rebuffer3651",
+    "rebuffer3724", "rebuffer3725", "rebuffer3726", "rebuffer3727", "rebuffer3728", "rebuffer3901", "rebuffer4261",
+    "rebuffer4828", "rebuffer5221", "rebuffer5629", "rebuffer5630", "rebuffer5635", "rebuffer5753", "rebuffer5770",
+    "rebuffer5774", "rebuffer5780", "rebuffer5784", "rebuffer5794", "rebuffer5802", "rebuffer5804", "rebuffer5825",
+    "rebuffer5836", "rebuffer5849", "rebuffer5886", "rebuffer5887", "rebuffer5888", "rebuffer5889", "rebuffer5911",
+    "rebuffer5978", "rebuffer5979", "rebuffer5983", "rebuffer5984", "rebuffer5985", "rebuffer5986", "rebuffer5987",
+    "rebuffer5988", "rebuffer5989", "rebuffer5990", "rebuffer5991", "rebuffer5992", "rebuffer5993", "rebuffer5994",
+    "rebuffer6076", "rebuffer6077", "rebuffer6092", "rebuffer6093", "rebuffer6094", "rebuffer6095", "rebuffer6106",
+    "rebuffer6218", "rebuffer6401", "rebuffer6410", "rebuffer7841", "rebuffer7885", "rebuffer7899", "rebuffer8839",
+    "rebuffer8841", "rebuffer8842", "rebuffer8898", "rebuffer8913", "rebuffer8915", "rebuffer8922", "rebuffer8930",
+    "rebuffer8938", "rebuffer8945", "rebuffer8985", "rebuffer8986", "rebuffer8988", "rebuffer8989", "rebuffer8990",
+    "rebuffer8991", "rebuffer8993", "rebuffer8994", "rebuffer8995", "rebuffer8996", "rebuffer8997", "rebuffer8998",
+    "rebuffer8999", "rebuffer9000", "rebuffer9002", "rebuffer9009", "rebuffer9014", "rebuffer9018", "rebuffer9025",
+    "rebuffer9062", "rebuffer9167", "rebuffer9168", "rebuffer9169", "rebuffer9170", "rebuffer9171", "rebuffer9230",
+    "rebuffer9231", "rebuffer9232", "rebuffer9233", "rebuffer9234", "rebuffer9235", "rebuffer9236", "rebuffer9237",
+    "rebuffer9238", "rebuffer9239", "rebuffer9241", "rebuffer9242", "rebuffer9243", "rebuffer9244", "rebuffer9245",
+    "rebuffer9246", "remap19384", "remap19385", "remap19556", "remap19800", "remap19801", "remap19867",
+    "remap19868", "remap19882",
 ]
