@@ -547,6 +547,7 @@ Overrun
 
 When the first kept sample of a symbol arrives while the half that would receive it is not free (still filling, waiting
 for the engine, in the engine, or waiting for or in readout), the lane drops that whole symbol and pulses
-``status_overrun``. Long back-pressure on ``axis_tready`` leads there. Sections already started are always finished, so
+``status_overrun``. The half that would receive it is the one after the last symbol stored, since a dropped or
+abandoned symbol leaves the next symbol its own half. Long back-pressure on ``axis_tready`` leads there. Sections already started are always finished, so
 a dropped symbol never corrupts another. A dropped DMRS symbol sets no delays, so the data symbols after it keep the
 delays of the last DMRS symbol that was processed.
