@@ -1255,6 +1255,86 @@ rows time ideal clocks. A dash means the stage did not produce that figure.
      - --
      - 0
      - 5,402 (top's own cells)
+   * - R20
+     - 2196c7d
+     - both
+     - the mended RTL through the committed flow, unchanged; lane 493 tracks over at global route, top 2,755
+     - +5.6 lane, +17.4 top
+     - 0
+     - +15.6 lane, +9.5 top (FF)
+     - 493, 2,755
+     - 0 router
+     - 7,791 lane (15,449)
+   * - L18
+     - 2196c7d
+     - ECO lane
+     - the layout ECO and three timing rounds on R20, unchanged scripts; +4.9 ps after round 3 on sign-off's extraction
+     - +4.9
+     - 0
+     - +9.8 (FF)
+     - --
+     - 0 router
+     - 9,165 (15,449)
+   * - SL5, SL6, SL7
+     - 40c23f3 to ae2b2cf
+     - lane, ECO lane, top
+     - ``--only slack,electrical,clocks`` on R20 and L18; PASS, OPEN on the listed clock slew (76.3 ps at TT), PASS
+     - +10.5, +5.9, +13.3
+     - 0
+     - +14.9, +9.8, +9.4 (FF)
+     - --
+     - --
+     - --
+   * - C6
+     - 2196c7d
+     - lane
+     - ``signoff run --record`` in a fresh clone's build: SIGNOFF PASS, 28 checks, 57 min, 8.5 GB
+     - +10.5
+     - 0
+     - +14.9 (FF)
+     - --
+     - 0
+     - 7,791 (15,449)
+   * - C6
+     - 2196c7d
+     - ECO lane
+     - ``signoff run --record``: SIGNOFF OPEN on clocks (listed), 28 checks pass, 58 min, 11.9 GB
+     - +5.9
+     - 0
+     - +9.8 (FF)
+     - --
+     - 0
+     - 9,165 (15,449)
+   * - C6
+     - 2196c7d
+     - top
+     - ``signoff run --record``: 20 checks passed, none failed, still in DRC at 06:40 UTC (started 04:40), not ended
+     - +13.3 (SL7)
+     - 0
+     - +9.4 (FF, SL7)
+     - --
+     - not judged
+     - --
+   * - C6
+     - 2196c7d
+     - top with ECO lanes
+     - ``signoff run --record``: 24 checks passed, none failed, still in DRC at 06:40 UTC (started 04:35), not ended
+     - --
+     - --
+     - --
+     - --
+     - not judged
+     - --
+   * - C6
+     - 2196c7d
+     - chip, frozen and ECO
+     - ``make checks`` all pass (flat +10.4 / +9.4 ps); ``make checks-eco`` fails on the listed rows (flat -16.3 ps at the top's inputs)
+     - +10.4
+     - 0
+     - +9.4 (FF)
+     - --
+     - --
+     - --
 
 Records
 -------
@@ -1304,3 +1384,5 @@ Records
   lanes, runs ET3, EW4, EW5, ET5 and F5.
 * ``release-2.rst``: release 1.0, its plan and the clean-checkout ``make signoff`` of the frozen design and the ECO,
   runs RL3 to RL6.
+* ``mend-1.rst``: the RTL mends after release 1.0, the new layout of both levels and its sign-off, runs R20, L18,
+  SL5 to SL7 and C6.
