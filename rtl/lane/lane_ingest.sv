@@ -159,9 +159,10 @@ module lane_ingest
             end
 
             // The promotion mark stays until a symbol that carries it is accepted into a half, and comes back
-            // when that symbol is abandoned.
+            // when that symbol is abandoned. A promotion in the cycle of a start comes after the table that the
+            // start takes, so its mark waits for a later symbol.
             if (in_valid && in_sym_start) begin
-                promoted_late <= 1'b0;
+                promoted_late <= promote;
             end else if (promote) begin
                 promoted_late <= 1'b1;
             end
