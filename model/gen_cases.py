@@ -81,7 +81,8 @@ class LaneCase:
     def gap(self, cycles):
         self.lines.append("g %d" % cycles)
 
-    def symbol(self, samples, symbol, slot, frame, count=None):
+    # after_first holds table words written in the cycle after the symbol's first sample.
+    def symbol(self, samples, symbol, slot, frame, count=None, after_first=()):
         long_cp = int(symbol == 0)
         self.lines.append("s %x %02x %02x %d" % (symbol, slot, frame, long_cp))
         samples = samples if count is None else samples[:count]
@@ -89,6 +90,10 @@ class LaneCase:
         for k, iq in enumerate(samples):
             self.lines.append("x %08x" % iq)
             self.lane.sample(int(iq), start if k == 0 else None)
+            if k == 0:
+                for addr, data in after_first:
+                    self.lines.append("i %x %08x" % (addr, data))
+                    self.lane.cfg(addr, data)
 
     def write(self):
         folder = os.path.join(CASES, self.name)
@@ -131,6 +136,30 @@ def lane_dmrs_basic():
     for symbol in (3, 4):
         case.comment("symbol %d data" % symbol)
         case.symbol(symbol_samples(rng, "data", users, words, slot, symbol), symbol, slot, frame)
+
+    # The commit word reaches the lane one cycle after the start of symbol 3, which keeps the old table, so the
+    # promotion mark must pass to symbol 4.
+    users = [UserSignal(0, 5, 30, random_channel(rng, -3, 0.9), "qpsk"),
+             UserSignal(1, 50, 30, random_channel(rng, 7, 0.8), "qpsk")]
+    continuing = table_words(502, 0, [2], [
+        user_word(5, 30, continuing=True, pre=PRE_TAPS, post=POST_TAPS),
+        user_word(50, 30, continuing=True, pre=PRE_TAPS, post=POST_TAPS)])
+    replaced = table_words(502, 0, [2], [
+        user_word(5, 30, continuing=True, pre=PRE_TAPS, post=POST_TAPS),
+        user_word(50, 30, pre=PRE_TAPS, post=POST_TAPS)])
+    slot = 4
+    case.comment("table with both users continuing, promoted at once")
+    case.table(continuing)
+    case.comment("slot 4 symbol 2 DMRS, whose peaks give delays -4 and 8")
+    case.symbol(symbol_samples(rng, "dmrs", users, continuing, slot, 2), 2, slot, frame)
+    case.comment("the same table with user 1 not continuing, into the next copy")
+    for addr, word in enumerate(replaced):
+        case.cfg(addr, word)
+    case.comment("slot 4 symbol 3 data, both users rotated, with a commit word at once in the cycle after its "
+                 "first sample")
+    case.symbol(symbol_samples(rng, "data", users, replaced, slot, 3), 3, slot, frame, after_first=[(6, 0x20)])
+    case.comment("slot 4 symbol 4 data takes the promotion mark: user 0 rotated, user 1 sent unrotated")
+    case.symbol(symbol_samples(rng, "data", users, replaced, slot, 4), 4, slot, frame)
     return case.write()
 
 

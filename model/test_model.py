@@ -456,7 +456,7 @@ def replay_lane_case(name, eco):
         words = line.split()
         if not words or words[0].startswith("#"):
             continue
-        if words[0] == "c":
+        if words[0] in ("c", "i"):
             lane.cfg(int(words[1], 16), int(words[2], 16))
         elif words[0] == "k":
             lane.set_lock(int(words[1]))

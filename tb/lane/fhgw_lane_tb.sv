@@ -314,6 +314,7 @@ module fhgw_lane_tb;
     logic [7:0]  slot;
     logic [7:0]  frame;
     logic        long_cp;
+    int          idle_owed = 0;
 
     fd = $fopen({case_dir, "/lane_in.txt"}, "r");
     if (fd == 0) begin
@@ -324,6 +325,14 @@ module fhgw_lane_tb;
       line_number++;
       if (line.len() == 0 || line[0] == "#" || line[0] == "\n")
         continue;
+
+      // The idle cycles after a sample come before the next line, which an "i" line alone may share.
+      if (line[0] != "i") begin
+        repeat (idle_owed)
+          next_cycle();
+        idle_owed = 0;
+      end
+
       case (line[0])
         "c": begin
           if ($sscanf(line, "c %h %h", address, data) != 2 || address > 6)
@@ -367,9 +376,19 @@ module fhgw_lane_tb;
           burst_fill++;
           if (burst_fill == burst) begin
             burst_fill = 0;
-            repeat (burst * (pace - 1))
-              next_cycle();
+            idle_owed = burst * (pace - 1);
           end
+        end
+        "i": begin
+          if ($sscanf(line, "i %h %h", address, data) != 2 || address > 6)
+            fail($sformatf("lane_in.txt line %0d: unparsed", line_number));
+          if (idle_owed == 0)
+            fail($sformatf("lane_in.txt line %0d: no idle cycle after the sample", line_number));
+          next_cycle();
+          idle_owed--;
+          cfg_valid = 1'b1;
+          cfg_addr  = address[2:0];
+          cfg_data  = data;
         end
         "g": begin
           if ($sscanf(line, "g %d", count) != 1)
@@ -391,6 +410,8 @@ module fhgw_lane_tb;
         finish_run();
     end
     $fclose(fd);
+    repeat (idle_owed)
+      next_cycle();
     if (!ended)
       fail("lane_in.txt has no end line");
   endtask
