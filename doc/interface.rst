@@ -511,7 +511,8 @@ A commit word with bit 5 set promotes the next copy at once, ignores bits 4 to 0
 word with bit 5 clear arms its target, and the lane promotes the next copy at the first symbol start whose ``in_slot``
 equals it. A later commit word replaces an armed target. ``in_lock`` low leaves an armed target and the next copy as
 they are. A symbol start and a commit word that meet in the lane's input flops act in that order: the start promotes
-when it matches the armed target, and the word then promotes at once or arms its own target.
+when it matches the armed target, and the word then promotes at once or arms its own target. The symbol of that start
+carries the table that results.
 
 Section descriptor
 ~~~~~~~~~~~~~~~~~~

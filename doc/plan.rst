@@ -170,14 +170,14 @@ Held delays
 ~~~~~~~~~~~
 
 Each user position has a held delay and a valid bit. Reset clears the valid bits, and ``in_lock`` low clears them and
-keeps them clear until it rises. A promotion marks the next symbol that is stored, and a dropped or abandoned symbol
-passes the mark on to the next one. When the engine starts the marked symbol, it clears the valid bit of each user that
-the new table does not mark as continuing. A DMRS symbol sets the delays of its valid users at its peak search,
-including a user whose PRBs are all cut. Because these happen in the engine's order, a data symbol sees the delays of
-the most recent DMRS symbol that came before it on air. There are two exceptions. A DMRS symbol already received when
-``in_lock`` falls sets its delays at its peak search if ``in_lock`` is high again by then, and a data symbol already
-received but not yet started is sent unrotated. A DMRS symbol dropped by an overrun sets no delays, so the data symbols
-after it keep the delays of the last DMRS symbol that was processed.
+keeps them clear until it rises. A promotion marks the first stored symbol that carries the new table, and a dropped or
+abandoned symbol passes the mark on to the next one. When the engine starts the marked symbol, it clears the valid bit
+of each user that the new table does not mark as continuing. A DMRS symbol sets the delays of its valid users at its
+peak search, including a user whose PRBs are all cut. Because these happen in the engine's order, a data symbol sees the
+delays of the most recent DMRS symbol that came before it on air. There are two exceptions. A DMRS symbol already
+received when ``in_lock`` falls sets its delays at its peak search if ``in_lock`` is high again by then, and a data
+symbol already received but not yet started is sent unrotated. A DMRS symbol dropped by an overrun sets no delays, so
+the data symbols after it keep the delays of the last DMRS symbol that was processed.
 
 Readout
 ~~~~~~~
