@@ -51,8 +51,8 @@ endif
 # the stage runs again on its own result until it finds nothing to mend, at most three times.
 ECO_TIMING_ROUNDS := 1 2 3
 $(eval $(call stamp,$(ECO_TIMING)/timing.stamp,$(ECO_LANE)/eco_routed.def $(ECO_TIMING_TCL),$(ECO_TIMING_ROUNDS)))
-$(ECO_LANE)/6_final.odb $(ECO_LANE)/6_final.def $(ECO_LANE)/6_final.v &: $(ECO_TIMING)/timing.stamp
-	rm -rf $(ECO_LANE)/6_final.odb $(ECO_LANE)/6_final.def $(ECO_LANE)/6_final.v $(ECO_TIMING)/round*
+$(ECO_TIMING)/timed.def: $(ECO_TIMING)/timing.stamp
+	rm -rf $@ $(ECO_TIMING)/round*
 	routed=$(ECO_LANE)/eco_routed.def; \
 	for round in $(ECO_TIMING_ROUNDS); do \
 		folder=$(ECO_TIMING)/round$$round; \
@@ -66,7 +66,20 @@ $(ECO_LANE)/6_final.odb $(ECO_LANE)/6_final.def $(ECO_LANE)/6_final.v &: $(ECO_T
 			--frozen $(LANE)/6_final.def --output $$folder/eco_timed.def --report $$folder/eco_splice.rpt || exit 1; \
 		routed=$$folder/eco_timed.def; \
 	done; \
-	cp $$routed $(ECO_LANE)/6_final.def
+	cp $$routed $@
+
+# CLOSING
+# The route of the timing rounds is carried on by the router with every wire free until no marker is left. Its result
+# depends on the thread count, which is pinned so that the stage repeats.
+ECO_CLOSE := $(ECO_LANE)/close
+$(eval $(call stamp,$(ECO_CLOSE)/close.stamp,$(ECO_TIMING)/timed.def eco/lane_eco_close.tcl $(ECO_FLOW_TCL)))
+$(ECO_CLOSE)/eco_closed.def: THREADS := 6
+$(ECO_CLOSE)/eco_closed.def: $(ECO_CLOSE)/close.stamp
+	rm -f $@
+	ROUTED_DEF=$(ECO_TIMING)/timed.def $(call layout,fhgw_lane,$(ECO_CLOSE),eco/lane_eco_close.tcl,close)
+
+$(ECO_LANE)/6_final.odb $(ECO_LANE)/6_final.def $(ECO_LANE)/6_final.v &: $(ECO_CLOSE)/eco_closed.def
+	cp $< $(ECO_LANE)/6_final.def
 	$(call layout,fhgw_lane,$(ECO_LANE),eco/lane_eco_spliced.tcl,eco_spliced)
 
 # The hand-off SPEF, which the views are timed on, is sign-off's extraction: on the router's own, layout L15 read
