@@ -42,7 +42,7 @@ The ECO lane has the frozen lane's outline, pins, pin order and port budgets, so
 frozen top's layout, netlist, parasitics and constraints, and only its GDS (with the ECO lane merged) and its Liberty
 views (read through the ECO lane's) differ. The ECO lane's SPEF is sign-off's extraction, on which its Liberty views
 are timed, because the router's own extraction reads its worst path about 12 ps late. The ECO views come from layout
-L18; they are not a signed-off hand-off while the rows of ``fhgw_lane_eco`` and ``eco_*`` in ``signoff/pending``
+L19; they are not a signed-off hand-off while the rows of ``fhgw_lane_eco`` and ``eco_*`` in ``signoff/pending``
 stand (``runs/eco-timing-1.rst``, ``runs/eco-signoff-3.rst``).
 
 Rebuilding the views
@@ -58,7 +58,7 @@ Each view is rebuilt from committed files by one target, which first builds what
      - What it runs
    * - frozen lane
      - ``make lane-handoff``
-     - synthesis of the lane RTL, the lane's layout flow to the routed ``6_final`` (layout R20), then the views
+     - synthesis of the lane RTL, the lane's layout flow to the routed ``6_final`` (layout R21), then the views
    * - frozen lane and top
      - ``make frozen-views``
      - the above, then the top's synthesis against the lane's slow Liberty, its layout with eight lane placements, and
@@ -66,7 +66,7 @@ Each view is rebuilt from committed files by one target, which first builds what
    * - ECO lane
      - ``make eco-lane-views``
      - the frozen lane, the patched lane's synthesis, the layout ECO on a copy of the routed frozen lane and its timing
-       ECO in up to three rounds (layout L18), its extraction, then the views
+       ECO in up to three rounds, the closing route (layout L19), its extraction, then the views
    * - top with ECO lanes
      - ``make eco-top-views``
      - the frozen top and the ECO lane, then the top's GDS with the ECO lane merged and its Liberty through the ECO
@@ -82,7 +82,7 @@ block on its extracted wires, written in a session of its own corner as said abo
 without fill and tap cells. The SPEF is the routed block's extraction (the router's for the frozen levels, OpenROAD's
 for the ECO lane, as said above), and the SDC files are the committed constraints of each mode, copied. Stages are
 redone when the content of their inputs changes, and a rebuild from an empty build folder gave the same routed DEFs of
-the lane and the top, byte for byte, as the trial build before it (run C6, ``runs/mend-1.rst``).
+the lane and the top, byte for byte, as the trial build before it (run C6 on layout R20, ``runs/mend-1.rst``).
 
 Clocks and resets
 -----------------
@@ -95,14 +95,14 @@ Clocks and resets
 * ``axis_tready`` drives only flops. A long low ``axis_tready`` makes lanes drop whole symbols, counted in ``OVERRUN0``
   to ``OVERRUN7``.
 * ``clk`` enters on the north edge, on the centre line of the channel between lanes 1 and 2, beside the APB pins.
-  The top's registers sit 554.7 ps (SS) and 380.7 ps (FF) after that pin on average, and each lane's registers
-  within 12.4 ps of that mean, its clock pin earlier by the lane's own insertion delay (run C6).
+  The top's registers sit 542.6 ps (SS) and 373.4 ps (FF) after that pin on average, and each lane's registers
+  within 16.1 ps of that mean, its clock pin earlier by the lane's own insertion delay (run C7).
 * The CPRI inputs are timed against the mean clock arrival of the top's registers, with 588 ps of input delay at most
-  and 0 at least. The 132 flops that take the CPRI words are clocked 35.8 to 40.3 ps (SS) and 31.1 to 36.0 ps (FF)
-  before that mean (run C6), which the plan explains. The PCS must not change its outputs earlier than the top's mean
+  and 0 at least. The 132 flops that take the CPRI words are clocked 20.7 to 23.7 ps (SS) and 19.8 to 23.9 ps (FF)
+  before that mean (run C7), which the plan explains. The PCS must not change its outputs earlier than the top's mean
   clock edge, and a chip-level skew that brings the PCS's clock earlier than the top's eats directly into hold. The
-  layout leaves +13.3 ps of setup at SS on these inputs, the top's worst path, and their hold at FF lies above the
-  top's worst hold of +9.4 ps, which is not on them (run C6).
+  layout leaves +14.2 ps of setup at SS on these inputs, the top's worst path, and their hold at FF lies above the
+  top's worst hold of +11.6 ps, which is not on them (run C7).
 
 Lane budgets
 ------------
@@ -119,8 +119,8 @@ That 10% is the least the sign-off command takes for a view without corners, not
 and the kit's own flops change far more (clock to output 43 to 51% slower at SS than at TT, 27 to 30% faster at FF).
 Integration must time those paths again with the memory compiler's corner views.
 
-Flat timing reads the top's netlist with each placement's own parasitics (the project's check in run C6, on layout
-R20 with the sign-off command's extraction). Every path inside each placement has +10.4 ps of setup at SS and +14.9 ps
+Flat timing reads the top's netlist with each placement's own parasitics (the project's check in run C7, on layout
+R21 with the sign-off command's extraction). Every path inside each placement has +22.2 ps of setup at SS and +10.4 ps
 of hold at FF, and the paths across each placement's ports have:
 
 .. list-table::
@@ -130,42 +130,41 @@ of hold at FF, and the paths across each placement's ports have:
      - Setup at SS (ps)
      - Hold at FF (ps)
    * - ``u_lane0``
-     - +156.3
-     - +44.8
+     - +145.8
+     - +15.7
    * - ``u_lane1``
-     - +166.7
-     - +82.3
+     - +175.9
+     - +89.6
    * - ``u_lane2``
-     - +166.7
-     - +84.4
+     - +175.9
+     - +87.0
    * - ``u_lane3``
-     - +146.9
-     - +74.8
+     - +106.7
+     - +92.4
    * - ``u_lane4``
-     - +155.2
-     - +36.4
+     - +133.1
+     - +21.6
    * - ``u_lane5``
-     - +174.7
-     - +81.7
+     - +173.5
+     - +94.3
    * - ``u_lane6``
-     - +178.1
-     - +87.6
+     - +158.6
+     - +93.7
    * - ``u_lane7``
-     - +129.9
-     - +65.7
+     - +132.8
+     - +96.6
 
-Over the whole chip flat timing gives +10.4 ps of setup (SS) and +9.4 ps of hold (FF) in ``func``, and shift mode meets.
+Over the whole chip flat timing gives +15.3 ps of setup (SS) and +10.4 ps of hold (FF) in ``func``, and shift mode meets.
 
-With eight ECO lanes (layout L18, run C6's ``make checks-eco``) every path inside and across the placements meets:
-setup inside each lane +5.8 ps at SS, across its ports at least +145.0 ps, hold +9.8 ps at FF inside each lane and
-+9.4 ps over the chip, and shift mode passes. Flat setup misses by 16.3 ps at the top's inputs (``cpri1_hfs`` and
-``axis_tready``). In the flat netlist the SDC takes the inputs' reference from the mean clock arrival of all
-registers, the lanes' among them, and the ECO lane's registers come later on average than the frozen lane's (314.1
-against 279.1 ps at SS), so the reference moves later. The top's own sign-off with the lanes' views takes the
-reference from the top's registers and meets these inputs. Integration that takes the reference from the chip's
-registers must allow for this. Each ECO lane's registers also spread over 111.0 ps at SS against the project's 45 ps
-(``eco_lane_clock_skew``), and the registers of placement ``u_lane6`` stand 46.8 ps after the top's mean (limit 45
-ps).
+With eight ECO lanes (layout L19, run C7's ``make checks-eco``) every path inside and across the placements meets
+hold, and setup inside each lane is +1.2 ps at SS and across its ports at least +119.7 ps. Hold is +9.6 ps at FF inside
+each lane and over the chip, and shift mode passes. Flat setup misses by 2.0 ps at two CPRI inputs (``cpri0_data[33]``
+and ``cpri1_data[29]``). In the flat netlist the SDC takes the inputs' reference from the mean clock arrival of all
+registers, the lanes' among them, and the ECO lane's registers come later on average than the frozen lane's (286.7
+against 267.2 ps at SS), so the reference moves later. The top's own sign-off with the lanes' views takes the reference
+from the top's registers and meets these inputs. Integration that takes the reference from the chip's registers must
+allow for this. Each ECO lane's registers also spread over 122.7 ps at SS against the project's 45 ps
+(``eco_lane_clock_skew``), while every placement's registers stand within 35.8 ps of the top's mean.
 
 Packets at the DU
 -----------------
@@ -183,10 +182,9 @@ Power
 -----
 
 The top's supply straps are on M8 and M9, and it is fed at 16 um bump pads on a 50 um pitch for each rail. Of the 2.5%
-static drop allowed, 2.0% is the top's and 0.5% the lane's. On the mended design (run C6) a lane draws 89.06 mW at
-the typical corner and the sign-off command's activity, with 0.23% of static drop inside it, and an ECO lane 95.21 mW
-with 0.37%. C6's top runs did not end, so the top's figures are those of the design before the mends (runs C5 and
-RL4): 728.2 mW with its eight lanes and 0.30% of static drop at the top, and 777.8 mW with eight ECO lanes and 0.31%.
+static drop allowed, 2.0% is the top's and 0.5% the lane's. On the mended design (run C7) a lane draws 89.80 mW at
+the typical corner and the sign-off command's activity, with 0.28% of static drop inside it, and an ECO lane 95.54 mW
+with 0.30%. The top draws 732.2 mW with its eight lanes, with 0.33% of static drop at the top, and 778.1 mW with eight ECO lanes and 0.33%.
 The memories count only with what their Liberty views state.
 
 Scan

@@ -367,9 +367,9 @@ path. Every picosecond of hold buffer at FF costs about two at SS, so the window
 * The clock enters at the middle of the die (see the floorplan below).
 * The 132 flops that take the CPRI words (``word_data``, ``word_valid`` and ``word_hfs`` of each deframer) are clocked
   early. A clock path costs about 1.5 ps at SS for each picosecond of hold it gives at FF, against about 2 ps for a
-  hold buffer. They are set 28 ps early, which the tree builds as 36 to 40 ps before the others' mean at SS on the
-  routed layout R20 (29 to 33 ps on R19, and 35 ps set gave 40 to 48 ps there), within the 45 ps by which port
-  registers may lie from the mean.
+  hold buffer. They are set 28 ps early, which the tree builds as 21 to 24 ps before the others' mean at SS on the
+  routed layout R21 (36 to 40 ps on R20, 29 to 33 ps on R19, and 35 ps set gave 40 to 48 ps there), within the 45 ps
+  by which port registers may lie from the mean.
 * The clock tree stage pads the CPRI inputs for hold on placement's estimate of the tree, which left them about
   25 ps more hold at FF than needed once routed. The global route stage takes those hold buffers out and repairs
   hold again on the routes' parasitics.

@@ -1335,6 +1335,88 @@ rows time ideal clocks. A dash means the stage did not produce that figure.
      - --
      - --
      - --
+   * - R21
+     - 8a8a9b0
+     - both
+     - the lane with the mend of the promotion mark at a start, through the committed flow, unchanged; lane 2,182
+       tracks over at global route, top 3,183
+     - +17.1 lane, +21.6 top
+     - 0
+     - +10.8 lane, +11.7 top (FF)
+     - 2,182, 3,183
+     - 0 router
+     - 7,954 lane (15,449)
+   * - L19
+     - 8a8a9b0, 9718431
+     - ECO lane
+     - the layout ECO and three timing rounds on R21, then the new closing stage; 12 markers on 6 nets after round 3,
+       0 after one call of the router on all wires (32 min, 6 threads)
+     - -20.1 (router's extraction); sign-off's slack passes
+     - -112.4
+     - +9.4 (FF)
+     - --
+     - 0 after closing
+     - --
+   * - C7
+     - b4c97f2
+     - lane
+     - ``signoff run --record`` in a fresh clone's build: SIGNOFF PASS, 28 checks, 55 min, 8.7 GB
+     - +23.2
+     - 0
+     - +10.5 (FF)
+     - --
+     - 0
+     - 7,954 (15,449)
+   * - C7
+     - b4c97f2
+     - top
+     - ``signoff run --record``: SIGNOFF PASS, 29 checks, 2 h 21 min, 16.5 GB
+     - +14.2
+     - 0
+     - +11.6 (FF)
+     - --
+     - 0
+     - 6,038 (top's own cells)
+   * - C7
+     - b4c97f2
+     - chip, frozen
+     - ``make checks``: every check passes (flat +15.3 / +10.4 ps)
+     - +15.3
+     - 0
+     - +10.4 (FF)
+     - --
+     - --
+     - --
+   * - C7
+     - 1e1a7d5
+     - ECO lane
+     - ``signoff run --record``: SIGNOFF OPEN on frozen and clocks (both listed), 27 checks pass, 52 min, 11.1 GB
+     - +1.5
+     - 0
+     - +9.6 (FF)
+     - --
+     - 0
+     - 9,336 (15,449)
+   * - C7
+     - 1e1a7d5
+     - top with ECO lanes
+     - ``signoff run --record``: SIGNOFF OPEN on levels, 28 checks pass, 2 h 24 min, 17.8 GB
+     - +14.2
+     - 0
+     - +11.6 (FF)
+     - --
+     - 0
+     - 6,038 (top's own cells)
+   * - C7
+     - 1e1a7d5
+     - chip, ECO
+     - ``make checks-eco``: fails on the listed rows (flat -2.0 ps at two CPRI inputs, utilization 57.64%, spread 122.7 ps)
+     - -2.0
+     - -2.6
+     - +9.6 (FF)
+     - --
+     - --
+     - --
 
 Records
 -------
@@ -1386,3 +1468,5 @@ Records
   runs RL3 to RL6.
 * ``mend-1.rst``: the RTL mends after release 1.0, the new layout of both levels and its sign-off, runs R20, L18,
   SL5 to SL7 and C6.
+* ``mend-2.rst``: the mend of the promotion mark at a symbol start, layouts R21 and L19 with the ECO's closing
+  stage, and run C7.

@@ -204,6 +204,7 @@ Open and unchecked
 * A commit word that promotes at once and reaches a lane one cycle after a symbol start that the lane takes loses
   the promotion mark: that symbol carries the old table but consumes the mark. A case built outside the tree shows
   user 1 sent rotated by -9 where the model sends it unrotated. At the top such a promotion comes only with a
-  relock rewrite, while the held delays are mostly clear. It is not the abandoned-symbol fault and is not mended.
+  relock rewrite, while the held delays are mostly clear. It is not the abandoned-symbol fault and was not mended
+  here. It is mended in ``mend-2.rst``.
 * A symbol abandoned by lock loss passes its mark on in the RTL and the model, but no lane run shows it, because the
   model has no engine timing to place a DMRS peak search after the relock.
