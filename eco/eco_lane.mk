@@ -8,8 +8,7 @@ ECO_LIBERTY := $(SLOW_LIBERTY) $(foreach group,AO_SLVT_SS_nldm_211120 INVBUF_SLV
 ECO_FLOW_TCL := flow/read_corners.tcl flow/read_lefs.tcl flow/layers.tcl flow/cells.tcl flow/checks.tcl \
 	flow/extraction.tcl constraints/fhgw_lane.func.sdc
 ECO_LAYOUT_TCL := eco/lane_eco.tcl eco/lane_eco_edits.tcl eco/lane_eco_splice.tcl eco/splice_def.py $(ECO_FLOW_TCL)
-ECO_TIMING_TCL := eco/lane_eco_parasitics.tcl eco/lane_eco_timing.tcl eco/lane_eco_splice.tcl \
-	eco/lane_eco_spliced.tcl eco/splice_def.py $(ECO_FLOW_TCL)
+ECO_TIMING_TCL := eco/lane_eco_parasitics.tcl eco/lane_eco_timing.tcl eco/lane_eco_reroute.tcl $(ECO_FLOW_TCL)
 ECO_TIMING := $(ECO_LANE)/timing
 
 # The changed nets are routed in the ECO's session (session), where the router may move frozen wires to make way,
@@ -32,8 +31,12 @@ $(eval $(call stamp,$(ECO_LANE)/netlist.stamp,$(LANE)/6_final.odb $(ECO_LANE)/ed
 $(ECO_LANE)/eco_edit.v: $(ECO_LANE)/netlist.stamp
 	FROZEN=$(LANE) $(call layout,fhgw_lane,$(ECO_LANE),eco/lane_eco_netlist.tcl,eco_netlist)
 
+# The routes of the ECO depend on the thread count, which is pinned for its layout, timing and closing stages so
+# that they repeat whatever THREADS the command gives; "private" keeps the pin off the frozen stages that they
+# depend on.
 # The frozen database that the stage starts from is named by its DEF's checksum in frozen.md5.
 $(eval $(call stamp,$(ECO_LANE)/layout.stamp,$(LANE)/6_final.odb $(ECO_LANE)/edits.tcl $(ECO_LAYOUT_TCL),$(ECO_ROUTE)))
+$(ECO_LANE)/eco_routed.def: private override THREADS := 6
 $(ECO_LANE)/eco_routed.def: $(ECO_LANE)/layout.stamp
 	md5sum $(LANE)/6_final.def > $(ECO_LANE)/frozen.md5
 	rm -f $(ECO_LANE)/eco_routed.def
@@ -45,12 +48,13 @@ ifeq ($(ECO_ROUTE),splice)
 endif
 
 # TIMING ECO
-# The routed change is timed on sign-off's own extraction, which the router's extraction missed by 12.6 ps of setup
-# on layout L13, and mended where it fails. Nets whose pins or cells moved are routed against every other wire held
-# and spliced in, as in the first route. Those routes can break a slew limit elsewhere (four pins in run L14s), so
-# the stage runs again on its own result until it finds nothing to mend, at most three times.
-ECO_TIMING_ROUNDS := 1 2 3
+# The routed change is timed on sign-off's own extraction and mended where it fails. Nets whose pins or cells moved,
+# and nets that run far from their pins on a failing path, lose their wires and are routed again with every wire
+# free (eco/lane_eco_reroute.tcl). Those routes can break a limit elsewhere, so the stage runs again on its own result
+# until it finds nothing to mend, at most four times.
+ECO_TIMING_ROUNDS := 1 2 3 4
 $(eval $(call stamp,$(ECO_TIMING)/timing.stamp,$(ECO_LANE)/eco_routed.def $(ECO_TIMING_TCL),$(ECO_TIMING_ROUNDS)))
+$(ECO_TIMING)/timed.def: private override THREADS := 6
 $(ECO_TIMING)/timed.def: $(ECO_TIMING)/timing.stamp
 	rm -rf $@ $(ECO_TIMING)/round*
 	routed=$(ECO_LANE)/eco_routed.def; \
@@ -59,21 +63,18 @@ $(ECO_TIMING)/timed.def: $(ECO_TIMING)/timing.stamp
 		mkdir -p $$folder; \
 		DESIGN=fhgw_lane BUILD=$$folder ROUTED_DEF=$$routed openroad -threads $(THREADS) -no_init -no_splash -exit \
 			eco/lane_eco_parasitics.tcl > $$folder/parasitics.log 2>&1 || { tail -20 $$folder/parasitics.log; exit 1; }; \
-		ROUND=$$round ROUTED_DEF=$$routed $(call layout,fhgw_lane,$$folder,eco/lane_eco_timing.tcl,timing) || exit 1; \
+		ROUND=$$round ROUTED_DEF=$$routed FROZEN_DEF=$(LANE)/6_final.def $(call layout,fhgw_lane,$$folder,eco/lane_eco_timing.tcl,timing) || exit 1; \
 		if grep -q "^changes none" $$folder/eco_timing.rpt; then break; fi; \
-		SPLICE_RELEASE=named $(call layout,fhgw_lane,$$folder,eco/lane_eco_splice.tcl,eco_splice) || exit 1; \
-		python3 eco/splice_def.py --patched $$folder/eco_patched.def --routed $$folder/eco_splice.def \
-			--frozen $(LANE)/6_final.def --output $$folder/eco_timed.def --report $$folder/eco_splice.rpt || exit 1; \
+		$(call layout,fhgw_lane,$$folder,eco/lane_eco_reroute.tcl,eco_reroute) || exit 1; \
 		routed=$$folder/eco_timed.def; \
 	done; \
 	cp $$routed $@
 
 # CLOSING
-# The route of the timing rounds is carried on by the router with every wire free until no marker is left. Its result
-# depends on the thread count, which is pinned so that the stage repeats.
+# The route of the timing rounds is carried on by the router with every wire free until no marker is left.
 ECO_CLOSE := $(ECO_LANE)/close
 $(eval $(call stamp,$(ECO_CLOSE)/close.stamp,$(ECO_TIMING)/timed.def eco/lane_eco_close.tcl $(ECO_FLOW_TCL)))
-$(ECO_CLOSE)/eco_closed.def: THREADS := 6
+$(ECO_CLOSE)/eco_closed.def: private override THREADS := 6
 $(ECO_CLOSE)/eco_closed.def: $(ECO_CLOSE)/close.stamp
 	rm -f $@
 	ROUTED_DEF=$(ECO_TIMING)/timed.def $(call layout,fhgw_lane,$(ECO_CLOSE),eco/lane_eco_close.tcl,close)

@@ -19,7 +19,8 @@ reason = "The ECO removes the frozen cells that drive nothing once the changed c
 and clock cells to the tree: the noise unit, its request stages and read captures (u_noise*), the new bits of the \
 lane word and its copies, and its own clock leaves, middle buffers and the copy of one clock gate (eco_clock_*). \
 Its timing ECO gives frozen cells on failing paths the SLVT flavour of their own master and a driver over the slew \
-limit a larger size in place, which keeps their placement, and adds buffers ahead of hold ends (eco_hold_*)."
+limit a larger size that fits in place, which keeps their placement, or else a new buffer that drives its loads \
+(eco_slew_*), and adds buffers ahead of hold ends (eco_hold_*)."
 """
 
 

@@ -14,9 +14,8 @@ proc markers {} {
 }
 
 # CLOSING
-# Each splice of the timing rounds stops after three routes, so a few markers can stay among the held wires (run
-# L19: 12 on 6 nets, which a further splice of those nets did not clear). Here every wire is free, and the router
-# goes on from the wires as they are until the checker finds no marker.
+# The route of the last timing round can leave a few markers. Here every wire is free, and the router goes on from
+# the wires as they are until the checker finds no marker.
 set count [markers]
 puts "Closing: $count markers before routing"
 for {set call 1} {$count && $call <= $calls} {incr call} {

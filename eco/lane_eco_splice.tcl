@@ -52,13 +52,19 @@ if {!$open} {
 # Where the router stops with markers, the held signal nets with wire near a marker are routed again too, up to
 # twice. Clock nets stay held: run L8 routed 87 frozen clock nets anew, four trunk nets whose pins had not changed
 # among them.
+# Every marker that the router writes has a box, with or without spaces inside its brackets; one whose box is not
+# read stops the stage.
 proc markers {file} {
     set boxes {}
+    set count 0
     foreach line [split [read [open $file]] \n] {
-        if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x0 y0 x1 y1]} {
+        if {[string match "violation type:*" [string trim $line]]} { incr count }
+        if {[regexp {bbox\s*=\s*\(\s*([-0-9.]+)\s*,\s*([-0-9.]+)\s*\)\s*-\s*\(\s*([-0-9.]+)\s*,\s*([-0-9.]+)\s*\)} $line \
+            -> x0 y0 x1 y1]} {
             lappend boxes [list $x0 $y0 $x1 $y1]
         }
     }
+    if {$count != [llength $boxes]} { error "$file: $count markers, [llength $boxes] boxes read" }
     return $boxes
 }
 # The timing ECO routes a few nets among wires so dense that a micron's reach takes over a thousand held nets (run
