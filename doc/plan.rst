@@ -617,11 +617,24 @@ Scan
 
 The ECO adds 1,798 registers (run eco-synth-3): 1,345 in ``noise_gate``, 138 in each of the two request copies beside
 the pilot macros, 128 in ``u_noise_capture``, the next and active field in ``lane_cfg``, eight bits in each of the four
-symbol copies, and ``gate_start``. Every one of them is a scan flop. The layout ECO swaps them
-and stitches each into the lane chain that runs nearest to it, so ``scan_in[7:0]`` and ``scan_out[7:0]`` stay where
-they are and no pin is added. Chains keep one clock and never end on a synchronizer. The chains of the ECO lane are
+symbol copies, and ``gate_start``. Every one of them is a scan flop. The layout ECO swaps them and stitches them
+into the lane's chains, so ``scan_in[7:0]`` and ``scan_out[7:0]`` stay where they are and no pin is added: the
+unit's flops in four stretches on the chains that pass nearest the reserve, each request copy and the captures in a
+stretch of their own along the store's edge on a chain no longer than the chains' mean, and every other new flop
+behind the frozen flop nearest to it. Chains keep one clock and never end on a synchronizer. The chains of the ECO lane are
 longer than the frozen ones, and so are chains 0 to 15 of the top, which thread the lanes. The scan shift simulation
 therefore runs on the ECO lane and again on the top with ECO lanes, with the chain lengths that the layout ECO gives.
+
+Clock of the change
+~~~~~~~~~~~~~~~~~~~
+
+The new flops are clocked at the median latency of the frozen flops around them, which are the ones that they
+exchange data with. The unit, each request copy and the captures, each more than 96 flops, get a subtree of their
+own from the tree builder, under a root buffer that hangs on a net of the frozen tree; the root is moved between the
+free nets of the tree near it, and then sized, until the estimate puts the group's mean arrival within a few
+picoseconds of that median. The few new flops on a clock gate or in a small group take copies of the nearest frozen
+leaf buffer in clusters of at most 16 flops within 20 um, or a copy of their gate one size larger. The frozen tree
+keeps its buffers; only the nets that the roots and copies hang on gain a load.
 
 Timing of the routed change
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -630,9 +643,12 @@ The change is placed with new cells kept off the free sites under frozen M1 and 
 lose their wires. Frozen nets routed again can still grow, so a timing ECO follows the route, timed on sign-off's own
 extraction with the frozen flow's margins (5 ps setup, 10 ps hold). It gives cells on failing paths the SLVT flavour
 of their own master, which keeps every pin and wire, sizes up drivers over the slew limit and the change's own clock
-leaves, and buffers hold ends. Only the nets that it touches are routed again, against the rest held, and it runs
-again on its result until it finds nothing to mend, at most three times. A frozen cell that only changes flavour or
-size in place keeps its placement.
+leaves, and buffers hold ends. A frozen driver over the slew limit takes a larger size only where it fits in place
+among the cells beside it; where none does, it keeps its master and a new buffer halfway to its loads drives them.
+A net on a failing path that runs far from its pins is routed again, and the root of a subtree of the change whose
+flops come out more than 8 ps from the frozen flops around them moves to another net of the frozen tree. The nets
+that it touches lose their wires and are routed again with the rest of the route carried on, and it runs again on
+its result until it finds nothing to mend, at most four times. No frozen cell moves.
 
 Top with ECO lanes
 ~~~~~~~~~~~~~~~~~~
