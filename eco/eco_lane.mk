@@ -63,7 +63,7 @@ $(ECO_TIMING)/timed.def: $(ECO_TIMING)/timing.stamp
 		mkdir -p $$folder; \
 		DESIGN=fhgw_lane BUILD=$$folder ROUTED_DEF=$$routed openroad -threads $(THREADS) -no_init -no_splash -exit \
 			eco/lane_eco_parasitics.tcl > $$folder/parasitics.log 2>&1 || { tail -20 $$folder/parasitics.log; exit 1; }; \
-		ROUND=$$round ROUTED_DEF=$$routed FROZEN_DEF=$(LANE)/6_final.def $(call layout,fhgw_lane,$$folder,eco/lane_eco_timing.tcl,timing) || exit 1; \
+		ROUND=$$round LAST_ROUND=$(lastword $(ECO_TIMING_ROUNDS)) ROUTED_DEF=$$routed FROZEN_DEF=$(LANE)/6_final.def $(call layout,fhgw_lane,$$folder,eco/lane_eco_timing.tcl,timing) || exit 1; \
 		if grep -q "^changes none" $$folder/eco_timing.rpt; then break; fi; \
 		$(call layout,fhgw_lane,$$folder,eco/lane_eco_reroute.tcl,eco_reroute) || exit 1; \
 		routed=$$folder/eco_timed.def; \

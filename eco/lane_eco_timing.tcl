@@ -295,9 +295,10 @@ puts "Clock leaves: [worst]"
 # ROOTS OF THE CHANGE'S SUBTREES
 # Routed, a subtree of the change can clock its flops later than the placement's estimate, most where its wires run
 # round the pilot store. A root buffer (eco_clock_root_*) whose flops' mean arrival lies more than 8 ps from the
-# median of the frozen flops within 60 um of them moves to the net of the frozen tree near it whose arrival, with
-# 0.2 ps for each micron to the root, makes up the difference best, in the first two rounds. The next round times the
-# new wire.
+# median of the frozen flops within 60 um of them moves to the net of the frozen tree within 30 um whose arrival, with
+# 0.5 ps for each micron to the root, makes up the difference best and by 5 ps more than where it hangs, in every
+# round but the last. The next round times the new wire; with 0.2 ps a micron and 60 um, a move in scratch layout S3
+# went 47 ps late.
 proc subtree_flops {net} {
     set flops {}
     set stack [list $net]
@@ -359,7 +360,7 @@ foreach root [$block getInsts] {
     set error [expr {$mean - $target}]
     set line [format "clock root: %s, %d flops at %.1f ps mean, %.1f ps from the frozen flops' median %.1f" \
         [$root getName] [llength $flops] $mean $error $target]
-    if {abs($error) <= 8.0 || $round > 2} { puts $report $line; continue }
+    if {abs($error) <= 8.0 || $round >= $::env(LAST_ROUND)} { puts $report $line; continue }
     set input [$root findITerm A]
     set feed [$input getNet]
     set want [expr {[get_property [get_pins -of_objects [sta::db_to_sta_inst $root] -filter "name == A"] arrival_max_rise] \
@@ -375,12 +376,12 @@ foreach root [$block getInsts] {
         if {$taken} continue
         lassign [$driver getLocation] x y
         set length [expr {(abs($x - $root_x) + abs($y - $root_y)) / double($dbu)}]
-        if {$length > 60.0} continue
+        if {$length > 30.0} continue
         set arrival [get_property [get_pins -of_objects [sta::db_to_sta_inst $driver] -filter "name == Y"] arrival_max_rise]
-        set cost [expr {abs($arrival + 0.2 * $length - $want)}]
+        set cost [expr {abs($arrival + 0.5 * $length - $want)}]
         if {$cost < $best_cost} { set best_cost $cost; set best $net }
     }
-    if {$best eq "" || $best_cost >= abs($error)} { puts $report "$line, kept"; continue }
+    if {$best eq "" || $best_cost >= abs($error) - 5.0} { puts $report "$line, kept"; continue }
     odb::dbITerm_disconnect $input
     odb::dbITerm_connect $input $best
     lappend roots_moved $root
