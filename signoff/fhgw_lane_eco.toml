@@ -53,7 +53,7 @@ load_ff = 10.0
 [frozen]
 start = "build/lane/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "The ECO removes the frozen cells that drive nothing once the changed cones are replaced, and adds flops and clock cells to the tree: the noise unit, its request stages and read captures (u_noise*), the new bits of the lane word and its copies, and its own clock leaves, middle buffers and the copy of one clock gate (eco_clock_*). Its timing ECO gives frozen cells on failing paths the SLVT flavour of their own master and a driver over the slew limit a larger size in place, which keeps their placement, and adds buffers ahead of hold ends (eco_hold_*)."
+reason = "The ECO removes the frozen cells that drive nothing once the changed cones are replaced, and adds flops and clock cells to the tree: the noise unit, its request stages and read captures (u_noise*), the new bits of the lane word and its copies, and its own clock leaves, middle buffers and the copy of one clock gate (eco_clock_*). Its timing ECO gives frozen cells on failing paths the SLVT flavour of their own master and a driver over the slew limit a larger size that fits in place, which keeps their placement, or else a new buffer that drives its loads (eco_slew_*), and adds buffers ahead of hold ends (eco_hold_*)."
 except = [
     # cells of the change, by pattern
     "eco_clock_*", "u_noise.*", "u_noise_port_east.*", "u_noise_port_west.*", "u_noise_capture.*",
@@ -151,10 +151,8 @@ except = [
     "_81862_", "_81863_", "_81864_", "_81985_", "_82113_", "_82114_", "_82119_", "_82241_", "_82242_", "_82243_",
     "_82244_", "_82245_", "_82246_", "_82247_", "_82248_", "fanout7137", "fanout7138", "fanout7143", "fanout7144",
     "fanout7145", "fanout7160", "fanout7164", "fanout7174", "fanout7175", "fanout7176", "fanout7177", "fanout7203",
-    "fanout7210", "fanout7211", "fanout7212", "fanout7226", "fanout7233", "hold17466", "hold17566", "hold17615",
-    "hold17645", "hold17662", "hold17709", "hold17739", "hold17772", "hold17814", "hold17870", "hold17888",
-    "hold17891", "hold17895", "hold17924", "hold18121", "hold20847", "hold28171", "hold28399", "hold28414",
-    "hold28437", "hold28475", "hold28751", "hold28775", "hold28863", "load_slew25178", "load_slew7123",
+    "fanout7210", "fanout7211", "fanout7212", "fanout7226", "fanout7233", "hold17645", "hold17739", "hold17772",
+    "hold17814", "hold17870", "hold17888", "hold28399", "hold28775", "load_slew25178", "load_slew7123",
     "rebuffer26107", "rebuffer3120", "rebuffer3255", "rebuffer3258", "rebuffer3268", "rebuffer3337", "rebuffer3502",
     "rebuffer3596", "rebuffer3597", "rebuffer3598", "rebuffer3599", "rebuffer3600", "rebuffer3601", "rebuffer3602",
     "rebuffer3603", "rebuffer3684", "rebuffer3685", "rebuffer3686", "rebuffer3687", "rebuffer3688", "rebuffer3689",
@@ -163,11 +161,10 @@ except = [
     "rebuffer4840", "rebuffer4887", "rebuffer5167", "rebuffer5483", "rebuffer5544", "rebuffer5546", "rebuffer5593",
     "rebuffer5609", "rebuffer5620", "rebuffer5626", "rebuffer5647", "rebuffer5655", "rebuffer5680", "rebuffer5698",
     "rebuffer5710", "rebuffer5718", "rebuffer5733", "rebuffer5735", "rebuffer5738", "rebuffer5748", "rebuffer5819",
-    "rebuffer5822", "rebuffer5844", "rebuffer6038", "rebuffer6040", "rebuffer6053", "rebuffer6054", "rebuffer7899",
-    "rebuffer7969", "rebuffer7985", "rebuffer7990", "rebuffer8378", "rebuffer8448", "rebuffer8449", "rebuffer8456",
-    "rebuffer8466", "rebuffer8468", "rebuffer8549", "rebuffer8550", "rebuffer8563", "rebuffer8564", "rebuffer8566",
-    "rebuffer8571", "rebuffer8572", "rebuffer8575", "rebuffer8705", "rebuffer8706", "rebuffer8707", "rebuffer8708",
-    "rebuffer8709", "rebuffer8710", "rebuffer8711", "rebuffer8712", "rebuffer8756", "rebuffer8757", "rebuffer8758",
-    "rebuffer8759", "rebuffer8760", "remap10272", "remap10273", "remap10274", "remap10302", "remap9202",
-    "remap9203", "remap9281", "remap9349",
+    "rebuffer5822", "rebuffer5844", "rebuffer6038", "rebuffer6040", "rebuffer6053", "rebuffer6054", "rebuffer7985",
+    "rebuffer8378", "rebuffer8448", "rebuffer8449", "rebuffer8456", "rebuffer8466", "rebuffer8468", "rebuffer8549",
+    "rebuffer8550", "rebuffer8563", "rebuffer8564", "rebuffer8566", "rebuffer8571", "rebuffer8572", "rebuffer8575",
+    "rebuffer8705", "rebuffer8706", "rebuffer8707", "rebuffer8708", "rebuffer8709", "rebuffer8710", "rebuffer8711",
+    "rebuffer8712", "rebuffer8756", "rebuffer8757", "rebuffer8758", "rebuffer8759", "rebuffer8760", "remap10272",
+    "remap10273", "remap10274", "remap10302", "remap9202", "remap9203", "remap9281", "remap9349",
 ]
