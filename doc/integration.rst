@@ -41,9 +41,9 @@ so the fast view carries fast clock-to-output delays and the clock port's driver
 The ECO lane has the frozen lane's outline, pins, pin order and port budgets, so the top with ECO lanes keeps the
 frozen top's layout, netlist, parasitics and constraints, and only its GDS (with the ECO lane merged) and its Liberty
 views (read through the ECO lane's) differ. The ECO lane's SPEF is sign-off's extraction, on which its Liberty views
-are timed, because the router's own extraction reads its worst path about 12 ps late. The ECO views come from layout
-L19; they are not a signed-off hand-off while the rows of ``fhgw_lane_eco`` and ``eco_*`` in ``signoff/pending``
-stand (``runs/eco-timing-1.rst``, ``runs/eco-signoff-3.rst``).
+are timed, because the router's own extraction reads its worst path late: -17.4 ps at SS on layout L20, where
+sign-off reads +5.8 ps (run C8). The ECO views come from layout L20; they are not a signed-off hand-off while the rows
+of ``eco_*`` and ``fhgw_top_eco`` in ``signoff/pending`` stand (``runs/eco-signoff-3.rst``, ``runs/eco-layout-4.rst``).
 
 Rebuilding the views
 --------------------
@@ -66,7 +66,7 @@ Each view is rebuilt from committed files by one target, which first builds what
    * - ECO lane
      - ``make eco-lane-views``
      - the frozen lane, the patched lane's synthesis, the layout ECO on a copy of the routed frozen lane and its timing
-       ECO in up to three rounds, the closing route (layout L19), its extraction, then the views
+       ECO in up to four rounds, the closing route (layout L20), its extraction, then the views
    * - top with ECO lanes
      - ``make eco-top-views``
      - the frozen top and the ECO lane, then the top's GDS with the ECO lane merged and its Liberty through the ECO
@@ -156,15 +156,16 @@ of hold at FF, and the paths across each placement's ports have:
 
 Over the whole chip flat timing gives +15.3 ps of setup (SS) and +10.4 ps of hold (FF) in ``func``, and shift mode meets.
 
-With eight ECO lanes (layout L19, run C7's ``make checks-eco``) every path inside and across the placements meets
-hold, and setup inside each lane is +1.2 ps at SS and across its ports at least +119.7 ps. Hold is +9.6 ps at FF inside
-each lane and over the chip, and shift mode passes. Flat setup misses by 2.0 ps at two CPRI inputs (``cpri0_data[33]``
-and ``cpri1_data[29]``). In the flat netlist the SDC takes the inputs' reference from the mean clock arrival of all
-registers, the lanes' among them, and the ECO lane's registers come later on average than the frozen lane's (286.7
-against 267.2 ps at SS), so the reference moves later. The top's own sign-off with the lanes' views takes the reference
-from the top's registers and meets these inputs. Integration that takes the reference from the chip's registers must
-allow for this. Each ECO lane's registers also spread over 122.7 ps at SS against the project's 45 ps
-(``eco_lane_clock_skew``), while every placement's registers stand within 35.8 ps of the top's mean.
+With eight ECO lanes (layout L20, run C8's ``make checks-eco``) every path inside and across the placements meets
+hold, and setup inside each lane is +5.2 ps at SS and across its ports at least +108.2 ps. Hold is +9.8 ps at FF inside
+each lane and +7.0 ps over the chip, across the ports of ``u_lane0``, and shift mode passes. Flat setup misses by 4.9
+ps at five CPRI inputs (``cpri0_data[33]`` the worst, then ``cpri1_data[29]``). In the flat netlist the SDC takes the
+inputs' reference from the mean clock arrival of all registers, the lanes' among them, and the ECO lane's registers
+come later on average than the frozen lane's (290.7 against 267.2 ps at SS), so the reference moves later. The top's
+own sign-off with the lanes' views takes the reference from the top's registers and meets these inputs. Integration
+that takes the reference from the chip's registers must allow for this. Each ECO lane's registers also spread over
+49.6 ps at SS against the project's 45 ps (``eco_lane_clock_skew``; 44.3 ps at FF), while every placement's registers
+stand within 39.6 ps of the top's mean.
 
 Packets at the DU
 -----------------
@@ -183,8 +184,9 @@ Power
 
 The top's supply straps are on M8 and M9, and it is fed at 16 um bump pads on a 50 um pitch for each rail. Of the 2.5%
 static drop allowed, 2.0% is the top's and 0.5% the lane's. On the mended design (run C7) a lane draws 89.80 mW at
-the typical corner and the sign-off command's activity, with 0.28% of static drop inside it, and an ECO lane 95.54 mW
-with 0.30%. The top draws 732.2 mW with its eight lanes, with 0.33% of static drop at the top, and 778.1 mW with eight ECO lanes and 0.33%.
+the typical corner and the sign-off command's activity, with 0.28% of static drop inside it, and an ECO lane 95.37 mW
+with 0.28% (layout L20, run C8). The top draws 732.2 mW with its eight lanes, with 0.33% of static drop at the top,
+and 777 mW with eight ECO lanes and 0.33% (run C8).
 The memories count only with what their Liberty views state.
 
 Scan

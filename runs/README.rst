@@ -1417,6 +1417,50 @@ rows time ideal clocks. A dash means the stage did not produce that figure.
      - --
      - --
      - --
+   * - L20
+     - ec33065, d524c26
+     - ECO lane
+     - ``make THREADS=8 eco-lane eco-views`` in a fresh clone: the layout ECO with the change's own clock subtrees,
+       three timing rounds routed with every wire free, closing found no marker; the same DEF (8e8680e6...) from a
+       second build of the ECO
+     - -17.4 (router's extraction); sign-off's slack passes
+     - -91.6
+     - +9.9 (FF)
+     - --
+     - 0
+     - 9,305 (15,449)
+   * - C8
+     - 12b6f18
+     - ECO lane
+     - ``signoff run --record``: SIGNOFF PASS, 29 checks, 31 min, 11.2 GB
+     - +5.8
+     - 0
+     - +9.8 (FF)
+     - --
+     - 0
+     - 9,305 (15,449)
+   * - C8
+     - 12b6f18
+     - top with ECO lanes
+     - ``signoff run --record``: slack fails (hold -0.9 ps at FF), 25 further checks pass; DRC, levels and the
+       record had not ended at this writing
+     - --
+     - --
+     - -0.9 (FF, scan_in[3] into u_lane0)
+     - --
+     - not judged
+     - 6,038 (top's own cells)
+   * - C8
+     - 12b6f18
+     - chip, ECO
+     - ``make checks-eco``: fails on the listed rows (flat -4.9 ps at five CPRI inputs, utilization 57.57%, spread 49.6 ps
+       at SS)
+     - -4.9
+     - -15.6
+     - +7.0 (FF)
+     - --
+     - --
+     - --
 
 Records
 -------
@@ -1470,3 +1514,5 @@ Records
   SL5 to SL7 and C6.
 * ``mend-2.rst``: the mend of the promotion mark at a symbol start, layouts R21 and L19 with the ECO's closing
   stage, and run C7.
+* ``eco-layout-4.rst``: the ECO lane laid out again with its own clock subtrees and frozen drivers sized in place,
+  layout L20 by ``make`` from a clean clone, and run C8.
