@@ -13,18 +13,18 @@ fhgw_lane,synth_cells,42674
 fhgw_lane,timed_endpoints,34072
 fhgw_lane,wire_length_um,579588
 fhgw_lane_eco,bench_dmrs_cycles,25529
-fhgw_lane_eco,cell_area_um2,9335.69
+fhgw_lane_eco,cell_area_um2,9304.96
 fhgw_lane_eco,core_area_um2,42998.2
 fhgw_lane_eco,die_area_um2,44808.4
 fhgw_lane_eco,excepted_endpoints,0
 fhgw_lane_eco,exceptions,2
-fhgw_lane_eco,hold_slack_ns,0.00957
+fhgw_lane_eco,hold_slack_ns,0.009788
 fhgw_lane_eco,period_ns,0.904
-fhgw_lane_eco,power_mw,95.5381
-fhgw_lane_eco,setup_slack_ns,0.001524
+fhgw_lane_eco,power_mw,95.368
+fhgw_lane_eco,setup_slack_ns,0.00577
 fhgw_lane_eco,synth_cells,62756
 fhgw_lane_eco,timed_endpoints,41258
-fhgw_lane_eco,wire_length_um,671539
+fhgw_lane_eco,wire_length_um,674391
 fhgw_top,bench_symbol_cycles,38440
 fhgw_top,cell_area_um2,6038.13
 fhgw_top,core_area_um2,420700
