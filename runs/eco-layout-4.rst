@@ -99,10 +99,18 @@ frozen lane, gave the same DEFs: ``f695ad48...`` after the first route and ``8e8
      - 0
 
 The registers that set the spread are frozen ones: ``u_out``'s descriptor flops on ``clkbuf_leaf_328_clk`` at
-269.0 ps and ``u_data_store``, ``u_ingest`` and ``u_rotate`` flops on ``clkbuf_leaf_29_clk`` at 318.6 ps. The
-frozen lane alone spreads 29.5 ps; the roots of the change's subtrees load four nets of the frozen tree, and the
-timing rounds route with every wire free, so frozen clock wires can move too. Which of the two adds the 20 ps was
-not traced.
+269.0 ps and ``u_data_store``, ``u_ingest`` and ``u_rotate`` flops on ``clkbuf_leaf_29_clk`` at 318.6 ps; the frozen
+lane alone spreads 29.5 ps.
+
+The frozen tree itself is slower in the ECO lane. On sign-off's extraction at SS the 7,689 frozen flops clock 23.2 ps
+later on average than in the frozen lane (267.2 ps there), and the delay enters at the tree's first levels: the output
+of ``clkbuf_1_0_0_clk`` arrives at 77.2 ps against 62.2 ps, and that of ``clkbuf_2_0_0_clk`` at 111.6 ps against
+90.0 ps, while ``clkbuf_0_clk`` is unchanged. The trunk net ``clknet_1_0_0_clk`` keeps its frozen wire through the
+first splice, which holds clock nets, and the route of the first timing round, which frees every wire, routed it
+again: its wire went from one M5 segment and 22 below it to 6 on M5 and 51 below (``clknet_0_clk`` likewise). The
+subtrees' roots were aligned to the slower frozen flops, so the whole lane clocks later, the tree spreads more, and
+the inputs' reference in flat timing and the lane's hold at its scan inputs follow. Holding the frozen clock nets in
+the timing rounds' routes is the mend that this points to; it was not made in this round.
 
 Utilization stays past release 1.0's figure. The ECO adds 1,351 um2 net on R21, against 1,336 um2 on R19 for L17,
 and the mended frozen lane R21 itself holds 151 um2 more than R19 (7,954 against 7,803 um2). Of the added area,
@@ -174,11 +182,10 @@ Open and unchecked
 
 * Flat setup with ECO lanes (-4.9 ps) is worse than on L19 (-2.0 ps), and the top with ECO lanes misses hold by
   0.9 ps at one lane scan input. Both follow from the ECO lane's registers clocking about 23 ps later than the frozen
-  lane's. The frozen registers of the ECO lane are among them, so the subtrees' roots on the frozen tree, or frozen
-  clock wires that the timing rounds routed again, slow the frozen tree; which one was not traced. A layout ECO that
-  holds the frozen tree's clock nets, or takes the roots from nets whose arrival allows for the load, is the next step;
-  it was not made in this round.
-* The ECO lane's clock spread at SS (49.6 ps) is past the project's 45 ps; both ends are frozen registers.
+  lane's, which the first timing round's route brought in by routing the frozen trunk nets again (above). The mend,
+  holding the frozen clock nets in the rounds' routes, was not made in this round.
+* The ECO lane's clock spread at SS (49.6 ps) is past the project's 45 ps; both ends are frozen registers, and the
+  same rerouted trunk is the likely cause, not shown.
 * Utilization (57.57%) stays past release 1.0's 57.18%, for the frozen lane's own growth on R21.
 * The top bench's time, the ECO lane's mutant survivors 99, 105 and 106, and a release-bar run of the mended design
   stay as in C7.
