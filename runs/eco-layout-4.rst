@@ -108,7 +108,7 @@ of ``clkbuf_1_0_0_clk`` arrives at 77.2 ps against 62.2 ps, and that of ``clkbuf
 90.0 ps, while ``clkbuf_0_clk`` is unchanged. The trunk net ``clknet_1_0_0_clk`` keeps its frozen wire through the
 first splice, which holds clock nets, and the route of the first timing round, which frees every wire, routed it
 again: its wire went from one M5 segment and 22 below it to 6 on M5 and 51 below (``clknet_0_clk`` likewise). The
-subtrees' roots were aligned to the slower frozen flops, so the whole lane clocks later, the tree spreads more, and
+subtrees' roots were aligned to the slower frozen flops, so the whole lane clocks later, and
 the inputs' reference in flat timing and the lane's hold at its scan inputs follow. Holding the frozen clock nets in
 the timing rounds' routes is the mend that this points to; it was not made in this round.
 
