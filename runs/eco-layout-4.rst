@@ -1,5 +1,5 @@
 The ECO lane laid out again: layout L20, run C8
-=============================================
+==============================================
 
 Layout L19, the layout ECO on the mended frozen lane R21 (``mend-2.rst``), left three of the ECO's listed figures past
 those of release 1.0, moved 9 frozen cells, and its closing route came from a session by hand. This round changes the
