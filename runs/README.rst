@@ -1442,13 +1442,13 @@ rows time ideal clocks. A dash means the stage did not produce that figure.
    * - C8
      - 12b6f18
      - top with ECO lanes
-     - ``signoff run --record``: slack fails (hold -0.9 ps at FF), 25 further checks pass; DRC, levels and the
-       record had not ended at this writing
-     - --
-     - --
+     - ``signoff run --record``: SIGNOFF FAIL on slack (hold -0.9 ps at FF), 28 checks pass, 1 h 39 min,
+       18.7 GB
+     - +14.2
+     - 0
      - -0.9 (FF, scan_in[3] into u_lane0)
      - --
-     - not judged
+     - 0
      - 6,038 (top's own cells)
    * - C8
      - 12b6f18

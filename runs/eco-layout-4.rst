@@ -139,9 +139,9 @@ the machine with both runs.
      - +5.8 ps, +9.8 ps
      - 31 min, 11.2 GB
    * - ``fhgw_top_eco``
-     - slack fails; 25 further checks pass, DRC not ended at this writing
+     - SIGNOFF FAIL on slack, 28 checks pass
      - hold -0.9 ps at FF from ``scan_in[3]`` into ``u_lane0/scan_in[3]``
-     - over 79 min
+     - 1 h 39 min, 18.7 GB
    * - ``make checks-eco``
      - fails on the listed rows
      - flat -4.9 ps, +7.0 ps
@@ -151,9 +151,11 @@ the machine with both runs.
      - --
      - 28.4 min
 
-Verdict of the ECO lane, from its log::
+Verdicts, from each run's log::
 
     SIGNOFF PASS fhgw_lane_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF FAIL fhgw_top_eco (not signed off): 28 passed; failed: slack; not applicable: frozen, antenna, rebuilt,
+      faults, record
 
 The ECO lane's clocks check reads a port skew of 23.8 ps and a clock slew of 43.3 ps at TT, both at
 ``u_cfg.next_threshold[7]``; its frozen check finds every frozen cell in place. Coverage is 99.1% of lines and 97.6% of

@@ -45,10 +45,10 @@ fhgw_top_eco,core_area_um2,420700
 fhgw_top_eco,die_area_um2,423645
 fhgw_top_eco,excepted_endpoints,1756
 fhgw_top_eco,exceptions,14
-fhgw_top_eco,hold_slack_ns,0.011555
+fhgw_top_eco,hold_slack_ns,-0.000905
 fhgw_top_eco,max_delays_ns,0.904
 fhgw_top_eco,period_ns,0.904
-fhgw_top_eco,power_mw,778.099
+fhgw_top_eco,power_mw,776.736
 fhgw_top_eco,setup_slack_ns,0.014219
 fhgw_top_eco,synth_cells,23525
 fhgw_top_eco,timed_endpoints,31842
